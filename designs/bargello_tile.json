@@ -1,0 +1,70 @@
+{
+  "top": "bargello_tile",
+  "files": [
+    "rtl/fab_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ram_2p_128x64.sv",
+    "rtl/ram_2p_64x64.sv",
+    "rtl/tile_ingress.sv",
+    "rtl/tile_striper.sv",
+    "rtl/tile_voq.sv",
+    "rtl/tile_sender.sv",
+    "rtl/tile_receiver.sv",
+    "rtl/tile_reassembler.sv",
+    "rtl/bargello_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bargello_tb",
+    "files": [
+      "rtl/spine_crossbar.sv",
+      "rtl/spine_matcher.sv",
+      "rtl/spine_count_fifo.sv",
+      "rtl/spine_regs.sv",
+      "rtl/fab_spine.sv",
+      "rtl/bargello_fab.sv",
+      "tb/bargello_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_tile_0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/refmodel/fabric_model.cpp",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bargello_tile.tcl",
+    "sdc": [
+      "constraints/bargello_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
