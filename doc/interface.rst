@@ -120,8 +120,8 @@ Address      Name                Type  Function
 0x000        ``ID``              RO    0x4246_0001
 0x004        ``TIMEOUT``         RW    Age timeout in slots, bits [7:0], 1 to 255, reset 16
 0x010        ``SLOTS``           RO    Slots since reset
-0x014        ``MATCH_AGED``      RO    Stripes matched by the aged pass
-0x018        ``MATCH_FULL``      RO    Stripes matched by the full-stripe pass
+0x014        ``MATCH_AGED``      RO    Stripes matched on an aged request
+0x018        ``MATCH_FULL``      RO    Other stripes matched by the aged and full pass
 0x01C        ``MATCH_PARTIAL``   RO    Stripes matched by the partial pass
 0x100 + 4i   ``CELLS_IN[i]``     RO    Cells sent by input i, from ``served_count``
 0x140 + 4o   ``CELLS_OUT[o]``    RO    Cells of the stripes taken by output o's reassembler
@@ -150,7 +150,7 @@ Port               Dir   Width  Function
 ``link_in``        in    256    Plane words to output o, plane p in bits [32(4o+p) +: 32]
 ``req_weight``     out   64     Full stripes of flow (i, d), bits [4(8i+d) +: 4], saturating at 15
 ``req_aged``       out   16     Head stripe of flow (i, d) aged, bit 8i+d
-``req_partial``    out   16     Flow (i, d) holds 1 to 3 cells, bit 8i+d
+``req_partial``    out   32     Cells of flow (i, d) when 1 to 3, else 0, bits [2(8i+d) +: 2]
 ``grant_valid``    in    2      Input i is matched for the next slot
 ``grant_port``     in    6      Matched destination of input i, bits [3i +: 3]
 ``served_valid``   out   2      Input i took a stripe
@@ -199,7 +199,7 @@ whenever no stripe is sent.
 -----------------------
 
 A flow (i, d) holding n cells requests with ``req_weight`` = min(15, n / 4 rounded down),
-``req_partial`` = 1 when n is 1 to 3, and ``req_aged`` = 1 when n > 0 and the age of its
+``req_partial`` = n when n is 1 to 3 and 0 otherwise, and ``req_aged`` = 1 when n > 0 and the age of its
 head stripe is at least ``cfg_timeout``. The age of the head stripe counts slot starts
 since its oldest cell was appended, up to 255. Each input stripes a flow's cells
 round-robin over planes 0 to 3, so every stripe starts in plane 0 and its oldest cell is in

@@ -32,13 +32,15 @@ package fab_pkg;
   // requests and match
   localparam int WEIGHT_BITS   = 4;
   localparam int COUNT_BITS    = 3;
+  localparam int PARTIAL_BITS  = 2;
   localparam int TIMEOUT_BITS  = 8;
   localparam int TIMEOUT_RESET = 16;
 
-  // match passes: iterations of request, grant and accept
-  localparam int ITER_AGED     = 1;
+  // match passes: iterations of grant and accept
+  localparam int ITER_AGED     = 0;
   localparam int ITER_FULL     = 2;
-  localparam int ITER_PARTIAL  = 1;
+  localparam int ITER_PARTIAL  = 2;
+  localparam int KEY_AGED      = 16;
 
   // slot phases seen at the tile ports
   localparam int PHASE_GRANT   = 10;

@@ -1,0 +1,126 @@
+===============================
+Bargello-FAB design review
+===============================
+
+The plan was reviewed before design work by reviewers who had no part in it and had only
+the requirements and the plan. A second review of the plan found three more cases (R10 to
+R12). Each row below gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Runs named ``test=...`` are runs of the top-level
+testbench.
+
+1. Findings
+===========
+
+The findings are listed below in the order they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With full stripes only, a 32-cell input buffer at the 90% workload is full on 6 to
+       40% of cycles. At 24 cells a repeating destination pattern 0 to 7 fills the buffer
+       with three-cell partial stripes and nothing is requested until the timeout.
+     - serious
+     - A third match pass serves partial stripes on pairs left idle. Cell slots are freed
+       at the last read and the snapshot sits as late as the grant budget allows. The depth
+       is 32 unless the reference model shows a smaller depth with no stall.
+     - Reference model study at depths 24 and 32 (Bargello-FAB reference model).
+       ``test=workload`` prints ``ingress_stall_cycles``. ``test=pattern`` runs the
+       repeating pattern.
+   * - R2
+     - An aged flow holds cells in planes 0 and 1. A third cell appended between grant and
+       send joins plane 2 under the old pointer, and after the pointer reset the next two
+       cells take planes 0 and 1, so the egress order breaks.
+     - serious
+     - The stripe is captured and the pointer reset in the grant cycle. A cell's plane is
+       chosen in the cycle of its append, and an append in the take cycle joins after it.
+     - ``test=race`` sweeps the third cell's arrival over every offset around the grant.
+       Murphi pipeline model.
+   * - R3
+     - The fabric is reset in mid-traffic while its peers are not. The downstream never
+       resends egress credits, the upstream keeps stale credits, and credit pulses just
+       after reset are lost.
+     - serious
+     - Output ``fab_ready``. Peers hold their credits at zero while it is low, the fabric
+       returns ingress credits after it rises and counts egress credits from then on.
+     - ``test=reset``: reset in mid-traffic with the peers not reset, a transfer on every
+       port and a register access in the first cycle after reset, a credit on each of the
+       first four cycles.
+   * - R4
+     - A steady trickle of aged partial stripes to one output beats another input's full
+       stripes in every slot, so that input's buffer fills and its port stalls for good.
+       A timeout of 0 makes every stripe aged.
+     - serious
+     - Every head stripe, full or partial, ages by its oldest cell. Aged requests are served
+       in round-robin order. ``TIMEOUT`` holds 1 to 255, and a write of 0 stores 1.
+     - ``test=trickle`` at timeouts 0, 1 and 255 with a bound on every cell's wait.
+       Reference model trickle case.
+   * - R5
+     - Stripe A (one cell) and B (four cells) to one output in consecutive slots. Popping
+       at the end of A brings B's count too late, and two outputs share one macro port, so
+       one uses a stale count and drops cells.
+     - serious
+     - Pop when the count is taken at the start of a stripe. The spine keeps each output's
+       next two counts in registers, and a skid buffer takes two reports that meet at one
+       write port.
+     - ``test=countfifo`` with counts 1 then 4 and 4 then 1 to outputs 2 and 3. RTL
+       assertion on the count's arrival against the end of plane 0's cell.
+   * - R6
+     - A 40 um spine gives 1,458 tracks on M5 and M7, about 920 after straps and layer
+       adjustment, for 1,024 station outputs.
+     - serious
+     - Spine about 60 um wide, die about 246 um x 240 um.
+     - Top global route with the overflow on M5 and M7 at the spine's midline.
+   * - R7
+     - Single source points on M9 drop about 3.5% and pad-sized areas about 2.2%, above a
+       top share of 2.0%.
+     - serious
+     - Split 0.6% tile and 2.4% top. Pad-sized source areas on M9 at 50 um or less per
+       rail, with a dense M8 and M9 mesh.
+     - ``signoff`` IR check at both levels with the real source pattern.
+   * - R8
+     - Hold buffers and scan hold repair add about 20% after synthesis, and the depth moves
+       the count by only about 1,500 cells, so it cannot steer the size.
+     - minor
+     - The depth is set by function. The placed count after hold repair is compared with
+       98,000 and the estimate corrected if it is off.
+     - Placed cell counts in the runs table.
+   * - R9
+     - 100 um x 110 um holds 5,060 um2 at 46%, not 52%.
+     - minor
+     - First outline about 88 um x 110 um, fixed from the synthesized area at RTL freeze.
+     - Utilization from the project's floorplan check at each placement.
+   * - R10
+     - An output's four stripe slots are full and its egress has no credit. The reassembler
+       starts stripe A on one credit and pops its count, the spine sees three in flight and
+       matches stripe E, and E is written into A's slot while A's last cells are unread.
+     - serious
+     - The stripe slot is released by ``slot_release`` after the stripe's last read, and
+       the in-flight count runs from grant to release. Match to release is about 45 cycles,
+       which four slots cover at full rate.
+     - ``test=backpressure`` withholds egress credits with four stripes queued. RTL
+       assertion that no write reaches a stripe slot being read. Murphi message model.
+   * - R11
+     - Port delays have no stated clock reference while insertion delay is 600 ps. Measured
+       from the clock pin, 600 + 400 ps leaves nothing for the egress path, and a peer
+       clocked from the tap beside the pin can be captured a cycle early.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers, and the
+       integration notes require the neighbouring registers to see the same latency within
+       the skew limit.
+     - Sign-off timing with ``at_mean_arrival`` and the port skew check.
+   * - R12
+     - Tiles cannot tell when ``fab_ready`` rises. A tile that starts returning its 32
+       credits in the first cycle after reset loses the ones sent before ``fab_ready``
+       rises, and counts egress credits the plan says are ignored.
+     - serious
+     - Tile input ``ready_early`` from the spine, registered in the tile on the same edge
+       as ``fab_ready``. Credits are returned and counted only while that register is high.
+     - ``test=reset`` checks exactly 32 ingress credits per port after ``fab_ready`` and
+       counts credits in its first four cycles.

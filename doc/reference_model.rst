@@ -1,0 +1,221 @@
+=============================
+Bargello-FAB reference model
+=============================
+
+The reference model is a cycle-level C++17 model of the queueing behaviour of the whole
+fabric: eight ingress ports with their credit loops, the striping and the input buffers, the
+spine's snapshot, match and in-flight count, the four planes, the count FIFOs and the eight
+reassemblers. It moves cell identities, never cell data. It is built and run from
+``model/refmodel`` with ``make build``, ``make check`` (a short self-test) and ``make r1``
+(the buffer study recorded in ``runs/r1_reference_model.rst``). Outputs go to
+``build/refmodel``. One run of 100,000 cycles takes about 0.25 s, and the whole study about
+86 s on four threads.
+
+1. Timing
+=========
+
+The model steps one clock cycle at a time. Events at the ports of the tile follow the slot
+schedule of the Bargello-FAB interface, section 7.1, exactly. Events inside a tile follow the
+assumptions given here, which place them where the memory timing and the plan's latency budget
+put them. The table below gives every modelled event of a stripe matched in slot S, with the
+cycle counted from phase 0 of slot S.
+
+==================================================  ==============  ================================
+Event                                               Cycle           Origin
+==================================================  ==============  ================================
+Requests sampled by the snapshot                    15 of S - 1     Interface, section 7.1
+In-flight count sampled for the output mask         15 of S - 1     Same cycle as the snapshot
+``grant_valid`` at the tile, in-flight count + 1    10              Interface, section 7.1
+Stripe take and pointer reset                       11              Interface, section 7.2
+``served_count`` at the tile                        12              Interface, section 7.1
+Count at the ``cnt_count`` port (even output)       14              Assumed, see section 4
+Count at the ``cnt_count`` port (odd output)        14 or 15        One cycle later when both push
+Sender reads plane p word k                         14 + p + 4k     Assumed, see section 3
+Cell slot of plane p freed                          26 + p          Read of its word 3
+First write into the output's stripe slot           21              Assumed, checked against release
+``stripe_arrived`` (plane 0 word 3 written)         34              Assumed, see section 4
+First read of the reassembler                       35 or later     Cycle after the decision
+First egress beat at the port                       first read + 2  Registered read and egress data
+``slot_release`` at the tile                        last read + 1   Interface, section 7.3
+==================================================  ==============  ================================
+
+The ingress side is modelled as follows. A cell whose first beat is at the port in cycle c
+takes a cell slot in cycle c + 1. Its last beat is in cycle c + 3, and it is appended to its
+flow in cycle c + 5, the cycle in which its plane is chosen. The request outputs show it from
+cycle c + 6, which is the three cycles of input register, buffer write and list update in the
+Bargello-FAB Architecture Plan, section 5. A cell appended in the take cycle joins the flow
+after the take.
+
+A freed cell slot returns a credit pulse two cycles later at the earliest, at most one pulse
+per cycle in the order freed. The peer counts a pulse in cycle c and may start a cell in
+cycle c + 1. After reset the fabric returns ``INGRESS_DEPTH`` credits, one per cycle from
+cycle 1, and traffic starts at cycle 48.
+
+2. Match
+========
+
+The match is that of the Bargello-FAB specification, section 3, kept exactly. It is
+computed from the snapshot of ``req_aged``, ``req_weight`` and ``req_partial`` with outputs
+masked when four stripes are in flight. The rr value is the number of the match slot modulo 8. Each iteration is one grant
+and one accept. Grants go to the highest key with ties in the order (rr + d) mod 8 onward,
+and accepts to the highest key with ties in the order (rr + i) mod 8 onward. Inputs and
+outputs matched in an earlier iteration take no further part. The two passes are listed
+below in the order they run.
+
+=================  ==========  ================================  ===================================
+Pass               Iterations  Eligible request                  Key
+=================  ==========  ================================  ===================================
+Aged and full      2           Aged, or weight above 0           ``KEY_AGED`` (16) when aged, else
+                                                                 the weight
+Partial            2           Partial count above 0             Partial count (1 to 3)
+=================  ==========  ================================  ===================================
+
+An aged request therefore outranks every full stripe (weights are at most 15), and aged
+requests tie among themselves, so they are served in the rr order whatever their weight.
+``ITER_AGED`` is 0. A match on an aged request is counted as aged, as ``MATCH_AGED`` counts
+it, and the other matches of the first pass as full.
+
+A flow holding n cells requests with weight min(15, n / 4), with partial count n when n is
+1 to 3 and 0 otherwise, and aged when the age of its head stripe is at least the timeout.
+The age is the number of slot starts after the append of the flow's oldest cell, capped at
+255. A written timeout of 0 is stored as 1.
+
+The match as first specified stays in the model for the buffer study. It has three passes
+(aged, full and partial) of 1, 2 and 1 iterations, with key 0 in the aged and partial passes.
+The settings below select it or other variants.
+
+==================================  ===========================================================
+Setting                             Effect
+==================================  ===========================================================
+``useFirstSpecifiedMatch()``        Match as first specified (``fabmodel run --match first``)
+``agedInFull``                      Aged requests in the full pass with key 16 (on by default)
+``partialByCount``                  Partial pass keyed by the cell count (on by default)
+``pressure``                        An input holding at least this many cells requests every
+                                    flow as aged (off by default)
+==================================  ===========================================================
+
+3. Input buffer and sender
+==========================
+
+Each input holds ``INGRESS_DEPTH`` cell slots and one list per plane and destination, with one
+striping pointer per destination. At the take the input removes min(4, n) cells, one from the
+head of each of planes 0 to min(4, n) - 1. When it takes fewer than four it resets the pointer
+to plane 0 in the same cycle.
+
+The sender reads the 16 words of a stripe in the 16 cycles from phase 14, word k of plane p
+in cycle 14 + p + 4k, so that chunk 4k of plane p leaves ``link_out`` in phase 16 + p + 4k.
+The cell slot of plane p is therefore freed at phase 26 + p, when its last word is read.
+
+4. Output side
+==============
+
+Each output keeps its stripes in grant order in four stripe slots used in turn. The stripe is
+written from cycle 21, and plane 0's last word is presented to the RAM in cycle 34, one cycle
+after chunk 15 reaches the receiver's input register, so ``stripe_arrived`` is in cycle 34.
+
+The count of a stripe is at the ``cnt_count`` port from cycle 14 of its match slot, and one
+cycle later for the odd output of a pair when both outputs push in the same cycle. After a
+pop in cycle c the next count is at the port from cycle c + 2 at the earliest. The tile sees a
+port value one cycle later in its input register.
+
+The reassembler decides to start the next stripe in cycle D when the stripe has arrived
+(D at least the ``stripe_arrived`` cycle), the previous stripe's last read is in D or earlier,
+the count is in the tile's register in D, and an egress credit is held. It reads one word per
+cycle from D + 1, pulses ``cnt_pop`` in D + 1 and ``slot_release`` in the cycle after the last
+read. The spine's in-flight count drops in the cycle after it sees ``slot_release``. Egress
+credits are either unlimited or held back until a given cycle.
+
+5. Checks and results
+=====================
+
+Every run checks the invariants below and reports a violation with its cycle.
+
+* The cells of every flow leave in the order they arrived, each exactly once, and the cells
+  started equal the cells delivered plus the cells still inside at the end.
+* Every stripe holds consecutive cells of its flow, plane p holding the p-th cell, and every
+  flow with cells has a plane 0 head.
+* No grant goes to an empty flow, and no cell arrives without a free cell slot.
+* No output has more than four stripes in flight, and no stripe slot is written before the
+  stripe in it has been released.
+* No word is read before it is written.
+
+The ``check`` target runs fixed cases of the adopted match and of the first one, a
+20,000-cycle workload, the latency at all 16 phases, and three injected faults that each
+checker must catch: a pointer reset four cycles late, a lost cell, and a missing output
+mask. The match cases fail on an aged key of 15, on an aged key raised by the weight, and on
+a partial key of 0.
+
+Each run reports the figures listed in the table below.
+
+=============================  ==============================================================
+Figure                         Definition
+=============================  ==============================================================
+Stall cycles                   Cycles in which a port has a cell waiting and idle, but no credit
+Occupancy, mean and worst      Cell slots in use per input, sampled every cycle
+Throughput                     Payload (56 bytes per cell) leaving all eight ports per ns,
+                               from cycle 5,000 on
+Stripe wait                    Cycles from the append of a stripe's oldest cell to its take
+Stripe latency                 Last ingress beat of a full stripe to the first egress beat of
+                               the stripe that carries its last cell, empty fabric
+Count margin                   Decision cycle minus the cycle the count reached the tile register
+=============================  ==============================================================
+
+6. Expectations for the testbench
+=================================
+
+The testbench checks the RTL against the figures of the model at the settings of
+``fab_pkg``: ``TIMEOUT`` 16, iterations (0, 2, 2) with the adopted match, and depth 32. The
+figures are listed below. The workload figures are sums and maxima over seeds 1 to 5 of
+100,000 cycles each, as ``make r1`` runs them.
+
+=================================================  ===============  ==========================
+Case                                               Model            Specification
+=================================================  ===============  ==========================
+Stripe latency, worst over the 16 phases           44 cycles        68 cycles
+Same, best over the 16 phases                      29 cycles
+Last cell of the stripe, worst                     56 cycles
+Stripe latency with the partial pass off           41 to 56 cycles  Plan budget 57
+Ingress stall cycles, fixed spacing                0                0
+Worst occupancy, fixed spacing                     28 cells         32 cells
+Ingress stall cycles, random spacing, uniform      63               0
+Ingress stall cycles, random spacing, pattern      11               0
+Throughput at the 90% workload                     716.8 Gb/s       Offered load
+Count margin, 1-cell stripe then 4-cell stripe     0 cycles         No late count
+Count margin, stripes not back to back             12 cycles
+=================================================  ===============  ==========================
+
+With the partial pass on, a flow's first cell is requested as a partial stripe, and the take
+12 cycles after the snapshot collects the cells appended since then. A full stripe sent back
+to back at one cell every four cycles is therefore never split, and the worst wait for a
+snapshot falls away. The testbench must still allow for the full 56 cycles, because the
+latency depends on the partial pass finding the output idle.
+
+The model still stalls under random spacing, so a testbench run with random spacing cannot
+expect zero stall cycles. The stall goal stays open for that case.
+
+The model's aged trickle (seven inputs sending one cell to output 3 every 7 slots, input 1
+one cell every 8 cycles to output 3) gives no stall at timeouts 16 and 255 and a worst wait
+of 246 cycles. At timeouts 0 and 1 input 1 stalls and the worst wait is 777 cycles.
+
+The count of a stripe that follows a 1-cell stripe back to back reaches the tile register in
+the very cycle of the decision. Any extra cycle on the count path between the spine and the
+tile therefore costs one idle egress cycle for each such pair, and the testbench's assertion
+on the count's arrival has no slack in that case.
+
+7. Limits of the model
+======================
+
+The model leaves out the following, so none of it is checked by it.
+
+* Cell data, headers other than the destination, and plane words on the links.
+* Reset in mid-traffic, ``fab_ready`` and ``ready_early``, the register port and its
+  counters, and a timeout written while traffic flows.
+* Scan and clock gating.
+* RAM port conflicts inside a tile. The input buffer's write and read ports are taken to be
+  free whenever the schedule needs them.
+* The count FIFO macro and its two registers ahead of it. The model applies the port rule
+  (next count two cycles after a pop, one cycle later for the odd output on a shared push)
+  and does not model the macro's read port.
+* Egress credit stalls between the cells of one stripe. Credits are either unlimited or held
+  back until a fixed cycle.
+* The peer's own delays beyond one cycle from a credit pulse to the first beat of a cell.

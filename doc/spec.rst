@@ -1,0 +1,305 @@
+===============================
+Bargello-FAB specification
+===============================
+
+1. Design
+=========
+
+Bargello-FAB is the cell switch fabric of an 8x100GbE aggregation switch. It takes eight
+ingress cell streams of 128 bits from the ingress packet buffers and delivers every cell to
+one of eight egress streams, in order within each flow. It is an in-order-queuing parallel
+packet switch in the sense of "A Parallel Packet Switch Achieving In-Order Cell Delivery
+with Combined-Input-and-Output Queuing Switches" (Dai, Su and Sun, Journal of Software,
+2008), sections 2 and 3, with eight ports, four switch planes and no speedup.
+
+The fabric is built from four identical hardened tiles and a spine. A tile serves two
+ports. It holds each port's input buffer with its virtual output queues, the stripe
+sender, the plane receivers, the output queue and the reassembler. The spine holds the four
+plane crossbars, the matcher, the count FIFOs and the register port. The design runs on one
+clock, ``clk``, at 1.0 GHz in ASAP7 and is signed off at two levels, ``bargello_tile`` and
+``bargello_fab``.
+
+The ports, registers and the cycle timing seen at the tile ports are given in the
+interface document (Bargello-FAB interface, sections 1 to 8). This document gives the
+function, the organization and the physical plan.
+
+2. Cells, flows and striping
+============================
+
+A cell is 64 bytes and moves as four 128-bit beats. Beat 0 carries the 8-byte header,
+whose bits [2:0] give the destination port. The other 56 bytes are payload, so a port that
+takes one cell every four cycles carries 112 Gb/s of payload at 1.0 GHz, 12% above line
+rate. A flow is the pair of ingress and egress port.
+
+Each input stripes a flow's cells round-robin over planes 0 to 3 and keeps one striping
+pointer per output. Four consecutive cells of a flow form a stripe with one cell in each
+plane. A stripe with fewer cells is partial. A cell's plane is chosen in the cycle in which
+it is appended to its list. When a partial stripe is sent, the input takes every cell of
+the flow and resets the flow's pointer to plane 0 in the same cycle, so every stripe starts
+in plane 0 and its oldest cell is the plane 0 cell.
+
+The cells stay in the input buffer. Each input keeps 32 linked lists, one for each plane
+and output, with a head, a tail and a next pointer per cell slot. For a flow of n cells the
+plane 0 list holds the most cells and the plane 3 list n/4 (rounded down), which is the
+flow's count of full stripes.
+
+3. Match
+========
+
+Time is divided into slots of 16 cycles. In every slot the matcher computes one matching
+of inputs to outputs from a snapshot of the request registers, and in the next slot every
+matched input sends one stripe, one cell per plane, over all four crossbars. A plane link
+is 32 bits wide, so a cell crosses its plane in exactly one slot.
+
+Each input reports three requests for each of its eight flows.
+
+============  ========================================================================
+Request       Meaning
+============  ========================================================================
+weight        Full stripes of the flow, saturating at 15
+aged          The flow holds cells and its head stripe is at least the timeout old
+partial       Cells of the flow when it holds one to three, else zero
+============  ========================================================================
+
+The age of a head stripe is the number of slot starts since its oldest cell was appended,
+up to 255. The timeout is the register ``TIMEOUT``, 1 to 255 slots.
+
+An output with four stripes in flight (granted and not yet released by the reassembler) is
+masked from the match. The match then has three priority levels in two passes, each an
+iterative longest-queue-first match over the inputs and outputs that are still free.
+
+1. Aged and full pass. Aged requests with the key 16, above every weight, and full-stripe
+   requests keyed by their weight. Aged requests therefore outrank full stripes, and among
+   themselves they are served in the rotating order below.
+2. Partial pass. Partial requests keyed by their cell count, on inputs and outputs that the
+   first pass left free. It costs no slot that could carry a full stripe.
+
+In one iteration every free output grants the eligible request with the highest key, and
+every input that received grants accepts the one with the highest key. Ties are broken in a
+rotating order. With r the slot number modulo 8, output d prefers input (r + d) mod 8, then
+the next, and input i prefers output (r + i) mod 8, then the next. The rotation serves aged
+requests in round-robin order, so no stripe waits for ever. A pair matched in one iteration
+stays matched for the rest of the slot.
+
+=====================  ==========  ===================================
+Pass                   Iterations  Parameter
+=====================  ==========  ===================================
+Aged and full          2           ``ITER_FULL``
+Partial                2           ``ITER_PARTIAL``
+=====================  ==========  ===================================
+
+An iteration takes two cycles (output grant, then input accept), and the match has ten
+cycles from the snapshot to the grant register, so at most four iterations fit. The plan
+first gave the aged requests a pass of their own with one iteration and the partial pass one
+iteration, keyed by presence only. The reference model showed ingress stalls at the 90%
+workload with that match whatever the timeout. Folding the aged requests into the full pass
+as its highest key gives the iteration it frees to the partial pass, and keying partial
+stripes by their cell count sends the larger ones first (Bargello-FAB reference model,
+section on the buffer study).
+
+4. Slot schedule and latency
+============================
+
+The matcher takes its snapshot at phase 0 of every slot and registers its grants at phase
+10. A granted input takes its stripe at phase 11, reports the cells taken at phase 12, and
+launches the first plane word from its output register at phase 0 of the next slot. A plane
+link crosses from the tile's output register to a station register in the spine and from
+there, through the crossbar's multiplexer, to the destination tile's input register, so it
+takes exactly two cycles. Plane p runs p cycles behind plane 0, so the input buffer is read
+and the output queue is written one 128-bit word per cycle.
+
+The table below gives the worst case for one full stripe into an empty fabric, from its
+last ingress beat to its first egress beat.
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+Input register, buffer write, list and count update  3
+Request register to the spine's snapshot register    1
+Wait for the next snapshot (worst phase)             15
+Snapshot to first plane word launched                16
+Plane link, tile to station to tile                  2
+Rest of plane 0's cell (15 more words of 32 bits)    15
+Queue write, read and egress register                5
+Total                                                57
+===================================================  ======
+
+The specification's limit is 68 cycles. The testbench measures the worst case over all 16
+slot phases (section 11).
+
+The reassembler starts a stripe once plane 0's cell has fully arrived, its count is in the
+tile and an egress credit is held. It reads the planes in order, so plane p's cell is read
+4p cycles after plane 0's and is always complete by then.
+
+5. Memories
+===========
+
+All 36 macros are ASAP7 two-port register files with one write port and one read port. The
+read is registered: the address is taken at a rising edge and the word is valid after it.
+The project writes its own behavioral models of both macros, because the kit's models have
+the wrong ports. Their Liberty is typical-only, so their paths carry a 10% derate, and
+figures that rest on them are estimates.
+
+=========================  ======================  ========  =====  ======================================
+Use                        Macro                   Per tile  Total  Organization
+=========================  ======================  ========  =====  ======================================
+Input buffer               ``fakeregfile_128x64``  4         16     Two per input, 128 words of 128 bits,
+                                                                    four words per cell slot
+Output queue               ``fakeregfile_64x64``   4         16     Two per output, 64 words of 128 bits,
+                                                                    four stripe slots of four cells
+Count FIFO                 ``fakeregfile_64x64``   0         4      One per tile's output pair, 32 words
+                                                                    per output, one entry per stripe
+=========================  ======================  ========  =====  ======================================
+
+The input buffer address is cell_slot x 4 + beat. The output queue address is
+stripe_slot x 16 + plane x 4 + word. ``INGRESS_DEPTH`` sets the cell slots in use with the
+free list, link and credit logic. It may be 24 to 32 and is 32 (section 11.2). A cell slot
+is freed when the sender reads the cell's last word.
+
+Hazards of the memories are closed as follows.
+
+- A stripe slot of the output queue is released by ``slot_release`` after the stripe's
+  last word is read, not when its count is taken. While the egress stream waits for
+  credits a stripe can stay in its slot for any time, so the release follows the read.
+- The count of stripe s + 1 must be in the tile before the reassembler needs it. The count
+  FIFO is popped when a count is taken at the start of a stripe, and the spine keeps the
+  next two counts of each output in registers ahead of the macro. Two reports that meet at
+  one macro write port wait in a skid buffer.
+- The snapshot is older than the grant, so arrivals can complete a partial stripe between
+  the two. The input therefore takes the stripe as it stands when the grant reaches it and
+  reports its own count, which the spine pushes.
+
+6. Clocks and reset
+===================
+
+There is one clock, ``clk``, at 1.0 GHz. Scan shift runs the same clock at 200 MHz. The
+clock enters at the south-west corner of the die. The tile's clock pin is on its spine
+edge at the end nearest the die centre, so the four tile clock pins meet near the centre
+after mirroring, and one trunk from the corner to the centre feeds them and the spine.
+
+``rst_n`` is asynchronous at the top. ``reset_sync`` in the spine asserts the spine's reset
+at once and releases it two clocks later. A spine register carries it to each tile's
+synchronous ``rst_n``, and one tile register distributes it inside the tile. Every other
+flip-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+``fab_ready`` rises from a spine register once every tile has left reset. One cycle
+earlier the spine raises ``ready_early`` to every tile, so the tile's register of it rises
+on the same edge as ``fab_ready``. A tile returns ingress credits, counts egress credits,
+accepts ingress beats and sends egress beats only while that register is high. A reset of
+the fabric therefore drops every cell inside it and restarts both credit loops cleanly
+(Bargello-FAB interface, section 3).
+
+7. Modes and test
+=================
+
+The sign-off modes are given below.
+
+=========  ==========  ===========  =============
+Mode       Clock       ``scan_en``  ``test_mode``
+=========  ==========  ===========  =============
+``func``   1.0 GHz     0            0
+``shift``  200 MHz     1            1
+=========  ==========  ===========  =============
+
+Every flip-flop except the two of the reset synchronizer is a scan flop. Each tile has four
+chains and the spine four, so the top has 20. Chains are stitched by location after global
+placement, and no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG
+cells behind ``clock_gate``, with their test enable on ``scan_en``, on every register bank
+of 32 bits or more that has an enable (serializers, deserializers, port registers). The RTL
+carries the scan ports with their outputs tied low until insertion.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+In its own frame (R0) a tile has its port streams on the west edge, its spine ports on
+the east edge and its clock pin at the north end of the east edge. Port 0's slice is the
+southern half and port 1's the northern half. In each slice data flows west to east
+through the ingress port register, the input buffer macros and the four serializers, and
+east to west through the deserializers, the output queue macros and the reassembler.
+Stacked, a slice's four macros would need 67 um, so they stand side by side, each with its
+pins (all on the macro's west edge) facing the logic that uses them.
+
+The first outline follows from 52% utilization on about 3,000 um2 of standard cells and
+2,060 um2 of macros (four of 8.36 x 33.6 um and four of 8.36 x 28.0 um), which is
+9,730 um2, or about 88 um x 110 um. The outline is fixed at RTL freeze from the synthesized
+area. Tiles route on M1 to M6 and have their supply pins on M6.
+
+8.2 Top
+-------
+
+Tiles sit in a 2x2 array and face a vertical spine in the middle of the die. Tile t serves
+ports 2t and 2t + 1.
+
+==============  ============  ===========
+Tile            Ports         Orientation
+==============  ============  ===========
+``u_tile_0``    0, 1 (west)   R0
+``u_tile_1``    2, 3 (west)   MX
+``u_tile_2``    4, 5 (east)   MY
+``u_tile_3``    6, 7 (east)   R180
+==============  ============  ===========
+
+Any horizontal cut through the spine carries the 1,024 station outputs. The vertical
+signal layers M5 (48 nm pitch) and M7 (64 nm pitch) give 1,250 and 937 tracks across a
+60 um spine, 2,187 in all, so the station outputs take about 47% of them and leave room for
+the power straps and the router's layer adjustment. A 40 um spine gives only 1,458 tracks,
+too few once straps and adjustment are taken. The die is therefore about 246 um x 240 um.
+The station registers and output multiplexers of each tile sit in the quarter of the spine
+beside that tile, with that tile's count FIFO macro. The matcher sits at the die centre,
+equidistant from the four tiles' request and grant pins, and the register block at the
+south end. A channel of at most 10 um along the south edge carries the clock, reset,
+register port and scan from the south-west corner to the spine. The top routes signals on
+M1 to M7 and runs its power mesh on M7 to M9.
+
+9. Power
+========
+
+The static IR drop limit of 3% is split as 0.6% inside a tile and 2.4% at the top, because
+the drops of the two levels add. The sign-off analysis adds 3 mW per 128x64 macro and 2 mW
+per 64x64 macro to the Liberty power. The macros alone draw 88 mW, so the die runs at
+roughly 2 to 3 W/mm2 with the clock. The top's mesh is fed from pad-sized source areas on
+M9 on a pitch of 50 um or less for each rail, because single source points drop too much
+on the thin M9.
+
+10. Timing budgets
+==================
+
+The external delays of the top-level ports are those of the specification (Bargello-FAB
+interface, section 1), counted from the mean clock arrival at the port registers. The
+neighbouring registers outside the fabric are therefore assumed to see the same clock
+latency as the fabric's port registers (600 ps of insertion delay at most), and chip
+integration must keep the clock arrival of the ingress buffer and egress peer registers
+within the skew limit of 100 ps of that latency.
+
+The first tile budget is 650 ps of external delay on every spine-edge input and output,
+which leaves 350 ps inside the tile, where every spine-edge port is registered. The
+outer-edge budgets are the top's plus 50 ps for the top's port buffer and wire (ingress
+500 ps, egress 450 ps). The budget is revised once from the boundary slacks of the first
+flat run.
+
+11. Verification
+================
+
+11.1 Models
+-----------
+
+The ordering protocol is model-checked in Murphi before the RTL that implements it is
+trusted (Bargello-FAB protocol models). A reference model of the fabric in C++ gives the
+expectations that the testbench follows and settles the input buffer depth, the timeout
+reset value and the iteration counts (Bargello-FAB reference model).
+
+11.2 Input buffer depth and timeout
+-----------------------------------
+
+``INGRESS_DEPTH`` is 32 and the reset value of ``TIMEOUT`` is 16 slots until the reference
+model's study of section 11.1 sets them.
+
+11.3 Testbench
+--------------
+
+The self-checking testbench drives all eight ports with peer models that obey
+``fab_ready`` and the credit rules, and its scoreboard checks that every cell arrives
+exactly once, unchanged and in order per flow. Its runs are listed in the README.
