@@ -63,11 +63,14 @@ rising edge of ``clk`` after ``rst_n`` falls, stays low while ``rst_n`` is low, 
 at most 12 cycles after ``rst_n`` rises, once every tile has left reset. From outside the
 fabric, reset ends in the first cycle in which ``fab_ready`` is high.
 
-While ``fab_ready`` is low no port accepts a transfer. The fabric returns no ingress
-credit, drives no ``egrP_valid``, ignores ``ingP_valid``, ignores ``egrP_credit`` and
-ignores ``reg_req``, so no ``reg_ack`` is given. A reset drops every cell inside the
-fabric, sets every register to its reset value and clears every counter. Cells that were
-partly sent on an egress stream when ``fab_ready`` fell are incomplete and must be
+While ``fab_ready`` is low no port accepts a transfer. The fabric ignores
+``ingP_valid``, ``egrP_credit`` and ``reg_req``, so no ``reg_ack`` is given. It drives no ``egrP_valid`` and no ``ingP_credit`` while ``fab_ready`` is low, with one
+exception. At a reset the tiles' own copy of ``fab_ready`` falls one cycle after it, so
+``egrP_valid`` and ``ingP_credit`` can still be high in the first cycle after ``fab_ready``
+falls. The peers ignore both whenever ``fab_ready`` is low.
+
+A reset drops every cell inside the fabric, sets every register to its reset value and
+clears every counter. Cells that were partly sent on an egress stream when ``fab_ready`` fell are incomplete and must be
 discarded by the downstream peer. Both peers hold their credit counts at zero while
 ``fab_ready`` is low, so both credit loops restart cleanly when it rises. There is a single
 clock domain, so a reset of the fabric is the only reset.
