@@ -21,21 +21,60 @@
     "rtl/bargello_fab.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "bargello_tb",
-    "files": ["tb/bargello_tb.sv"],
+    "files": [
+      "tb/bargello_tb_pkg.sv",
+      "tb/bargello_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=race",
+      "+test=count",
+      "+test=trickle",
+      "+test=backpressure",
+      "+test=pattern",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/refmodel/fabric_model.cpp",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "bargello_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bargello_fab.tcl", "sdc": ["constraints/bargello_fab_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bargello_fab.tcl",
+    "sdc": [
+      "constraints/bargello_fab/clock_driver.sdc",
+      "constraints/bargello_fab/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -36,13 +36,22 @@
       "rtl/spine_regs.sv",
       "rtl/fab_spine.sv",
       "rtl/bargello_fab.sv",
+      "tb/bargello_tb_pkg.sv",
       "tb/bargello_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=race",
+      "+test=count",
+      "+test=trickle",
+      "+test=backpressure",
+      "+test=pattern",
+      "+test=registers"
     ],
     "instance": "dut.u_tile_0"
   },
@@ -56,7 +65,8 @@
   "flow": {
     "config": "flow/bargello_tile.tcl",
     "sdc": [
-      "constraints/bargello_tile_func.sdc"
+      "constraints/bargello_tile/clock_driver.sdc",
+      "constraints/bargello_tile/func.sdc"
     ]
   },
   "goal": {

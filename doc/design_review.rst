@@ -69,7 +69,7 @@ The findings are listed below in the order they were raised.
      - Pop when the count is taken at the start of a stripe. The spine keeps each output's
        next two counts in registers, and a skid buffer takes two reports that meet at one
        write port.
-     - ``test=countfifo`` with counts 1 then 4 and 4 then 1 to outputs 2 and 3. RTL
+     - ``test=count`` with counts 1 then 4 and 4 then 1 to outputs 2 and 3. RTL
        assertion on the count's arrival against the end of plane 0's cell.
    * - R6
      - A 40 um spine gives 1,458 tracks on M5 and M7, about 920 after straps and layer

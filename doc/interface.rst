@@ -65,9 +65,9 @@ fabric, reset ends in the first cycle in which ``fab_ready`` is high.
 
 While ``fab_ready`` is low no port accepts a transfer. The fabric ignores
 ``ingP_valid``, ``egrP_credit`` and ``reg_req``, so no ``reg_ack`` is given. It drives no ``egrP_valid`` and no ``ingP_credit`` while ``fab_ready`` is low, with one
-exception. At a reset the tiles' own copy of ``fab_ready`` falls one cycle after it, so
-``egrP_valid`` and ``ingP_credit`` can still be high in the first cycle after ``fab_ready``
-falls. The peers ignore both whenever ``fab_ready`` is low.
+exception. At a reset the tiles' own copy of ``fab_ready`` falls one cycle after it and
+their registered outputs follow a cycle later, so ``egrP_valid`` and ``ingP_credit`` can
+still be high in the first two cycles after ``fab_ready`` falls. The peers ignore both whenever ``fab_ready`` is low.
 
 A reset drops every cell inside the fabric, sets every register to its reset value and
 clears every counter. Cells that were partly sent on an egress stream when ``fab_ready`` fell are incomplete and must be

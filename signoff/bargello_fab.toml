@@ -13,11 +13,11 @@ gds   = "build/flow/bargello_fab/final.gds"
 # modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/bargello_fab_func.sdc"]
+sdc  = ["constraints/bargello_fab/clock_driver.sdc", "constraints/bargello_fab/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/bargello_fab_shift.sdc"]
+sdc  = ["constraints/bargello_fab/clock_driver.sdc", "constraints/bargello_fab/shift.sdc"]
 
 # macros
 [[macro]]

@@ -12,11 +12,11 @@ gds   = "build/flow/bargello_tile/final.gds"
 # modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/bargello_tile_func.sdc"]
+sdc  = ["constraints/bargello_tile/clock_driver.sdc", "constraints/bargello_tile/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/bargello_tile_shift.sdc"]
+sdc  = ["constraints/bargello_tile/clock_driver.sdc", "constraints/bargello_tile/shift.sdc"]
 
 # macros
 [[macro]]

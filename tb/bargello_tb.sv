@@ -1,0 +1,1170 @@
+// ============================================================================
+// bargello_tb.sv  Self-checking top-level testbench
+// ============================================================================
+`timescale 1ns / 1ps
+
+module bargello_tb;
+
+  import bargello_tb_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int          READY_LIMIT   = 12;
+  localparam logic [31:0] FABRIC_ID     = 32'h4246_0001;
+  localparam logic [31:0] TIMEOUT_RESET = 32'd16;
+
+  // register map
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_TIMEOUT       = 12'h004;
+  localparam logic [11:0] ADDR_SLOTS         = 12'h010;
+  localparam logic [11:0] ADDR_MATCH_AGED    = 12'h014;
+  localparam logic [11:0] ADDR_MATCH_FULL    = 12'h018;
+  localparam logic [11:0] ADDR_MATCH_PARTIAL = 12'h01C;
+  localparam logic [11:0] ADDR_CELLS_IN      = 12'h100;
+  localparam logic [11:0] ADDR_CELLS_OUT     = 12'h140;
+
+  // ==========================================================================
+  // Fabric ports
+  // ==========================================================================
+  logic                    clk;
+  logic                    rst_n;
+  logic                    fab_ready;
+
+  logic [PORTS-1:0]        ing_valid;
+  logic [PORTS-1:0]        ing_sop;
+  logic [PORTS-1:0][127:0] ing_data;
+  logic [PORTS-1:0]        ing_credit;
+
+  logic [PORTS-1:0]        egr_valid;
+  logic [PORTS-1:0]        egr_sop;
+  logic [PORTS-1:0][127:0] egr_data;
+  logic [PORTS-1:0]        egr_credit;
+
+  logic                    reg_req;
+  logic                    reg_we;
+  logic [11:0]             reg_addr;
+  logic [31:0]             reg_wdata;
+  logic                    reg_ack;
+  logic [31:0]             reg_rdata;
+
+  logic                    scan_en;
+  logic                    test_mode;
+  logic [19:0]             scan_in;
+  logic [19:0]             scan_out;
+
+  bargello_fab dut (
+    .ing0_valid    (ing_valid[0]),
+    .ing0_sop      (ing_sop[0]),
+    .ing0_data     (ing_data[0]),
+    .ing0_credit   (ing_credit[0]),
+    .ing1_valid    (ing_valid[1]),
+    .ing1_sop      (ing_sop[1]),
+    .ing1_data     (ing_data[1]),
+    .ing1_credit   (ing_credit[1]),
+    .ing2_valid    (ing_valid[2]),
+    .ing2_sop      (ing_sop[2]),
+    .ing2_data     (ing_data[2]),
+    .ing2_credit   (ing_credit[2]),
+    .ing3_valid    (ing_valid[3]),
+    .ing3_sop      (ing_sop[3]),
+    .ing3_data     (ing_data[3]),
+    .ing3_credit   (ing_credit[3]),
+    .ing4_valid    (ing_valid[4]),
+    .ing4_sop      (ing_sop[4]),
+    .ing4_data     (ing_data[4]),
+    .ing4_credit   (ing_credit[4]),
+    .ing5_valid    (ing_valid[5]),
+    .ing5_sop      (ing_sop[5]),
+    .ing5_data     (ing_data[5]),
+    .ing5_credit   (ing_credit[5]),
+    .ing6_valid    (ing_valid[6]),
+    .ing6_sop      (ing_sop[6]),
+    .ing6_data     (ing_data[6]),
+    .ing6_credit   (ing_credit[6]),
+    .ing7_valid    (ing_valid[7]),
+    .ing7_sop      (ing_sop[7]),
+    .ing7_data     (ing_data[7]),
+    .ing7_credit   (ing_credit[7]),
+    .egr0_valid    (egr_valid[0]),
+    .egr0_sop      (egr_sop[0]),
+    .egr0_data     (egr_data[0]),
+    .egr0_credit   (egr_credit[0]),
+    .egr1_valid    (egr_valid[1]),
+    .egr1_sop      (egr_sop[1]),
+    .egr1_data     (egr_data[1]),
+    .egr1_credit   (egr_credit[1]),
+    .egr2_valid    (egr_valid[2]),
+    .egr2_sop      (egr_sop[2]),
+    .egr2_data     (egr_data[2]),
+    .egr2_credit   (egr_credit[2]),
+    .egr3_valid    (egr_valid[3]),
+    .egr3_sop      (egr_sop[3]),
+    .egr3_data     (egr_data[3]),
+    .egr3_credit   (egr_credit[3]),
+    .egr4_valid    (egr_valid[4]),
+    .egr4_sop      (egr_sop[4]),
+    .egr4_data     (egr_data[4]),
+    .egr4_credit   (egr_credit[4]),
+    .egr5_valid    (egr_valid[5]),
+    .egr5_sop      (egr_sop[5]),
+    .egr5_data     (egr_data[5]),
+    .egr5_credit   (egr_credit[5]),
+    .egr6_valid    (egr_valid[6]),
+    .egr6_sop      (egr_sop[6]),
+    .egr6_data     (egr_data[6]),
+    .egr6_credit   (egr_credit[6]),
+    .egr7_valid    (egr_valid[7]),
+    .egr7_sop      (egr_sop[7]),
+    .egr7_data     (egr_data[7]),
+    .egr7_credit   (egr_credit[7]),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fab_ready     (fab_ready),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  int          cycle;
+  int          cycle_limit;
+  bit          armed;
+  bit          checking;
+  bit          ready;
+  bit          ready_before;
+  int          ready_rise_cycle;
+  int          reset_fall_cycle;
+  int          reset_rise_cycle;
+  bit          ready_late_reported;
+  int          progress_bound;
+  bit          progress_reported [PORTS];
+  bit          bus_noise;
+  event        cycle_done;
+
+  scoreboard   board;
+  ingress_peer ingress [PORTS];
+  egress_peer  egress  [PORTS];
+
+  // register port
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    bit          while_down;
+  } reg_command_t;
+
+  reg_command_t reg_commands  [$];
+  logic [31:0]  reg_results   [$];
+  int           reg_issued_at [$];
+  int           reg_submitted;
+  int           reg_finished;
+  int           reg_last_issue;
+  int           reg_due;
+  bit           reg_taken_last;
+  bit           reg_taken_earlier;
+
+  function automatic void fail(string text);
+    bench_log::fail(text);
+  endfunction
+
+  function automatic cell_t offer(int source, int destination, int release_cycle);
+    cell_t cell_bits;
+    cell_bits = cell_tools::make(source, destination);
+    ingress[source].offer(cell_bits, release_cycle);
+    return cell_bits;
+  endfunction
+
+  function automatic void offer_cells(int source, int destination, int count, int release_cycle);
+    for (int k = 0; k < count; k++) begin
+      void'(offer(source, destination, release_cycle));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+  // The acknowledge is due exactly two cycles after a request taken while
+  // fab_ready is high, and reg_rdata is zero in every other cycle.
+  function automatic void watch_registers();
+    bit expected;
+    expected = reg_taken_earlier && ready;
+    if (checking) begin
+      if (reg_ack != expected) begin
+        fail($sformatf("reg_ack is %0d, expected %0d (request two cycles earlier: %0d, fab_ready %0d)",
+                       reg_ack, expected, reg_taken_earlier, ready));
+      end
+      if (!reg_ack && reg_rdata != '0) begin
+        fail($sformatf("reg_rdata is %08h without reg_ack", reg_rdata));
+      end
+    end
+    if (reg_due == cycle) begin
+      reg_results.push_back(reg_rdata);
+      reg_finished++;
+      reg_due = -1;
+    end
+  endfunction
+
+  function automatic void drive_registers();
+    reg_command_t command;
+    reg_req   = 1'b0;
+    reg_we    = bus_noise ? cell_tools::chance(50) : 1'b0;
+    reg_addr  = bus_noise ? 12'($urandom()) : '0;
+    reg_wdata = bus_noise ? $urandom() : '0;
+    if (armed && reg_commands.size() != 0 && cycle >= reg_last_issue + 2) begin
+      command = reg_commands[0];
+      if (command.while_down ? !ready : ready) begin
+        void'(reg_commands.pop_front());
+        reg_req        = 1'b1;
+        reg_we         = command.write;
+        reg_addr       = command.addr;
+        reg_wdata      = command.write ? command.wdata : reg_wdata;
+        reg_last_issue = cycle;
+        reg_due        = cycle + 2;
+        reg_issued_at.push_back(cycle);
+      end
+    end
+    reg_taken_earlier = reg_taken_last;
+    reg_taken_last = reg_req && ready;
+  endfunction
+
+  // ==========================================================================
+  // Reset and progress
+  // ==========================================================================
+  function automatic void watch_ready();
+    bit reset_low;
+    reset_low = reset_fall_cycle >= 0 && cycle > reset_fall_cycle
+                && (reset_rise_cycle < reset_fall_cycle || cycle <= reset_rise_cycle);
+    if (checking && reset_low && ready) begin
+      fail("fab_ready high while rst_n is low");
+    end
+    if (checking && !ready && !ready_late_reported && reset_rise_cycle > reset_fall_cycle
+        && cycle > reset_rise_cycle + READY_LIMIT) begin
+      fail($sformatf("fab_ready still low %0d cycles after rst_n rose", cycle - reset_rise_cycle));
+      ready_late_reported = 1'b1;
+    end
+    if (ready && !ready_before) begin
+      ready_rise_cycle = cycle;
+    end
+    if (!ready && ready_before) begin
+      board.forget();
+    end
+  endfunction
+
+  function automatic void watch_progress();
+    if (progress_bound <= 0) begin
+      return;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!progress_reported[p] && board.outstanding_in[p] > 0 && cycle - board.last_progress[p] > progress_bound) begin
+        fail($sformatf("input %0d: no cell delivered for %0d cycles with %0d waiting",
+                       p, cycle - board.last_progress[p], board.outstanding_in[p]));
+        progress_reported[p] = 1'b1;
+      end
+      if (!progress_reported[p] && ingress[p].stall_run > progress_bound) begin
+        fail($sformatf("input %0d: stalled for %0d cycles", p, ingress[p].stall_run));
+        progress_reported[p] = 1'b1;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cycle process
+  // ==========================================================================
+  // Everything is sampled and driven at the falling edge, so the fabric sees
+  // each input for a whole cycle and the bench reads settled outputs in RTL
+  // and in zero-delay netlists alike.
+  always @(negedge clk) begin
+    logic  valid;
+    logic  sop;
+    beat_t data;
+    cycle++;
+    bench_log::cycle = cycle;
+    ready = fab_ready;
+    if (armed) begin
+      watch_ready();
+      if (checking) begin
+        for (int p = 0; p < PORTS; p++) begin
+          egress[p].watch(ready, egr_valid[p], egr_sop[p], egr_data[p]);
+        end
+        watch_progress();
+      end
+      watch_registers();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].step(armed, ready, checking, ready && !ready_before, ing_credit[p], valid, sop, data);
+      ing_valid[p]  = valid;
+      ing_sop[p]    = sop;
+      ing_data[p]   = data;
+      egr_credit[p] = egress[p].drive(armed, ready);
+    end
+    drive_registers();
+    ready_before = ready;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      bench_log::finish_fail();
+    end
+    -> cycle_done;
+  end
+
+  // ==========================================================================
+  // Bench tasks
+  // ==========================================================================
+  task automatic tick(int count = 1);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) begin
+      tick();
+    end
+  endtask
+
+  function automatic bit peers_busy();
+    for (int p = 0; p < PORTS; p++) begin
+      if (ingress[p].busy()) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_stalls();
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].clear_stalls();
+    end
+  endfunction
+
+  function automatic int total_stalls();
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total += ingress[p].stalls;
+    end
+    return total;
+  endfunction
+
+  task automatic drain(int limit);
+    int start;
+    start = cycle;
+    while ((board.outstanding != 0 || peers_busy()) && cycle - start < limit) begin
+      tick();
+    end
+    if (board.outstanding != 0) begin
+      board.report_missing(4);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ingress[p].queue.size() != 0) begin
+        fail($sformatf("input %0d: %0d cells never sent, %0d credits held",
+                       p, ingress[p].queue.size(), ingress[p].credits));
+      end
+    end
+  endtask
+
+  // uniform random destinations, one cell every spacing cycles on each port
+  task automatic uniform_traffic(int stop, int spacing);
+    int next_time [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      next_time[p] = cycle + 1 + $urandom_range(spacing - 1);
+    end
+    while (cycle < stop) begin
+      for (int p = 0; p < PORTS; p++) begin
+        while (next_time[p] <= cycle + 1) begin
+          void'(offer(p, $urandom_range(PORTS - 1), next_time[p]));
+          next_time[p] += spacing;
+        end
+      end
+      tick();
+    end
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  function automatic int reg_submit(bit write, logic [11:0] addr, logic [31:0] wdata, bit while_down = 1'b0);
+    reg_command_t command;
+    command.write      = write;
+    command.addr       = addr;
+    command.wdata      = wdata;
+    command.while_down = while_down;
+    reg_commands.push_back(command);
+    reg_submitted++;
+    return reg_submitted - 1;
+  endfunction
+
+  task automatic reg_wait(int id);
+    while (reg_finished <= id) begin
+      tick();
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    int id;
+    id = reg_submit(1'b0, addr, '0);
+    reg_wait(id);
+    data = reg_results[id];
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    int id;
+    id = reg_submit(1'b1, addr, data);
+    reg_wait(id);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data != expected) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic check_counters();
+    int id_in  [PORTS];
+    int id_out [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      id_in[p]  = reg_submit(1'b0, ADDR_CELLS_IN + 12'(4 * p), '0);
+      id_out[p] = reg_submit(1'b0, ADDR_CELLS_OUT + 12'(4 * p), '0);
+    end
+    reg_wait(reg_submitted - 1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (reg_results[id_in[p]] != board.accepted_in[p]) begin
+        fail($sformatf("CELLS_IN[%0d] reads %0d, %0d cells accepted since reset",
+                       p, reg_results[id_in[p]], board.accepted_in[p]));
+      end
+      if (reg_results[id_out[p]] != board.delivered_out[p]) begin
+        fail($sformatf("CELLS_OUT[%0d] reads %0d, %0d cells delivered since reset",
+                       p, reg_results[id_out[p]], board.delivered_out[p]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+  // rst_n moves late in a cycle, away from both clock edges.
+  task automatic assert_reset();
+    tick();
+    #(period_ns * 0.3);
+    rst_n            = 1'b0;
+    reset_fall_cycle = cycle;
+  endtask
+
+  task automatic release_reset();
+    tick();
+    #(period_ns * 0.3);
+    rst_n               = 1'b1;
+    reset_rise_cycle    = cycle;
+    ready_late_reported = 1'b0;
+  endtask
+
+  task automatic wait_ready();
+    int start;
+    start = cycle;
+    while (!ready) begin
+      if (cycle - start > 4 * READY_LIMIT) begin
+        fail("fab_ready never rose after reset");
+        bench_log::finish_fail();
+      end
+      tick();
+    end
+  endtask
+
+  // Outputs are judged only once reset has acted, since netlist runs start
+  // from random state.
+  task automatic power_up();
+    tick(2);
+    assert_reset();
+    tick(3);
+    armed = 1'b1;
+    board.forget();
+    tick(5);
+    checking = 1'b1;
+    void'(reg_submit(1'b0, ADDR_ID, '0, 1'b1));
+    tick(12);
+    release_reset();
+    wait_ready();
+    tick(2);
+  endtask
+
+  task automatic finish_run(int limit);
+    logic [31:0] matched;
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].release_kept(0);
+    end
+    drain(limit);
+    tick(80);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ingress[p].credits != INGRESS_DEPTH) begin
+        fail($sformatf("input %0d holds %0d credits with the fabric empty, expected %0d",
+                       p, ingress[p].credits, INGRESS_DEPTH));
+      end
+    end
+    check_counters();
+    read_match(matched);
+    $display("FIGURE cycles %0d", cycle);
+    if (bench_log::errors != 0 || bench_log::finished) begin
+      bench_log::finish_fail();
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Workload at 90% of line rate
+  // ==========================================================================
+  task automatic test_workload();
+    int  stalls;
+    real gbps;
+    board.window_start = cycle + 2001;
+    board.window_end   = board.window_start + 10000;
+    clear_stalls();
+    uniform_traffic(board.window_end, 5);
+    drain(3000);
+    stalls = total_stalls();
+    gbps   = real'(board.window_cells) * PAYLOAD_BYTES * 8.0
+             / (real'(board.window_end - board.window_start) * period_ns);
+    $display("workload: %0d cells delivered in a window of %0d cycles, longest wait %0d cycles",
+             board.window_cells, board.window_end - board.window_start, board.wait_longest);
+    $display("FIGURE throughput_gbps %.1f", gbps);
+    $display("FIGURE ingress_stall_cycles %0d", stalls);
+  endtask
+
+  // ==========================================================================
+  // Stripe latency at every slot phase
+  // ==========================================================================
+  // Trials are 161 cycles apart, so each starts one slot phase later than the
+  // one before, into a fabric that is empty again.
+  task automatic test_latency();
+    cell_t cells [4];
+    int    start;
+    int    source;
+    int    destination;
+    int    latency;
+    int    last_latency;
+    int    worst;
+    int    worst_last;
+    board.keep_times = 1'b1;
+    worst            = -1000;
+    worst_last       = -1000;
+    start            = cycle + 16;
+    for (int k = 0; k < 16; k++) begin
+      source      = k % PORTS;
+      destination = (3 * k + 5) % PORTS;
+      wait_until(start - 1);
+      if (board.outstanding != 0) begin
+        fail($sformatf("latency trial %0d: fabric not empty at the start", k));
+      end
+      for (int c = 0; c < 4; c++) begin
+        cells[c] = offer(source, destination, start);
+      end
+      while (!board.start_cycle_of.exists(cell_tools::tag_of(cells[3])) && cycle < start + 150) begin
+        tick();
+      end
+      if (!board.start_cycle_of.exists(cell_tools::tag_of(cells[3]))) begin
+        fail($sformatf("latency trial %0d: stripe not delivered within 150 cycles", k));
+      end else begin
+        latency      = board.start_cycle_of[cell_tools::tag_of(cells[0])]
+                       - board.accept_cycle_of[cell_tools::tag_of(cells[3])];
+        last_latency = board.start_cycle_of[cell_tools::tag_of(cells[3])]
+                       - board.accept_cycle_of[cell_tools::tag_of(cells[3])];
+        $display("latency trial %2d: input %0d to output %0d, last ingress beat in cycle %0d, first egress beat %0d cycles later, last cell %0d",
+                 k, source, destination, board.accept_cycle_of[cell_tools::tag_of(cells[3])], latency, last_latency);
+        if (latency > worst) begin
+          worst = latency;
+        end
+        if (last_latency > worst_last) begin
+          worst_last = last_latency;
+        end
+      end
+      start += 161;
+    end
+    $display("FIGURE stripe_latency_cycles %0d", worst);
+    $display("FIGURE stripe_last_cell_cycles %0d", worst_last);
+  endtask
+
+  // ==========================================================================
+  // Reset in mid-traffic
+  // ==========================================================================
+  task automatic test_reset();
+    int id_timeout;
+    int id_slots;
+    int start;
+    bit waiting;
+
+    // the egress peers' small pools and slow returns fill the fabric
+    reg_write(ADDR_TIMEOUT, 32'd5);
+    reg_expect(ADDR_TIMEOUT, 32'd5, "TIMEOUT before reset");
+    uniform_traffic(cycle + 1500, 5);
+
+    // reset while the peers, which are not reset, push junk
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].clear_queue();
+      ingress[p].junk_while_down = 1'b1;
+      egress[p].junk_while_down  = 1'b1;
+    end
+    assert_reset();
+    $display("reset: rst_n falls late in cycle %0d with %0d cells inside the fabric", reset_fall_cycle, board.outstanding);
+    void'(reg_submit(1'b0, ADDR_ID, '0, 1'b1));
+    tick(4);
+    if (board.outstanding != 0) begin
+      fail("bench: scoreboard not cleared when fab_ready fell");
+    end
+
+    // After reset each output gets four credits, one in each of the first
+    // four cycles with fab_ready high, and five cells, so the fifth must wait.
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].pool         = 4;
+      egress[p].delay        = 4;
+      egress[p].hold_returns = 1'b1;
+      for (int k = 0; k < 5; k++) begin
+        void'(offer(p, (p + k) % PORTS, cycle + 1));
+      end
+    end
+    id_timeout = reg_submit(1'b0, ADDR_TIMEOUT, '0);
+    id_slots   = reg_submit(1'b0, ADDR_SLOTS, '0);
+    tick(16);
+    release_reset();
+    wait_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].junk_while_down = 1'b0;
+      egress[p].junk_while_down  = 1'b0;
+    end
+    reg_wait(id_slots);
+
+    // first access and first credits
+    if (reg_issued_at[id_timeout] != ready_rise_cycle) begin
+      fail($sformatf("bench: first register request in cycle %0d, fab_ready rose in %0d",
+                     reg_issued_at[id_timeout], ready_rise_cycle));
+    end
+    if (reg_results[id_timeout] != TIMEOUT_RESET) begin
+      fail($sformatf("TIMEOUT reads %0d in the first cycle after reset, expected %0d",
+                     reg_results[id_timeout], TIMEOUT_RESET));
+    end
+    if (reg_results[id_slots] > 2) begin
+      fail($sformatf("SLOTS reads %0d two cycles after reset", reg_results[id_slots]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (egress[p].pulse_log.size() <= k || egress[p].pulse_log[k] != ready_rise_cycle + k) begin
+          fail($sformatf("bench: output %0d credit pulse %0d not in cycle %0d", p, k, ready_rise_cycle + k));
+        end
+      end
+    end
+
+    // every one of the four credits must count
+    start   = cycle;
+    waiting = 1'b1;
+    while (waiting && cycle - start < 1000) begin
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (board.delivered_out[p] < 4) begin
+          waiting = 1'b1;
+        end
+      end
+      tick();
+    end
+    tick(300);
+    for (int p = 0; p < PORTS; p++) begin
+      if (board.delivered_out[p] != 4) begin
+        fail($sformatf("output %0d: %0d cells delivered on the four credits of the first four cycles after reset",
+                       p, board.delivered_out[p]));
+      end
+    end
+
+    // normal credit loop and traffic after reset
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].release_kept(12);
+      egress[p].pool = 16;
+    end
+    uniform_traffic(cycle + 1500, 5);
+  endtask
+
+  // ==========================================================================
+  // Arrival racing the take of a partial stripe
+  // ==========================================================================
+  // Each lane sends cells A and B, then C, D and E after a gap that sweeps
+  // 0 to 39 cycles. Rounds are 113 cycles apart, so the slot phase moves by
+  // one each round, and over 80 rounds the eight lanes cover every pair of
+  // phase and gap.
+  task automatic test_race();
+    int round_start;
+    int destination;
+    int gap;
+    int stream_next [PORTS];
+
+    reg_write(ADDR_TIMEOUT, 32'd1);
+
+    // idle fabric, eight lanes
+    round_start = cycle + 8;
+    for (int r = 0; r < 80; r++) begin
+      for (int s = 0; s < PORTS; s++) begin
+        destination = (s + 1 + r % 7) % PORTS;
+        gap         = (r + 11 * s) % 40;
+        offer_cells(s, destination, 2, round_start);
+        offer_cells(s, destination, 3, round_start + 8 + gap);
+      end
+      round_start += 113;
+      wait_until(round_start - 2);
+    end
+    drain(2000);
+
+    // inputs 4 to 7 keep outputs 4 to 7 busy, so the lanes' stripes age
+    for (int p = 4; p < PORTS; p++) begin
+      stream_next[p] = cycle + 1 + p;
+    end
+    round_start = cycle + 8;
+    for (int r = 0; r < 40; r++) begin
+      for (int s = 0; s < 4; s++) begin
+        destination = 4 + (s + r) % 4;
+        gap         = (3 * r + 11 * s) % 40;
+        offer_cells(s, destination, 2, round_start);
+        offer_cells(s, destination, 3, round_start + 8 + gap);
+      end
+      round_start += 113;
+      while (cycle < round_start - 2) begin
+        for (int p = 4; p < PORTS; p++) begin
+          while (stream_next[p] <= cycle + 1) begin
+            void'(offer(p, p, stream_next[p]));
+            stream_next[p] += 5;
+          end
+        end
+        tick();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Count FIFO of outputs 2 and 3
+  // ==========================================================================
+  // Outputs 2 and 3 share one count FIFO macro. Each trial sends a short
+  // stripe and a full stripe to each of them in opposite orders, sweeping
+  // the slot phase, the spacing and the short stripe's count. In half the
+  // trials inputs 4 and 5 stream to outputs 2 and 3, so short stripes wait
+  // to age instead of taking the partial pass.
+  task automatic test_count();
+    int start;
+    int short_count;
+    int spacing;
+    bit mirror;
+    bit busy;
+    int stream_next [PORTS];
+
+    reg_write(ADDR_TIMEOUT, 32'd1);
+    start = cycle + 8;
+    for (int k = 0; k < 64; k++) begin
+      short_count = 1 + k % 3;
+      mirror      = ((k / 16) % 2) != 0;
+      spacing     = 8 * ((k / 32) % 2);
+      busy        = ((k / 8) % 2) != 0;
+      if (!mirror) begin
+        offer_cells(0, 2, short_count, start);
+        offer_cells(1, 2, 4, start + 4 * short_count + spacing);
+        offer_cells(2, 3, 4, start);
+        offer_cells(3, 3, short_count, start + 16 + spacing);
+      end else begin
+        offer_cells(1, 2, 4, start);
+        offer_cells(0, 2, short_count, start + 16 + spacing);
+        offer_cells(3, 3, short_count, start);
+        offer_cells(2, 3, 4, start + 4 * short_count + spacing);
+      end
+      stream_next[4] = start;
+      stream_next[5] = start + 3;
+      start += 129;
+      while (cycle < start - 2) begin
+        for (int p = 4; p < 6; p++) begin
+          while (busy && stream_next[p] <= cycle + 1 && stream_next[p] < start - 40) begin
+            void'(offer(p, p - 2, stream_next[p]));
+            stream_next[p] += 6;
+          end
+        end
+        tick();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Aged trickle against full stripes
+  // ==========================================================================
+  // Bound on any cell's wait: timeout + 1 slots to age, then at most eight
+  // stripes at or ahead of it in its flow, each matched within one round of
+  // the aged round robin over eight inputs (eight slots), and four slots for
+  // snapshot, grant, link and egress, so 16 x (timeout + 69) cycles.
+  task automatic test_trickle();
+    int timeouts      [3];
+    int lengths       [3];
+    int trickle_input [7];
+    int next_trickle  [7];
+    int effective;
+    int stop;
+
+    timeouts      = '{0, 1, 255};
+    lengths       = '{2000, 2000, 6000};
+    trickle_input = '{0, 2, 3, 4, 5, 6, 7};
+    for (int phase = 0; phase < 3; phase++) begin
+      reg_write(ADDR_TIMEOUT, timeouts[phase]);
+      effective = (timeouts[phase] == 0) ? 1 : timeouts[phase];
+      reg_expect(ADDR_TIMEOUT, effective, "TIMEOUT after write");
+      board.wait_bound   = SLOT_CYCLES * (effective + 69);
+      board.wait_longest = 0;
+      progress_bound     = board.wait_bound;
+      clear_stalls();
+      stop = cycle + 4 + lengths[phase];
+      for (int j = 0; j < 7; j++) begin
+        next_trickle[j] = cycle + 4 + SLOT_CYCLES * j;
+      end
+      while (cycle < stop) begin
+        for (int j = 0; j < 7; j++) begin
+          if (next_trickle[j] <= cycle + 1) begin
+            void'(offer(trickle_input[j], 3, next_trickle[j]));
+            next_trickle[j] += 7 * SLOT_CYCLES;
+          end
+        end
+        while (ingress[1].queue.size() < 2) begin
+          void'(offer(1, 3, cycle + 1));
+        end
+        tick();
+      end
+      drain(board.wait_bound + 2000);
+      $display("trickle at TIMEOUT %0d: longest wait %0d cycles against a bound of %0d, longest stall of input 1 %0d cycles",
+               timeouts[phase], board.wait_longest, board.wait_bound, ingress[1].stall_longest);
+      $display("FIGURE r4_wait_cycles_timeout%0d %0d", timeouts[phase], board.wait_longest);
+    end
+    board.wait_bound = 0;
+    progress_bound   = 0;
+  endtask
+
+  // ==========================================================================
+  // Egress back-pressure
+  // ==========================================================================
+  // The peers return only their first pool of one to four credits, so each
+  // output stalls inside a stripe while six stripes wait for it. Then they
+  // return one credit at a time.
+  task automatic test_backpressure();
+    int next_time [PORTS];
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        offer_cells(p, (p + 1 + k) % PORTS, 4, cycle + 1);
+      end
+    end
+    tick(500);
+    for (int p = 0; p < PORTS; p++) begin
+      if (board.delivered_out[p] != egress[p].pool) begin
+        fail($sformatf("output %0d: %0d cells delivered on %0d credits", p, board.delivered_out[p], egress[p].pool));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].gap   = 17 + 2 * p;
+      egress[p].delay = 0;
+      egress[p].release_kept(0);
+    end
+    drain(3000);
+
+    // all inputs to output 2 on every other cell, with random return delays
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].gap    = 0;
+      egress[p].delay  = 2;
+      egress[p].jitter = 12;
+      egress[p].owed  += 8 - egress[p].pool;
+      egress[p].pool   = 8;
+      next_time[p]     = cycle + 1 + p % 5;
+    end
+    for (int k = 0; k < 80; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(offer(p, (k % 2 == 0) ? 2 : $urandom_range(PORTS - 1), next_time[p]));
+        next_time[p] += 5;
+      end
+    end
+    drain(4000);
+
+    // The egress credit count holds 255, so output 6 takes 255 cells on
+    // credits given in advance and returns none until all have left.
+    egress[6].owed        += 255 - egress[6].pool;
+    egress[6].pool         = 255;
+    tick(260);
+    egress[6].hold_returns = 1'b1;
+    for (int k = 0; k < 255; k++) begin
+      void'(offer(k % PORTS, 6, cycle + 1));
+    end
+    drain(2000);
+    egress[6].release_kept(0);
+  endtask
+
+  // ==========================================================================
+  // Repeating destination pattern 0 to 7
+  // ==========================================================================
+  task automatic pattern_traffic(int length, bit staggered);
+    int start;
+    start = cycle + 1;
+    for (int k = 0; k < length / 5; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(offer(p, staggered ? (p + k) % PORTS : k % PORTS, start + 5 * k));
+      end
+    end
+    wait_until(start + length);
+  endtask
+
+  task automatic test_pattern();
+    int staggered;
+    int aligned;
+    clear_stalls();
+    pattern_traffic(4000, 1'b1);
+    drain(2000);
+    staggered = total_stalls();
+    clear_stalls();
+    pattern_traffic(4000, 1'b0);
+    drain(2000);
+    aligned = total_stalls();
+    $display("pattern: %0d stall cycles with inputs staggered, %0d with inputs aligned", staggered, aligned);
+    $display("FIGURE r1_stall_cycles %0d", staggered + aligned);
+  endtask
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+  task automatic write_then_read(logic [11:0] addr, logic [31:0] data, logic [31:0] expected);
+    int id_write;
+    int id_read;
+    id_write = reg_submit(1'b1, addr, data);
+    id_read  = reg_submit(1'b0, addr, '0);
+    reg_wait(id_read);
+    if (reg_issued_at[id_read] != reg_issued_at[id_write] + 2) begin
+      fail("bench: read not issued in the acknowledge cycle of the write");
+    end
+    if (reg_results[id_read] != expected) begin
+      fail($sformatf("register %03h reads %08h after a write of %08h, expected %08h",
+                     addr, reg_results[id_read], data, expected));
+    end
+  endtask
+
+  task automatic read_match(output logic [31:0] total);
+    logic [31:0] aged;
+    logic [31:0] full;
+    logic [31:0] partial;
+    reg_read(ADDR_MATCH_AGED, aged);
+    reg_read(ADDR_MATCH_FULL, full);
+    reg_read(ADDR_MATCH_PARTIAL, partial);
+    $display("stripes matched: %0d aged, %0d full, %0d partial", aged, full, partial);
+    total = aged + full + partial;
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped  [24];
+    logic [11:0] read_only [7];
+    logic [31:0] snapshot  [7];
+    logic [31:0] timeout_value [4];
+    logic [31:0] value;
+    logic [31:0] slots_first;
+    logic [31:0] slots_second;
+    logic [31:0] match_before;
+    logic [31:0] match_after;
+    int          id_first;
+    int          id_second;
+    int          elapsed;
+    int          stripes_before;
+    int          burst_start;
+    int          next_time  [PORTS];
+    int          id_timeout [4];
+    int          id_cells   [$];
+
+    unmapped  = '{12'h002, 12'h005, 12'h008, 12'h00C, 12'h020, 12'h024, 12'h028, 12'h02C,
+                  12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h080, 12'h0FC, 12'h101,
+                  12'h120, 12'h13C, 12'h142, 12'h160, 12'h200, 12'h404, 12'h800, 12'hFFC};
+    read_only = '{ADDR_ID, ADDR_SLOTS, ADDR_MATCH_AGED, ADDR_MATCH_FULL, ADDR_MATCH_PARTIAL,
+                  ADDR_CELLS_IN + 12'd12, ADDR_CELLS_OUT + 12'd20};
+
+    // identity and timeout
+    reg_expect(ADDR_ID, FABRIC_ID, "ID");
+    reg_expect(ADDR_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after reset");
+    write_then_read(ADDR_TIMEOUT, 32'hABCD_EF05, 32'd5);
+    write_then_read(ADDR_TIMEOUT, 32'd0, 32'd1);
+    write_then_read(ADDR_TIMEOUT, 32'd255, 32'd255);
+    write_then_read(ADDR_TIMEOUT, 32'h0000_0100, 32'd1);
+    write_then_read(ADDR_TIMEOUT, 32'd16, 32'd16);
+
+    // unmapped and read-only addresses
+    foreach (unmapped[a]) begin
+      reg_expect(unmapped[a], '0, "unmapped read");
+    end
+    for (int a = 2; a < 7; a++) begin
+      reg_read(read_only[a], snapshot[a]);
+    end
+    foreach (unmapped[a]) begin
+      reg_write(unmapped[a], 32'hFFFF_FFFF);
+    end
+    foreach (read_only[a]) begin
+      reg_write(read_only[a], 32'h5A5A_5A5A);
+    end
+    reg_expect(ADDR_ID, FABRIC_ID, "ID after writes");
+    reg_expect(ADDR_TIMEOUT, 32'd16, "TIMEOUT after writes elsewhere");
+    for (int a = 2; a < 7; a++) begin
+      reg_expect(read_only[a], snapshot[a], "read-only register after writes");
+    end
+
+    // slot counter
+    id_first = reg_submit(1'b0, ADDR_SLOTS, '0);
+    reg_wait(id_first);
+    tick(1000);
+    id_second = reg_submit(1'b0, ADDR_SLOTS, '0);
+    reg_wait(id_second);
+    slots_first  = reg_results[id_first];
+    slots_second = reg_results[id_second];
+    elapsed      = reg_issued_at[id_second] - reg_issued_at[id_first];
+    if (slots_second - slots_first < elapsed / SLOT_CYCLES || slots_second - slots_first > elapsed / SLOT_CYCLES + 1) begin
+      fail($sformatf("SLOTS advanced by %0d in %0d cycles", slots_second - slots_first, elapsed));
+    end
+    elapsed = reg_issued_at[id_first] - ready_rise_cycle;
+    if (slots_first + 2 < elapsed / SLOT_CYCLES || slots_first > elapsed / SLOT_CYCLES + 2) begin
+      fail($sformatf("SLOTS reads %0d, %0d cycles after reset", slots_first, elapsed));
+    end
+
+    // match counters against the stripes seen at egress, under light traffic
+    read_match(match_before);
+    stripes_before = board.stripes_seen;
+    burst_start    = cycle + 4;
+    for (int b = 0; b < 6; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        offer_cells(p, $urandom_range(PORTS - 1), $urandom_range(1, 4), burst_start + 200 * b + 25 * p);
+      end
+    end
+    drain(3000);
+    tick(50);
+    read_match(match_after);
+    if (match_after - match_before != board.stripes_seen - stripes_before) begin
+      fail($sformatf("MATCH counters rose by %0d, %0d stripes seen at egress",
+                     match_after - match_before, board.stripes_seen - stripes_before));
+    end
+
+    // timeout written and counters read during traffic
+    timeout_value = '{32'd3, 32'd40, 32'd0, 32'd16};
+    for (int p = 0; p < PORTS; p++) begin
+      next_time[p] = cycle + 1 + $urandom_range(6);
+    end
+    for (int k = 0; k < 3000; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        while (next_time[p] <= cycle + 1) begin
+          void'(offer(p, $urandom_range(PORTS - 1), next_time[p]));
+          next_time[p] += 7;
+        end
+      end
+      if (k % 700 == 350) begin
+        void'(reg_submit(1'b1, ADDR_TIMEOUT, timeout_value[k / 700]));
+        id_timeout[k / 700] = reg_submit(1'b0, ADDR_TIMEOUT, '0);
+      end
+      if (k % 400 == 0) begin
+        id_cells.push_back(reg_submit(1'b0, ADDR_CELLS_IN, '0));
+      end
+      tick();
+    end
+    reg_wait(reg_submitted - 1);
+    for (int k = 0; k < 4; k++) begin
+      value = (timeout_value[k] == 0) ? 32'd1 : timeout_value[k];
+      if (reg_results[id_timeout[k]] != value) begin
+        fail($sformatf("TIMEOUT reads %0d during traffic, expected %0d", reg_results[id_timeout[k]], value));
+      end
+    end
+    for (int k = 1; k < id_cells.size(); k++) begin
+      if (reg_results[id_cells[k]] < reg_results[id_cells[k - 1]]) begin
+        fail($sformatf("CELLS_IN[0] went down from %0d to %0d", reg_results[id_cells[k - 1]], reg_results[id_cells[k]]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  function automatic void configure(string test);
+    board = new();
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p] = new(p, board);
+      egress[p]  = new(p, board);
+    end
+    cycle_limit      = 30000;
+    reset_fall_cycle = -1;
+    reset_rise_cycle = -1;
+    reg_last_issue   = -100;
+    reg_due          = -1;
+    case (test)
+      "reset": begin
+        for (int p = 0; p < PORTS; p++) begin
+          egress[p].pool  = 3;
+          egress[p].delay = 40;
+        end
+      end
+      "backpressure": begin
+        for (int p = 0; p < PORTS; p++) begin
+          egress[p].pool         = 1 + p % 4;
+          egress[p].hold_returns = 1'b1;
+        end
+      end
+      "registers": begin
+        bus_noise = 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          ingress[p].gap_percent   = 20;
+          ingress[p].stray_percent = 5;
+          ingress[p].noise         = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  initial begin
+    string test;
+    rst_n      = 1'b1;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = '0;
+    reg_req    = 1'b0;
+    reg_we     = 1'b0;
+    reg_addr   = '0;
+    reg_wdata  = '0;
+    ing_valid  = '0;
+    ing_sop    = '0;
+    ing_data   = '0;
+    egr_credit = '0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    configure(test);
+    power_up();
+    case (test)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "reset":        test_reset();
+      "race":         test_race();
+      "count":        test_count();
+      "trickle":      test_trickle();
+      "backpressure": test_backpressure();
+      "pattern":      test_pattern();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run(6000);
+  end
+
+endmodule

@@ -1,0 +1,506 @@
+// ============================================================================
+// bargello_tb_pkg.sv  Peer models and scoreboard of the testbench
+// ============================================================================
+package bargello_tb_pkg;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int          PORTS         = 8;
+  localparam int          FLOWS         = 64;
+  localparam int          INGRESS_DEPTH = 32;
+  localparam int          SLOT_CYCLES   = 16;
+  localparam int          PAYLOAD_BYTES = 56;
+  localparam int          MAX_ERRORS    = 10;
+  localparam logic [15:0] CELL_MARK     = 16'hCE11;
+
+  typedef logic [511:0] cell_t;
+  typedef logic [127:0] beat_t;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  class bench_log;
+    static int    cycle;
+    static int    errors;
+    static string first_error;
+    static bit    finished;
+
+    // A run completes its time step after $finish, so later calls are
+    // dropped to keep the verdict the last line.
+    static function void finish_fail();
+      if (!finished) begin
+        $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+        finished = 1'b1;
+      end
+      $finish;
+    endfunction
+
+    static function void fail(string text);
+      if (finished) begin
+        return;
+      end
+      errors++;
+      if (errors == 1) begin
+        first_error = $sformatf("cycle %0d: %s", cycle, text);
+      end
+      $display("ERROR cycle %0d: %s", cycle, text);
+      if (errors >= MAX_ERRORS) begin
+        finish_fail();
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Cells
+  // ==========================================================================
+  // Header: [2:0] destination, [10:8] source, [31:16] mark, [63:32] sequence
+  // number within the flow. Bits [7:3] and [15:11] are random, since the
+  // fabric must read only bits [2:0].
+  class cell_tools;
+    static int next_seq [FLOWS];
+
+    static function bit chance(int percent);
+      return $urandom_range(99) < percent;
+    endfunction
+
+    static function beat_t random_beat();
+      return {$urandom(), $urandom(), $urandom(), $urandom()};
+    endfunction
+
+    static function longint tag_of(cell_t cell_bits);
+      return {cell_bits[10:8], cell_bits[2:0], cell_bits[63:32]};
+    endfunction
+
+    static function string name_of(cell_t cell_bits);
+      return $sformatf("input %0d output %0d seq %0d", cell_bits[10:8], cell_bits[2:0], cell_bits[63:32]);
+    endfunction
+
+    static function cell_t make(int source, int destination);
+      cell_t cell_bits;
+      int    flow;
+      flow = source * PORTS + destination;
+      for (int w = 0; w < 16; w++) begin
+        cell_bits[32*w +: 32] = $urandom();
+      end
+      cell_bits[2:0]   = destination[2:0];
+      cell_bits[10:8]  = source[2:0];
+      cell_bits[31:16] = CELL_MARK;
+      cell_bits[63:32] = next_seq[flow];
+      next_seq[flow]++;
+      return cell_bits;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+  class scoreboard;
+    cell_t expected      [FLOWS][$];
+    int    expected_time [FLOWS][$];
+    int    outstanding;
+    int    outstanding_in [PORTS];
+    int    accepted_in    [PORTS];
+    int    delivered_out  [PORTS];
+    int    last_progress  [PORTS];
+    int    wait_bound;
+    int    wait_longest;
+    int    window_start;
+    int    window_end;
+    int    window_cells;
+    bit    keep_times;
+    int    accept_cycle_of [longint];
+    int    start_cycle_of  [longint];
+
+    // stripes seen at egress
+    int    stripe_flow  [PORTS];
+    int    stripe_end   [PORTS];
+    int    stripe_cells [PORTS];
+    int    stripes_seen;
+
+    function new();
+      window_start = -1;
+      window_end   = -1;
+      forget();
+    endfunction
+
+    function void accept(int port, cell_t cell_bits);
+      int flow;
+      flow = port * PORTS + int'(cell_bits[2:0]);
+      expected[flow].push_back(cell_bits);
+      expected_time[flow].push_back(bench_log::cycle);
+      if (outstanding_in[port] == 0) begin
+        last_progress[port] = bench_log::cycle;
+      end
+      outstanding++;
+      outstanding_in[port]++;
+      accepted_in[port]++;
+      if (keep_times) begin
+        accept_cycle_of[cell_tools::tag_of(cell_bits)] = bench_log::cycle;
+      end
+    endfunction
+
+    // A new stripe starts on a change of flow, after an idle cycle or after
+    // four cells. This holds only while egress credits are plentiful.
+    function void count_stripe(int port, int flow, int start);
+      if (flow == stripe_flow[port] && start == stripe_end[port] + 1 && stripe_cells[port] < 4) begin
+        stripe_cells[port]++;
+      end else begin
+        stripes_seen++;
+        stripe_cells[port] = 1;
+      end
+      stripe_flow[port] = flow;
+      stripe_end[port]  = bench_log::cycle;
+    endfunction
+
+    function void deliver(int port, cell_t cell_bits, int start);
+      int source;
+      int flow;
+      int found;
+      int waited;
+      if (cell_bits[31:16] != CELL_MARK) begin
+        bench_log::fail($sformatf("output %0d: unknown cell, header %016h", port, cell_bits[63:0]));
+        return;
+      end
+      source = int'(cell_bits[10:8]);
+      flow   = source * PORTS + port;
+      if (int'(cell_bits[2:0]) != port) begin
+        bench_log::fail($sformatf("output %0d: cell %s delivered to the wrong port",
+                                  port, cell_tools::name_of(cell_bits)));
+        return;
+      end
+      if (expected[flow].size() == 0) begin
+        bench_log::fail($sformatf("output %0d: cell %s not expected (duplicate, or accepted before a reset)",
+                                  port, cell_tools::name_of(cell_bits)));
+        return;
+      end
+      if (expected[flow][0] != cell_bits) begin
+        found = -1;
+        for (int k = 1; k < expected[flow].size(); k++) begin
+          if (expected[flow][k] == cell_bits) begin
+            found = k;
+            break;
+          end
+        end
+        if (found > 0) begin
+          bench_log::fail($sformatf("output %0d: cell %s arrived ahead of seq %0d of its flow (lost or out of order)",
+                                    port, cell_tools::name_of(cell_bits), expected[flow][0][63:32]));
+          expected[flow].delete(found);
+          expected_time[flow].delete(found);
+        end else begin
+          for (int b = 0; b < 4; b++) begin
+            if (cell_bits[128*b +: 128] != expected[flow][0][128*b +: 128]) begin
+              found = b;
+              break;
+            end
+          end
+          bench_log::fail($sformatf("output %0d: cell %s corrupted or lost, expected %s, first bad beat %0d",
+                                    port, cell_tools::name_of(cell_bits),
+                                    cell_tools::name_of(expected[flow][0]), found));
+        end
+        return;
+      end
+
+      // in order and intact
+      waited = start - expected_time[flow][0];
+      void'(expected[flow].pop_front());
+      void'(expected_time[flow].pop_front());
+      outstanding--;
+      outstanding_in[source]--;
+      delivered_out[port]++;
+      last_progress[source] = bench_log::cycle;
+      if (waited > wait_longest) begin
+        wait_longest = waited;
+      end
+      if (wait_bound > 0 && waited > wait_bound) begin
+        bench_log::fail($sformatf("output %0d: cell %s waited %0d cycles, bound %0d",
+                                  port, cell_tools::name_of(cell_bits), waited, wait_bound));
+      end
+      if (start >= window_start && start < window_end) begin
+        window_cells++;
+      end
+      if (keep_times) begin
+        start_cycle_of[cell_tools::tag_of(cell_bits)] = start;
+      end
+      count_stripe(port, flow, start);
+    endfunction
+
+    // A reset drops every cell inside the fabric and clears its counters.
+    function void forget();
+      for (int f = 0; f < FLOWS; f++) begin
+        expected[f].delete();
+        expected_time[f].delete();
+      end
+      outstanding = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        outstanding_in[p] = 0;
+        accepted_in[p]    = 0;
+        delivered_out[p]  = 0;
+        stripe_flow[p]    = -1;
+      end
+    endfunction
+
+    function void report_missing(int limit);
+      int reported;
+      reported = 0;
+      for (int f = 0; f < FLOWS && reported < limit; f++) begin
+        if (expected[f].size() != 0) begin
+          bench_log::fail($sformatf("cell %s accepted at cycle %0d never delivered (%0d cells of the flow missing)",
+                                    cell_tools::name_of(expected[f][0]), expected_time[f][0], expected[f].size()));
+          reported++;
+        end
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Ingress peer
+  // ==========================================================================
+  // Sends queued cells on credits. Credit counts are held at zero while
+  // fab_ready is low, and a pulse counts from the cycle after it is seen.
+  class ingress_peer;
+    int        port;
+    scoreboard board;
+    cell_t     queue      [$];
+    int        release_at [$];
+    cell_t     current;
+    int        beat;
+    int        credits;
+    int        returned;
+    int        done;
+    int        stalls;
+    int        stall_run;
+    int        down_cycles;
+    int        stall_longest;
+    int        gap_percent;
+    int        stray_percent;
+    bit        noise;
+    bit        junk_while_down;
+    int        junk_beat;
+
+    function new(int port_number, scoreboard shared_board);
+      port      = port_number;
+      board     = shared_board;
+      junk_beat = port_number % 4;
+    endfunction
+
+    function void offer(cell_t cell_bits, int release_cycle);
+      queue.push_back(cell_bits);
+      release_at.push_back(release_cycle);
+    endfunction
+
+    function void clear_queue();
+      queue.delete();
+      release_at.delete();
+    endfunction
+
+    function bit busy();
+      return queue.size() != 0 || beat != 0;
+    endfunction
+
+    function void clear_stalls();
+      stalls        = 0;
+      stall_longest = 0;
+    endfunction
+
+    // one cycle: drive the beat, then take the fabric's credit
+    function void step(bit armed, bit ready, bit checking, bit first_ready_cycle, bit credit,
+                       output logic valid, output logic sop, output beat_t data);
+      int done_before;
+      valid       = 1'b0;
+      sop         = 1'b0;
+      data        = noise ? cell_tools::random_beat() : '0;
+      done_before = done;
+      if (!armed) begin
+        data = '0;
+      end else if (!ready) begin
+        credits     = 0;
+        returned    = 0;
+        done        = 0;
+        beat        = 0;
+        stall_run   = 0;
+        done_before = 0;
+        if (junk_while_down) begin
+          valid     = 1'b1;
+          sop       = junk_beat == 0;
+          data      = cell_tools::random_beat();
+          junk_beat = (junk_beat + 1) % 4;
+        end
+      end else if (beat != 0) begin
+        if (!cell_tools::chance(gap_percent)) begin
+          valid = 1'b1;
+          data  = current[128*beat +: 128];
+          beat++;
+          if (beat == 4) begin
+            beat = 0;
+            done++;
+            board.accept(port, current);
+          end
+        end
+      end else if (queue.size() != 0 && release_at[0] <= bench_log::cycle) begin
+        if (credits > 0) begin
+          current = queue.pop_front();
+          void'(release_at.pop_front());
+          credits--;
+          stall_run = 0;
+          valid     = 1'b1;
+          sop       = 1'b1;
+          data      = current[127:0];
+          beat      = 1;
+        end else begin
+          stalls++;
+          stall_run++;
+          if (stall_run > stall_longest) begin
+            stall_longest = stall_run;
+          end
+        end
+      end else if (cell_tools::chance(stray_percent)) begin
+        valid = 1'b1;
+        data  = cell_tools::random_beat();
+      end
+
+      // credits; the tiles follow a falling fab_ready two cycles late
+      down_cycles = ready ? 0 : down_cycles + 1;
+      if (checking && credit && !ready && down_cycles > 2) begin
+        bench_log::fail($sformatf("input %0d: credit returned while fab_ready is low", port));
+      end
+      if (checking && credit && first_ready_cycle) begin
+        bench_log::fail($sformatf("input %0d: credit in the cycle in which fab_ready rose", port));
+      end
+      if (armed && ready && credit) begin
+        credits++;
+        returned++;
+        if (checking && returned > INGRESS_DEPTH + done_before) begin
+          bench_log::fail($sformatf("input %0d: %0d credits returned for %0d cells received, more than %0d cell slots allow",
+                                    port, returned, done_before, INGRESS_DEPTH));
+        end
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Egress peer
+  // ==========================================================================
+  // Checks the egress stream and returns a credit for each cell after a
+  // delay, from a pool that is offered again whenever fab_ready rises.
+  class egress_peer;
+    int        port;
+    scoreboard board;
+    int        beat;
+    cell_t     current;
+    int        start;
+    int        held;
+    int        owed;
+    int        kept;
+    int        due [$];
+    int        pool;
+    int        delay;
+    int        jitter;
+    int        gap;
+    int        last_pulse;
+    int        pulse_log [$];
+    bit        hold_returns;
+    bit        junk_while_down;
+    int        down_cycles;
+
+    function new(int port_number, scoreboard shared_board);
+      port       = port_number;
+      board      = shared_board;
+      pool       = 16;
+      delay      = 3;
+      last_pulse = -1000;
+    endfunction
+
+    function void release_kept(int extra);
+      hold_returns = 1'b0;
+      owed        += kept + extra;
+      kept         = 0;
+    endfunction
+
+    function void schedule_return();
+      int due_cycle;
+      due_cycle = bench_log::cycle + delay + ((jitter > 0) ? $urandom_range(jitter) : 0);
+      if (due.size() != 0 && due_cycle < due[$]) begin
+        due_cycle = due[$];
+      end
+      due.push_back(due_cycle);
+    endfunction
+
+    function void watch(bit ready, logic valid, logic sop, beat_t data);
+      down_cycles = ready ? 0 : down_cycles + 1;
+      if (!valid && (sop || data != '0)) begin
+        bench_log::fail($sformatf("output %0d: sop or data not zero while valid is low", port));
+      end
+      if (!ready) begin
+        if (valid && down_cycles > 2) begin
+          bench_log::fail($sformatf("output %0d: egress beat while fab_ready is low", port));
+        end
+        beat = 0;
+      end else if (valid) begin
+        if (beat == 0) begin
+          if (!sop) begin
+            bench_log::fail($sformatf("output %0d: beat without sop outside a cell", port));
+          end else begin
+            if (held == 0) begin
+              bench_log::fail($sformatf("output %0d: cell started without an egress credit", port));
+            end else begin
+              held--;
+            end
+            current[127:0] = data;
+            start          = bench_log::cycle;
+            beat           = 1;
+          end
+        end else begin
+          if (sop) begin
+            bench_log::fail($sformatf("output %0d: sop on beat %0d of a cell", port, beat));
+          end
+          current[128*beat +: 128] = data;
+          beat++;
+          if (beat == 4) begin
+            beat = 0;
+            board.deliver(port, current, start);
+            if (hold_returns) begin
+              kept++;
+            end else begin
+              schedule_return();
+            end
+          end
+        end
+      end else if (beat != 0) begin
+        bench_log::fail($sformatf("output %0d: idle cycle after beat %0d of a cell", port, beat));
+        beat = 0;
+      end
+    endfunction
+
+    function logic drive(bit armed, bit ready);
+      logic pulse;
+      pulse = 1'b0;
+      if (!armed) begin
+        pulse = 1'b0;
+      end else if (!ready) begin
+        held = 0;
+        owed = pool;
+        kept = 0;
+        due.delete();
+        pulse_log.delete();
+        pulse = junk_while_down && cell_tools::chance(50);
+      end else begin
+        while (due.size() != 0 && due[0] <= bench_log::cycle) begin
+          void'(due.pop_front());
+          owed++;
+        end
+        if (owed > 0 && bench_log::cycle - last_pulse >= gap) begin
+          pulse = 1'b1;
+          owed--;
+          held++;
+          last_pulse = bench_log::cycle;
+          if (pulse_log.size() < 8) begin
+            pulse_log.push_back(bench_log::cycle);
+          end
+        end
+      end
+      return pulse;
+    endfunction
+  endclass
+
+endpackage
