@@ -1,0 +1,86 @@
+# =============================================================================
+# bargello_fab.tcl  Flow settings of the top level
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set design              bargello_fab
+set sdc_func            {constraints/bargello_fab/func.sdc constraints/bargello_fab/clock_driver.sdc}
+set sdc_shift           {constraints/bargello_fab/shift.sdc constraints/bargello_fab/clock_driver.sdc}
+set hard_blocks         {bargello_tile}
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+set vt_list             {LVT RVT SLVT}
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set blackbox_libs       {fakeregfile_128x64 fakeregfile_64x64}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die follows from the placed tile: a port buffer channel, two tiles and
+# a gap on each side of the spine across, and a south channel for the clock,
+# reset, register port and scan, two tiles and a north margin up.
+set row_height          0.27
+set site_width          0.054
+set die_size            {}
+set core_margin         1.08
+set core_utilization    {}
+
+set port_channel        4.32
+set spine_gap           2.16
+set spine_width         60.0
+set south_channel       8.64
+set north_margin        2.16
+set corner_pin_span     40.0
+
+set macro_halo          1.0
+set tile_names          {u_tile_0 u_tile_1 u_tile_2 u_tile_3}
+set tile_orients        {R0 MX MY R180}
+set count_fifo_regexp   {g_count_fifo\\?\[(\d)\\?\]\.}
+
+set io_layer_horizontal M4
+set io_layer_vertical   M5
+set min_routing_layer   M2
+set max_routing_layer   M7
+set min_clock_layer     M4
+
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# layer, width, spacing, pitch, offset
+set supply_pin_layer    M9
+set pdn_rails           {M1 M2}
+set pdn_straps {
+  M5  0.120  0.072   5.400  0.300
+  M6  0.288  0.096   5.400  0.513
+  M7  0.544  0.096  10.800  1.000
+  M8  1.600  0.400  21.600  2.000
+  M9  1.600  0.400  21.600  2.000
+}
+# layers, cut pitch; pdngen's default vias above M6 break the via spacing
+set pdn_connects {
+  {M1 M2}  {}
+  {M2 M5}  {}
+  {M5 M6}  {}
+  {M6 M7}  {0.078 0.078}
+  {M7 M8}  {}
+  {M8 M9}  {0.114 0.114}
+}
+set pdn_macro_connects {
+  {M4 M5}  {}
+  {M6 M7}  {0.078 0.078}
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density       0.60
+set max_fanout          32
+set scan_chains         4
+set scan_in_base        16
