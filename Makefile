@@ -11,6 +11,7 @@ export FLOW_HOME
 help:
 	@echo "flow          tile and top through placement"
 	@echo "tile fab      one level through placement"
+	@echo "tile-cts tile-route tile-final tile-gds  the tile's back end, by stage"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
 	@echo "check-floorplan  floorplan and scan targets of the placed levels"
 	@echo "signoff-early signoff --early on each placed level"
@@ -24,18 +25,18 @@ help:
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
-# One flow job at a time on 8 threads: the lock is shared with every other
-# checkout's flow on this machine.
+# One flow job at a time for each level, so the tile and the top can run
+# side by side. A level's thread count is THREADS_<level> where it is set.
 THREADS     := 8
 FLOW_BUILD  := build/flow
-FLOW_LOCK   := flock $(FLOW_BUILD)/.lock
+flow_lock    = mkdir -p $(FLOW_BUILD)/$(1) && flock $(FLOW_BUILD)/$(1)/.lock
 LEVELS      := bargello_tile bargello_fab
 RTL_FILES   ?= rtl/fab_pkg.sv $(filter-out rtl/fab_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VT_LIST     := LVT RVT SLVT
 CORNERS     := SS TT FF
 
 FLOW_ENV = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_LIB=$(FLOW_BUILD)/lib \
-	FLOW_THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
+	FLOW_THREADS=$(or $(THREADS_$(1)),$(THREADS)) RTL_FILES="$(RTL_FILES)"
 
 SYNTH_SCRIPTS  := flow/scripts/synth.tcl flow/scripts/cells_clock_gate.v flow/scripts/abc_delay.script
 STAGE_SCRIPTS  := flow/scripts/load.tcl
@@ -53,13 +54,13 @@ endef
 
 define run_yosys
 	@echo "yosys $(1) $(2)"
-	@$(FLOW_LOCK) env $(call FLOW_ENV,$(1)) yosys -c flow/scripts/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
+	@$(call flow_lock,$(1)) env $(call FLOW_ENV,$(1)) yosys -c flow/scripts/$(2).tcl > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
 define run_openroad
 	@echo "openroad $(1) $(2)"
-	@$(FLOW_LOCK) env $(call FLOW_ENV,$(1)) openroad -no_init -no_splash -exit flow/scripts/$(2).tcl \
+	@$(call flow_lock,$(1)) env $(call FLOW_ENV,$(1)) openroad -no_init -no_splash -exit flow/scripts/$(2).tcl \
 		> $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
@@ -114,6 +115,48 @@ $(FLOW_BUILD)/$(1)/placed.odb: $(FLOW_BUILD)/$(1)/placed.inputs
 	$$(call run_openroad,$(1),detail_place)
 endef
 
+# Clock tree to GDS. A stage reads the checkpoint before it and writes its
+# own, and the GDS is streamed from the final DEF by KLayout.
+BACKEND_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/corners.tcl
+KLAYOUT_LYT     := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+PLATFORM_GDS     = $(foreach vt,$(subst VT,,$(VT_LIST)),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PLATFORM_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(subst VT,,$(VT_LIST)),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+# $(1) level, $(2) stage script, $(3) checkpoint read, $(4) checkpoint written
+define backend_stage
+$(FLOW_BUILD)/$(1)/$(2).inputs: $(FLOW_BUILD)/$(1)/$(3) $(BACKEND_SCRIPTS) flow/scripts/$(2).tcl \
+		flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/$(4): $(FLOW_BUILD)/$(1)/$(2).inputs
+	$$(call run_openroad,$(1),$(2))
+endef
+
+# $(1) level
+define backend_rules
+$(call backend_stage,$(1),cts,placed.odb,cts.odb)
+$(call backend_stage,$(1),global_route,cts.odb,global_route.odb)
+$(call backend_stage,$(1),detail_route,global_route.odb,routed.odb)
+$(call backend_stage,$(1),eco,routed.odb,eco.odb)
+$(call backend_stage,$(1),final,eco.odb,final.odb)
+
+$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def
+	@echo "klayout $(1) final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_LYT) \
+		--output $(FLOW_BUILD)/$(1)/klayout.lyt --lef-files $(PLATFORM_LEFS) \
+		--reference-dir $(FLOW_BUILD)/$(1)
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
+		-rd in_files="$(PLATFORM_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd out_file=$$@ \
+		-rm $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call backend_rules,bargello_tile))
+
 TILE_VIEWS := $(FLOW_BUILD)/bargello_tile/abstract/bargello_tile.lef \
 	$(FLOW_BUILD)/bargello_tile/abstract/bargello_tile.lib
 
@@ -132,9 +175,13 @@ $(TILE_VIEWS) &: $(FLOW_BUILD)/bargello_tile/abstract.inputs
 # -----------------------------------------------------------------------------
 # Level targets
 # -----------------------------------------------------------------------------
-.PHONY: flow tile fab synth-tile synth-fab
+.PHONY: flow tile fab synth-tile synth-fab tile-cts tile-route tile-final tile-gds
 flow: tile fab
 tile: $(FLOW_BUILD)/bargello_tile/placed.odb
+tile-cts: $(FLOW_BUILD)/bargello_tile/cts.odb
+tile-route: $(FLOW_BUILD)/bargello_tile/routed.odb
+tile-final: $(FLOW_BUILD)/bargello_tile/final.odb
+tile-gds: $(FLOW_BUILD)/bargello_tile/final.gds
 fab: $(FLOW_BUILD)/bargello_fab/placed.odb
 synth-tile: $(FLOW_BUILD)/bargello_tile/synth.v
 synth-fab: $(FLOW_BUILD)/bargello_fab/synth.v
@@ -158,7 +205,7 @@ ci-flow: $(FLOW_BUILD)/bargello_tile/global_place.odb
 check-floorplan: $(FLOW_BUILD)/bargello_tile/placed.odb
 	@for level in $(LEVELS); do \
 		if [ -f $(FLOW_BUILD)/$$level/placed.odb ]; then \
-			$(FLOW_LOCK) env FLOW_LEVEL=$$level FLOW_OUT=$(FLOW_BUILD)/$$level FLOW_LIB=$(FLOW_BUILD)/lib \
+			flock $(FLOW_BUILD)/$$level/.lock env FLOW_LEVEL=$$level FLOW_OUT=$(FLOW_BUILD)/$$level FLOW_LIB=$(FLOW_BUILD)/lib \
 				FLOW_THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 				2>&1 | tee $(FLOW_BUILD)/$$level/check_floorplan.log | grep -E "^(PASS|FAIL|check_floorplan)" || exit 1; \
 		fi; \
@@ -195,3 +242,34 @@ images: $(FLOW_BUILD)/bargello_tile/placed.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# =============================================================================
+# Verification and CI
+# =============================================================================
+.PHONY: ci ci-bench ci-bench-tile ci-bench-fab ci-early model refmodel-check
+
+# bench, coverage and mutants at both levels; each run empties its own folder
+ci-bench: ci-bench-tile ci-bench-fab
+ci-bench-tile:
+	signoff run signoff/bargello_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/bargello_tile
+ci-bench-fab:
+	signoff run signoff/bargello_fab.toml --only lock,design,bench,coverage,mutants --out build/ci/bargello_fab
+
+# constraints and taps: the tile on its global placement, the top on its netlist
+ci-early: $(FLOW_BUILD)/bargello_tile/global_place.odb $(FLOW_BUILD)/bargello_fab/synth.v
+	signoff run signoff/bargello_tile.toml --early $(FLOW_BUILD)/bargello_tile/global_place.odb
+	signoff run signoff/bargello_fab.toml --early $(FLOW_BUILD)/bargello_fab/synth.v
+
+refmodel-check:
+	$(MAKE) -C model/refmodel check
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+ci: ci-bench ci-flow check-floorplan ci-early refmodel-check
+
+# =============================================================================
+# Top level
+# =============================================================================
+THREADS_bargello_fab := 6

@@ -9,6 +9,39 @@ synth = "build/flow/bargello_tile/synth.v"
 odb   = "build/flow/bargello_tile/final.odb"
 gds   = "build/flow/bargello_tile/final.gds"
 
+# tile port budgets: the top's plus 50 ps on the outer edge, 650 ps on the spine edge
+[[timing.port]]
+name    = ["ing*"]
+modes   = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["egr*"]
+modes   = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # modes
 [[mode]]
 name = "func"
@@ -26,3 +59,17 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# cycle-exact bench of the tile's ingress side, for coverage and mutants
+[[extra_bench]]
+top      = "tile_ingress_tb"
+files    = ["tests/unit/tile/tile_ingress_tb.sv"]
+plusargs = [
+  "+test=random +seed=1",
+  "+test=random +seed=2 +grant=30 +gap=0 +dests=2",
+  "+test=random +seed=3 +grant=90 +gap=8 +dests=8",
+  "+test=random +seed=4 +grant=15 +gap=1 +dests=1 +timeout=1",
+  "+test=random +seed=5 +grant=50 +gap=2 +dests=4 +timeout=20",
+  "+test=sweep",
+  "+test=stale",
+]
