@@ -27,9 +27,11 @@ The findings are listed below in the order they were raised.
        40% of cycles. At 24 cells a repeating destination pattern 0 to 7 fills the buffer
        with three-cell partial stripes and nothing is requested until the timeout.
      - serious
-     - A third match pass serves partial stripes on pairs left idle. Cell slots are freed
-       at the last read and the snapshot sits as late as the grant budget allows. The depth
-       is 32 unless the reference model shows a smaller depth with no stall.
+     - A partial pass serves partial stripes on pairs left idle. Cell slots are freed at the
+       last read and the snapshot sits as late as the grant budget allows. The reference
+       model still showed stalls with three separate passes, so aged requests were folded
+       into the full pass as its highest key and the partial pass keyed by cell count. Depth
+       32, timeout 16. Random arrival spacing still stalls rarely in the model (open).
      - Reference model study at depths 24 and 32 (Bargello-FAB reference model).
        ``test=workload`` prints ``ingress_stall_cycles``. ``test=pattern`` runs the
        repeating pattern.

@@ -178,7 +178,8 @@ from one. The tile's register of ``ready_early`` rises on the same edge as ``fab
 -----------------
 
 Time is divided into slots of 16 cycles, numbered by the phase 0 to 15 of the spine's slot
-counter. The table below gives, for a stripe matched in slot S, the phase in which each
+counter. Slot 0 starts three cycles before ``fab_ready`` rises, so the first cycle in which
+``fab_ready`` is high is phase 3 of slot 0. The table below gives, for a stripe matched in slot S, the phase in which each
 signal is at the tile's ports. Phases in slot S + 1 are written 16 and up.
 
 ===================================================  ==========================================

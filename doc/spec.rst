@@ -76,7 +76,8 @@ iterative longest-queue-first match over the inputs and outputs that are still f
 
 In one iteration every free output grants the eligible request with the highest key, and
 every input that received grants accepts the one with the highest key. Ties are broken in a
-rotating order. With r the slot number modulo 8, output d prefers input (r + d) mod 8, then
+rotating order. With r the number modulo 8 of the slot in which the match is computed
+(slot 0 starts three cycles before ``fab_ready`` rises), output d prefers input (r + d) mod 8, then
 the next, and input i prefers output (r + i) mod 8, then the next. The rotation serves aged
 requests in round-robin order, so no stripe waits for ever. A pair matched in one iteration
 stays matched for the rest of the slot.
@@ -294,8 +295,24 @@ reset value and the iteration counts (Bargello-FAB reference model).
 11.2 Input buffer depth and timeout
 -----------------------------------
 
-``INGRESS_DEPTH`` is 32 and the reset value of ``TIMEOUT`` is 16 slots until the reference
-model's study of section 11.1 sets them.
+``INGRESS_DEPTH`` is 32 and the reset value of ``TIMEOUT`` is 16 slots. Both follow from the
+reference model's buffer study, which ran 100,000 cycles with five seeds at the 90% workload
+with fixed and random arrival spacing, uniform and repeating destinations, at depths 24 and
+32. The table below gives the stall cycles (over 4,000,000 port cycles) and the worst
+occupancy with the adopted match at a timeout of 16 slots.
+
+=====  ===================  ===================  ===================  ===================
+Depth  Fixed, uniform       Random, uniform      Fixed, pattern       Random, pattern
+=====  ===================  ===================  ===================  ===================
+32     0, 28 cells          63, 32 cells         0, 26 cells          11, 32 cells
+24     7,950, 24 cells      72,183, 24 cells     1,377, 24 cells      40,729, 24 cells
+=====  ===================  ===================  ===================  ===================
+
+Depth 24 stalls in every setting, so the depth stays 32. A timeout of 8 slots or less
+stalls at fixed spacing, because small partial stripes are then sent as aged, and 32 raises
+the worst stripe wait from 299 to 538 cycles with no gain at fixed spacing, so the timeout is
+16. With random spacing of the same mean the input buffer still fills on rare occasions.
+That case is open (section 12).
 
 11.3 Testbench
 --------------
@@ -303,3 +320,17 @@ model's study of section 11.1 sets them.
 The self-checking testbench drives all eight ports with peer models that obey
 ``fab_ready`` and the credit rules, and its scoreboard checks that every cell arrives
 exactly once, unchanged and in order per flow. Its runs are listed in the README.
+
+12. Status
+==========
+
+The RTL is complete at full size and not yet frozen. The outlines of section 8 are first
+estimates until RTL freeze. The open items of the specification are listed below.
+
+================================  ===========================================================
+Item                              State
+================================  ===========================================================
+Ingress stalls, random spacing    63 stall cycles in 4,000,000 port cycles in the reference
+                                  model at depth 32; none at the specification's fixed spacing
+================================  ===========================================================
+
