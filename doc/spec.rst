@@ -292,6 +292,21 @@ trusted (Bargello-FAB protocol models). A reference model of the fabric in C++ g
 expectations that the testbench follows and settles the input buffer depth, the timeout
 reset value and the iteration counts (Bargello-FAB reference model).
 
+The models settled the rules below, which the design follows.
+
+- A take in phase 11 must show in the request registers by the snapshot in phase 15, or
+  the next grant finds cells that are already taken.
+- A take of four cells leaves the striping pointer alone, because every stripe starts in
+  plane 0.
+- A count may bypass the count FIFO's macro into its registers only while that output has
+  no count in the macro and no macro read pending, or it passes older counts.
+- After a pop the tile ignores its count register for three cycles. A one-cell stripe then
+  leaves no slack before the next count is needed, which the reference model confirms
+  (zero cycles of margin for a four-cell stripe right behind a one-cell stripe).
+
+Each of the models' seven counterexamples (faulty variants that the models reject) is
+repeated as a directed stimulus in a testbench run.
+
 11.2 Input buffer depth and timeout
 -----------------------------------
 
