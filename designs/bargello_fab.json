@@ -51,7 +51,9 @@
       "+test=trickle",
       "+test=backpressure",
       "+test=pattern",
-      "+test=registers"
+      "+test=registers",
+      "+test=match",
+      "+test=aging"
     ]
   },
   "spec": "doc/spec.rst",

@@ -167,6 +167,14 @@ module bargello_tb;
   scoreboard   board;
   ingress_peer ingress [PORTS];
   egress_peer  egress  [PORTS];
+  match_model  model;
+
+  // slot trials
+  typedef int     queue_t [$];
+  bit             stripes_in_turn;
+  int             timeout_now;
+  bit [PORTS-1:0] offsets_left;
+  int             trials_run;
 
   // register port
   typedef struct {
@@ -1094,6 +1102,532 @@ module bargello_tb;
   endtask
 
   // ==========================================================================
+  // Requests that meet in one snapshot
+  // ==========================================================================
+  // Each output first takes four one-cell stripes while it holds no egress
+  // credit, so all eight are masked with four stripes in flight. The trial's
+  // cells then wait in the input buffers, aged flows first. At the release
+  // every output gets exactly the credits for its cells, so all outputs
+  // leave the mask in the same slot and hold no credit afterwards.
+
+  // With stripes_in_turn set, an input sends the first stripe of every flow
+  // before any second stripe, else its cells come in random order.
+  function automatic void offer_trial_cells(bit old_batch);
+    int order [$];
+    int count;
+    for (int i = 0; i < PORTS; i++) begin
+      order.delete();
+      for (int d = 0; d < PORTS; d++) begin
+        count = old_batch ? model.old_cells[i][d] : model.cells[i][d] - model.old_cells[i][d];
+        for (int c = 0; c < count; c++) begin
+          order.push_back(stripes_in_turn ? 64 * (c / 4) + 8 * d + c % 4 : d);
+        end
+      end
+      if (stripes_in_turn) begin
+        order.sort();
+        foreach (order[k]) begin
+          order[k] = (order[k] / 8) % PORTS;
+        end
+      end else begin
+        order.shuffle();
+      end
+      foreach (order[k]) begin
+        void'(offer(i, order[k], cycle + 1));
+      end
+    end
+  endfunction
+
+  function automatic bit order_matches(int destination);
+    if (board.source_log[destination].size() != 4 + model.expected[destination].size()) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < board.source_log[destination].size(); k++) begin
+      if (board.source_log[destination][k] != ((k < 4) ? destination : model.expected[destination][k - 4])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic queue_t expected_order(int destination);
+    queue_t order;
+    order = '{destination, destination, destination, destination};
+    foreach (model.expected[destination][k]) begin
+      order.push_back(model.expected[destination][k]);
+    end
+    return order;
+  endfunction
+
+  function automatic string stripe_list(queue_t sources);
+    string text;
+    int    run;
+    text = "";
+    run  = 0;
+    for (int k = 0; k < sources.size(); k++) begin
+      run++;
+      if (k == sources.size() - 1 || sources[k + 1] != sources[k] || run == 4) begin
+        text = {text, $sformatf(" %0dx%0d", sources[k], run)};
+        run  = 0;
+      end
+    end
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // The order at every output must be the model's for one value of rr in
+  // the first slot, and that value must keep one offset from SLOTS over the
+  // whole run, since every release lies at the same slot phase.
+  task automatic snapshot_trial(string name, int timeout, int old_age);
+    int             filler_start;
+    int             old_done;
+    int             release_cycle;
+    int             id_slots;
+    int             id_before [3];
+    int             id_after  [3];
+    logic [31:0]    counted   [3];
+    logic [31:0]    slots_read;
+    bit             fresh_flows;
+    bit [PORTS-1:0] offsets;
+    int             fits;
+    int             fit_rr;
+    int             counters_fit;
+    int             best_rr;
+    int             best_score;
+    int             score;
+    int             position;
+    int             cells_total;
+
+    if (timeout != timeout_now) begin
+      reg_write(ADDR_TIMEOUT, timeout);
+      timeout_now = timeout;
+    end
+
+    // mask every output
+    filler_start = cycle + 2;
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(offer(p, p, filler_start + 64 * k));
+      end
+    end
+    wait_until(filler_start + 4 * 64 + 16);
+
+    // old cells, then the fresh ones
+    fresh_flows = 1'b0;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int d = 0; d < PORTS; d++) begin
+        if (model.cells[i][d] > model.old_cells[i][d]) begin
+          fresh_flows = 1'b1;
+        end
+      end
+    end
+    offer_trial_cells(1'b1);
+    while (peers_busy()) begin
+      tick();
+    end
+    old_done = cycle;
+    if (fresh_flows) begin
+      wait_until(old_done + SLOT_CYCLES * (old_age - 14));
+      offer_trial_cells(1'b0);
+      while (peers_busy()) begin
+        tick();
+      end
+    end
+    wait_until(cycle + 80);
+    wait_until(old_done + SLOT_CYCLES * old_age);
+
+    for (int k = 0; k < 3; k++) begin
+      id_before[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    reg_wait(id_before[2]);
+
+    // release at one phase of the slot grid
+    while (cycle % SLOT_CYCLES != 0) begin
+      tick();
+    end
+    id_slots = reg_submit(1'b0, ADDR_SLOTS, '0);
+    reg_wait(id_slots);
+    slots_read    = reg_results[id_slots];
+    release_cycle = reg_issued_at[id_slots] + SLOT_CYCLES;
+    if (reg_issued_at[id_slots] % SLOT_CYCLES != 1) begin
+      fail($sformatf("bench: SLOTS read issued at phase %0d of the bench's grid", reg_issued_at[id_slots] % SLOT_CYCLES));
+    end
+    wait_until(release_cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      board.source_log[p].delete();
+      board.cycle_log[p].delete();
+      egress[p].owed += 4 + model.cells_to(p);
+    end
+    board.record_sources = 1'b1;
+    drain(4000);
+    board.record_sources = 1'b0;
+
+    for (int k = 0; k < 3; k++) begin
+      id_after[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    reg_wait(id_after[2]);
+    for (int k = 0; k < 3; k++) begin
+      counted[k] = reg_results[id_after[k]] - reg_results[id_before[k]];
+    end
+
+    // fit rr
+    cells_total = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      cells_total += model.cells_from(i);
+    end
+    fits         = 0;
+    fit_rr       = -1;
+    counters_fit = -1;
+    offsets      = '0;
+    best_rr      = 0;
+    best_score   = -1;
+    for (int r = 0; r < PORTS; r++) begin
+      model.predict(r);
+      score = 0;
+      for (int d = 0; d < PORTS; d++) begin
+        if (order_matches(d)) begin
+          score++;
+        end
+      end
+      if (score > best_score) begin
+        best_score = score;
+        best_rr    = r;
+      end
+      if (score == PORTS) begin
+        fits++;
+        fit_rr = r;
+        offsets[(r - int'(slots_read % PORTS) + PORTS) % PORTS] = 1'b1;
+        if (counted[0] == model.matched_aged && counted[1] == model.matched_full
+            && counted[2] == model.matched_partial) begin
+          counters_fit = r;
+        end
+      end
+    end
+
+    if (fits == 0) begin
+      model.predict(best_rr);
+      for (int d = 0; d < PORTS; d++) begin
+        if (!order_matches(d)) begin
+          position = -1;
+          for (int k = 0; k < board.source_log[d].size() && position < 0; k++) begin
+            if (k >= 4 + model.expected[d].size()
+                || board.source_log[d][k] != ((k < 4) ? d : model.expected[d][k - 4])) begin
+              position = k;
+            end
+          end
+          if (position < 0) begin
+            position = board.source_log[d].size();
+          end
+          fail($sformatf("match trial %s, TIMEOUT %0d: output %0d cell %0d (egress cycle %0d) breaks the order of the match for rr %0d (%0d of 8 outputs agree): seen%s, expected%s",
+                         name, timeout, d, position,
+                         (position < board.cycle_log[d].size()) ? board.cycle_log[d][position] : -1,
+                         best_rr, best_score, stripe_list(board.source_log[d]), stripe_list(expected_order(d))));
+        end
+      end
+    end else begin
+      if (counters_fit < 0) begin
+        model.predict(fit_rr);
+        fail($sformatf("match trial %s, TIMEOUT %0d: MATCH counters rose by %0d aged, %0d full, %0d partial, the match for rr %0d gives %0d, %0d, %0d",
+                       name, timeout, counted[0], counted[1], counted[2], fit_rr,
+                       model.matched_aged, model.matched_full, model.matched_partial));
+      end
+      offsets_left &= offsets;
+      if (offsets_left == '0) begin
+        fail($sformatf("match trial %s: rr of the first slot fits at %0d values but none keeps the offset from SLOTS (read %0d) of the earlier trials",
+                       name, fits, slots_read));
+      end
+    end
+    trials_run++;
+    $display("match trial %0d %s: TIMEOUT %0d, %0d cells, %0d values of rr fit (last %0d), SLOTS %0d, %0d slots, matched %0d aged %0d full %0d partial",
+             trials_run, name, timeout, cells_total, fits, fit_rr, slots_read, model.slots,
+             counted[0], counted[1], counted[2]);
+  endtask
+
+  // Random flows of one input, budget cells in all. A flow is old, fresh,
+  // or old with fresh cells behind it.
+  function automatic void random_flows(int source, int budget, int largest, int old_percent, int split_percent);
+    int destination;
+    int count;
+    int draw;
+    int last;
+    last = -1;
+    for (int tries = 0; tries < 64 && budget > 0; tries++) begin
+      destination = $urandom_range(PORTS - 1);
+      if (model.cells[source][destination] == 0) begin
+        count = $urandom_range(1, largest);
+        count = (count > budget) ? budget : count;
+        draw  = $urandom_range(99);
+        model.cells[source][destination] = count;
+        if (draw < old_percent) begin
+          model.old_cells[source][destination] = count;
+        end else if (draw < old_percent + split_percent && count > 1) begin
+          model.old_cells[source][destination] = $urandom_range(1, count - 1);
+        end
+        budget -= count;
+        last    = destination;
+      end
+    end
+
+    // rest of the budget behind the last flow
+    if (budget > 0 && last >= 0) begin
+      if (model.old_cells[source][last] == model.cells[source][last]) begin
+        model.old_cells[source][last] += budget;
+      end
+      model.cells[source][last] += budget;
+    end
+  endfunction
+
+  task automatic test_match();
+    int chosen [$];
+
+    // equal requests everywhere, then a few inputs against all outputs
+    for (int t = 0; t < 3; t++) begin
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          model.cells[i][d] = 4;
+        end
+      end
+      snapshot_trial("ties", 255, 0);
+    end
+    for (int n = 2; n < 6; n++) begin
+      model.clear();
+      chosen = '{0, 1, 2, 3, 4, 5, 6, 7};
+      chosen.shuffle();
+      for (int k = 0; k < n; k++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          model.cells[chosen[k]][d] = 4;
+        end
+      end
+      snapshot_trial("inputs", 255, 0);
+    end
+
+    // one 32-cell flow per input, so every flow counts eight full stripes
+    for (int s = 0; s < PORTS; s++) begin
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        model.cells[i][(i + s) % PORTS] = 32;
+      end
+      snapshot_trial("deep", 255, 0);
+    end
+
+    // weights and partial stripes
+    for (int t = 0; t < 10; t++) begin
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        random_flows(i, $urandom_range(20, 32), 12, 0, 0);
+      end
+      snapshot_trial("random", 255, 0);
+    end
+
+    // every flow aged
+    for (int t = 0; t < 3; t++) begin
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        random_flows(i, $urandom_range(20, 32), 12, 100, 0);
+      end
+      snapshot_trial("aged", 2, 5);
+    end
+
+    // One flow of two stripes per input and output, aged barely past the
+    // timeout. The second stripe is rebuilt from its stamp at the take of the
+    // first and must be matched as aged in the very next slot.
+    for (int t = 0; t < 16; t++) begin
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        model.cells[i][(i + t) % PORTS]     = 8;
+        model.old_cells[i][(i + t) % PORTS] = 8;
+      end
+      snapshot_trial("reload", (t < 8) ? 3 : 9, (t < 8) ? 4 : 10);
+    end
+
+    // Every flow holds cells. Half the flows are old partial stripes, the
+    // other half an old stripe with a fresh stripe behind, which must not
+    // inherit the age of the first. Flows swap halves from one trial to the
+    // next.
+    for (int t = 0; t < 4; t++) begin
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          if ((i + d + t) % 2 == 0) begin
+            model.cells[i][d]     = $urandom_range(1, 2);
+            model.old_cells[i][d] = model.cells[i][d];
+          end else begin
+            model.cells[i][d]     = $urandom_range(5, 6);
+            model.old_cells[i][d] = 4;
+          end
+        end
+      end
+      snapshot_trial("mixed", (t < 2) ? 48 : 128, (t < 2) ? 60 : 131);
+    end
+  endtask
+
+  // ==========================================================================
+  // Partial stripes that only aging can serve
+  // ==========================================================================
+  // Four feeders keep output hot matched in the first pass of every slot.
+  // Each of the other four inputs streams full stripes to an output of its
+  // own and sends the hot output a stripe A of four cells with a cell B right
+  // behind it, and later a lone cell C once B has left. Only their age can
+  // win them the hot output. Each must leave at least timeout slots after
+  // its oldest cell came in and at most eight slots later: one slot for the
+  // count of slot starts, one to the snapshot, one to the grant, one to the
+  // first egress beat, three stripes ahead in the output queue and one of
+  // margin. B is aged by the take of A, so it follows A directly.
+  task automatic aging_phase(int timeout, int hot, int first_feeder);
+    int          feeders      [4];
+    int          victims      [4];
+    cell_t       stripe_a     [4];
+    cell_t       cell_b       [4];
+    cell_t       cell_c       [4];
+    int          victim_time  [4];
+    int          lone_time    [4];
+    int          waits        [3];
+    cell_t       firsts       [3];
+    int          id_before;
+    int          id_after;
+    int          stop;
+    int          index;
+    logic [31:0] aged_matches;
+
+    reg_write(ADDR_TIMEOUT, timeout);
+    timeout_now = timeout;
+    id_before   = reg_submit(1'b0, ADDR_MATCH_AGED, '0);
+    reg_wait(id_before);
+    for (int j = 0; j < 4; j++) begin
+      feeders[j]     = (first_feeder + j) % PORTS;
+      victims[j]     = (first_feeder + 4 + j) % PORTS;
+      victim_time[j] = cycle + 400 + 8 * SLOT_CYCLES * j + 5 * j;
+      lone_time[j]   = victim_time[j] + SLOT_CYCLES * timeout + 480 + 7 * j;
+    end
+    stop = lone_time[3] + SLOT_CYCLES * timeout + 400;
+    for (int p = 0; p < PORTS; p++) begin
+      board.source_log[p].delete();
+      board.cycle_log[p].delete();
+    end
+    board.record_sources = 1'b1;
+
+    while (cycle < stop) begin
+      for (int j = 0; j < 4; j++) begin
+        while (ingress[feeders[j]].queue.size() < 2) begin
+          void'(offer(feeders[j], hot, cycle + 1));
+        end
+        if (cycle + 1 == victim_time[j]) begin
+          stripe_a[j] = offer(victims[j], hot, cycle + 1);
+          offer_cells(victims[j], hot, 3, cycle + 1);
+          cell_b[j] = offer(victims[j], hot, cycle + 1);
+        end
+        if (cycle + 1 == lone_time[j]) begin
+          cell_c[j] = offer(victims[j], hot, cycle + 1);
+        end
+        while (ingress[victims[j]].queue.size() < 2) begin
+          void'(offer(victims[j], victims[j], cycle + 1));
+        end
+      end
+      tick();
+    end
+    drain(3000);
+    board.record_sources = 1'b0;
+    id_after = reg_submit(1'b0, ADDR_MATCH_AGED, '0);
+    reg_wait(id_after);
+    aged_matches = reg_results[id_after] - reg_results[id_before];
+
+    for (int j = 0; j < 4; j++) begin
+      firsts = '{stripe_a[j], cell_b[j], cell_c[j]};
+      for (int k = 0; k < 3; k++) begin
+        if (!board.start_cycle_of.exists(cell_tools::tag_of(firsts[k]))) begin
+          waits[k] = -1;
+          continue;
+        end
+        waits[k] = board.start_cycle_of[cell_tools::tag_of(firsts[k])]
+                   - board.accept_cycle_of[cell_tools::tag_of(firsts[k])];
+        if (waits[k] < SLOT_CYCLES * timeout || waits[k] > SLOT_CYCLES * (timeout + 8)) begin
+          fail($sformatf("aging at TIMEOUT %0d: stripe %s of input %0d to output %0d (cell %s) left after %0d cycles, outside %0d to %0d",
+                         timeout, (k == 0) ? "A" : (k == 1) ? "B" : "C", victims[j], hot,
+                         cell_tools::name_of(firsts[k]), waits[k],
+                         SLOT_CYCLES * timeout, SLOT_CYCLES * (timeout + 8)));
+        end
+      end
+
+      // B right behind A at the hot output
+      index = -1;
+      for (int k = 0; k < board.source_log[hot].size() && index < 0; k++) begin
+        if (board.source_log[hot][k] == victims[j]) begin
+          index = k;
+        end
+      end
+      if (index >= 0 && index + 4 < board.source_log[hot].size() && board.source_log[hot][index + 4] != victims[j]) begin
+        fail($sformatf("aging at TIMEOUT %0d: output %0d sent a cell of input %0d in cycle %0d between stripe A and cell B of input %0d, though B was aged by the take of A",
+                       timeout, hot, board.source_log[hot][index + 4], board.cycle_log[hot][index + 4], victims[j]));
+      end
+      $display("aging at TIMEOUT %0d: input %0d to output %0d, stripe A left after %0d cycles, B after %0d, C after %0d",
+               timeout, victims[j], hot, waits[0], waits[1], waits[2]);
+    end
+    if (aged_matches != 12) begin
+      fail($sformatf("aging at TIMEOUT %0d: MATCH_AGED rose by %0d, expected 12 (stripes A, B and C of four inputs)",
+                     timeout, aged_matches));
+    end
+  endtask
+
+  task automatic test_aging();
+    int old_counts [4][3];
+
+    // Held past the maximum age with one stripe in every flow, then past
+    // the range of the stamps with two stripes in half the flows. The cell
+    // slots are reused after each hold.
+    for (int h = 0; h < 2; h++) begin
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          if (h == 0 || (i + d) % 2 == 0) begin
+            model.cells[i][d]     = 4 * (h + 1);
+            model.old_cells[i][d] = 4 * (h + 1);
+          end
+        end
+      end
+      snapshot_trial("held", 255, (h == 0) ? 300 : 600);
+
+      // Some cell slots stay unused, so a mark that an append failed to
+      // clear stays visible. Second stripes come in last, so their cells
+      // take the highest slots in use.
+      model.clear();
+      for (int i = 0; i < PORTS; i++) begin
+        for (int k = 0; k < 3 + 2 * h; k++) begin
+          model.cells[i][(i + 1 + k) % PORTS] = 5;
+        end
+      end
+      stripes_in_turn = 1'b1;
+      snapshot_trial("reuse", 255, 0);
+      stripes_in_turn = 1'b0;
+    end
+
+    // Old stripes whose second stripes came in last, with fresh cells added
+    // near the end of a hold past the stamp range. The fresh cells take the
+    // slots right after the old ones, and an append must clear the expiry
+    // mark of its own slot only.
+    old_counts = '{'{5, 5, 0}, '{5, 4, 0}, '{5, 5, 2}, '{5, 5, 6}};
+    model.clear();
+    for (int i = 0; i < PORTS; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        model.cells[i][(i + 1 + 2 * k) % PORTS]     = old_counts[i % 4][k];
+        model.old_cells[i][(i + 1 + 2 * k) % PORTS] = old_counts[i % 4][k];
+        model.cells[i][(i + 2 + 2 * k) % PORTS]     = 4;
+      end
+    end
+    stripes_in_turn = 1'b1;
+    snapshot_trial("held", 255, 600);
+    stripes_in_turn = 1'b0;
+
+    // the victims need credits again
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].hold_returns = 1'b0;
+      egress[p].owed        += 16;
+    end
+    aging_phase(128, 2, 0);
+    aging_phase(128, 5, 4);
+    aging_phase(255, 2, 0);
+    aging_phase(255, 5, 4);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   function automatic void configure(string test);
@@ -1102,6 +1636,9 @@ module bargello_tb;
       ingress[p] = new(p, board);
       egress[p]  = new(p, board);
     end
+    model            = new();
+    timeout_now      = int'(TIMEOUT_RESET);
+    offsets_left     = '1;
     cycle_limit      = 30000;
     reset_fall_cycle = -1;
     reset_rise_cycle = -1;
@@ -1117,6 +1654,14 @@ module bargello_tb;
       "backpressure": begin
         for (int p = 0; p < PORTS; p++) begin
           egress[p].pool         = 1 + p % 4;
+          egress[p].hold_returns = 1'b1;
+        end
+      end
+      "match", "aging": begin
+        cycle_limit = (test == "match") ? 60000 : 100000;
+        board.keep_times = 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          egress[p].pool         = 0;
           egress[p].hold_returns = 1'b1;
         end
       end
@@ -1162,6 +1707,8 @@ module bargello_tb;
       "backpressure": test_backpressure();
       "pattern":      test_pattern();
       "registers":    test_registers();
+      "match":        test_match();
+      "aging":        test_aging();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run(6000);

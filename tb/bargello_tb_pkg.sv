@@ -14,6 +14,12 @@ package bargello_tb_pkg;
   localparam int          MAX_ERRORS    = 10;
   localparam logic [15:0] CELL_MARK     = 16'hCE11;
 
+  // match of the specification
+  localparam int          ITER_FULL     = 2;
+  localparam int          ITER_PARTIAL  = 2;
+  localparam int          KEY_AGED      = 16;
+  localparam int          WEIGHT_MAX    = 15;
+
   typedef logic [511:0] cell_t;
   typedef logic [127:0] beat_t;
 
@@ -117,6 +123,11 @@ package bargello_tb_pkg;
     int    stripe_end   [PORTS];
     int    stripe_cells [PORTS];
     int    stripes_seen;
+
+    // source of every cell delivered, per output
+    bit    record_sources;
+    int    source_log [PORTS][$];
+    int    cycle_log  [PORTS][$];
 
     function new();
       window_start = -1;
@@ -222,6 +233,10 @@ package bargello_tb_pkg;
       if (keep_times) begin
         start_cycle_of[cell_tools::tag_of(cell_bits)] = start;
       end
+      if (record_sources) begin
+        source_log[port].push_back(source);
+        cycle_log[port].push_back(start);
+      end
       count_stripe(port, flow, start);
     endfunction
 
@@ -248,6 +263,179 @@ package bargello_tb_pkg;
           bench_log::fail($sformatf("cell %s accepted at cycle %0d never delivered (%0d cells of the flow missing)",
                                     cell_tools::name_of(expected[f][0]), expected_time[f][0], expected[f].size()));
           reported++;
+        end
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Match model
+  // ==========================================================================
+  // Replays the match slot after slot for requests that all stand in one
+  // snapshot, with no output masked and no cell arriving later. The first
+  // old_cells cells of a flow are old enough to age, the rest are not, so a
+  // head stripe is aged while it holds one of them.
+  class match_model;
+    int cells     [PORTS][PORTS];
+    int old_cells [PORTS][PORTS];
+    int left      [PORTS][PORTS];
+    int expected  [PORTS][$];
+    int matched_aged;
+    int matched_full;
+    int matched_partial;
+    int slots;
+
+    function void clear();
+      for (int i = 0; i < PORTS; i++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          cells[i][d]     = 0;
+          old_cells[i][d] = 0;
+        end
+      end
+    endfunction
+
+    function int cells_from(int source);
+      int total;
+      total = 0;
+      for (int d = 0; d < PORTS; d++) begin
+        total += cells[source][d];
+      end
+      return total;
+    endfunction
+
+    function int cells_to(int destination);
+      int total;
+      total = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        total += cells[i][destination];
+      end
+      return total;
+    endfunction
+
+    function bit aged(int source, int destination);
+      return left[source][destination] != 0
+             && cells[source][destination] - left[source][destination] < old_cells[source][destination];
+    endfunction
+
+    // key of a request, 0 when not eligible in the pass
+    function int key(int source, int destination, bit full_pass);
+      int n;
+      n = left[source][destination];
+      if (n == 0) begin
+        return 0;
+      end
+      if (full_pass) begin
+        if (aged(source, destination)) begin
+          return KEY_AGED;
+        end
+        return (n / 4 > WEIGHT_MAX) ? WEIGHT_MAX : n / 4;
+      end
+      return (n < 4) ? n : 0;
+    endfunction
+
+    function void match_slot(int rr);
+      int input_partner  [PORTS];
+      int output_partner [PORTS];
+      int grant          [PORTS];
+      int best;
+      int choice;
+      int source;
+      int destination;
+      int take;
+      bit full_pass;
+
+      for (int p = 0; p < PORTS; p++) begin
+        input_partner[p]  = -1;
+        output_partner[p] = -1;
+      end
+
+      for (int pass = 0; pass < 2; pass++) begin
+        full_pass = (pass == 0);
+        for (int iteration = 0; iteration < (full_pass ? ITER_FULL : ITER_PARTIAL); iteration++) begin
+
+          // output grant
+          for (int d = 0; d < PORTS; d++) begin
+            grant[d] = -1;
+            best     = 0;
+            if (output_partner[d] < 0) begin
+              for (int k = 0; k < PORTS; k++) begin
+                source = (rr + d + k) % PORTS;
+                if (input_partner[source] < 0 && key(source, d, full_pass) > best) begin
+                  best     = key(source, d, full_pass);
+                  grant[d] = source;
+                end
+              end
+            end
+          end
+
+          // input accept
+          for (int i = 0; i < PORTS; i++) begin
+            if (input_partner[i] < 0) begin
+              choice = -1;
+              best   = 0;
+              for (int k = 0; k < PORTS; k++) begin
+                destination = (rr + i + k) % PORTS;
+                if (grant[destination] == i && key(i, destination, full_pass) > best) begin
+                  best   = key(i, destination, full_pass);
+                  choice = destination;
+                end
+              end
+              if (choice >= 0) begin
+                input_partner[i]       = choice;
+                output_partner[choice] = i;
+                if (!full_pass) begin
+                  matched_partial++;
+                end else if (aged(i, choice)) begin
+                  matched_aged++;
+                end else begin
+                  matched_full++;
+                end
+              end
+            end
+          end
+        end
+      end
+
+      // stripes taken
+      for (int i = 0; i < PORTS; i++) begin
+        if (input_partner[i] >= 0) begin
+          destination = input_partner[i];
+          take        = (left[i][destination] < 4) ? left[i][destination] : 4;
+          for (int c = 0; c < take; c++) begin
+            expected[destination].push_back(i);
+          end
+          left[i][destination] -= take;
+        end
+      end
+    endfunction
+
+    // service order at every output when the first match uses rr = first_rr
+    function void predict(int first_rr);
+      bit waiting;
+      matched_aged    = 0;
+      matched_full    = 0;
+      matched_partial = 0;
+      waiting         = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        expected[i].delete();
+        for (int d = 0; d < PORTS; d++) begin
+          left[i][d] = cells[i][d];
+          if (cells[i][d] != 0) begin
+            waiting = 1'b1;
+          end
+        end
+      end
+      slots = 0;
+      while (waiting && slots < 200) begin
+        match_slot((first_rr + slots) % PORTS);
+        slots++;
+        waiting = 1'b0;
+        for (int i = 0; i < PORTS; i++) begin
+          for (int d = 0; d < PORTS; d++) begin
+            if (left[i][d] != 0) begin
+              waiting = 1'b1;
+            end
+          end
         end
       end
     endfunction
