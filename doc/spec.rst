@@ -334,7 +334,9 @@ That case is open (section 12).
 
 The self-checking testbench drives all eight ports with peer models that obey
 ``fab_ready`` and the credit rules, and its scoreboard checks that every cell arrives
-exactly once, unchanged and in order per flow. Its runs are listed in the README.
+exactly once, unchanged and in order per flow. Its runs, and the run that covers each
+finding of the design review and each counterexample of the models, are listed in the
+Bargello-FAB testbench document.
 
 12. Status
 ==========
