@@ -344,8 +344,18 @@ module bargello_tile
       end
     end
 
+    // Assertions start after four cycles of reset, so a random start state is
+    // never judged.
+    logic [2:0] reset_cycles = '0;
+
     always_ff @(posedge clk) begin
-      if (tile_rst_n && write_enable) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= tile_rst_n ? 3'd0 : reset_cycles + 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (tile_rst_n && reset_cycles == 3'd4 && write_enable) begin
         assert (!(slot_reading[write_addr[5:4]] && slot_filled[write_addr[5:4]]))
           else $error("bargello_tile: output %0d stripe slot %0d written while it is read", o, write_addr[5:4]);
       end

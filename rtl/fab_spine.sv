@@ -182,6 +182,16 @@ module fab_spine
     end
   end
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= spine_rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int o = 0; o < PORTS; o++) begin
       push_count[COUNT_BITS*o +: COUNT_BITS] <= served_count_q[COUNT_BITS*select_input[PORT_BITS*o +: PORT_BITS] +: COUNT_BITS];
@@ -293,7 +303,7 @@ module fab_spine
   // Assertions
   // ==========================================================================
   always @(posedge clk) begin
-    if (spine_rst_n) begin
+    if (spine_rst_n && reset_cycles == 3'd4) begin
       for (int i = 0; i < PORTS; i++) begin
         if (served_valid_q[i]) begin
           assert (phase == PHASE_SERVED_Q)

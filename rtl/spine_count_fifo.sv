@@ -17,6 +17,16 @@ module spine_count_fifo
   output logic [TILE_PORTS*COUNT_BITS-1:0]  head_count
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam int REGION_BITS = QUEUE_ADDR - 1;
   localparam int STORED_BITS = $clog2(STRIPE_SLOTS + 1);
 
@@ -186,7 +196,7 @@ module spine_count_fifo
   // An output never has more than STRIPE_SLOTS stripes in flight, so its
   // 32-word region cannot overflow.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       assert (!(push_valid[1] && skid_valid))
         else $error("spine_count_fifo: output 1 pushed again before its skid entry was written");
       for (int o = 0; o < TILE_PORTS; o++) begin

@@ -33,6 +33,16 @@ module spine_matcher
   output logic [3:0]                          match_partial
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam int PAIRS       = PORTS * (PORTS - 1) / 2;
   localparam int ITERATIONS  = ITER_FULL + ITER_PARTIAL;
   localparam int LAST_ACCEPT = 2 * ITERATIONS;
@@ -399,7 +409,7 @@ module spine_matcher
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       assert (LAST_ACCEPT <= int'(PHASE_LOAD) - 1)
         else $error("matcher: %0d iterations do not fit before the grant register", ITERATIONS);
       assert (ITER_AGED == 0)

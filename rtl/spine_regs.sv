@@ -31,6 +31,16 @@ module spine_regs
   input  logic [PORTS*COUNT_BITS-1:0] cells_out_count
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam logic [31:0] ID_VALUE = 32'h4246_0001;
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
@@ -189,7 +199,7 @@ module spine_regs
   // Assertions
   // ==========================================================================
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       assert (!(reg_req && request))
         else $error("regs: request while the previous one is still open");
       assert (cfg_timeout != '0)

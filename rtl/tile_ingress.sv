@@ -27,6 +27,16 @@ module tile_ingress
   input  logic [CELL_BITS-1:0]   free_slot
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam int GROUPS      = (INGRESS_DEPTH + 7) / 8;
   localparam int CREDIT_BITS = $clog2(INGRESS_DEPTH + 1);
 
@@ -214,7 +224,7 @@ module tile_ingress
   // Checks
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       if (free_valid) begin
         assert (in_use[free_slot]) else $error("tile_ingress: freed cell slot %0d was not in use", free_slot);
       end

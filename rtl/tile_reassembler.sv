@@ -26,6 +26,16 @@ module tile_reassembler
   input  logic                   egr_credit
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam int PLANE_BITS  = $clog2(PLANES);
   localparam int WORD_BITS   = $clog2(CELL_BEATS);
   localparam int SLOT_BITS   = $clog2(STRIPE_SLOTS);
@@ -178,7 +188,7 @@ module tile_reassembler
   // The count of an arrived stripe must be in the port register by the time
   // the previous stripe ends, or the reader would stall on a missing count.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       assert (!(arrived != '0 && stripe_free) || count_valid_q)
         else $error("tile_reassembler: count missing for an arrived stripe");
       assert (!start || (count_valid_q && count_q != '0 && count_q <= COUNT_BITS'(PLANES)))

@@ -18,6 +18,16 @@ module tile_receiver
   output logic                          stripe_arrived
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam int SLICES     = BEAT_WIDTH / LINK_WIDTH;
   localparam int CHUNK_BITS = $clog2(CELL_CHUNKS);
   localparam int SLICE_BITS = $clog2(SLICES);
@@ -150,7 +160,7 @@ module tile_receiver
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       assert (!(start_q && running)) else $error("tile_receiver: rx_start while plane 0 is still receiving");
       assert (!start_q || chunk_count == '0) else $error("tile_receiver: rx_start off the chunk boundary");
       assert ((word_done & (word_done - 1'b1)) == '0) else $error("tile_receiver: two planes write in one cycle");

@@ -25,6 +25,16 @@ module tile_sender
   output logic [PLANES*LINK_WIDTH-1:0]      link_out
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam int CHUNKS = BEAT_WIDTH / LINK_WIDTH;
 
   // --------------------------------------------------------------------------
@@ -171,7 +181,7 @@ module tile_sender
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_cycles == 3'd4) begin
         assert ($onehot0({chunk_select, load})) else $error("tile_sender: plane %0d chunk selects overlap", p);
       end
     end
@@ -181,7 +191,7 @@ module tile_sender
   // Checks
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       if (stripe_load) begin
         assert (!reading || read_index == 4'd15) else $error("tile_sender: take while the previous stripe is still being read");
       end

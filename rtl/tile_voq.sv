@@ -27,6 +27,16 @@ module tile_voq
   output logic [PORTS*PARTIAL_BITS-1:0]      req_partial
 );
 
+  // Assertions start after four cycles of reset, so a random start state is
+  // never judged.
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    end
+  end
+
   localparam int                      FULL_BITS  = $clog2(INGRESS_DEPTH / PLANES + 1);
   localparam int                      STAMP_BITS = TIMEOUT_BITS + 1;
   localparam logic [TIMEOUT_BITS-1:0] AGE_MAX    = '1;
@@ -317,7 +327,7 @@ module tile_voq
   always_ff @(posedge clk) begin
     int length;
     int cells;
-    if (rst_n) begin
+    if (rst_n && reset_cycles == 3'd4) begin
       if (append_valid && !append_empty) begin
         assert (target_tail == tail[{append_dest, pointer[append_dest]}]) else $error("tile_voq: cell %0d linked behind a stale tail", append_slot);
       end
