@@ -470,6 +470,155 @@ module bargello_tb;
   endtask
 
   // ==========================================================================
+  // Slot grid and served counts
+  // ==========================================================================
+  // The first cycle with fab_ready high is phase 3 of slot 0, and a cell
+  // whose first ingress beat is in cycle c is appended to its flow in cycle
+  // c + 5.
+  localparam int APPEND_DELAY = 5;
+
+  function automatic int slot_phase(int at);
+    return ((at - ready_rise_cycle + 3) % SLOT_CYCLES + SLOT_CYCLES) % SLOT_CYCLES;
+  endfunction
+
+  function automatic int next_slot_start(int margin);
+    int at;
+    at = cycle + margin;
+    while (slot_phase(at) != 0) begin
+      at++;
+    end
+    return at;
+  endfunction
+
+  // CELLS_IN[i] steps by served_count at every take of input i, and two
+  // takes of one input are a slot apart, so polling it every few cycles
+  // gives each take's count.
+  bit served_watch;
+  int served_watchers;
+  int served_steps  [PORTS][$];
+  int served_cycles [PORTS][$];
+
+  task automatic watch_served(int source);
+    int          id;
+    logic [31:0] last;
+    served_watchers++;
+    served_steps[source].delete();
+    served_cycles[source].delete();
+    reg_read(ADDR_CELLS_IN + 12'(4 * source), last);
+    while (served_watch) begin
+      id = reg_submit(1'b0, ADDR_CELLS_IN + 12'(4 * source), '0);
+      reg_wait(id);
+      if (reg_results[id] != last) begin
+        served_steps[source].push_back(int'(reg_results[id] - last));
+        served_cycles[source].push_back(reg_issued_at[id]);
+        last = reg_results[id];
+      end
+    end
+    served_watchers--;
+  endtask
+
+  task automatic start_served(queue_t sources);
+    served_watch = 1'b1;
+    foreach (sources[k]) begin
+      fork
+        automatic int source = sources[k];
+        watch_served(source);
+      join_none
+    end
+    tick(8);
+  endtask
+
+  task automatic stop_served();
+    served_watch = 1'b0;
+    while (served_watchers != 0) begin
+      tick();
+    end
+  endtask
+
+  function automatic string step_list(int source);
+    return (served_steps[source].size() == 0) ? " none" : stripe_counts(served_steps[source]);
+  endfunction
+
+  function automatic void expect_served(int source, queue_t expected, string what);
+    if (!same_list(served_steps[source], expected)) begin
+      fail($sformatf("%s: CELLS_IN[%0d] stepped by%s, expected served counts%s",
+                     what, source, step_list(source), stripe_counts(expected)));
+    end
+  endfunction
+
+  function automatic bit same_list(queue_t first, queue_t second);
+    if (first.size() != second.size()) begin
+      return 1'b0;
+    end
+    foreach (first[k]) begin
+      if (first[k] != second[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string stripe_counts(queue_t counts);
+    string text;
+    text = "";
+    foreach (counts[k]) begin
+      text = {text, $sformatf(" %0d", counts[k])};
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Egress credit control
+  // ==========================================================================
+  // Filler cells spend what the fabric holds, and every later return is
+  // kept, so the output holds no credit until give_credits.
+  task automatic withhold_credits(int port, int source);
+    int start;
+    egress[port].hold_returns = 1'b1;
+    start = cycle;
+    while ((egress[port].owed != 0 || egress[port].due.size() != 0) && cycle - start < 200) begin
+      tick();
+    end
+    offer_cells(source, port, egress[port].held, cycle + 1);
+    drain(2000);
+    if (egress[port].held != 0 || egress[port].owed != 0) begin
+      fail($sformatf("bench: output %0d still holds %0d credits after the fillers", port, egress[port].held));
+    end
+  endtask
+
+  function automatic void give_credits(int port, int count);
+    egress[port].gap   = 0;
+    egress[port].owed += count;
+  endfunction
+
+  // The last count cells at an output left in consecutive cycles, with no
+  // idle cycle between cells or stripes.
+  function automatic void expect_back_to_back(int port, int count, string what);
+    int last;
+    last = board.cycle_log[port].size() - 1;
+    if (last + 1 < count) begin
+      fail($sformatf("%s: output %0d delivered %0d cells, expected %0d", what, port, last + 1, count));
+      return;
+    end
+    for (int k = last - count + 2; k <= last; k++) begin
+      if (board.cycle_log[port][k] != board.cycle_log[port][k - 1] + 4) begin
+        fail($sformatf("%s: output %0d started a cell of input %0d in cycle %0d, %0d cycles after the one before, with credits held and every stripe arrived",
+                       what, port, board.source_log[port][k], board.cycle_log[port][k],
+                       board.cycle_log[port][k] - board.cycle_log[port][k - 1]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void start_log();
+    for (int p = 0; p < PORTS; p++) begin
+      board.source_log[p].delete();
+      board.cycle_log[p].delete();
+    end
+    board.record_sources = 1'b1;
+  endfunction
+
+  // ==========================================================================
   // Reset
   // ==========================================================================
   // rst_n moves late in a cycle, away from both clock edges.
@@ -535,9 +684,10 @@ module bargello_tb;
     $display("FIGURE cycles %0d", cycle);
     if (bench_log::errors != 0 || bench_log::finished) begin
       bench_log::finish_fail();
+    end else begin
+      $display("BENCH PASS");
+      $finish;
     end
-    $display("BENCH PASS");
-    $finish;
   endtask
 
   // ==========================================================================
@@ -616,13 +766,55 @@ module bargello_tb;
   // ==========================================================================
   // Reset in mid-traffic
   // ==========================================================================
+  // Each output holds the four credits of the first four cycles with
+  // fab_ready high and has five cells queued, so exactly four must leave.
+  task automatic check_first_credits(string when);
+    int start;
+    bit waiting;
+    start   = cycle;
+    waiting = 1'b1;
+    while (waiting && cycle - start < 1000) begin
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (board.delivered_out[p] < 4) begin
+          waiting = 1'b1;
+        end
+      end
+      tick();
+    end
+    tick(300);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (egress[p].pulse_log.size() <= k || egress[p].pulse_log[k] != ready_rise_cycle + k) begin
+          fail($sformatf("bench: output %0d credit pulse %0d not in cycle %0d", p, k, ready_rise_cycle + k));
+        end
+      end
+      if (board.delivered_out[p] != 4) begin
+        fail($sformatf("output %0d: %0d cells delivered on the four credits of the first four cycles after %s",
+                       p, board.delivered_out[p], when));
+      end
+    end
+  endtask
+
   task automatic test_reset();
     int id_timeout;
     int id_slots;
-    int start;
-    bit waiting;
+
+    // credits right after the first rise of fab_ready
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        void'(offer(p, (p + k) % PORTS, cycle + 1));
+      end
+    end
+    check_first_credits("power-up");
 
     // the egress peers' small pools and slow returns fill the fabric
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].kept         = 0;
+      egress[p].hold_returns = 1'b0;
+      egress[p].pool         = 3;
+      egress[p].owed        += 3;
+    end
     reg_write(ADDR_TIMEOUT, 32'd5);
     reg_expect(ADDR_TIMEOUT, 32'd5, "TIMEOUT before reset");
     uniform_traffic(cycle + 1500, 5);
@@ -674,33 +866,7 @@ module bargello_tb;
     if (reg_results[id_slots] > 2) begin
       fail($sformatf("SLOTS reads %0d two cycles after reset", reg_results[id_slots]));
     end
-    for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (egress[p].pulse_log.size() <= k || egress[p].pulse_log[k] != ready_rise_cycle + k) begin
-          fail($sformatf("bench: output %0d credit pulse %0d not in cycle %0d", p, k, ready_rise_cycle + k));
-        end
-      end
-    end
-
-    // every one of the four credits must count
-    start   = cycle;
-    waiting = 1'b1;
-    while (waiting && cycle - start < 1000) begin
-      waiting = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (board.delivered_out[p] < 4) begin
-          waiting = 1'b1;
-        end
-      end
-      tick();
-    end
-    tick(300);
-    for (int p = 0; p < PORTS; p++) begin
-      if (board.delivered_out[p] != 4) begin
-        fail($sformatf("output %0d: %0d cells delivered on the four credits of the first four cycles after reset",
-                       p, board.delivered_out[p]));
-      end
-    end
+    check_first_credits("the reset");
 
     // normal credit loop and traffic after reset
     for (int p = 0; p < PORTS; p++) begin
@@ -717,11 +883,95 @@ module bargello_tb;
   // 0 to 39 cycles. Rounds are 113 cycles apart, so the slot phase moves by
   // one each round, and over 80 rounds the eight lanes cover every pair of
   // phase and gap.
+  // Flow (source, destination) holds one cell when slot S is matched, and
+  // its second cell is appended in phase 10 + offset of slot S. The take in
+  // phase 11 holds the second cell only when it was appended by phase 10,
+  // and a later one starts the next stripe in plane 0. Cells 3 and 4 follow
+  // four slots later as one stripe.
+  task automatic take_trial(int source, int destination, int offset);
+    cell_t       cells      [4];
+    int          base;
+    int          grant;
+    int          append;
+    int          id_before  [3];
+    int          id_after   [3];
+    int          matched;
+    queue_t      expected;
+    string       what;
+
+    for (int k = 0; k < 3; k++) begin
+      id_before[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    start_served('{source});
+    base   = next_slot_start(4);
+    grant  = base + SLOT_CYCLES + 10;
+    append = grant + offset;
+    what   = $sformatf("take trial, input %0d to output %0d, cell 2 appended at grant %s%0d",
+                       source, destination, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+
+    cells[0] = offer(source, destination, base + 1);
+    cells[1] = offer(source, destination, append - APPEND_DELAY);
+    cells[2] = offer(source, destination, base + 5 * SLOT_CYCLES + 1);
+    cells[3] = offer(source, destination, base + 5 * SLOT_CYCLES + 5);
+    wait_until(base + 10 * SLOT_CYCLES);
+    stop_served();
+    for (int k = 0; k < 3; k++) begin
+      id_after[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    reg_wait(id_after[2]);
+
+    // served counts and grants
+    if (offset <= 0) begin
+      expected = '{2, 2};
+    end else begin
+      expected = '{1, 1, 2};
+    end
+    expect_served(source, expected, what);
+    matched = 0;
+    for (int k = 0; k < 3; k++) begin
+      matched += int'(reg_results[id_after[k]] - reg_results[id_before[k]]);
+    end
+    if (matched != served_steps[source].size()) begin
+      fail($sformatf("%s: %0d stripes matched for %0d takes (a grant found its flow empty)",
+                     what, matched, served_steps[source].size()));
+    end
+
+    // stripes at egress
+    for (int k = 0; k < 4; k++) begin
+      if (!board.start_cycle_of.exists(cell_tools::tag_of(cells[k]))) begin
+        fail($sformatf("%s: cell %0d not delivered", what, k + 1));
+        return;
+      end
+    end
+    if (offset <= 0 && board.start_cycle_of[cell_tools::tag_of(cells[1])]
+                       != board.start_cycle_of[cell_tools::tag_of(cells[0])] + 4) begin
+      fail($sformatf("%s: cells 1 and 2 of one stripe left %0d cycles apart",
+                     what, board.start_cycle_of[cell_tools::tag_of(cells[1])] - board.start_cycle_of[cell_tools::tag_of(cells[0])]));
+    end
+    if (board.start_cycle_of[cell_tools::tag_of(cells[3])] != board.start_cycle_of[cell_tools::tag_of(cells[2])] + 4) begin
+      fail($sformatf("%s: cells 3 and 4 of one stripe left %0d cycles apart",
+                     what, board.start_cycle_of[cell_tools::tag_of(cells[3])] - board.start_cycle_of[cell_tools::tag_of(cells[2])]));
+    end
+    if (slot_phase(append) != (10 + offset) % SLOT_CYCLES) begin
+      fail($sformatf("bench: %s lands in phase %0d", what, slot_phase(append)));
+    end
+    $display("%s (phase %0d): served%s, %0d matched", what, 10 + offset, step_list(source), matched);
+  endtask
+
   task automatic test_race();
     int round_start;
     int destination;
     int gap;
     int stream_next [PORTS];
+
+    // one lane at a time, the second cell swept over the take
+    board.keep_times = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int offset = -2; offset <= 8; offset++) begin
+        take_trial((lane == 0) ? 0 : 5, (lane == 0) ? 5 : 2, offset);
+      end
+    end
+    board.keep_times = 1'b0;
 
     reg_write(ADDR_TIMEOUT, 32'd1);
 
@@ -772,6 +1022,106 @@ module bargello_tb;
   // the slot phase, the spacing and the short stripe's count. In half the
   // trials inputs 4 and 5 stream to outputs 2 and 3, so short stripes wait
   // to age instead of taking the partial pass.
+  // Output 2 gets a one-cell stripe and a four-cell stripe in consecutive
+  // slots, or the reverse, and holds no credit until both have arrived. One
+  // credit per cycle then starts them. A one-cell stripe leaves no slack, so
+  // the second stripe's count must be in the tile the cycle it can start.
+  task automatic pop_trial(bit short_first);
+    int     base;
+    int     between;
+    queue_t order;
+    string  what;
+
+    what = short_first ? "count trial, one-cell then four-cell stripe" : "count trial, four-cell then one-cell stripe";
+    withhold_credits(2, 6);
+    start_served('{0, 1});
+    start_log();
+    base = next_slot_start(4);
+    if (short_first) begin
+      void'(offer(0, 2, base + 1));
+      offer_cells(1, 2, 4, base + 12);
+      order = '{0, 1, 1, 1, 1};
+    end else begin
+      offer_cells(1, 2, 4, base + 1);
+      void'(offer(0, 2, base + SLOT_CYCLES));
+      order = '{1, 1, 1, 1, 0};
+    end
+    wait_until(base + 8 * SLOT_CYCLES);
+    give_credits(2, 5);
+    wait_until(cycle + 64);
+    stop_served();
+    board.record_sources = 1'b0;
+
+    // the snapshot of the long-first case sees three cells, the take four
+    expect_served(0, '{1}, what);
+    expect_served(1, '{4}, what);
+    if (served_steps[0].size() == 1 && served_steps[1].size() == 1) begin
+      between = short_first ? served_cycles[1][0] - served_cycles[0][0] : served_cycles[0][0] - served_cycles[1][0];
+      if (between < 8 || between > 24) begin
+        fail($sformatf("bench: %s, takes %0d cycles apart, not in consecutive slots", what, between));
+      end
+    end
+    if (!same_list(board.source_log[2], order)) begin
+      fail($sformatf("%s: output 2 sent%s, expected%s", what,
+                     stripe_list(board.source_log[2]), stripe_list(order)));
+    end
+    expect_back_to_back(2, 5, what);
+    egress[2].release_kept(0);
+    $display("%s: takes of%s and%s, output 2 sent%s from cycle %0d",
+             what, step_list(short_first ? 0 : 1), step_list(short_first ? 1 : 0),
+             stripe_list(board.source_log[2]),
+             (board.cycle_log[2].size() != 0) ? board.cycle_log[2][0] : -1);
+  endtask
+
+  // Inputs 0 and 1 send one-cell stripes to outputs 2 and 3 in the same
+  // slots, so both reports reach the pair's count FIFO in one cycle. Each
+  // cell is appended in phase 12, after the take of the cell before. With
+  // the credits held, the first two counts of each output fill its count
+  // registers and the later ones meet at the macro's write port.
+  task automatic collision_trial(int stripes);
+    int    base;
+    string what;
+
+    what = $sformatf("count collision, %0d one-cell stripes to each of outputs 2 and 3", stripes);
+    withhold_credits(2, 6);
+    withhold_credits(3, 7);
+    start_served('{0, 1});
+    start_log();
+    base = next_slot_start(4);
+    for (int k = 0; k < stripes; k++) begin
+      void'(offer(0, 2, base + 12 - APPEND_DELAY + SLOT_CYCLES * k));
+      void'(offer(1, 3, base + 12 - APPEND_DELAY + SLOT_CYCLES * k));
+    end
+    wait_until(base + (stripes + 6) * SLOT_CYCLES);
+    give_credits(2, stripes);
+    give_credits(3, stripes);
+    wait_until(cycle + 64);
+    stop_served();
+    board.record_sources = 1'b0;
+
+    for (int s = 0; s < 2; s++) begin
+      if (served_steps[s].size() != stripes) begin
+        fail($sformatf("bench: %s, input %0d took%s", what, s, step_list(s)));
+      end
+    end
+    for (int k = 0; k < stripes && k < served_steps[0].size() && k < served_steps[1].size(); k++) begin
+      if (served_cycles[0][k] - served_cycles[1][k] > 7 || served_cycles[1][k] - served_cycles[0][k] > 7) begin
+        fail($sformatf("bench: %s, take %0d of inputs 0 and 1 not in one slot (cycles %0d and %0d)",
+                       what, k, served_cycles[0][k], served_cycles[1][k]));
+      end
+    end
+    for (int o = 2; o < 4; o++) begin
+      if (board.source_log[o].size() != stripes) begin
+        fail($sformatf("%s: output %0d sent %0d cells, expected %0d", what, o, board.source_log[o].size(), stripes));
+      end
+      expect_back_to_back(o, stripes, what);
+      egress[o].release_kept(0);
+    end
+    $display("%s: takes of%s and%s, cells from cycles %0d and %0d", what, step_list(0), step_list(1),
+             (board.cycle_log[2].size() != 0) ? board.cycle_log[2][0] : -1,
+             (board.cycle_log[3].size() != 0) ? board.cycle_log[3][0] : -1);
+  endtask
+
   task automatic test_count();
     int start;
     int short_count;
@@ -811,6 +1161,14 @@ module bargello_tb;
         tick();
       end
     end
+    drain(2000);
+
+    // stripes that wait for credits
+    reg_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    pop_trial(1'b1);
+    pop_trial(1'b0);
+    collision_trial(3);
+    collision_trial(4);
   endtask
 
   // ==========================================================================
@@ -919,6 +1277,82 @@ module bargello_tb;
     end
     drain(2000);
     egress[6].release_kept(0);
+
+    release_trial();
+  endtask
+
+  // Inputs 0, 2, 3 and 4 fill output 0's four stripe slots with two-cell
+  // stripes while it holds no credit, and input 1 waits with a fifth. One
+  // credit starts the first stripe, which stalls after its first cell. Its
+  // stripe slot stays in flight until its last read, so input 1 must not be
+  // granted before the second credit.
+  task automatic release_trial();
+    int     base;
+    int     first_sources [4];
+    int     last_read;
+    int     seen;
+    string  what;
+
+    what          = "release trial";
+    last_read     = 0;
+    first_sources = '{0, 2, 3, 4};
+    withhold_credits(0, 7);
+    start_served('{1});
+    start_log();
+    base = next_slot_start(4);
+    foreach (first_sources[k]) begin
+      offer_cells(first_sources[k], 0, 2, base + 1);
+    end
+    offer_cells(1, 0, 2, base + 6 * SLOT_CYCLES + 1);
+
+    // first stripe started and stalled
+    wait_until(base + 10 * SLOT_CYCLES);
+    give_credits(0, 1);
+    wait_until(cycle + 10 * SLOT_CYCLES);
+    if (board.source_log[0].size() != 1) begin
+      fail($sformatf("%s: output 0 sent %0d cells on one credit", what, board.source_log[0].size()));
+    end
+    if (served_steps[1].size() != 0) begin
+      fail($sformatf("%s: input 1 took its stripe to output 0 (read issued in cycle %0d) while the first stripe, stalled after its first cell, still held its stripe slot",
+                     what, served_cycles[1][0]));
+    end
+
+    // first stripe read out, its slot released
+    give_credits(0, 1);
+    wait_until(cycle + 6 * SLOT_CYCLES);
+    if (board.cycle_log[0].size() == 2) begin
+      last_read = board.cycle_log[0][1];
+      if (served_steps[1].size() == 0 || served_cycles[1][0] <= last_read
+          || served_cycles[1][0] > last_read + 4 * SLOT_CYCLES) begin
+        fail($sformatf("%s: input 1 took its stripe in cycle %0d, the first stripe's last cell left in cycle %0d",
+                       what, (served_steps[1].size() != 0) ? served_cycles[1][0] : -1, last_read));
+      end
+    end else begin
+      fail($sformatf("%s: output 0 sent %0d cells on two credits", what, board.source_log[0].size()));
+    end
+
+    // the rest, stripe by stripe
+    give_credits(0, 8);
+    drain(2000);
+    stop_served();
+    board.record_sources = 1'b0;
+    seen = board.source_log[0].size();
+    if (seen != 10 || board.source_log[0][8] != 1 || board.source_log[0][9] != 1) begin
+      fail($sformatf("%s: output 0 sent%s, expected four two-cell stripes and then input 1's",
+                     what, stripe_list(board.source_log[0])));
+    end else begin
+      for (int k = 0; k < 8; k += 2) begin
+        if (board.source_log[0][k] == 1 || board.source_log[0][k + 1] != board.source_log[0][k]) begin
+          fail($sformatf("%s: output 0 sent%s, expected four two-cell stripes and then input 1's",
+                         what, stripe_list(board.source_log[0])));
+          break;
+        end
+      end
+    end
+    egress[0].release_kept(0);
+    $display("%s: output 0 sent%s, input 1 took its stripe in cycle %0d, %0d cycles after the first stripe's last cell",
+             what, stripe_list(board.source_log[0]), (served_steps[1].size() != 0) ? served_cycles[1][0] : -1,
+             (served_steps[1].size() != 0) ? served_cycles[1][0] - last_read : -1);
   endtask
 
   // ==========================================================================
@@ -1647,8 +2081,9 @@ module bargello_tb;
     case (test)
       "reset": begin
         for (int p = 0; p < PORTS; p++) begin
-          egress[p].pool  = 3;
-          egress[p].delay = 40;
+          egress[p].pool         = 4;
+          egress[p].delay        = 40;
+          egress[p].hold_returns = 1'b1;
         end
       end
       "backpressure": begin

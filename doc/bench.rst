@@ -1,0 +1,249 @@
+===============================
+Bargello-FAB testbench
+===============================
+
+The testbench ``bargello_tb`` drives all eight ports of ``bargello_fab`` and judges the
+fabric from its ports alone. The same bench serves both sign-off levels. At the tile level it
+runs on the top's RTL with ``dut.u_tile_0`` named as the tile under test, so every copy of the
+tile is exercised. Its sources are ``tb/bargello_tb_pkg.sv`` (peer models, scoreboard and
+match model) and ``tb/bargello_tb.sv`` (the fabric, the cycle process and the runs).
+
+1. Structure
+============
+
+Every input is driven and every output sampled at the falling edge of ``clk``, so the fabric
+sees each input for a whole cycle and the bench reads settled outputs in RTL and in
+zero-delay netlists alike. The units of the bench are listed below.
+
+======================  =====================================================================
+Unit                    Function
+======================  =====================================================================
+Ingress peer (8)        Sends queued cells on credits, holds its count at zero while
+                        ``fab_ready`` is low, and checks that no more than 32 credits are
+                        returned beyond the cells it has sent
+Egress peer (8)         Checks the stream rules, returns credits from a pool after a delay,
+                        and can keep every return until the run gives credits back
+Scoreboard              Checks that every cell leaves exactly once, intact, at the port in
+                        its header and in order within its flow
+Match model             Replays the match of the specification for requests that stand in
+                        one snapshot and predicts the order at every output
+Register driver         Issues requests, checks that ``reg_ack`` comes exactly two cycles
+                        later and that ``reg_rdata`` is zero in every other cycle
+======================  =====================================================================
+
+Every run ends by returning all held credits and draining the fabric. It then checks that
+each input holds exactly 32 ingress credits, that ``CELLS_IN`` and ``CELLS_OUT`` equal the
+cells accepted and delivered since the last reset, and prints ``FIGURE cycles``. A watchdog
+stops a run that exceeds its cycle limit.
+
+The directed runs place cells on the slot grid. The first cycle with ``fab_ready`` high is
+phase 3 of slot 0, and a cell whose first beat is at the port in cycle c is appended to its
+flow in cycle c + 5 (Bargello-FAB reference model, section 1). A take of input i is seen
+from the ports as a step of ``CELLS_IN[i]`` by its ``served_count``. The bench polls that
+register every few cycles, which resolves every take because two takes of one input are a
+slot apart.
+
+2. Runs
+=======
+
+The runs are listed below in the order of the configuration. Each run also makes the
+checks of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 38 18
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Figures
+   * - ``workload``
+     - Uniform random destinations at 90% of line rate on every port for 12,000 cycles
+     - Order and integrity, no cell lost
+     - ``throughput_gbps``, ``ingress_stall_cycles``
+   * - ``latency``
+     - One full stripe into an empty fabric at each of the 16 slot phases
+     - Delivery within 150 cycles
+     - ``stripe_latency_cycles``, ``stripe_last_cell_cycles``
+   * - ``reset``
+     - Four egress credits in the first four cycles after power-up with five cells queued
+       per output. Traffic, then a reset in mid-traffic with the peers running and pushing
+       junk, a register read and four credits in the first cycles after ``fab_ready``
+       rises, then traffic again
+     - Exactly four cells per output on the four credits, both times. ``fab_ready`` timing,
+       ``TIMEOUT`` back to 16, ``SLOTS`` restarted, nothing driven or counted while down
+     - none
+   * - ``race``
+     - Take trials: a flow holds one cell when it is matched and a second cell is appended
+       in each phase from 8 to 18 of the grant slot, two lanes. Then eight lanes of two
+       cells and three more after a gap of 0 to 39 cycles, over every slot phase, idle and
+       with aged stripes
+     - ``CELLS_IN`` steps of 2, 2 for an append by phase 10 and 1, 1, 2 from phase 11.
+       ``MATCH`` counters rise once per take. Cells of one stripe leave in consecutive
+       cycles. Order per flow
+     - none
+   * - ``count``
+     - Short and full stripes to outputs 2 and 3 in both orders over slot phases and
+       spacings. Then, with egress credits held: a one-cell and a four-cell stripe to
+       output 2 in consecutive slots, both orders, and three and four one-cell stripes to
+       outputs 2 and 3 in the same slots, released one credit per cycle
+     - Takes of 1 and 4. Stripe order at output 2. Every cell of the held stripes leaves
+       in consecutive cycles, so no stripe waits for its count
+     - none
+   * - ``trickle``
+     - Seven inputs trickle single cells to output 3 while input 1 streams full stripes to
+       it, at ``TIMEOUT`` 0, 1 and 255
+     - Every cell's wait below 16 x (timeout + 69) cycles, no input stalled for longer
+     - ``r4_wait_cycles_timeout0``, ``r4_wait_cycles_timeout1``,
+       ``r4_wait_cycles_timeout255``
+   * - ``backpressure``
+     - Six full stripes per output on one to four credits, then one credit at a time.
+       Random credit delays, 255 credits in advance on output 6. Release trial: four
+       two-cell stripes fill output 0's stripe slots with no credit, input 1 waits with a
+       fifth, and one credit starts the first stripe
+     - Cells delivered equal the credits. Input 1 is not granted while the first stripe
+       is stalled after one cell, and is granted within four slots of its last cell. Stripe
+       order at output 0
+     - none
+   * - ``pattern``
+     - Repeating destinations 0 to 7, staggered and aligned over the inputs
+     - Order per flow
+     - ``r1_stall_cycles``
+   * - ``registers``
+     - Every register, unmapped and read-only addresses, writes of ``TIMEOUT`` during
+       traffic, with noise on idle bus and stream lines
+     - Reset values, stored values, ``SLOTS`` rate, ``MATCH`` counters against stripes
+       seen at egress, ``CELLS_IN`` never falling
+     - none
+   * - ``match``
+     - 48 snapshot trials with every output masked and then released in one slot: ties,
+       few inputs, deep flows, random weights and partial stripes, aged and reloaded flows
+     - Order at every output equals the match model for one rr that keeps its offset from
+       ``SLOTS``, and the ``MATCH`` counters agree
+     - none
+   * - ``aging``
+     - Flows held past the maximum age and past the stamp range, reuse of cell slots, and
+       partial stripes that only their age can serve at ``TIMEOUT`` 128 and 255
+     - Order as in ``match``. Each aged stripe leaves between timeout and timeout + 8
+       slots, ``MATCH_AGED`` rises by 12
+     - none
+   * - All
+     - Peers obey ``fab_ready`` and the credit rules
+     - Section 1
+     - ``cycles``
+
+3. Review findings and model counterexamples
+============================================
+
+The table below gives the run that covers each finding of the design review (Bargello-FAB
+design review) and each counterexample of the protocol models (Bargello-FAB protocol
+models, section 5). Findings on the physical design are judged by sign-off, not by the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Case
+     - Run
+     - Stimulus and check
+   * - R1
+     - ``workload``, ``pattern``
+     - Stall cycles at 90% load and with the repeating pattern
+   * - R2
+     - ``race``
+     - Take trials over phases 8 to 18, and the eight-lane sweep of the third cell over
+       every offset around the grant
+   * - R3
+     - ``reset``
+     - Reset in mid-traffic with the peers running, credits in the first four cycles
+   * - R4
+     - ``trickle``
+     - Bound on every cell's wait at ``TIMEOUT`` 0, 1 and 255
+   * - R5
+     - ``count``
+     - Held one-cell and four-cell stripes in both orders, and counts of outputs 2 and 3
+       that meet at one write port
+   * - R6, R7, R8, R9, R11
+     - none
+     - Global route, IR drop, cell count, floorplan and port timing at sign-off
+   * - R10
+     - ``backpressure``
+     - Release trial, and six stripes per output on one to four credits
+   * - R12
+     - ``reset``
+     - Exactly 32 ingress credits per port after each rise of ``fab_ready``, egress
+       credits of the first four cycles counted
+   * - Message 1, release at pop
+     - ``backpressure``
+     - Release trial. ``CELLS_IN[1]`` must not step while the first stripe is stalled
+       after one cell, and the cells of all five stripes leave intact in grant order
+   * - Message 2, no pointer reset
+     - ``race``
+     - Take trials with the second cell appended in phases 11 to 18. The first take
+       serves 1, the second cell leaves alone as the next stripe, the third and fourth as
+       a stripe of 2
+   * - Message 3, snapshot count
+     - ``race``, ``count``
+     - Take trials with the second cell appended in phases 8 to 10, after the snapshot
+       saw one cell. The take serves 2 and both cells leave in consecutive cycles. In the
+       four-then-one count trial the snapshot sees three cells and the take four
+   * - Message 4, egress credits lost
+     - ``reset``
+     - Credits in the first four cycles after power-up and after a reset, five cells
+       queued per output. Exactly four leave, and the rest drain once credits return
+   * - Pipeline 1, late capture
+     - ``race``
+     - Take trials with the second cell appended in phases 11 to 13. It must lead the
+       next stripe, and the next match must not grant the emptied flow (``MATCH``
+       counters against takes)
+   * - Pipeline 2, pop at stripe end
+     - ``count``
+     - One-cell then four-cell stripe and the reverse, credits held, then one per cycle.
+       The five cells leave in 20 consecutive cycles in stripe order
+   * - Pipeline 3, no skid buffer
+     - ``count``
+     - Three and four one-cell stripes to outputs 2 and 3 from inputs 0 and 1 in the same
+       slots, credits held, then given on both outputs in the same cycles. Each output's
+       cells leave in consecutive cycles
+
+4. Directed runs against faulty RTL
+===================================
+
+Each counterexample's fault was put into a copy of the RTL outside the repository, built
+with assertions off as the mutant check builds it, and the run that covers it was repeated.
+The first failing check is given below. Where an older part of the run failed first, the
+directed part was also run first in a second copy of the bench. The late capture of
+pipeline variant 1 moves the sender's schedule with it and was not injected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Fault
+     - Run
+     - First failing check
+   * - In-flight count lowered at ``cnt_pop`` (message 1)
+     - ``backpressure``
+     - Cycle 540, a cell of input 3 out of order at output 0. Release trial first: cycle
+       426, input 1 took its stripe while the first stripe was stalled
+   * - No pointer reset on a partial take (message 2)
+     - ``race``
+     - Cycle 118, take trial at phase 8, 35 ingress credits returned for 2 cells
+   * - Snapshot count pushed (message 3)
+     - ``race``
+     - Cycle 194, take trial at phase 8, cell 2 of the flow lost at output 5
+   * - Egress credit of the first ready cycle dropped (message 4)
+     - ``reset``
+     - Cycle 1331, three cells on the four credits after power-up
+   * - Pop at the end of a stripe (pipeline 2)
+     - ``count``
+     - Cycle 118, unknown cell at output 2. Count trials first: cycle 366, output 2 sent
+       one cell of the four-cell stripe
+   * - No skid buffer (pipeline 3)
+     - ``count``
+     - Cycle 9550, output 3 sent two of its three one-cell stripes
+
+With the second cell sent one cycle earlier than the trial intends, the take trial at phase
+11 fails on its served counts (``CELLS_IN[0]`` stepped by 2, 2 against 1, 1, 2), so that check
+resolves a single cycle of the take's timing.
