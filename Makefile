@@ -12,6 +12,10 @@ help:
 	@echo "flow          tile and top through placement"
 	@echo "tile fab      one level through placement"
 	@echo "tile-cts tile-route tile-final tile-gds  the tile's back end, by stage"
+	@echo "tile-views    routed tile LEF, Liberty per corner, GDS and netlist for the top"
+	@echo "signoff-tile  full sign-off run of the tile"
+	@echo "tile-checks   check-tile, tile-scan-sim, tile-reset-sim on the final tile"
+	@echo "tile-image    picture of the routed tile into runs/ (RUN=name)"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
 	@echo "check-floorplan  floorplan and scan targets of the placed levels"
 	@echo "signoff-early signoff --early on each placed level"
@@ -26,10 +30,14 @@ help:
 # Settings
 # -----------------------------------------------------------------------------
 # One flow job at a time for each level, so the tile and the top can run
-# side by side. A level's thread count is THREADS_<level> where it is set.
+# side by side. A level's thread count is THREADS_<level> and its cores
+# CPUS_<level> where they are set.
 THREADS     := 8
 FLOW_BUILD  := build/flow
-flow_lock    = mkdir -p $(FLOW_BUILD)/$(1) && flock $(FLOW_BUILD)/$(1)/.lock
+flow_lock    = mkdir -p $(FLOW_BUILD)/$(1) && flock $(FLOW_BUILD)/$(1)/.lock $(if $(CPUS_$(1)),taskset -c $(CPUS_$(1)))
+
+THREADS_bargello_tile := 8
+CPUS_bargello_tile    := 0-7
 LEVELS      := bargello_tile bargello_fab
 RTL_FILES   ?= rtl/fab_pkg.sv $(filter-out rtl/fab_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VT_LIST     := LVT RVT SLVT
@@ -127,7 +135,7 @@ PLATFORM_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # $(1) level, $(2) stage script, $(3) checkpoint read, $(4) checkpoint written
 define backend_stage
 $(FLOW_BUILD)/$(1)/$(2).inputs: $(FLOW_BUILD)/$(1)/$(3) $(BACKEND_SCRIPTS) flow/scripts/$(2).tcl \
-		flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc) FORCE
+		flow/$(1).tcl flow/$(1)_backend.tcl $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/$(4): $(FLOW_BUILD)/$(1)/$(2).inputs
 	$$(call run_openroad,$(1),$(2))
@@ -143,16 +151,27 @@ $(call backend_stage,$(1),final,eco.odb,final.odb)
 
 $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb
 
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/scripts/def_stubs.py
 	@echo "klayout $(1) final.gds"
+	@python3 flow/scripts/def_stubs.py $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final_stream.def
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_LYT) \
 		--output $(FLOW_BUILD)/$(1)/klayout.lyt --lef-files $(PLATFORM_LEFS) \
 		--reference-dir $(FLOW_BUILD)/$(1)
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final_stream.def \
 		-rd in_files="$(PLATFORM_GDS)" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd out_file=$$@ \
 		-rm $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+
+$(FLOW_BUILD)/$(1)/views.inputs: $(FLOW_BUILD)/$(1)/final.odb $(BACKEND_SCRIPTS) flow/scripts/views.tcl \
+		flow/$(1).tcl flow/$(1)_backend.tcl $(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/views.inputs
+	@echo "openroad $(1) views $$*"
+	@$$(call flow_lock,$(1)) env $$(call FLOW_ENV,$(1)) FLOW_VIEW=$$* openroad -no_init -no_splash -exit \
+		flow/scripts/views.tcl > $(FLOW_BUILD)/$(1)/views_$$*.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/views_$$*.log; exit 1; }
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1)_slow.lib
 endef
 
 $(eval $(call backend_rules,bargello_tile))
@@ -175,13 +194,15 @@ $(TILE_VIEWS) &: $(FLOW_BUILD)/bargello_tile/abstract.inputs
 # -----------------------------------------------------------------------------
 # Level targets
 # -----------------------------------------------------------------------------
-.PHONY: flow tile fab synth-tile synth-fab tile-cts tile-route tile-final tile-gds
+.PHONY: flow tile fab synth-tile synth-fab tile-cts tile-route tile-final tile-gds tile-views
 flow: tile fab
 tile: $(FLOW_BUILD)/bargello_tile/placed.odb
 tile-cts: $(FLOW_BUILD)/bargello_tile/cts.odb
 tile-route: $(FLOW_BUILD)/bargello_tile/routed.odb
 tile-final: $(FLOW_BUILD)/bargello_tile/final.odb
 tile-gds: $(FLOW_BUILD)/bargello_tile/final.gds
+tile-views: $(foreach role,slow typical fast,$(FLOW_BUILD)/bargello_tile/bargello_tile_$(role).lib) \
+	$(FLOW_BUILD)/bargello_tile/bargello_tile.lef $(FLOW_BUILD)/bargello_tile/final.gds
 fab: $(FLOW_BUILD)/bargello_fab/placed.odb
 synth-tile: $(FLOW_BUILD)/bargello_tile/synth.v
 synth-fab: $(FLOW_BUILD)/bargello_fab/synth.v
@@ -244,6 +265,57 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # =============================================================================
+# Tile sign-off and own checks
+# =============================================================================
+TILE_BUILD   := $(FLOW_BUILD)/bargello_tile
+TILE_SIM     := build/tilepd/sim
+TILE_NETLIST ?= $(TILE_BUILD)/final.v
+TILE_CHAINS  ?= $(TILE_BUILD)/scan_chains.txt
+SIM_MODELS   := scripts/asap7_icg.v $(TILE_SIM)/asap7_cells.v rtl/macros/fakeregfile_64x64.sv \
+	rtl/macros/fakeregfile_128x64.sv
+
+.PHONY: signoff-tile check-tile tile-scan-sim tile-reset-sim tile-checks tile-image
+signoff-tile: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.odb
+	signoff run signoff/bargello_tile.toml
+
+# Picture of the routed tile from its GDS (RUN=name)
+tile-image: $(TILE_BUILD)/final.gds
+	@klayout -zz -rd gds=$(TILE_BUILD)/final.gds \
+		-rd png=runs/bargello_tile_routed_$(RUN).png -r flow/scripts/gds_image.py
+	@echo "runs/bargello_tile_routed_$(RUN).png"
+
+tile-checks: check-tile tile-scan-sim tile-reset-sim
+
+# Vt share, utilization, insertion delay and skew of the final database
+check-tile: $(TILE_BUILD)/final.odb
+	@$(call flow_lock,bargello_tile) env $(call FLOW_ENV,bargello_tile) openroad -no_init -no_splash -exit \
+		scripts/check_tile.tcl 2>&1 | tee $(TILE_BUILD)/check_tile.log | grep -E "^(PASS|FAIL|note|check_tile)"; \
+		grep -q "^check_tile: .*, 0 failed" $(TILE_BUILD)/check_tile.log
+
+# Cell models from the slow Liberty, for the netlist simulations
+$(TILE_SIM)/asap7_cells.v: $(FLOW_BUILD)/lib/ready
+	@mkdir -p $(@D)
+	@yosys -q -p "$(foreach lib,$(sort $(wildcard $(FLOW_BUILD)/lib/asap7sc7p5t_*_SS_*.lib)),read_liberty -ignore_miss_func $(lib);) \
+		write_verilog -noattr $@"
+
+# A random pattern through all four chains of the netlist
+tile-scan-sim: $(TILE_NETLIST) $(SIM_MODELS) scripts/scan_shift_tb.sv
+	@iverilog -g2012 -o $(TILE_SIM)/scan_shift.vvp -s scan_shift_tb scripts/scan_shift_tb.sv $(SIM_MODELS) \
+		$(TILE_NETLIST) 2> $(TILE_SIM)/scan_shift_build.log || { cat $(TILE_SIM)/scan_shift_build.log; exit 1; }
+	@vvp -n $(TILE_SIM)/scan_shift.vvp $$(awk '{n[$$1]++} END {for (c in n) printf "+length%s=%d ", c, n[c]}' $(TILE_CHAINS)) \
+		> $(TILE_SIM)/scan_shift.log
+	@grep -E "^(PASS|FAIL|chain)" $(TILE_SIM)/scan_shift.log
+	@grep -q "^PASS scan shift" $(TILE_SIM)/scan_shift.log
+
+# No control output unknown after reset, in four states
+tile-reset-sim: $(TILE_NETLIST) $(SIM_MODELS) scripts/reset_x_tb.sv
+	@iverilog -g2012 -o $(TILE_SIM)/reset_x.vvp -s reset_x_tb scripts/reset_x_tb.sv $(SIM_MODELS) \
+		$(TILE_NETLIST) 2> $(TILE_SIM)/reset_x_build.log || { cat $(TILE_SIM)/reset_x_build.log; exit 1; }
+	@vvp -n $(TILE_SIM)/reset_x.vvp $(RESET_ARGS) > $(TILE_SIM)/reset_x.log
+	@grep -E "^(PASS|FAIL)" $(TILE_SIM)/reset_x.log | head -12
+	@grep -q "^PASS reset" $(TILE_SIM)/reset_x.log
+
+# =============================================================================
 # Verification and CI
 # =============================================================================
 .PHONY: ci ci-bench ci-bench-tile ci-bench-fab ci-early model refmodel-check
@@ -273,3 +345,99 @@ ci: ci-bench ci-flow check-floorplan ci-early refmodel-check
 # Top level
 # =============================================================================
 THREADS_bargello_fab := 6
+CPUS_bargello_fab    := 9-14
+FAB_BUILD            := $(FLOW_BUILD)/bargello_fab
+
+.PHONY: fab-midline fab-image check-floorplan-fab
+
+# Tracks and demand across the spine at half the die height
+fab-midline: $(FAB_BUILD)/placed.odb
+	$(call run_openroad,bargello_fab,spine_midline)
+	@cat $(FAB_BUILD)/spine_midline.rpt
+
+# Picture of the placed top alone (RUN=name)
+fab-image: $(FAB_BUILD)/placed.odb
+	@env FLOW_LEVEL=bargello_fab FLOW_OUT=$(FAB_BUILD) openroad -no_init -no_splash -exit flow/scripts/image.tcl \
+		> $(FAB_BUILD)/image.log 2>&1 || { tail $(FAB_BUILD)/image.log; exit 1; }
+	@python3 flow/scripts/image.py $(FAB_BUILD)/placed.boxes runs/bargello_fab_placed_$(RUN).png \
+		"bargello_fab placed, run $(RUN)"
+	@echo "runs/bargello_fab_placed_$(RUN).png"
+
+# Top floorplan targets, run ahead of the generic floorplan check
+check-floorplan: check-floorplan-fab
+check-floorplan-fab:
+	@if [ -f $(FAB_BUILD)/placed.odb ]; then \
+		$(call flow_lock,bargello_fab) env FLOW_OUT=$(FAB_BUILD) openroad -no_init -no_splash -exit \
+			scripts/check_floorplan_fab.tcl 2>&1 | tee $(FAB_BUILD)/check_floorplan_fab.log \
+			| grep -E "^(PASS|FAIL|check_floorplan)"; \
+	else \
+		echo "check_floorplan_fab: no placed top in $(FAB_BUILD)"; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Placed tile views at the typical and fast corners
+# -----------------------------------------------------------------------------
+# Until the routed tile has its views, sign-off of the top reads the placed
+# tile's abstract, and needs it at every corner, one corner a session.
+FAB_TILE_VIEWS := $(FAB_BUILD)/tile_views
+
+$(FAB_TILE_VIEWS)/abstract/bargello_tile_%.lib: $(FLOW_BUILD)/bargello_tile/placed.odb flow/scripts/abstract.tcl
+	@mkdir -p $(FAB_TILE_VIEWS)
+	@ln -sfn $(abspath $(FLOW_BUILD)/bargello_tile/placed.odb) $(FAB_TILE_VIEWS)/placed.odb
+	@echo "openroad bargello_tile abstract $*"
+	@$(call flow_lock,bargello_fab) env FLOW_LEVEL=bargello_tile FLOW_OUT=$(FAB_TILE_VIEWS) FLOW_LIB=$(FLOW_BUILD)/lib \
+		FLOW_THREADS=1 FLOW_CORNER=$* openroad -no_init -no_splash -exit flow/scripts/abstract.tcl \
+		> $(FAB_TILE_VIEWS)/abstract_$*.log 2>&1 || { tail -20 $(FAB_TILE_VIEWS)/abstract_$*.log; exit 1; }
+
+.PHONY: fab-tile-views
+fab-tile-views: $(FAB_TILE_VIEWS)/abstract/bargello_tile_TT.lib $(FAB_TILE_VIEWS)/abstract/bargello_tile_FF.lib
+
+# -----------------------------------------------------------------------------
+# Top back end
+# -----------------------------------------------------------------------------
+# The top builds its own clock trunk, then takes the tile's stage scripts
+# from global route on. Its GDS merges the routed tile's.
+TILE_GDS := $(FLOW_BUILD)/bargello_tile/final.gds
+
+$(eval $(call backend_stage,bargello_fab,cts_fab,placed.odb,cts.odb))
+$(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/bargello_fab_backend.tcl \
+		$(FAB_TILE_VIEWS)/abstract/bargello_tile_FF.lib
+$(eval $(call backend_stage,bargello_fab,global_route,cts.odb,global_route.odb))
+$(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.odb))
+$(eval $(call backend_stage,bargello_fab,eco,routed.odb,eco.odb))
+$(eval $(call backend_stage,bargello_fab,final,eco.odb,final.odb))
+$(FAB_BUILD)/final.def $(FAB_BUILD)/final.v: $(FAB_BUILD)/final.odb
+
+$(FAB_BUILD)/final.gds: $(FAB_BUILD)/final.def $(TILE_GDS)
+	@echo "klayout bargello_fab final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_LYT) \
+		--output $(FAB_BUILD)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(FLOW_BUILD)/bargello_tile/bargello_tile.lef \
+		--reference-dir $(FAB_BUILD)
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bargello_fab -rd in_def=$(FAB_BUILD)/final.def \
+		-rd in_files="$(PLATFORM_GDS) $(TILE_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(FAB_BUILD)/klayout.lyt -rd out_file=$@ \
+		-rm $(FLOW_HOME)/util/def2stream.py > $(FAB_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(FAB_BUILD)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: fab-cts fab-route fab-final fab-gds
+fab-cts: $(FAB_BUILD)/cts.odb
+fab-route: $(FAB_BUILD)/routed.odb
+fab-final: $(FAB_BUILD)/final.odb
+fab-gds: $(FAB_BUILD)/final.gds
+
+# -----------------------------------------------------------------------------
+# Flat timing and boundary slacks
+# -----------------------------------------------------------------------------
+# Each mode and corner in a session of its own, the tile alone first.
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: fab-flat
+fab-flat: $(FAB_BUILD)/final.odb $(FLOW_BUILD)/bargello_tile/final.odb
+	@mkdir -p $(FAB_BUILD)/flat
+	@for run in $(FLAT_RUNS); do for level in bargello_tile bargello_fab; do \
+		echo "sta $$level $$run"; \
+		taskset -c $(CPUS_bargello_fab) env FLAT_LEVEL=$$level FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} \
+			FLOW_BUILD=$(FLOW_BUILD) FLOW_LIB=$(FLOW_BUILD)/lib sta -no_init -exit flow/scripts/flat_timing.tcl \
+			> $(FAB_BUILD)/flat/$${level}_$$run.log 2>&1 || { tail -20 $(FAB_BUILD)/flat/$${level}_$$run.log; exit 1; }; \
+	done; done
+	@python3 scripts/boundary_table.py $(FAB_BUILD)/flat

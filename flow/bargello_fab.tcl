@@ -37,9 +37,23 @@ set north_margin        2.16
 set corner_pin_span     40.0
 
 set macro_halo          1.0
+set tile_gap            1.08
 set tile_names          {u_tile_0 u_tile_1 u_tile_2 u_tile_3}
 set tile_orients        {R0 MX MY R180}
-set count_fifo_regexp   {g_count_fifo\\?\[(\d)\\?\]\.}
+set count_fifo_regexp   {u_count_fifo_(\d)\.}
+
+# Spine fences: the register block in a band at the south end, and one
+# quarter for each tile's stations, output multiplexers and count FIFO,
+# clear of a band at the die centre for the unfenced matcher. Repair
+# buffers belong to no fence, so a lane down the middle of the spine and
+# strips along the tile edges stay free for them.
+set register_height     24.0
+set matcher_height      60.0
+set spine_lane          6.0
+set fence_gap           2.16
+# The global placer treats inclusive and exclusive fences alike (runs
+# fab-03 and fab-04). NONE leaves the spine unfenced, as in run fab-05.
+set fence_type          INCLUSIVE
 
 set io_layer_horizontal M4
 set io_layer_vertical   M5
@@ -81,6 +95,9 @@ set pdn_macro_connects {
 # Placement
 # -----------------------------------------------------------------------------
 set place_density       0.60
+# Timing-driven passes keep no buffer: buffers born inside a spine fence
+# belong to no group, and with them the unfenced cells diverged.
+set place_options       {-keep_resize_below_overflow 0}
 set max_fanout          32
 set scan_chains         4
 set scan_in_base        16

@@ -9,15 +9,25 @@ tree, hold is against an ideal clock. Area includes the register file macros
 (2,060 um2 in a tile), and figures that rest on the typical-only register
 file Liberty are estimates.
 
-=======  =================  =========  ========  ========  =========  ========  =======  ==========  ======
-Run      Level              Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)  Cells
-=======  =================  =========  ========  ========  =========  ========  =======  ==========  ======
-tile-01  ``bargello_tile``  placement  +1.5      0         -7.0       --        not run  5,806       27,454
-tile-02  ``bargello_tile``  placement  -48.6     -59,228   +32.6      0         not run  6,048       30,047
-tile-03  ``bargello_tile``  placement  +5.5      0         +35.4      --        not run  6,067       30,360
-tile-04  ``bargello_tile``  placement  -1.5      -1.5      +35.2      --        not run  6,070       30,024
-tile-05  ``bargello_tile``  placement  +4.9      0         +33.1      --        not run  6,086       30,432
-=======  =================  =========  ========  ========  =========  ========  =======  ==========  ======
+=======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
+Run      Level              Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)  Cells
+=======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
+tile-01  ``bargello_tile``  placement     +1.5      0         -7.0       --        not run  5,806       27,454
+tile-02  ``bargello_tile``  placement     -48.6     -59,228   +32.6      0         not run  6,048       30,047
+tile-03  ``bargello_tile``  placement     +5.5      0         +35.4      --        not run  6,067       30,360
+tile-04  ``bargello_tile``  placement     -1.5      -1.5      +35.2      --        not run  6,070       30,024
+tile-05  ``bargello_tile``  placement     +4.9      0         +33.1      --        not run  6,086       30,432
+tile-06  ``bargello_tile``  global route  -112.4    -10,496   -52.4      48        not run  6,520       31,925
+tile-07  ``bargello_tile``  sign-off      +8.4      0         +3.9       0         11,473   6,487       31,600
+fab-01   ``bargello_fab``   global place  -135.4    -135.4    +40.7      --        not run  --          --
+fab-02   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
+fab-03   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
+fab-04   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
+fab-05   ``bargello_fab``   placement     -39.7     -54.6     +13.4      0         not run  49,637      36,782
+fab-06   ``bargello_fab``   repair        -92.7     -183.0    --         --        not run  --          --
+fab-07   ``bargello_fab``   placement     +59.5     0         +16.1      0         not run  49,956      38,364
+fab-08   ``bargello_fab``   placement     +46.9     0         +40.4      --        not run  49,946      38,298
+=======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
 (scan enable in timing repair, covering tile-03) and ``tile-04.rst``
@@ -36,3 +46,27 @@ data comes from the ingress register at the west edge. Its limiting path
 runs from the tile's reset register ``tile_rst_n`` through eight buffer
 stages (690 ps) to ``g_egress[0].u_reassembler.cnt_pop``, with 4.9 ps to
 spare.
+
+The top runs place ``bargello_fab`` on the placed abstract of tile-05, so
+their timing at the tile's pins and their area are estimates. Their area
+and cell counts include the four tiles as blocks (44,549 um2) and the four
+count FIFO macros, and their overflow is from global routing on M2 to M7.
+The records are ``fab-01.rst`` to ``fab-08.rst``. Runs fab-01 to fab-04
+settled how the spine's fences work with the placer, and fab-05 is a
+reference without fences. Runs fab-06 to fab-08 placed the fenced top with
+the placer's buffers turned off, from a copy of the placement script outside
+the repository, whose option ``flow/bargello_fab.tcl`` now sets. Run fab-06 stopped in legalization after timing repair, and
+run fab-08 is the first top to pass every floorplan target. The spine
+midline was measured on run fab-07. ``bargello_fab_placed_fab-08.png``
+shows run fab-08 in the same colours as the tile pictures.
+
+From tile-06 on, the tile goes on through the clock tree and routing, and
+hold is after the tree at the worse of the slow and fast corners. Tile-06
+stopped at global route, whose stage refuses detailed routing with slow
+setup below -20 ps (``tile-06.rst``). Tile-07 is the first routed tile and
+its figures are sign-off's, with parasitics extracted from the routed
+layout (``tile-07.rst``). Overflow is that of the last incremental global
+route after repair, and the DRC count is that of sign-off's router check,
+almost all from patches that the ECO stage dropped. From tile-07 the cell
+count is sign-off's placed cells, without taps, filler and macros.
+

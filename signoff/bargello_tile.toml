@@ -9,6 +9,24 @@ synth = "build/flow/bargello_tile/synth.v"
 odb   = "build/flow/bargello_tile/final.odb"
 gds   = "build/flow/bargello_tile/final.gds"
 
+# scan flops and chains come from the layout flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the floorplan stage swaps every flop for SDFH and the placement stage stitches four chains; the RTL ties scan_out low"
+
+# inputs that the tile's logic never reads
+[[allow]]
+what   = "unread_input"
+names  = ["cnt_count[2]", "cnt_count[5]"]
+reason = "the reassembler keeps only count - 1, the last plane of a stripe of 1 to 4 cells, in two bits, so the top bit of each output's count is not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no asynchronous reset or clock mux to bypass in test, so the scan port test_mode has no load in it"
+
 # tile port budgets: the top's plus 50 ps on the outer edge, 650 ps on the spine edge
 [[timing.port]]
 name    = ["ing*"]

@@ -69,6 +69,11 @@ set_input_delay  {*}$outside -min 0   [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max 500 [get_ports {fab_ready scan_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {fab_ready scan_out*}]
 
+# A scan input reaches only the SI pins at the head of its chains, which
+# scan_en held at 0 deselects in this mode. Its setup paths carry no data
+# here and are timed in shift mode; hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+
 # -----------------------------------------------------------------------------
 # Asynchronous reset
 # -----------------------------------------------------------------------------

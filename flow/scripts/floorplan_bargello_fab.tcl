@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan_bargello_fab.tcl  Tiles, spine macros and top pins
+# floorplan_bargello_fab.tcl  Tiles, spine fences, macros and top pins
 # =============================================================================
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,25 +25,27 @@ set tile_height [expr {[$tile getHeight] / double($dbu)}]
 set west_x [on_grid [expr {$core_x0 + $port_channel}] $site_width $core_x0]
 set east_x [on_grid [expr {$core_x1 - $port_channel - $tile_width}] $site_width $core_x0]
 set south_y [on_grid [expr {$core_y0 + $south_channel}] [expr {2 * $row_height}] $core_y0]
-# One row pair between the tiles: place_macro moves a mirrored copy onto the
-# tracks, and abutted copies can then overlap.
-set north_y [on_grid [expr {$south_y + $tile_height + 2 * $row_height}] [expr {2 * $row_height}] $core_y0]
+# place_macro moves a mirrored copy onto the tracks, up to half a row pair,
+# so the two tiles of a column stand a gap apart to avoid an overlap.
+set north_y [on_grid [expr {$south_y + $tile_height + $tile_gap}] [expr {2 * $row_height}] $core_y0]
 
 foreach name $tile_names orient $tile_orients x [list $west_x $west_x $east_x $east_x] \
     y [list $south_y $north_y $south_y $north_y] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
-set spine_x0 [expr {$west_x + $tile_width + $spine_gap}]
-set spine_x1 [expr {$east_x - $spine_gap}]
+set spine_x0 [on_grid [expr {$west_x + $tile_width + $spine_gap}] $site_width $core_x0]
+set spine_x1 [on_grid [expr {$east_x - $spine_gap}] $site_width $core_x0]
 set middle_x [expr {($spine_x0 + $spine_x1) / 2.0}]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+puts [format "floorplan: spine %.3f to %.3f um, %.2f um wide" $spine_x0 $spine_x1 [expr {$spine_x1 - $spine_x0}]]
 
 # -----------------------------------------------------------------------------
 # Count FIFO macros
 # -----------------------------------------------------------------------------
-# Each tile's count FIFO sits in the spine quarter beside that tile, near the
-# spine's centre line, which leaves the spine's edges to the station
-# registers. Its pins face the tile that pops it.
+# Each tile's count FIFO stands in that tile's spine quarter, against the
+# free lane, which leaves the spine's edges to the station registers. Its
+# pins face the tile that pops it.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [lsearch $hard_blocks [$master getName]] >= 0} {
@@ -54,15 +56,13 @@ foreach inst [$block getInsts] {
   }
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  set west [expr {$tile_index < 2}]
-  set north [expr {$tile_index % 2}]
-  set band_y [expr {$north ? $north_y : $south_y}]
+  set band_y [expr {$tile_index % 2 ? $north_y : $south_y}]
   set y [on_grid [expr {$band_y + ($tile_height - $height) / 2.0}] [expr {2 * $row_height}] $core_y0]
-  if {$west} {
-    set x [expr {$middle_x - 2.0 - $width}]
+  if {$tile_index < 2} {
+    set x [expr {$middle_x - $spine_lane / 2.0 - $macro_halo - $width}]
     set orient R0
   } else {
-    set x [expr {$middle_x + 2.0}]
+    set x [expr {$middle_x + $spine_lane / 2.0 + $macro_halo}]
     set orient MY
   }
   place_macro -macro_name [$inst getName] -location [list [on_grid $x $site_width $core_x0] $y] -orientation $orient
@@ -73,6 +73,184 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# -----------------------------------------------------------------------------
+# Spine fences
+# -----------------------------------------------------------------------------
+# Flops are sorted by name. Logic from synthesis has no hierarchical name,
+# so each gate joins the fence of the first tile input, flop or macro that
+# its output cone was traced back from. The output multiplexers are traced
+# first, from the link inputs of the tile they feed.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]
+}
+
+set fence_of {}
+proc claim_cone {fence iterms} {
+  global fence_of
+  set count 0
+  for {set i 0} {$i < [llength $iterms]} {incr i} {
+    set net [[lindex $iterms $i] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [dict exists $fence_of $name]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      # The select registers of an output belong with its multiplexers.
+      if {[regexp {u_crossbar_\d\.route} $name]} {
+        dict set fence_of $name $fence
+        incr count
+      }
+      continue
+    }
+    dict set fence_of $name $fence
+    incr count
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend iterms $input
+      }
+    }
+  }
+  return $count
+}
+
+proc data_inputs {insts} {
+  set iterms {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return $iterms
+}
+
+# station[k] of every plane holds global input k/32, which tile k/64 sends
+# and the buffers that fan a station bit out to the eight outputs stay with it
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {u_crossbar_\d\.station\\?\[(\d+)\\?\]} $name -> bit]} {
+    continue
+  }
+  set fence quarter_[expr {$bit / 64}]
+  dict set fence_of $name $fence
+  set stages [list $inst]
+  for {set i 0} {$i < [llength $stages]} {incr i} {
+    foreach output [[lindex $stages $i] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set stage [$load getInst]
+        if {[$load isInputSignal] && [regexp {^(BUF|HB)} [[$stage getMaster] getName]] \
+            && ![dict exists $fence_of [$stage getName]]} {
+          dict set fence_of [$stage getName] $fence
+          lappend stages $stage
+        }
+      }
+    }
+  }
+}
+
+foreach index {0 1 2 3} {
+  set tile_inst [$block findInst [lindex $tile_names $index]]
+  set link_inputs {}
+  foreach iterm [$tile_inst getITerms] {
+    if {[string match link_in* [[$iterm getMTerm] getName]]} {
+      lappend link_inputs $iterm
+    }
+  }
+  claim_cone quarter_$index $link_inputs
+}
+
+set seeds {quarter_0 {} quarter_1 {} quarter_2 {} quarter_3 {} registers {}}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp "$count_fifo_regexp" $name -> index]} {
+    set fence quarter_$index
+  } elseif {[string match u_spine.u_regs.* $name]} {
+    set fence registers
+  } else {
+    continue
+  }
+  if {![[$inst getMaster] isBlock] && ![dict exists $fence_of $name]} {
+    dict set fence_of $name $fence
+  }
+  dict lappend seeds $fence $inst
+}
+dict for {fence insts} $seeds {
+  claim_cone $fence [data_inputs $insts]
+}
+
+# Boxes on the site and row grid
+set row_step [expr {2 * $row_height}]
+set south_top [on_grid [expr {$core_y0 + $register_height}] $row_step $core_y0]
+set centre_bottom [on_grid [expr {$middle_y - $matcher_height / 2.0}] $row_step $core_y0]
+set centre_top [on_grid [expr {$middle_y + $matcher_height / 2.0}] $row_step $core_y0]
+set quarter_bottom [expr {$south_top + $fence_gap}]
+set quarter_top [expr {$centre_bottom - $fence_gap}]
+set lane_west [on_grid [expr {$middle_x - $spine_lane / 2.0}] $site_width $core_x0]
+set lane_east [on_grid [expr {$middle_x + $spine_lane / 2.0}] $site_width $core_x0]
+set edge_west [on_grid [expr {$spine_x0 + $fence_gap}] $site_width $core_x0]
+set edge_east [on_grid [expr {$spine_x1 - $fence_gap}] $site_width $core_x0]
+
+# The matcher gets no fence: the quarters leave it the centre band of the
+# spine, which also holds the buffers of the long station nets. Free strips
+# between the fences and along the tile edges keep every cell outside a
+# fence within 13 um of a free site, inside the legalizer's reach of 27 um.
+set boxes [dict create \
+  registers [list $edge_west $core_y0 $lane_west $south_top $lane_east $core_y0 $edge_east $south_top] \
+  quarter_0 [list $edge_west $quarter_bottom $lane_west $quarter_top] \
+  quarter_1 [list $edge_west [expr {$centre_top + $fence_gap}] $lane_west $core_y1] \
+  quarter_2 [list $lane_east $quarter_bottom $edge_east $quarter_top] \
+  quarter_3 [list $lane_east [expr {$centre_top + $fence_gap}] $edge_east $core_y1]]
+
+set area_of {}
+dict for {name fence} $fence_of {
+  set master [[$block findInst $name] getMaster]
+  dict incr area_of $fence [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+dict for {fence box} $boxes {
+  if {$fence_type eq "NONE"} {
+    break
+  }
+  set region [odb::dbRegion_create $block $fence]
+  $region setRegionType $fence_type
+  set box_area 0.0
+  foreach {x0 y0 x1 y1} $box {
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set group [odb::dbGroup_create $region $fence]
+  set count 0
+  dict for {name member} $fence_of {
+    if {$member eq $fence} {
+      $group addInst [$block findInst $name]
+      incr count
+    }
+  }
+  set cell_area [expr {[dict get $area_of $fence] / double($dbu * $dbu)}]
+  puts [format "floorplan: fence %-9s %7.2f %7.2f %7.2f %7.2f  %6d cells  %7.1f um2  %4.1f%%" \
+    $fence {*}[lrange $box 0 1] {*}[lrange $box end-1 end] $count $cell_area [expr {100.0 * $cell_area / $box_area}]]
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $fence_of [$inst getName]]} {
+    incr free
+  }
+}
+puts "floorplan: $free cells outside the fences"
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -22,7 +22,11 @@ foreach port {scan_en test_mode} {
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density
+# A level may add options of its own in place_options.
+if {![info exists place_options]} {
+  set place_options {}
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -1,0 +1,35 @@
+# =============================================================================
+# bargello_tile_backend.tcl  Tile settings from clock tree to views
+# =============================================================================
+# Kept apart from the placement settings, so that a change here reruns the
+# back end only.
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set clock_port          clk
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_pins    {rclk wclk}
+set macro_clock_buffer  BUFx12_ASAP7_75t_L
+set macro_clock_levels  3
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+set setup_margin        10
+set hold_margin         10
+set slew_margin         20
+set cap_margin          20
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment    0.25
+set route_wns_floor     -20
+set fill_masters        {FILLER FILLERxp5}
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+set view_corners        {slow SS typical TT fast FF}
