@@ -349,5 +349,13 @@ Item                              State
 ================================  ===========================================================
 Ingress stalls, random spacing    63 stall cycles in 4,000,000 port cycles in the reference
                                   model at depth 32; none at the specification's fixed spacing
+Cell count                        The plan estimated 20,000 cells per tile and 18,000 for the
+                                  spine, 98,000 placed in all. Synthesis gives 26,125 cells
+                                  per tile and 26,012 for the spine. After the clock tree and
+                                  hold repair a tile holds 31,304 placed cells, and the top's
+                                  own placement 38,310, about 163,500 in all. The estimate is
+                                  corrected to these figures.
+Outlines                          Tile 94.6 um x 117.7 um (51.6% of synthesized cells and
+                                  macros), die 264.4 um x 248.4 um, until RTL freeze
 ================================  ===========================================================
 

@@ -19,6 +19,7 @@ tile-04  ``bargello_tile``  placement     -1.5      -1.5      +35.2      --     
 tile-05  ``bargello_tile``  placement     +4.9      0         +33.1      --        not run  6,086       30,432
 tile-06  ``bargello_tile``  global route  -112.4    -10,496   -52.4      48        not run  6,520       31,925
 tile-07  ``bargello_tile``  sign-off      +8.4      0         +3.9       0         11,473   6,487       31,600
+tile-08  ``bargello_tile``  sign-off      +16.6     0         +4.1       0         0        6,457       31,304
 fab-01   ``bargello_fab``   global place  -135.4    -135.4    +40.7      --        not run  --          --
 fab-02   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
 fab-03   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
@@ -68,5 +69,8 @@ its figures are sign-off's, with parasitics extracted from the routed
 layout (``tile-07.rst``). Overflow is that of the last incremental global
 route after repair, and the DRC count is that of sign-off's router check,
 almost all from patches that the ECO stage dropped. From tile-07 the cell
-count is sign-off's placed cells, without taps, filler and macros.
+count is sign-off's placed cells, without taps, filler and macros. Tile-08
+fixed what tile-07's sign-off found, except the static IR drop
+(``tile-08.rst``). The picture ``bargello_tile_routed_tile-08.png`` shows
+its routing on M2 to M6 over the eight register files.
 

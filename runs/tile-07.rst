@@ -77,6 +77,6 @@ The causes found, and what follows from them:
   of reset came during the run.
 - ``record``: ``runs/signoff.csv`` has no tile row yet.
 
-Not checked in this run: the scan shift and reset simulations and the tile
-check passed on this netlist (see ``runs.rst``), but shift-mode timing was
-only judged by sign-off.
+The tile's own checks (``make tile-checks``) passed on this database and
+netlist. Shift-mode timing was judged by sign-off alone, and the views were
+not read back at the top.
