@@ -72,3 +72,14 @@ Placed instances                38,364       38,298
 Area, cells and macros          49,956 um2   49,946 um2
 Floorplan check items failed    1            0
 ==============================  ===========  ===========
+
+Rebuilt from the committed scripts
+----------------------------------
+
+Runs fab-06 to fab-08 used a copy of the placement script with one more
+placer option (``-keep_resize_below_overflow 0``). The option now comes from
+``flow/bargello_fab.tcl`` through the ``place_options`` setting of
+``global_place.tcl``, and ``make fab`` from the committed scripts gave the same
+placement within noise::
+
+   place: wns 47.4 ps, tns 0.0 ps, hold 40.2 ps, 38,310 cells
