@@ -149,7 +149,7 @@ $(call backend_stage,$(1),detail_route,global_route.odb,routed.odb)
 $(call backend_stage,$(1),eco,routed.odb,eco.odb)
 $(call backend_stage,$(1),final,eco.odb,final.odb)
 
-$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v: $(FLOW_BUILD)/$(1)/final.odb
+$(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.figures: $(FLOW_BUILD)/$(1)/final.odb
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def flow/scripts/def_stubs.py
 	@echo "klayout $(1) final.gds"
@@ -176,20 +176,12 @@ endef
 
 $(eval $(call backend_rules,bargello_tile))
 
-TILE_VIEWS := $(FLOW_BUILD)/bargello_tile/abstract/bargello_tile.lef \
-	$(FLOW_BUILD)/bargello_tile/abstract/bargello_tile.lib
+# The top reads the routed tile's views: its LEF and a Liberty view a corner.
+TILE_VIEWS := $(FLOW_BUILD)/bargello_tile/bargello_tile.lef \
+	$(foreach role,slow typical fast,$(FLOW_BUILD)/bargello_tile/bargello_tile_$(role).lib)
 
 $(eval $(call level_rules,bargello_tile,))
 $(eval $(call level_rules,bargello_fab,$(TILE_VIEWS)))
-
-# -----------------------------------------------------------------------------
-# Tile abstract for the top
-# -----------------------------------------------------------------------------
-$(FLOW_BUILD)/bargello_tile/abstract.inputs: $(FLOW_BUILD)/bargello_tile/placed.odb $(STAGE_SCRIPTS) \
-		flow/scripts/abstract.tcl flow/bargello_tile.tcl $(wildcard constraints/bargello_tile/*.sdc) FORCE
-	$(stamp)
-$(TILE_VIEWS) &: $(FLOW_BUILD)/bargello_tile/abstract.inputs
-	$(call run_openroad,bargello_tile,abstract)
 
 # -----------------------------------------------------------------------------
 # Level targets
@@ -375,24 +367,6 @@ check-floorplan-fab:
 	fi
 
 # -----------------------------------------------------------------------------
-# Placed tile views at the typical and fast corners
-# -----------------------------------------------------------------------------
-# Until the routed tile has its views, sign-off of the top reads the placed
-# tile's abstract, and needs it at every corner, one corner a session.
-FAB_TILE_VIEWS := $(FAB_BUILD)/tile_views
-
-$(FAB_TILE_VIEWS)/abstract/bargello_tile_%.lib: $(FLOW_BUILD)/bargello_tile/placed.odb flow/scripts/abstract.tcl
-	@mkdir -p $(FAB_TILE_VIEWS)
-	@ln -sfn $(abspath $(FLOW_BUILD)/bargello_tile/placed.odb) $(FAB_TILE_VIEWS)/placed.odb
-	@echo "openroad bargello_tile abstract $*"
-	@$(call flow_lock,bargello_fab) env FLOW_LEVEL=bargello_tile FLOW_OUT=$(FAB_TILE_VIEWS) FLOW_LIB=$(FLOW_BUILD)/lib \
-		FLOW_THREADS=1 FLOW_CORNER=$* openroad -no_init -no_splash -exit flow/scripts/abstract.tcl \
-		> $(FAB_TILE_VIEWS)/abstract_$*.log 2>&1 || { tail -20 $(FAB_TILE_VIEWS)/abstract_$*.log; exit 1; }
-
-.PHONY: fab-tile-views
-fab-tile-views: $(FAB_TILE_VIEWS)/abstract/bargello_tile_TT.lib $(FAB_TILE_VIEWS)/abstract/bargello_tile_FF.lib
-
-# -----------------------------------------------------------------------------
 # Top back end
 # -----------------------------------------------------------------------------
 # The top builds its own clock trunk, then takes the tile's stage scripts
@@ -401,7 +375,7 @@ TILE_GDS := $(FLOW_BUILD)/bargello_tile/final.gds
 
 $(eval $(call backend_stage,bargello_fab,cts_fab,placed.odb,cts.odb))
 $(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/bargello_fab_backend.tcl \
-		$(FAB_TILE_VIEWS)/abstract/bargello_tile_FF.lib
+		$(TILE_VIEWS) $(FLOW_BUILD)/bargello_tile/final.figures
 $(eval $(call backend_stage,bargello_fab,global_route,cts.odb,global_route.odb))
 $(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.odb))
 $(eval $(call backend_stage,bargello_fab,eco,routed.odb,eco.odb))
@@ -432,12 +406,19 @@ fab-gds: $(FAB_BUILD)/final.gds
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
 .PHONY: fab-flat
-fab-flat: $(FAB_BUILD)/final.odb $(FLOW_BUILD)/bargello_tile/final.odb
-	@mkdir -p $(FAB_BUILD)/flat
-	@for run in $(FLAT_RUNS); do for level in bargello_tile bargello_fab; do \
-		echo "sta $$level $$run"; \
+FLAT_FIGURES := $(foreach level,bargello_tile bargello_fab,$(foreach run,$(FLAT_RUNS),$(FAB_BUILD)/flat/$(level)_$(run).figures))
+
+# One sta session a level, mode and corner; make -j runs them side by side.
+$(FAB_BUILD)/flat/%.figures: $(FAB_BUILD)/final.odb $(FLOW_BUILD)/bargello_tile/final.odb flow/scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "sta $*"
+	@level=$$(echo $* | sed -E 's/_(func|shift)_(slow|fast)$$//'); run=$${*#$${level}_}; \
 		taskset -c $(CPUS_bargello_fab) env FLAT_LEVEL=$$level FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} \
-			FLOW_BUILD=$(FLOW_BUILD) FLOW_LIB=$(FLOW_BUILD)/lib sta -no_init -exit flow/scripts/flat_timing.tcl \
-			> $(FAB_BUILD)/flat/$${level}_$$run.log 2>&1 || { tail -20 $(FAB_BUILD)/flat/$${level}_$$run.log; exit 1; }; \
-	done; done
+		FLOW_BUILD=$(FLOW_BUILD) FLOW_LIB=$(FLOW_BUILD)/lib sta -no_init -exit flow/scripts/flat_timing.tcl \
+		> $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "sta $*: no figures written"; tail -20 $(@D)/$*.log; exit 1; }
+
+fab-flat: $(FLAT_FIGURES)
 	@python3 scripts/boundary_table.py $(FAB_BUILD)/flat
+	@python3 scripts/flat_check.py $(FAB_BUILD)/flat | tee $(FAB_BUILD)/flat/flat_check.log

@@ -223,10 +223,12 @@ east to west through the deserializers, the output queue macros and the reassemb
 Stacked, a slice's four macros would need 67 um, so they stand side by side, each with its
 pins (all on the macro's west edge) facing the logic that uses them.
 
-The first outline follows from 52% utilization on about 3,000 um2 of standard cells and
+The first outline followed from 52% utilization on about 3,000 um2 of standard cells and
 2,060 um2 of macros (four of 8.36 x 33.6 um and four of 8.36 x 28.0 um), which is
-9,730 um2, or about 88 um x 110 um. The outline is fixed at RTL freeze from the synthesized
-area. Tiles route on M1 to M6 and have their supply pins on M6.
+9,730 um2, or about 88 um x 110 um. At RTL freeze (section 12) the outline is fixed from the
+frozen RTL's synthesized area with scan flops: 94.608 um x 117.720 um, at which the
+synthesized cells and macros fill 51.6% of the core. Tiles route on M1 to M6 and have their
+supply pins on M6.
 
 8.2 Top
 -------
@@ -341,8 +343,24 @@ Bargello-FAB testbench document.
 12. Status
 ==========
 
-The RTL is complete at full size and not yet frozen. The outlines of section 8 are first
-estimates until RTL freeze. The open items of the specification are listed below.
+The RTL is frozen at commit 022ce9b (2026-12-21): the files in ``rtl/`` as of that commit
+are the ones the tile and the top are built and signed off on. After freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and its commit message
+names it. The outlines are fixed at freeze from 52% utilization of the frozen RTL's
+synthesized cells and macros:
+
+=====================  ========================  =====================================
+Level                  Outline                   Basis
+=====================  ========================  =====================================
+``bargello_tile``      94.608 um x 117.720 um    51.6% of the core filled by the
+                                                 synthesized cells with scan flops and
+                                                 the eight register files
+``bargello_fab``       264.384 um x 248.400 um   two tiles and the 60 um spine across,
+                                                 two tiles and the south channel up
+                                                 (section 8.2)
+=====================  ========================  =====================================
+
+The open items of the specification are listed below.
 
 ================================  ===========================================================
 Item                              State
@@ -355,7 +373,7 @@ Cell count                        The plan estimated 20,000 cells per tile and 1
                                   hold repair a tile holds 31,304 placed cells, and the top's
                                   own placement 38,310, about 163,500 in all. The estimate is
                                   corrected to these figures.
-Outlines                          Tile 94.6 um x 117.7 um (51.6% of synthesized cells and
-                                  macros), die 264.4 um x 248.4 um, until RTL freeze
+Outlines                          Fixed at RTL freeze: tile 94.608 um x 117.720 um, die
+                                  264.384 um x 248.400 um
 ================================  ===========================================================
 

@@ -51,11 +51,15 @@ set tap_distance        25
 # Power grid
 # -----------------------------------------------------------------------------
 # layer, width, spacing, pitch, offset
+# At a 5.4 um pitch on M5 and M6 (run tile-08) the static drop was 0.72%
+# at the cells and 1.24% at the register files, against the tile's 0.6%:
+# most of it in the M5-M6 vias and along the M5 straps. Both pitches are
+# halved, which gives each crossing a quarter of the current.
 set supply_pin_layer    M6
 set pdn_rails           {M1 M2}
 set pdn_straps {
-  M5  0.120  0.072  5.400  0.300
-  M6  0.288  0.096  5.400  0.513
+  M5  0.120  0.072  2.700  0.300
+  M6  0.288  0.096  2.700  0.513
 }
 # layers, cut pitch
 set pdn_connects {
@@ -63,8 +67,14 @@ set pdn_connects {
   {M2 M5}  {}
   {M5 M6}  {}
 }
+# Over the register files the M5 straps stand at half the core pitch again:
+# their current enters the grid through the M5 straps above them alone.
+set pdn_macro_straps {
+  M5  0.120  0.072  1.350  0.300
+}
 set pdn_macro_connects {
   {M4 M5}  {}
+  {M5 M6}  {}
 }
 
 # -----------------------------------------------------------------------------

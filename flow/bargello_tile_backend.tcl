@@ -18,7 +18,7 @@ set macro_clock_levels  3
 # Repair
 # -----------------------------------------------------------------------------
 set setup_margin        10
-set hold_margin         10
+set hold_margin         15
 set slew_margin         20
 set cap_margin          20
 

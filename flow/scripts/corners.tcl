@@ -8,7 +8,7 @@ source flow/${level}_backend.tcl
 # -----------------------------------------------------------------------------
 # The register files have one typical view, which each corner reads, and
 # the mode SDC derates them. A hardened block brings its routed view of the
-# corner, or else its placed abstract.
+# corner, written in a session of its own (views.tcl).
 proc read_corners {{corners {slow SS fast FF}}} {
   global lib_dir platform vt_list blackbox_libs hard_blocks out_dir
   source $platform/liberty_suppressions.tcl
@@ -26,11 +26,7 @@ proc read_corners {{corners {slow SS fast FF}}} {
       read_liberty -corner $name $platform/lib/NLDM/$macro.lib
     }
     foreach block $hard_blocks {
-      set view $out_dir/../$block/${block}_$name.lib
-      if {![file exists $view]} {
-        set view $out_dir/../$block/abstract/$block.lib
-      }
-      read_liberty -corner $name $view
+      read_liberty -corner $name $out_dir/../$block/${block}_$name.lib
     }
   }
 }

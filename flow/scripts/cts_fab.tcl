@@ -5,10 +5,6 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/clock_balance_fab.tcl
 read_corners
-# The placed tile's abstract: its own slow view, and the fast view that
-# make fab-tile-views writes.
-read_liberty -corner slow $out_dir/../bargello_tile/abstract/bargello_tile.lib
-read_liberty -corner fast $out_dir/tile_views/abstract/bargello_tile_FF.lib
 read_db $out_dir/placed.odb
 set_estimates
 read_constraints func
@@ -38,19 +34,29 @@ proc add_buffer {master_name name x y input} {
 # -----------------------------------------------------------------------------
 # Sinks
 # -----------------------------------------------------------------------------
+# The count FIFO register files' clock pins are taken off the net: the tree
+# builder would give them a tree of their own, clocked 90 ps before the
+# flops that write them (rehearsal of run fab-09). They are hung on the
+# spine's register tree once it stands.
 set tile_pins {}
 set spine_sinks {}
+set macro_pins {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  if {[[[$iterm getInst] getMaster] getName] in $hard_blocks} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master in $hard_blocks} {
     lappend tile_pins $iterm
+  } elseif {$master in $blackbox_libs && [[$iterm getMTerm] getName] in $macro_clock_pins} {
+    $iterm disconnect
+    lappend macro_pins $iterm
   } else {
     lappend spine_sinks $iterm
   }
 }
-puts "cts_fab: [llength $tile_pins] tile clock pins, [llength $spine_sinks] spine clock pins"
+puts "cts_fab: [llength $tile_pins] tile clock pins, [llength $spine_sinks] spine clock pins,\
+  [llength $macro_pins] macro clock pins taken off"
 
 # -----------------------------------------------------------------------------
 # Trunk
@@ -113,24 +119,33 @@ foreach iterm $tile_pins {
   dict set tile_nets $name $branch
 }
 
+# The spine's clock gates hang from a root of their own, so that the gated
+# registers, which sit one gate and a subtree deeper, can be clocked as
+# early as the free ones (run fab-09 rehearsal: 150 ps later on one root).
 set spine_net [add_buffer $clock_root_buffer clk_spine [expr {$centre_x + 1.0}] $centre_y $centre_net]
+set gates_net [add_buffer $clock_root_buffer clk_gates [expr {$centre_x - 1.0}] $centre_y $centre_net]
+set gated_nets {}
+set gated_sinks {}
 foreach iterm $spine_sinks {
-  $iterm disconnect
-  $iterm connect $spine_net
-}
-
-# The tree builder gives a gated net a tree only if it is listed.
-set tree_nets [list [$spine_net getName]]
-foreach iterm [$spine_net getITerms] {
   set inst [$iterm getInst]
+  $iterm disconnect
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $gates_net
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
+      lappend gated_nets [$gated getName]
+      foreach sink [$gated getITerms] {
+        if {[$sink isInputSignal]} {
+          dict set gated_sinks [[$sink getInst] getName] 1
+        }
+      }
     }
+  } else {
+    $iterm connect $spine_net
   }
 }
-puts "cts_fab: spine tree over [llength $tree_nets] nets"
+set tree_nets [list [$spine_net getName] [$gates_net getName] {*}$gated_nets]
+puts "cts_fab: spine tree over [llength $tree_nets] nets, [dict size $gated_sinks] gated sinks"
 
 # Names are joined by hand, since a name with escaped brackets would keep
 # its list braces.
@@ -140,6 +155,77 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# -----------------------------------------------------------------------------
+# Register file clocks onto the spine's tree
+# -----------------------------------------------------------------------------
+# As in the tile (cts.tcl): each macro gets a buffer beside its clock pins,
+# fed from the tree macro_clock_levels buffers above the flops of its
+# nearest free leaf.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set leaves {}
+foreach iterm [$block getITerms] {
+  set inst [$iterm getInst]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL" || [dict exists $leaves [$driver getName]] || [dict exists $gated_sinks [$inst getName]]
+      || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  dict set leaves [$driver getName] $driver
+}
+puts "cts_fab: [dict size $leaves] free leaf buffers"
+
+set macros {}
+foreach iterm $macro_pins {
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {name iterms} $macros {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance 0
+  dict for {leaf_name leaf} $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts_fab: no free leaf buffer for $name"
+  }
+  set feed [[$best findITerm A] getNet]
+  for {set level 1} {$level < $macro_clock_levels} {incr level} {
+    set parent [net_driver $feed]
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+      break
+    }
+    set feed [[$parent findITerm A] getNet]
+  }
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $feed
+    set pin [[$iterm getMTerm] getName]
+    lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "name == $pin"]
+  }
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins \
+    -location [list [um $pin_x] [um $pin_y]] \
+    -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
+  puts [format "cts_fab: %s clocked from %s" $name [$feed getName]]
+  incr index
+}
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 global_connect
@@ -147,58 +233,92 @@ global_connect
 # -----------------------------------------------------------------------------
 # Branch balance
 # -----------------------------------------------------------------------------
-# A tile's registers are clocked at its pin's arrival plus its own
-# insertion. Delay buffers go ahead of the spine root, or of every tile
-# branch, until the spine's mean arrival is within 10 ps of the tiles'.
+# Three groups of registers: the tiles' (each at its pin's arrival plus the
+# tile's own mean insertion), the spine's free registers and the spine's
+# gated ones, each with a root: the tile branch buffers, clk_spine and
+# clk_gates. A delay buffer goes ahead of the root of every group whose mean
+# arrival at the slow corner is more than balance_tolerance ps before the
+# latest group's, until none is. Delays only grow, so the loop ends.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints func
 
-proc branch_offset {} {
-  global tile_pins
+proc group_means {} {
+  global tile_pins gated_sinks
+  # measure propagates the clock, which the tile pin arrivals need
+  lassign [::clock_arrival::measure clk] name pins means
   lassign [tile_figures] stage figures
-  set spine [dict get [clock_arrivals clk] slow]
   set tiles 0.0
   foreach iterm $tile_pins {
     set tiles [expr {$tiles + [tile_pin_arrival [[$iterm getInst] getName]/clk slow]}]
   }
   set tiles [expr {$tiles / [llength $tile_pins] + [lindex [dict get $figures slow] 1]}]
-  return [expr {$tiles - [lindex $spine 1]}]
+  set sums {free 0.0 gated 0.0}
+  set counts {free 0 gated 0}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set group [expr {[dict exists $gated_sinks [$inst getName]] ? "gated" : "free"}]
+    dict set sums $group [expr {[dict get $sums $group] + [sta::time_sta_ui [dict get $corners slow]]}]
+    dict incr counts $group
+  }
+  set result [dict create tiles $tiles]
+  foreach group {free gated} {
+    if {[dict get $counts $group] == 0} {
+      error "cts_fab: no $group spine registers found"
+    }
+    dict set result $group [expr {[dict get $sums $group] / [dict get $counts $group]}]
+  }
+  return $result
 }
 
 # A tile view written before the tile's clock tree loads its clock pin with
 # the whole unbuffered net (1.8 pF on the placed abstract), and no delay
 # chain can balance that.
-set offset [branch_offset]
-if {abs($offset) > 400.0} {
-  error [format "cts_fab: tiles clocked %.1f ps after the spine's mean; the tile view has no clock tree" $offset]
+set means [group_means]
+if {abs([dict get $means tiles] - [dict get $means free]) > 400.0} {
+  error [format "cts_fab: tiles clocked %.1f ps after the spine's mean; the tile view has no clock tree" \
+    [expr {[dict get $means tiles] - [dict get $means free]}]]
 }
 
-set spine_root [$block findInst clk_spine]
-for {set step 0} {$step < 30} {incr step} {
-  set offset [branch_offset]
-  puts [format "cts_fab: tiles clocked %.1f ps after the spine's mean" $offset]
-  if {abs($offset) <= 10.0} {
-    break
-  }
-  if {$offset > 0} {
-    set input [[$spine_root findITerm A] getNet]
-    [$spine_root findITerm A] disconnect
-    lassign [$spine_root getLocation] x y
-    set delayed [add_buffer $delay_buffer clk_spine_delay_$step [um $x] [um $y] $input]
-    [$spine_root findITerm A] connect $delayed
-  } else {
-    dict for {name net} $tile_nets {
-      set branch [$block findInst clk_branch_$name]
-      set input [[$branch findITerm A] getNet]
-      [$branch findITerm A] disconnect
-      lassign [$branch getLocation] x y
-      set delayed [add_buffer $delay_buffer clk_branch_delay_${name}_$step [um $x] [um $y] $input]
-      [$branch findITerm A] connect $delayed
+proc delay_root {inst_name tag} {
+  global block delay_buffer
+  set root [$block findInst $inst_name]
+  set input [[$root findITerm A] getNet]
+  [$root findITerm A] disconnect
+  lassign [$root getLocation] x y
+  set delayed [add_buffer $delay_buffer clk_delay_$tag [um $x] [um $y] $input]
+  [$root findITerm A] connect $delayed
+}
+
+set converged 0
+for {set step 0} {$step < 40} {incr step} {
+  set means [group_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "cts_fab: step %d, mean arrival tiles %.1f, free %.1f, gated %.1f ps" $step \
+    [dict get $means tiles] [dict get $means free] [dict get $means gated]]
+  set moved 0
+  dict for {group mean} $means {
+    if {$mean >= $latest - $balance_tolerance} {
+      continue
     }
+    set moved 1
+    if {$group eq "tiles"} {
+      dict for {name net} $tile_nets {
+        delay_root clk_branch_$name ${name}_$step
+      }
+    } else {
+      delay_root [dict get {free clk_spine gated clk_gates} $group] ${group}_$step
+    }
+  }
+  if {!$moved} {
+    set converged 1
+    break
   }
   detailed_placement
   estimate_parasitics -placement
+}
+if {!$converged} {
+  error "cts_fab: branch balance did not converge in 40 steps"
 }
 global_connect
 

@@ -21,8 +21,9 @@ proc read_physical {} {
   foreach macro $blackbox_libs {
     read_lef $platform/lef/$macro.lef
   }
+  # A hardened block brings the LEF of its routed database (views.tcl).
   foreach block $hard_blocks {
-    read_lef $out_dir/../$block/abstract/$block.lef
+    read_lef $out_dir/../$block/$block.lef
   }
 }
 
@@ -40,8 +41,10 @@ proc read_timing {{corner SS}} {
   foreach macro $blackbox_libs {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
+  # The routed block's view of this corner (views.tcl names them by role).
   foreach block $hard_blocks {
-    read_liberty $out_dir/../$block/abstract/$block.lib
+    set role [dict get {SS slow TT typical FF fast} $corner]
+    read_liberty $out_dir/../$block/${block}_$role.lib
   }
 }
 

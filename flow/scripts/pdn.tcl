@@ -37,6 +37,7 @@ foreach {layers cut_pitch} $pdn_connects {
 # -----------------------------------------------------------------------------
 # The core straps pass over the macros, whose supply pins are horizontal
 # rails on M4 (register files) or M6 (the tile), and are joined to them here.
+# A level may give the macros straps of their own (pdn_macro_straps).
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -46,6 +47,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+if {[info exists pdn_macro_straps]} {
+  foreach {layer width spacing pitch offset} $pdn_macro_straps {
+    add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing \
+      -pitch $pitch -offset $offset
+  }
+}
 foreach {layers cut_pitch} $pdn_macro_connects {
   if {[llength $cut_pitch]} {
     add_pdn_connect -grid macros -layers $layers -cut_pitch $cut_pitch
