@@ -400,6 +400,38 @@ fab-final: $(FAB_BUILD)/final.odb
 fab-gds: $(FAB_BUILD)/final.gds
 
 # -----------------------------------------------------------------------------
+# Top scan shift through all twenty chains
+# -----------------------------------------------------------------------------
+# Chains 0 to 15 are the tiles' (tile t carries chains 4t to 4t+3, each as
+# long as the tile's chain t mod 4), 16 to 19 the spine's own.
+FAB_NETLIST ?= $(FAB_BUILD)/final.v
+FAB_CHAINS  ?= $(FAB_BUILD)/scan_chains.txt
+
+.PHONY: fab-scan-sim fab-reset-sim fab-checks
+fab-scan-sim: $(FAB_NETLIST) $(TILE_NETLIST) $(SIM_MODELS) scripts/scan_shift_tb.sv
+	@iverilog -g2012 -DSCAN_FAB -o $(TILE_SIM)/scan_shift_fab.vvp -s scan_shift_tb scripts/scan_shift_tb.sv \
+		$(SIM_MODELS) $(TILE_NETLIST) $(FAB_NETLIST) 2> $(TILE_SIM)/scan_shift_fab_build.log \
+		|| { cat $(TILE_SIM)/scan_shift_fab_build.log; exit 1; }
+	@vvp -n $(TILE_SIM)/scan_shift_fab.vvp \
+		$$(awk 'FNR == 1 {file++} file == 1 {tile[$$1]++} file == 2 {spine[$$1]++} \
+			END {for (c = 0; c < 16; c++) printf "+length%d=%d ", c, tile[c % 4]; \
+			for (c in spine) printf "+length%d=%d ", c + 16, spine[c]}' $(TILE_CHAINS) $(FAB_CHAINS)) \
+		> $(TILE_SIM)/scan_shift_fab.log
+	@grep -E "^(PASS|FAIL|chain)" $(TILE_SIM)/scan_shift_fab.log
+	@grep -q "^PASS scan shift" $(TILE_SIM)/scan_shift_fab.log
+
+# No control output of the top unknown after reset, in four states
+fab-reset-sim: $(FAB_NETLIST) $(TILE_NETLIST) $(SIM_MODELS) scripts/reset_x_fab_tb.sv
+	@iverilog -g2012 -o $(TILE_SIM)/reset_x_fab.vvp -s reset_x_fab_tb scripts/reset_x_fab_tb.sv $(SIM_MODELS) \
+		$(TILE_NETLIST) $(FAB_NETLIST) 2> $(TILE_SIM)/reset_x_fab_build.log \
+		|| { cat $(TILE_SIM)/reset_x_fab_build.log; exit 1; }
+	@vvp -n $(TILE_SIM)/reset_x_fab.vvp $(RESET_ARGS) > $(TILE_SIM)/reset_x_fab.log
+	@grep -E "^(PASS|FAIL)" $(TILE_SIM)/reset_x_fab.log | head -12
+	@grep -q "^PASS reset" $(TILE_SIM)/reset_x_fab.log
+
+fab-checks: fab-scan-sim fab-reset-sim
+
+# -----------------------------------------------------------------------------
 # Flat timing and boundary slacks
 # -----------------------------------------------------------------------------
 # Each mode and corner in a session of its own, the tile alone first.

@@ -178,6 +178,18 @@ clock enters at the south-west corner of the die. The tile's clock pin is on its
 edge at the end nearest the die centre, so the four tile clock pins meet near the centre
 after mirroring, and one trunk from the corner to the centre feeds them and the spine.
 
+The top's tree (``flow/scripts/cts_fab.tcl``) is built as follows. Six SLVT ``BUFx16f``
+buffers, one every 36 um, carry the trunk east along the south channel and north up the
+spine's free lane to the mean height of the tile clock pins. From its end a ``BUFx12f``
+beside each tile's pin drives that tile, one root drives the spine's free registers and a
+second root drives the spine's clock gates, so that the gated registers, one gate and a
+subtree deeper, can be clocked as early as the free ones. The count FIFO register files'
+clocks hang beside a leaf of the free registers' tree. Delay buffers then go ahead of the
+root of each group whose mean arrival at the slow corner is more than 15 ps before the
+latest group's, a tile being taken at its pin's arrival plus its own mean insertion. The
+trunk and branches are SLVT because they are common to every register: in LVT the trunk
+alone took 265 ps of the 600 ps.
+
 ``rst_n`` is asynchronous at the top. ``reset_sync`` in the spine asserts the spine's reset
 at once and releases it two clocks later. A spine register carries it to each tile's
 synchronous ``rst_n``, and one tile register distributes it inside the tile. Every other

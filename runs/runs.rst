@@ -20,6 +20,7 @@ tile-05  ``bargello_tile``  placement     +4.9      0         +33.1      --     
 tile-06  ``bargello_tile``  global route  -112.4    -10,496   -52.4      48        not run  6,520       31,925
 tile-07  ``bargello_tile``  sign-off      +8.4      0         +3.9       0         11,473   6,487       31,600
 tile-08  ``bargello_tile``  sign-off      +16.6     0         +4.1       0         0        6,457       31,304
+tile-09  ``bargello_tile``  sign-off      +3.2      0         +8.6       0         0        6,530       31,997
 fab-01   ``bargello_fab``   global place  -135.4    -135.4    +40.7      --        not run  --          --
 fab-02   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
 fab-03   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
@@ -72,5 +73,8 @@ almost all from patches that the ECO stage dropped. From tile-07 the cell
 count is sign-off's placed cells, without taps, filler and macros. Tile-08
 fixed what tile-07's sign-off found, except the static IR drop
 (``tile-08.rst``). The picture ``bargello_tile_routed_tile-08.png`` shows
-its routing on M2 to M6 over the eight register files.
+its routing on M2 to M6 over the eight register files. Tile-09 halved the
+power strap pitch and doubled the straps over the register files, and is
+the first tile to pass sign-off (``tile-09.rst``,
+``bargello_tile_routed_tile-09.png``).
 

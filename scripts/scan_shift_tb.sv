@@ -1,11 +1,17 @@
 // =============================================================================
-// scan_shift_tb.sv  Pattern shifted through every scan chain of the tile
+// scan_shift_tb.sv  Pattern shifted through every scan chain of a level
 // =============================================================================
+// The tile by default; with +define+SCAN_FAB the top, whose chains 0 to 15
+// run through the four tiles and 16 to 19 through the spine.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_FAB
+  localparam int CHAINS = 20;
+`else
   localparam int CHAINS = 4;
+`endif
   localparam int HISTORY = 8192;
 
   logic              clk = 1'b0;
@@ -16,7 +22,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_out;
 
   // Functional inputs are left open: with scan_en high every flop takes SI.
+`ifdef SCAN_FAB
+  bargello_fab dut (
+`else
   bargello_tile dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
