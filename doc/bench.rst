@@ -247,3 +247,38 @@ pipeline variant 1 moves the sender's schedule with it and was not injected.
 With the second cell sent one cycle earlier than the trial intends, the take trial at phase
 11 fails on its served counts (``CELLS_IN[0]`` stepped by 2, 2 against 1, 1, 2), so that check
 resolves a single cycle of the take's timing.
+
+5. Tile unit benches in sign-off
+================================
+
+Two unit benches of the tile run in the tile's sign-off as extra benches, for coverage and
+mutants. The ingress bench (``tests/unit/tile/tile_ingress_tb.sv``) is cycle-exact against a
+model of the input buffer, its queues and the sender. The egress reset bench
+(``tests/unit/tile/tile_egress_reset_tb.sv``) resets the tile at every offset of 1 to 31
+cycles after a stripe's ``rx_start``, for resets of 1 to 3 cycles, and after each reset
+checks every egress cell, the count FIFO pops, the slot releases and the credits.
+
+The runs below were added for mutants that survived the tile's sign-off run tile-09. Each
+was seen to fail on the mutated design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run
+     - First failing check on the mutant
+   * - ``stamp_expired`` comparator of a cell slot (``tile_voq.sv``)
+     - ``+test=expire``
+     - Cycle 10100, flow 1.2 aged with no expired stamp
+   * - Link written from a stale plane-3 tail (``tile_voq.sv``, ``next_cell``)
+     - ``+test=relink``
+     - Cycle 5800, wrong ``link_out`` word of input 0
+   * - Receiver's ``delay_active`` not reset (``tile_receiver.sv``)
+     - egress reset bench
+     - Cycle 521, wrong cell at output 0 after a reset during a stripe
+
+Two survivors have no test. A fault on the sender's held ``stripe_cells`` bit 5 flips the
+bit every cycle, but every plane 1 read falls an even number of cycles after the load, so
+no input shows it. A ``candidate_valid_next`` forced high in ``tile_ingress.sv`` matters
+only when a cell starts while all 32 cell slots are taken, which the credit rules forbid.
+The ``+test=expire`` run covers the comparators of cell slots 8 to 31, not 0 to 7.

@@ -90,4 +90,16 @@ plusargs = [
   "+test=random +seed=5 +grant=50 +gap=2 +dests=4 +timeout=20",
   "+test=sweep",
   "+test=stale",
+  "+test=stale +stall=3 +seed=7",
+  "+test=relink",
+  "+test=expire",
+]
+
+# egress side of the tile across resets in mid-stripe, for mutants
+[[extra_bench]]
+top      = "tile_egress_reset_tb"
+files    = ["tests/unit/tile/tile_egress_reset_tb.sv"]
+plusargs = [
+  "+seed=1",
+  "+seed=2 +first=1 +last=31 +lengths=2 +between=1",
 ]

@@ -22,6 +22,11 @@ run pass   tile_ingress_tb +test=random +seed=5 +grant=50 +gap=2 +dests=4 +timeo
 run pass   tile_ingress_tb +test=random +seed=6 +grant=100 +gap=0 +dests=8 +timeout=255
 run pass   tile_ingress_tb +test=sweep
 run pass   tile_ingress_tb +test=stale
+run pass   tile_ingress_tb +test=stale +stall=3 +seed=7
+run pass   tile_ingress_tb +test=relink
+run pass   tile_ingress_tb +test=expire
+run pass   tile_egress_reset_tb +seed=1
+run pass   tile_egress_reset_tb +seed=2 +first=1 +last=31 +lengths=2 +between=1
 run pass   tile_egress_slot_tb +stripes=4
 run pass   tile_egress_slot_tb +stripes=8 +credit_gap=2
 run assert tile_egress_slot_tb +stripes=5

@@ -1,5 +1,5 @@
 #!/bin/sh
-# run.sh BENCH [plusargs...]   BENCH is tile_ingress_tb or tile_egress_slot_tb
+# run.sh BENCH [plusargs...]   BENCH is tile_ingress_tb, tile_egress_slot_tb or tile_egress_reset_tb
 set -e
 cd "$(dirname "$0")/../../.."
 bench=$1

@@ -13,6 +13,15 @@ module tile_ingress_tb;
   localparam int RESET_END   = 8;
   localparam int READY_CYCLE = 16;
   localparam int SLOT_BASE   = 5;
+  localparam int SCRIPT_CAP  = 80000;
+  localparam int EXPIRE_PARK = 3;
+
+  // steps of the scripted runs
+  localparam int STEP_SEND   = 0;
+  localparam int STEP_DRAIN  = 1;
+  localparam int STEP_TAKE   = 2;
+  localparam int STEP_WAIT   = 3;
+  localparam int STEP_SETTLE = 4;
 
   string test_name;
   int    seed;
@@ -23,6 +32,7 @@ module tile_ingress_tb;
   int    dest_span;
   int    stall_dest;
   int    stall_until;
+  int    stall_mask;
 
   // --------------------------------------------------------------------------
   // Device
@@ -145,6 +155,21 @@ module tile_ingress_tb;
   int  grant_flow [2];
   bit  grant_planned [2];
 
+  // script of each input
+  typedef struct {
+    int kind;
+    int dest;
+    int count;
+  } step_t;
+
+  step_t script_steps [2][$];
+  int    steps_total;
+  int    steps_done;
+  bit    scripted;
+  bit    take_seen [2];
+  int    wait_until [2];
+  int    expire_slots [$];
+
   task automatic fail(input string text);
     errors++;
     if (errors <= 20) begin
@@ -175,7 +200,7 @@ module tile_ingress_tb;
   endfunction
 
   function automatic int pick_dest(input int input_port);
-    if (test_name == "stale" && input_port == 0 && cells_started[0] <= 8) return stall_dest;
+    if (test_name == "stale" && stall_mask[input_port] && cells_started[input_port] <= 8) return stall_dest;
     return (input_port * 3 + $urandom_range(0, dest_span - 1)) % 8;
   endfunction
 
@@ -195,6 +220,12 @@ module tile_ingress_tb;
           void'(script_start[i].pop_front());
           void'(script_dest[i].pop_front());
           if (peer_credits[i] == 0) fail($sformatf("input %0d script cell without credit", i));
+        end
+      end else if (scripted) begin
+        if (script_steps[i].size() != 0 && script_steps[i][0].kind == STEP_SEND && peer_credits[i] > 0) begin
+          start = 1'b1;
+          dest  = script_steps[i][0].dest;
+          script_steps[i][0].count--;
         end
       end else if (traffic_on && peer_credits[i] > 0) begin
         if (gap_left[i] > 0) begin
@@ -216,8 +247,8 @@ module tile_ingress_tb;
         gap_left[i]      = $urandom_range(0, gap_max);
       end
     end else begin
-      // idle cycles inside a cell, never in sweep runs
-      if (test_name == "sweep" || $urandom_range(0, 3) != 0) begin
+      // idle cycles inside a cell, never in scripted runs
+      if (test_name == "sweep" || scripted || $urandom_range(0, 3) != 0) begin
         ing_valid[i] = 1'b1;
         ing_data[i]  = cell_building[i].beats[beat_sent[i]];
         beat_sent[i]++;
@@ -273,6 +304,7 @@ module tile_ingress_tb;
     end
     taken_total[i][d] += count;
     stripes_taken++;
+    take_seen[i] = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -350,6 +382,10 @@ module tile_ingress_tb;
   // Matcher stand-in
   // --------------------------------------------------------------------------
   task automatic plan_grants();
+    if (scripted) begin
+      plan_step_grants();
+      return;
+    end
     for (int i = 0; i < 2; i++) begin
       int best;
       int best_key;
@@ -377,6 +413,197 @@ module tile_ingress_tb;
         grant_planned[i] = 1'b1;
         grant_flow[i]    = best;
       end
+    end
+  endtask
+
+  // Drain and take steps grant their flow once all its cells show in the
+  // requests.
+  task automatic plan_step_grants();
+    for (int i = 0; i < 2; i++) begin
+      int  d;
+      bit  settled;
+      grant_planned[i] = 1'b0;
+      if (script_steps[i].size() == 0) continue;
+      if (script_steps[i][0].kind != STEP_DRAIN && script_steps[i][0].kind != STEP_TAKE) continue;
+      d = script_steps[i][0].dest;
+      settled = (beat_sent[i] == 0) && (flow_queue[i][d].size() != 0);
+      foreach (flow_queue[i][d][n]) begin
+        if (flow_queue[i][d][n].last + 3 > cycle) settled = 1'b0;
+      end
+      if (settled && (req_weight[4*(8*i+d) +: 4] != 0 || req_partial[2*(8*i+d) +: 2] != 0)) begin
+        grant_planned[i] = 1'b1;
+        grant_flow[i]    = d;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Relink script
+  // --------------------------------------------------------------------------
+  // Cell slots are allocated lowest first. Each round leaves cell slot c as the
+  // stale plane 3 tail of the emptied flow a, reuses slot c inside flow b
+  // behind or ahead of another cell of b, and then refills a up to plane 3.
+  // A link written from the stale tail would hand flow b a cell of flow a.
+  task automatic add_step(input int kind, input int dest, input int count);
+    step_t entry;
+    if (kind == STEP_SEND && count == 0) return;
+    entry.kind  = kind;
+    entry.dest  = dest;
+    entry.count = count;
+    for (int i = 0; i < 2; i++) script_steps[i].push_back(entry);
+  endtask
+
+  task automatic build_relink();
+    for (int c = 0; c < INGRESS_DEPTH; c++) begin
+      int a;
+      int b;
+      int f;
+      a = c % 8;
+      b = (c + 3) % 8;
+      f = (c + 5) % 8;
+
+      // flow a ends in slot c: fillers in f push it up, or free slots below it
+      if (c >= 3) begin
+        add_step(STEP_SEND, a, 3);
+        add_step(STEP_SEND, f, c - 3);
+        add_step(STEP_SEND, a, 1);
+      end else begin
+        add_step(STEP_SEND, f, 3);
+        add_step(STEP_SEND, a, 3);
+        add_step(STEP_DRAIN, f, 0);
+        add_step(STEP_SETTLE, 0, 0);
+        add_step(STEP_SEND, f, c);
+        add_step(STEP_SEND, a, 1);
+      end
+      add_step(STEP_DRAIN, a, 0);
+      add_step(STEP_SETTLE, 0, 0);
+
+      // slot c back in use by flow b, then a full stripe more for a and b
+      add_step(STEP_SEND, b, 4);
+      add_step(STEP_DRAIN, f, 0);
+      add_step(STEP_SETTLE, 0, 0);
+      add_step(STEP_SEND, b, 4);
+      add_step(STEP_SEND, a, 4);
+      add_step(STEP_DRAIN, b, 0);
+      add_step(STEP_DRAIN, a, 0);
+      add_step(STEP_SETTLE, 0, 0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Expire script
+  // --------------------------------------------------------------------------
+  // Cell slots whose numbers differ in one bit have opposite parity. Each pass
+  // parks the cells of one parity class and lets the stamps of the other class
+  // expire over 260 idle slots. Every later append then goes to that class,
+  // as plane 0 of a second stripe and as the last append before the take of
+  // the first, so the reloaded head age must come from a stamp that only this
+  // append has cleared. Cell slots are allocated lowest first.
+  task automatic build_expire();
+    for (int pass = 0; pass < 2; pass++) begin
+      bit open [INGRESS_DEPTH];
+      bit busy [INGRESS_DEPTH];
+      bit used [INGRESS_DEPTH];
+      int leftover [EXPIRE_PARK];
+      int stripe [$];
+
+      // one cell per slot: the open class into flows 0 to 3, the rest into 4 to 7
+      for (int s = 0; s < INGRESS_DEPTH; s++) begin
+        open[s] = ($countones(s) % 2) == pass;
+        busy[s] = !open[s];
+        used[s] = 1'b0;
+        add_step(STEP_SEND, open[s] ? s % 4 : 4 + s % 4, 1);
+      end
+      for (int d = 0; d < 4; d++) add_step(STEP_DRAIN, d, 0);
+      add_step(STEP_SETTLE, 0, 0);
+      add_step(STEP_WAIT, 0, 260 * SLOT_CYCLES);
+
+      foreach (leftover[d]) leftover[d] = -1;
+      for (int round = 0; ; round++) begin
+        int d;
+        int fresh;
+        int parked;
+        int live;
+
+        d = round % EXPIRE_PARK;
+        stripe.delete();
+        if (leftover[d] >= 0) stripe.push_back(leftover[d]);
+        parked = 0;
+        fresh  = -1;
+        live   = 0;
+        foreach (busy[s]) live += busy[s];
+        foreach (busy[s]) begin
+          if (busy[s]) continue;
+          if (stripe.size() < 4) begin
+            stripe.push_back(s);
+          end else if (used[s]) begin
+            parked++;
+          end else begin
+            fresh = s;
+            break;
+          end
+        end
+        if (fresh < 0 || live + stripe.size() - (leftover[d] >= 0) + parked + 1 > INGRESS_DEPTH) break;
+
+        add_step(STEP_SEND, d, (leftover[d] >= 0) ? 3 : 4);
+        add_step(STEP_SEND, EXPIRE_PARK, parked);
+        add_step(STEP_SEND, d, 1);
+        add_step(STEP_TAKE, d, 0);
+        add_step(STEP_SETTLE, 0, 0);
+        expire_slots.push_back(fresh);
+
+        // the take frees the first stripe and leaves the tested cell
+        for (int k = 0; k < parked; k++) begin
+          foreach (busy[s]) begin
+            if (!busy[s] && used[s] && !(s inside {stripe})) begin
+              busy[s] = 1'b1;
+              break;
+            end
+          end
+        end
+        foreach (stripe[k]) begin
+          busy[stripe[k]] = 1'b0;
+          used[stripe[k]] = 1'b1;
+        end
+        busy[fresh] = 1'b1;
+        used[fresh] = 1'b1;
+        leftover[d] = fresh;
+      end
+      for (int d = 0; d < 8; d++) add_step(STEP_DRAIN, d, 0);
+      add_step(STEP_SETTLE, 0, 0);
+    end
+  endtask
+
+  task automatic finish_script();
+    steps_total = script_steps[0].size() + script_steps[1].size();
+    run_cycles  = SCRIPT_CAP;
+  endtask
+
+  task automatic advance_steps();
+    for (int i = 0; i < 2; i++) begin
+      while (script_steps[i].size() != 0) begin
+        step_t step;
+        bit    done;
+        step = script_steps[i][0];
+        case (step.kind)
+          STEP_SEND:  done = (step.count == 0);
+          STEP_DRAIN: done = (flow_queue[i][step.dest].size() == 0) && !grant_planned[i];
+          STEP_TAKE:  done = take_seen[i];
+          STEP_WAIT:  begin
+            if (wait_until[i] == 0) wait_until[i] = cycle + step.count;
+            done = (cycle >= wait_until[i]);
+          end
+          default:    done = (beat_sent[i] == 0) && !grant_planned[i] && (peer_credits[i] + cells_inside[i] == INGRESS_DEPTH);
+        endcase
+        if (!done) break;
+        take_seen[i]  = 1'b0;
+        wait_until[i] = 0;
+        steps_done++;
+        void'(script_steps[i].pop_front());
+      end
+    end
+    if (script_steps[0].size() == 0 && script_steps[1].size() == 0 && run_cycles > cycle + 200) begin
+      run_cycles = cycle + 200;
     end
   endtask
 
@@ -424,6 +651,7 @@ module tile_ingress_tb;
     if (!$value$plusargs("grant=%d", grant_percent)) grant_percent = 60;
     if (!$value$plusargs("gap=%d", gap_max)) gap_max = 3;
     if (!$value$plusargs("dests=%d", dest_span)) dest_span = 3;
+    if (!$value$plusargs("stall=%d", stall_mask)) stall_mask = 1;
     stall_dest  = 7;
     stall_until = 0;
     if (test_name == "stale") begin
@@ -435,6 +663,11 @@ module tile_ingress_tb;
       grant_percent = 100;
       build_sweep();
     end
+    scripted = (test_name == "relink" || test_name == "expire");
+    if (test_name == "expire" && !$value$plusargs("timeout=%d", timeout_slots)) timeout_slots = 100;
+    if (test_name == "relink") build_relink();
+    if (test_name == "expire") build_expire();
+    if (scripted) finish_script();
 
     ing_valid   = '0;
     ing_sop     = '0;
@@ -506,6 +739,7 @@ module tile_ingress_tb;
       for (int d = 0; d < 8; d++) waiting += flow_queue[i][d].size();
       cells_inside[i] = waiting + ((beat_sent[i] != 0) ? 1 : 0);
     end
+    if (scripted) advance_steps();
 
     if (cycle == run_cycles) finish_run();
   end
@@ -522,6 +756,15 @@ module tile_ingress_tb;
     if (remaining != 0) fail($sformatf("%0d cells never remaining", remaining));
     if (cells_delivered != cells_sent) fail($sformatf("%0d cells sent, %0d served", cells_sent, cells_delivered));
     $display("cells %0d, stripes %0d, partial takes %0d, takes with a later arrival %0d", cells_sent, stripes_taken, partial_takes, races_seen);
+    if (scripted) begin
+      $display("script steps completed: %0d of %0d", steps_done, steps_total);
+      if (steps_done != steps_total) fail("script stalled");
+      if (test_name == "expire") begin
+        string slots;
+        foreach (expire_slots[k]) slots = {slots, $sformatf(" %0d", expire_slots[k])};
+        $display("cell slots tested for a fresh stamp:%s", slots);
+      end
+    end
     if (test_name == "sweep") begin
       $display("sweep takes at the planned grant: %0d of %0d", sweep_hits, sweep_target.size());
       if (sweep_hits != sweep_target.size()) fail("sweep grants missed their slot");
