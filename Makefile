@@ -13,6 +13,7 @@ help:
 	@echo "tile fab      one level through placement"
 	@echo "tile-cts tile-route tile-final tile-gds  the tile's back end, by stage"
 	@echo "tile-views    routed tile LEF, Liberty per corner, GDS and netlist for the top"
+	@echo "signoff       every level to GDS, its sign-off run and the own checks"
 	@echo "signoff-tile  full sign-off run of the tile"
 	@echo "tile-checks   check-tile, tile-scan-sim, tile-reset-sim on the final tile"
 	@echo "tile-image    picture of the routed tile into runs/ (RUN=name)"
@@ -270,6 +271,22 @@ SIM_MODELS   := scripts/asap7_icg.v $(TILE_SIM)/asap7_cells.v rtl/macros/fakereg
 signoff-tile: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.odb
 	signoff run signoff/bargello_tile.toml
 
+# Every level from the committed files to GDS, its sign-off run and the
+# project's own checks. A failing step is reported and the rest still run.
+SIGNOFF_STEPS := tile-views signoff-tile tile-checks fab-gds signoff-fab fab-checks fab-flat
+
+.PHONY: signoff
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		echo "== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+.PHONY: signoff-fab
+signoff-fab: $(FLOW_BUILD)/bargello_fab/final.gds $(FLOW_BUILD)/bargello_fab/final.odb
+	signoff run signoff/bargello_fab.toml
+
 # Picture of the routed tile from its GDS (RUN=name)
 tile-image: $(TILE_BUILD)/final.gds
 	@klayout -zz -rd gds=$(TILE_BUILD)/final.gds \
@@ -378,7 +395,14 @@ $(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/bargello_fa
 		$(TILE_VIEWS) $(FLOW_BUILD)/bargello_tile/final.figures
 $(eval $(call backend_stage,bargello_fab,global_route,cts.odb,global_route.odb))
 $(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.odb))
-$(eval $(call backend_stage,bargello_fab,eco,routed.odb,eco.odb))
+# The top's ECO stage ends with its Vt recovery (vt_recover.tcl), which
+# rewrites eco.odb in a session of its own.
+$(FAB_BUILD)/eco.inputs: $(FAB_BUILD)/routed.odb $(BACKEND_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_recover.tcl \
+		flow/bargello_fab.tcl flow/bargello_fab_backend.tcl $(wildcard constraints/bargello_fab/*.sdc) FORCE
+	$(stamp)
+$(FAB_BUILD)/eco.odb: $(FAB_BUILD)/eco.inputs
+	$(call run_openroad,bargello_fab,eco)
+	$(call run_openroad,bargello_fab,vt_recover)
 $(eval $(call backend_stage,bargello_fab,final,eco.odb,final.odb))
 $(FAB_BUILD)/final.def $(FAB_BUILD)/final.v: $(FAB_BUILD)/final.odb
 
@@ -407,7 +431,7 @@ fab-gds: $(FAB_BUILD)/final.gds
 FAB_NETLIST ?= $(FAB_BUILD)/final.v
 FAB_CHAINS  ?= $(FAB_BUILD)/scan_chains.txt
 
-.PHONY: fab-scan-sim fab-reset-sim fab-checks
+.PHONY: check-fab fab-scan-sim fab-reset-sim fab-checks
 fab-scan-sim: $(FAB_NETLIST) $(TILE_NETLIST) $(SIM_MODELS) scripts/scan_shift_tb.sv
 	@iverilog -g2012 -DSCAN_FAB -o $(TILE_SIM)/scan_shift_fab.vvp -s scan_shift_tb scripts/scan_shift_tb.sv \
 		$(SIM_MODELS) $(TILE_NETLIST) $(FAB_NETLIST) 2> $(TILE_SIM)/scan_shift_fab_build.log \
@@ -429,7 +453,13 @@ fab-reset-sim: $(FAB_NETLIST) $(TILE_NETLIST) $(SIM_MODELS) scripts/reset_x_fab_
 	@grep -E "^(PASS|FAIL)" $(TILE_SIM)/reset_x_fab.log | head -12
 	@grep -q "^PASS reset" $(TILE_SIM)/reset_x_fab.log
 
-fab-checks: fab-scan-sim fab-reset-sim
+# Insertion delay, skew and SLVT share of the final top
+check-fab: $(FAB_BUILD)/final.odb
+	@$(call flow_lock,bargello_fab) env $(call FLOW_ENV,bargello_fab) openroad -no_init -no_splash -exit \
+		scripts/check_fab.tcl 2>&1 | tee $(FAB_BUILD)/check_fab.log | grep -E "^(PASS|FAIL|note|check_fab)"; \
+		grep -q "^check_fab: .*, 0 failed" $(FAB_BUILD)/check_fab.log
+
+fab-checks: check-fab fab-scan-sim fab-reset-sim
 
 # -----------------------------------------------------------------------------
 # Flat timing and boundary slacks
@@ -441,14 +471,19 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corn
 FLAT_FIGURES := $(foreach level,bargello_tile bargello_fab,$(foreach run,$(FLAT_RUNS),$(FAB_BUILD)/flat/$(level)_$(run).figures))
 
 # One sta session a level, mode and corner; make -j runs them side by side.
-$(FAB_BUILD)/flat/%.figures: $(FAB_BUILD)/final.odb $(FLOW_BUILD)/bargello_tile/final.odb flow/scripts/flat_timing.tcl
+# Each reads sign-off's netlist and extraction of both levels (run
+# signoff-tile and signoff-fab first).
+SIGNOFF_BUILD := build/signoff
+FLAT_INPUTS   := $(foreach level,bargello_tile bargello_fab,$(SIGNOFF_BUILD)/$(level)/layout/final.v \
+	$(SIGNOFF_BUILD)/$(level)/parasitics/SS.spef $(SIGNOFF_BUILD)/$(level)/parasitics/FF.spef)
+$(FAB_BUILD)/flat/%.figures: $(FLAT_INPUTS) flow/scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "sta $*"
 	@level=$$(echo $* | sed -E 's/_(func|shift)_(slow|fast)$$//'); run=$${*#$${level}_}; \
 		taskset -c $(CPUS_bargello_fab) env FLAT_LEVEL=$$level FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} \
-		FLOW_BUILD=$(FLOW_BUILD) FLOW_LIB=$(FLOW_BUILD)/lib sta -no_init -exit flow/scripts/flat_timing.tcl \
-		> $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+		FLOW_BUILD=$(FLOW_BUILD) FLOW_LIB=$(FLOW_BUILD)/lib SIGNOFF_BUILD=$(SIGNOFF_BUILD) \
+		sta -no_init -exit flow/scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "sta $*: no figures written"; tail -20 $(@D)/$*.log; exit 1; }
 
 fab-flat: $(FLAT_FIGURES)

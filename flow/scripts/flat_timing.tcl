@@ -5,13 +5,32 @@
 # FLAT_LEVEL bargello_fab the top is linked with the tile netlist under all
 # four instances; with bargello_tile the tile is timed alone against its own
 # budgets, which gives the standalone column of the boundary table.
+#
+# Netlists and parasitics are sign-off's own, from each level's last full
+# run under SIGNOFF_BUILD: LEVEL/layout/final.v and LEVEL/parasitics/
+# CORNER.spef, a tile's read under each instance with -path.
 set level    $::env(FLAT_LEVEL)
 set mode     $::env(FLAT_MODE)
 set corner   $::env(FLAT_CORNER)
 set flow_dir $::env(FLOW_BUILD)
+set so_dir   $::env(SIGNOFF_BUILD)
 set lib_dir  $::env(FLOW_LIB)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir  $flow_dir/bargello_fab/flat
+
+# Before the top has a sign-off run, FLAT_FAB_NETLIST and FLAT_FAB_SPEF may
+# name the top's netlist and estimated parasitics from an earlier stage
+# (CORNER in the SPEF path stands for slow or fast), and FLAT_OUT another
+# folder.
+set fab_netlist $so_dir/bargello_fab/layout/final.v
+set fab_spef    $so_dir/bargello_fab/parasitics/[dict get {slow SS fast FF} $corner].spef
+if {[info exists ::env(FLAT_FAB_NETLIST)]} {
+  set fab_netlist $::env(FLAT_FAB_NETLIST)
+  set fab_spef    [string map [list CORNER $corner] $::env(FLAT_FAB_SPEF)]
+}
+if {[info exists ::env(FLAT_OUT)]} {
+  set out_dir $::env(FLAT_OUT)
+}
 file mkdir $out_dir
 
 set vt_list   {LVT RVT SLVT}
@@ -32,20 +51,20 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-read_verilog $flow_dir/bargello_tile/final.v
+read_verilog $so_dir/bargello_tile/layout/final.v
 if {$level eq "bargello_fab"} {
-  read_verilog $flow_dir/bargello_fab/final.v
+  read_verilog $fab_netlist
 }
 link_design $level
 
 # Each tile copy takes the tile's own extraction under its instance name.
 if {$level eq "bargello_fab"} {
-  read_spef $flow_dir/bargello_fab/final.spef
+  read_spef $fab_spef
   foreach tile $tiles {
-    read_spef -path $tile $flow_dir/bargello_tile/final.spef
+    read_spef -path $tile $so_dir/bargello_tile/parasitics/$lib_tag.spef
   }
 } else {
-  read_spef $flow_dir/bargello_tile/final.spef
+  read_spef $so_dir/bargello_tile/parasitics/$lib_tag.spef
 }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,95 @@
+# =============================================================================
+# vt_recover.tcl  SLVT cells back to LVT where slack allows
+# =============================================================================
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+load_clocked eco.odb {slow SS}
+
+# Candidates are judged on placement estimates, since an extraction before
+# write_db would drop the router's patches from the database.
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Candidates
+# -----------------------------------------------------------------------------
+# SLVT is at most 32% of the cells at each level. SLVT cells with at least
+# vt_recover_slack ps of setup slack go back to LVT until vt_recover_share
+# is left.
+set vt_recover_share 0.30
+set vt_recover_slack 100.0
+
+# ABC maps the spine for delay and picks SLVT for half of it, though most of
+# those cells have hundreds of picoseconds to spare. Clock tree cells keep
+# their Vt. An LVT twin has the same footprint and pins, so no wire moves.
+set block [ord::get_db_block]
+set total 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    continue
+  }
+  incr total
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+
+set candidates {}
+foreach cell [get_cells *] {
+  if {![string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set clock 0
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {!$clock && $worst ne "" && $worst >= $vt_recover_slack} {
+    lappend candidates [list $worst $inst]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Swap, most slack first
+# -----------------------------------------------------------------------------
+set wanted [expr {$slvt - int(floor($vt_recover_share * $total))}]
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  if {$swapped >= $wanted} {
+    break
+  }
+  set inst [lindex $candidate 1]
+  set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $twin
+  incr swapped
+}
+puts [format "vt_recover: %d of %d cells SLVT, %d candidates with %s ps of slack, %d swapped to LVT (share %.1f%%)" \
+  $slvt $total [llength $candidates] $vt_recover_slack $swapped [expr {100.0 * ($slvt - $swapped) / $total}]]
+
+write_db $out_dir/eco.odb
+
+# -----------------------------------------------------------------------------
+# Timing after the swap
+# -----------------------------------------------------------------------------
+read_extracted $out_dir/vt_recover.spef
+report_corners vt_recover
+set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$wns < 0} {
+  error [format "vt_recover: slow setup WNS %.1f ps after the swap" $wns]
+}
