@@ -381,9 +381,9 @@ Ingress stalls, random spacing    63 stall cycles in 4,000,000 port cycles in th
                                   model at depth 32; none at the specification's fixed spacing
 Cell count                        The plan estimated 20,000 cells per tile and 18,000 for the
                                   spine, 98,000 placed in all. Synthesis gives 26,125 cells
-                                  per tile and 26,012 for the spine. After the clock tree and
-                                  hold repair a tile holds 31,304 placed cells, and the top's
-                                  own placement 38,310, about 163,500 in all. The estimate is
+                                  per tile and 26,012 for the spine. The routed tile holds
+                                  31,997 placed cells, and the top 40,878 of its own after
+                                  global route, about 168,900 in all. The estimate is
                                   corrected to these figures.
 Outlines                          Fixed at RTL freeze: tile 94.608 um x 117.720 um, die
                                   264.384 um x 248.400 um

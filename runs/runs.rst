@@ -29,6 +29,7 @@ fab-05   ``bargello_fab``   placement     -39.7     -54.6     +13.4      0      
 fab-06   ``bargello_fab``   repair        -92.7     -183.0    --         --        not run  --          --
 fab-07   ``bargello_fab``   placement     +59.5     0         +16.1      0         not run  49,956      38,364
 fab-08   ``bargello_fab``   placement     +46.9     0         +40.4      --        not run  49,946      38,298
+fab-09   ``bargello_fab``   global route  +8.5      0         -10.9      0         17,119   50,322      40,878
 =======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -73,7 +74,12 @@ almost all from patches that the ECO stage dropped. From tile-07 the cell
 count is sign-off's placed cells, without taps, filler and macros. Tile-08
 fixed what tile-07's sign-off found, except the static IR drop
 (``tile-08.rst``). The picture ``bargello_tile_routed_tile-08.png`` shows
-its routing on M2 to M6 over the eight register files. Tile-09 halved the
+its routing on M2 to M6 over the eight register files. Run fab-09 is the first top on the routed tile's views: its clock tree
+meets the insertion and skew targets, global routing ends without
+overflow, and detailed routing did not converge within the session
+(``fab-09.rst``); its DRC figure is the router's marker count after the
+third pass, and its flat timing and boundary slack table were taken at
+global route. Tile-09 halved the
 power strap pitch and doubled the straps over the register files, and is
 the first tile to pass sign-off (``tile-09.rst``,
 ``bargello_tile_routed_tile-09.png``).
