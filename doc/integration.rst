@@ -66,4 +66,14 @@ SDC                ``constraints/LEVEL/func.sdc`` and ``shift.sdc``, with the
                    clock driver in ``clock_driver.sdc``
 =================  ===============================================================
 
+The tile's views come from ``make tile-views`` into ``build/flow/bargello_tile/``
+(``bargello_tile.lef``, ``bargello_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``,
+``final.gds``, ``final.v``), each Liberty view written in a session with only its own
+corner loaded. The top's come from ``make fab-gds`` into ``build/flow/bargello_fab/``.
+
+The tile's Liberty views carry the tile's own clock tree as clock tree path arcs. Their
+fast clock-to-output arcs read about 27 ps later than flat timing of the same netlist and
+extraction at the ``link_out`` ports, so hold at the tile's outputs must be judged flat, or
+with that much margin, at the level above.
+
 Figures that rest on the register files' typical-only Liberty are estimates.

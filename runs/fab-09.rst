@@ -158,6 +158,17 @@ func   slow    release     198.6 / 90.0    683.9 / 1.3     803.4 / 0.3     714.6
 func   slow    control     41.9 / 80.4     344.1 / 275.0   335.5 / 279.2   329.9 / 327.5   327.0 / 329.5
 =====  ======  ==========  ==============  ==============  ==============  ==============  ==============
 
+The worst hold path, from ``link_out[138]`` of ``u_tile_3`` to station
+register 234 of crossbar 0, shows where flat timing and the top's own
+timing part. Both put the tile's clock pin at 134 ps and the station
+register's clock at 363 ps (fast). Flat timing clocks the launching flop at
+271 ps and reaches the station at 340.9 ps, a slack of -15.8 ps. The tile's
+fast view gives the pin-to-output arc as 233.9 ps, 27 ps more than flat
+timing's 206.5 ps through the same netlist and extraction, so the top's
+hold repair saw +10.8 ps and added nothing. Hold at the tile's outputs can
+therefore not be repaired from the views alone: the top's hold margin on
+those paths must cover about 30 ps, or the repair must read flat timing.
+
 The shift mode's rows show the same hold figures at the tile outputs. Every
 spine-side group keeps over 160 ps of flat setup slack at the slow corner,
 and the hold of the paths from the tile's ``link_out``, ``request``,

@@ -101,8 +101,10 @@ placed tile, `signoff run --early` on each level and the reference model's self-
 | `make tile-checks` | The tile's own scripts: targets, scan shift, four-state reset simulation |
 | `make signoff-tile` | The full sign-off run of the tile |
 | `make tile-views fab-gds` | Routed tile with its views, then the top to GDS |
-| `make fab-checks` | The top's scan shift through all twenty chains and its four-state reset simulation |
-| `make -j4 fab-flat` | Flat timing of both levels, both modes, slow and fast, and the boundary slack table |
+| `make signoff-fab` | The full sign-off run of the top |
+| `make fab-checks` | The top's own scripts: insertion delay, skew and SLVT share across tiles and spine, scan shift through all twenty chains, four-state reset simulation |
+| `make -j4 fab-flat` | Flat timing of both levels, both modes, slow and fast, on sign-off's netlists and extraction, and the boundary slack table |
+| `make signoff` | Every level from the committed files to GDS, its sign-off run and the own checks, in order; it reports each failed step |
 | `make model` | The Murphi models (outside CI) |
 | `make -C model/refmodel r1` | The reference model's buffer study |
 
