@@ -64,11 +64,11 @@ register file, and ``reg_addr[6]``) were left to the ECO stage.
 Detailed routing
 ----------------
 
-The router's markers fell from 33,385 after the first pass to 17,667 and
-17,119 in the next two, about 30 minutes each on six threads, mostly
-end-of-line keep-out, shorts and spacing on M2 to M4 in the spine. The run
-did not converge within the session and was stopped, so no routed top
-exists. Cell density is moderate: in 10 um bins of the global-route
+The router's markers fell from 33,385 after the first pass to 17,667,
+17,119 and 10,793 in the next three, 30 to 45 minutes each on six threads,
+mostly end-of-line keep-out, shorts and spacing on M2 to M4. The run did
+not converge within the session and was stopped in its fifth pass, so no
+routed top exists. Cell density is moderate: in 10 um bins of the global-route
 database it peaks at 0.87 (at 150 um, 160 um, in the north-east quarter),
 with three bins above 0.7 and 13 above 0.6 of 224. Global routing needed
 seven extra iterations and one adjustment step to clear the spine's lane,
@@ -207,7 +207,7 @@ Hold WNS after global route, FF     --              -10.9
 Insertion delay, latest (ps)        --              546
 Skew, tiles and spine (ps)          --              81
 Global route overflow               --              0
-Router markers, third pass          --              17,119
+Router markers, fourth pass         --              10,793
 Cells of the top's own              38,298          40,878
 ==================================  ==============  ==============
 

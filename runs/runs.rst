@@ -29,7 +29,7 @@ fab-05   ``bargello_fab``   placement     -39.7     -54.6     +13.4      0      
 fab-06   ``bargello_fab``   repair        -92.7     -183.0    --         --        not run  --          --
 fab-07   ``bargello_fab``   placement     +59.5     0         +16.1      0         not run  49,956      38,364
 fab-08   ``bargello_fab``   placement     +46.9     0         +40.4      --        not run  49,946      38,298
-fab-09   ``bargello_fab``   global route  +8.5      0         -10.9      0         17,119   50,322      40,878
+fab-09   ``bargello_fab``   global route  +8.5      0         -10.9      0         10,793   50,322      40,878
 =======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -78,7 +78,7 @@ its routing on M2 to M6 over the eight register files. Run fab-09 is the first t
 meets the insertion and skew targets, global routing ends without
 overflow, and detailed routing did not converge within the session
 (``fab-09.rst``); its DRC figure is the router's marker count after the
-third pass, and its flat timing and boundary slack table were taken at
+fourth pass, and its flat timing and boundary slack table were taken at
 global route. Tile-09 halved the
 power strap pitch and doubled the straps over the register files, and is
 the first tile to pass sign-off (``tile-09.rst``,

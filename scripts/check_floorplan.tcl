@@ -16,16 +16,8 @@ set core [$block getCoreArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-set failures 0
-proc check {condition message} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    incr failures
-  }
-}
+source scripts/check.tcl
+
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]

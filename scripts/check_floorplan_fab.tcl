@@ -13,16 +13,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-set failures 0
-proc check {condition message} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    incr failures
-  }
-}
+source scripts/check.tcl
+
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]

@@ -23,16 +23,7 @@ if {[file exists $spef]} {
 }
 read_constraints func
 
-set failures 0
-proc check {condition message} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    incr failures
-  }
-}
+source scripts/check.tcl
 
 # -----------------------------------------------------------------------------
 # Targets

@@ -5,16 +5,7 @@ source flow/scripts/load.tcl
 read_timing
 read_db $out_dir/global_place.odb
 
-set failures 0
-proc check {condition message} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    incr failures
-  }
-}
+source scripts/check.tcl
 
 # -----------------------------------------------------------------------------
 # Constraints

@@ -17,7 +17,7 @@ The picture is the routed tile of run tile-09 (commit 83e9859). The placed top o
 The tile is signed off: the full `signoff run` of tile-09 (commit 83e9859) printed
 `SIGNOFF PASS bargello_tile`. The top is not signed off. Run fab-09 has its clock tree and
 global route on the routed tile's views, but its detailed routing did not converge in the
-session (17,119 router markers after the third pass), so the top has no GDS and no
+session (10,793 router markers after the fourth pass), so the top has no GDS and no
 sign-off run yet. Figures that rest on the register files' typical-only Liberty are
 estimates. Runs are named in `runs/runs.rst`, and the figures below are from the commits
 named there (tile-09 at 83e9859, fab-09 at d6f956b).
