@@ -20,7 +20,7 @@ global route on the routed tile's views, but its detailed routing did not conver
 session (10,793 router markers after the fourth pass), so the top has no GDS and no
 sign-off run yet. Figures that rest on the register files' typical-only Liberty are
 estimates. Runs are named in `runs/runs.rst`, and the figures below are from the commits
-named there (tile-09 at 83e9859, fab-09 at d6f956b).
+named there (tile-09 and fab-09 ran the flow of commit 83e9859).
 
 | Target (specification) | Measured | Source |
 |---|---|---|
