@@ -17,6 +17,11 @@ help:
 	@echo "signoff-tile  full sign-off run of the tile"
 	@echo "tile-checks   check-tile, tile-scan-sim, tile-reset-sim on the final tile"
 	@echo "tile-image    picture of the routed tile into runs/ (RUN=name)"
+	@echo "fab-cts fab-route fab-final fab-gds  the top's back end, by stage"
+	@echo "signoff-fab   full sign-off run of the top"
+	@echo "fab-checks    check-fab, fab-scan-sim, fab-reset-sim on the final top"
+	@echo "fab-flat      flat timing of both levels, both modes, slow and fast"
+	@echo "fab-routed-image  picture of the routed top into runs/ (RUN=name)"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
 	@echo "check-floorplan  floorplan and scan targets of the placed levels"
 	@echo "signoff-early signoff --early on each placed level"
@@ -353,8 +358,10 @@ ci: ci-bench ci-flow check-floorplan ci-early refmodel-check
 # =============================================================================
 # Top level
 # =============================================================================
-THREADS_bargello_fab := 6
-CPUS_bargello_fab    := 9-14
+# The top starts once the tile's views exist, so the two levels rarely run
+# side by side, and its detailed routing takes most of a run.
+THREADS_bargello_fab := 12
+CPUS_bargello_fab    := 0-11
 FAB_BUILD            := $(FLOW_BUILD)/bargello_fab
 
 .PHONY: fab-midline fab-image check-floorplan-fab
@@ -417,7 +424,13 @@ $(FAB_BUILD)/final.gds: $(FAB_BUILD)/final.def $(TILE_GDS)
 		-rm $(FLOW_HOME)/util/def2stream.py > $(FAB_BUILD)/gds.log 2>&1 \
 		|| { tail -20 $(FAB_BUILD)/gds.log; rm -f $@; exit 1; }
 
-.PHONY: fab-cts fab-route fab-final fab-gds
+# Picture of the routed top from its GDS (RUN=name)
+fab-routed-image: $(FAB_BUILD)/final.gds
+	@klayout -zz -rd gds=$(FAB_BUILD)/final.gds -rd size=640x601 \
+		-rd png=runs/bargello_fab_routed_$(RUN).png -r flow/scripts/gds_image.py
+	@echo "runs/bargello_fab_routed_$(RUN).png"
+
+.PHONY: fab-cts fab-route fab-final fab-gds fab-routed-image
 fab-cts: $(FAB_BUILD)/cts.odb
 fab-route: $(FAB_BUILD)/routed.odb
 fab-final: $(FAB_BUILD)/final.odb

@@ -74,6 +74,10 @@ corner loaded. The top's come from ``make fab-gds`` into ``build/flow/bargello_f
 The tile's Liberty views carry the tile's own clock tree as clock tree path arcs. Their
 fast clock-to-output arcs read about 27 ps later than flat timing of the same netlist and
 extraction at the ``link_out`` ports, so hold at the tile's outputs must be judged flat, or
-with that much margin, at the level above.
+with that much margin, at the level above. A view keeps one table for each arc, no
+shorter than the late path, while hold needs the early one. At ``link_out[0]`` in the fast
+corner, rising into 1.44 fF, with the flow's extraction and no derate, the view gives
+236.7 ps, the late path 231.1 ps and the early path 223.4 ps. A view written with the
+derates removed had the same arcs to 0.01 ps, so the derates are not the cause.
 
 Figures that rest on the register files' typical-only Liberty are estimates.

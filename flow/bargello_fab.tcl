@@ -94,7 +94,11 @@ set pdn_macro_connects {
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density       0.60
+# The spine's cells fill about 37% of its free ground before repair. At a
+# target of 0.60, with repair, the tree and hold buffers on top, bins of
+# 5 um reached 70 to 80% in the quarters, where the router left hundreds
+# of markers a bin (run fab-09); bins under 60% had tens.
+set place_density       0.50
 # Timing-driven passes keep no buffer: buffers born inside a spine fence
 # belong to no group, and with them the unfenced cells diverged.
 set place_options       {-keep_resize_below_overflow 0}

@@ -214,6 +214,47 @@ set boxes [dict create \
   quarter_2 [list $lane_east $quarter_bottom $edge_east $quarter_top] \
   quarter_3 [list $lane_east [expr {$centre_top + $fence_gap}] $edge_east $core_y1]]
 
+# Each count FIFO is cut out of its quarter. The global placer takes a
+# region's whole box as free ground, so it spread the quarter's cells over
+# the macro, and legalization then piled them at up to 96% density beside
+# it, where two thirds of the router's markers lay (run fab-09).
+proc cut_out {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    return $box
+  }
+  set pieces {}
+  if {$hy0 > $y0} {
+    lappend pieces $x0 $y0 $x1 $hy0
+  }
+  if {$hy1 < $y1} {
+    lappend pieces $x0 $hy1 $x1 $y1
+  }
+  set band_y0 [expr {max($y0, $hy0)}]
+  set band_y1 [expr {min($y1, $hy1)}]
+  if {$hx0 > $x0} {
+    lappend pieces $x0 $band_y0 $hx0 $band_y1
+  }
+  if {$hx1 < $x1} {
+    lappend pieces $hx1 $band_y0 $x1 $band_y1
+  }
+  return $pieces
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp $count_fifo_regexp [$inst getName] -> index]} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set hole [list \
+    [on_grid [expr {[$bbox xMin] / double($dbu) - $macro_halo}] $site_width $core_x0] \
+    [on_grid [expr {[$bbox yMin] / double($dbu) - $macro_halo}] $row_step $core_y0] \
+    [on_grid [expr {[$bbox xMax] / double($dbu) + $macro_halo}] $site_width $core_x0] \
+    [on_grid [expr {[$bbox yMax] / double($dbu) + $macro_halo}] $row_step $core_y0]]
+  dict set boxes quarter_$index [cut_out [dict get $boxes quarter_$index] $hole]
+}
+
 set area_of {}
 dict for {name fence} $fence_of {
   set master [[$block findInst $name] getMaster]
@@ -241,8 +282,15 @@ dict for {fence box} $boxes {
     }
   }
   set cell_area [expr {[dict get $area_of $fence] / double($dbu * $dbu)}]
-  puts [format "floorplan: fence %-9s %7.2f %7.2f %7.2f %7.2f  %6d cells  %7.1f um2  %4.1f%%" \
-    $fence {*}[lrange $box 0 1] {*}[lrange $box end-1 end] $count $cell_area [expr {100.0 * $cell_area / $box_area}]]
+  set xs {}
+  set ys {}
+  foreach {x0 y0 x1 y1} $box {
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  puts [format "floorplan: fence %-9s %7.2f %7.2f %7.2f %7.2f  %d boxes  %6d cells  %7.1f um2  %4.1f%%" \
+    $fence [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] \
+    [expr {[llength $box] / 4}] $count $cell_area [expr {100.0 * $cell_area / $box_area}]]
 }
 set free 0
 foreach inst [$block getInsts] {

@@ -4,9 +4,9 @@
 # klayout -zz -rd gds=FILE -rd png=FILE -r gds_image.py
 import pya
 
-# Routing layers M2 to M6 only, each in one solid colour, so the wiring
+# Routing layers M2 to M7 only, each in one solid colour, so the wiring
 # shows over the macros and the cell rows.
-COLOURS = {20: 0x3060ff, 30: 0x20a040, 40: 0xe08020, 50: 0xc02060, 60: 0x8040c0}
+COLOURS = {20: 0x3060ff, 30: 0x20a040, 40: 0xe08020, 50: 0xc02060, 60: 0x8040c0, 70: 0x10a0a0}
 
 view = pya.LayoutView()
 view.load_layout(gds, False)
@@ -27,4 +27,5 @@ for index in layout.layer_indexes():
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.zoom_fit()
-view.save_image(png, 480, 585)
+size = globals().get("size", "480x585").split("x")
+view.save_image(png, int(size[0]), int(size[1]))
