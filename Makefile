@@ -72,10 +72,13 @@ define run_yosys
 		|| { tail -20 $(FLOW_BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
+# A checkpoint is touched, since a stage that keeps its input copies it
+# with the old date, and make would run that stage again every time.
 define run_openroad
 	@echo "openroad $(1) $(2)"
 	@$(call flow_lock,$(1)) env $(call FLOW_ENV,$(1)) openroad -no_init -no_splash -exit flow/scripts/$(2).tcl \
 		> $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(2).log; exit 1; }
+	@case $@ in *.odb) touch $@ ;; esac
 endef
 
 .PHONY: FORCE
@@ -493,7 +496,7 @@ $(FAB_BUILD)/flat/%.figures: $(FLAT_INPUTS) flow/scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "sta $*"
-	@level=$$(echo $* | sed -E 's/_(func|shift)_(slow|fast)$$//'); run=$${*#$${level}_}; \
+	@stem=$*; level=$$(echo $$stem | sed -E 's/_(func|shift)_(slow|fast)$$//'); run=$${stem#$${level}_}; \
 		taskset -c $(CPUS_bargello_fab) env FLAT_LEVEL=$$level FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} \
 		FLOW_BUILD=$(FLOW_BUILD) FLOW_LIB=$(FLOW_BUILD)/lib SIGNOFF_BUILD=$(SIGNOFF_BUILD) \
 		sta -no_init -exit flow/scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }

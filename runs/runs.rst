@@ -30,6 +30,7 @@ fab-06   ``bargello_fab``   repair        -92.7     -183.0    --         --     
 fab-07   ``bargello_fab``   placement     +59.5     0         +16.1      0         not run  49,956      38,364
 fab-08   ``bargello_fab``   placement     +46.9     0         +40.4      --        not run  49,946      38,298
 fab-09   ``bargello_fab``   global route  +8.5      0         -10.9      0         10,793   50,322      40,878
+fab-10   ``bargello_fab``   sign-off      +9.0      0         +0.4       0         see rec. 50,295      33,647
 =======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -83,4 +84,13 @@ global route. Tile-09 halved the
 power strap pitch and doubled the straps over the register files, and is
 the first tile to pass sign-off (``tile-09.rst``,
 ``bargello_tile_routed_tile-09.png``).
+
+Run fab-10 is the first routed top (``fab-10.rst``): the count FIFO macros
+were cut out of their spine fences and the target density lowered, after
+the marker map of fab-09 showed two thirds of the router's markers in the
+cells piled up below one of them. It routed with no marker in 72 minutes.
+Its setup and hold figures are sign-off's (func mode, SS setup and FF
+hold, on the tile's views), its cell count is that of the top's own cells
+in the final database, without fill, taps and blocks (``make check-fab``), and its DRC figure is in the record. The picture
+``bargello_fab_routed_fab-10.png`` shows its routing on M2 to M7.
 

@@ -252,6 +252,20 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the RTL ties scan_out low; the flow swaps every flop for a scan flop and stitches the chains after global placement"
 
+# inputs that the top's logic never reads
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "TIMEOUT is the only writable register and holds bits [7:0]; the interface ignores bits [31:8] of every write"
+
+# scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+modes  = ["func"]
+reason = "scan_in reaches only the SI pins of the tiles' scan flops, which scan_en = 0 deselects in the func mode; the shift mode times it against clk"
+
 # reset
 [[crossing]]
 scheme = "reset"

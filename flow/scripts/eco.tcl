@@ -4,7 +4,13 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 load_clocked routed.odb
-read_extracted $out_dir/eco_start.spef
+
+# The routed stage's extraction is read back, not redone here: an extraction
+# in this session leaves wires that the router then takes for 950,000
+# markers (run fab-10), where the untouched database showed 51.
+foreach name [sta::scenes] {
+  read_spef -corner $name $out_dir/routed.spef
+}
 report_corners eco_start
 
 proc worst_slack {side} {
@@ -81,9 +87,26 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
   puts "eco: [dict size $changed] nets rerouted"
   global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 
-  detailed_route \
-    -output_drc $out_dir/eco_drc.rpt \
-    -verbose 1
+  # The router can stop on a pin that has lost its access point, on a net
+  # that the ECO did not touch (DRT-1231, run fab-10). That net's wires are
+  # destroyed as well and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1} message]
+    set router_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "eco: no routed net on $pin after DRT-1231"
+    }
+    puts "eco: $pin has no access point, net [[$iterm getNet] getName] rerouted"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
   check_antennas -report_file $out_dir/eco_antennas.rpt
   write_db $out_dir/eco.odb
 

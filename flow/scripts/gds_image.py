@@ -22,10 +22,13 @@ for index in layout.layer_indexes():
     props.fill_color = COLOURS[info.layer]
     props.frame_color = COLOURS[info.layer]
     props.dither_pattern = 0
-    props.transparent = True
+    props.transparent = False
+    props.width = 0
     view.insert_layer(view.end_layers(), props)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.zoom_fit()
 size = globals().get("size", "480x585").split("x")
 view.save_image(png, int(size[0]), int(size[1]))
