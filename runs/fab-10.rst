@@ -245,5 +245,22 @@ With the two new entries, ``signoff run --only structure,crossings`` on
 the same layout printed ``PASS structure 7 of 7`` (24 unread inputs
 listed) and ``PASS crossings 4 of 4``.
 
-Not yet read when this record was written: the full run's DRC, levels,
-goals, faults and record checks, which were still running.
+The full run ended with
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2212 s
+           note: the deck ran on 135 of the die's 675 windows; --seed draws others
+           note: 93586 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       error run: runs/signoff.csv has no row for bargello_fab: run once with --record, and commit it
+   SIGNOFF FAIL bargello_fab (not signed off): 24 passed; failed: structure, crossings, power, ir, electrical, record
+
+so the 51 router markers of the ECO stage are not DRC faults in the deck's
+judged rules. The DRC covered a fifth of the die's windows, drawn by the
+command; the rest were not checked in this run.
+
+A run with ``--record`` of the checks that give the main figures (design,
+bench, size, placement, parasitics, slack, routing) then wrote the top's
+17 figures to ``runs/signoff.csv``.

@@ -1,4 +1,21 @@
 name,figure,value
+bargello_fab,bench_cycles,12300
+bargello_fab,bench_ingress_stall_cycles,0
+bargello_fab,bench_r1_stall_cycles,0
+bargello_fab,bench_r4_wait_cycles_timeout0,805
+bargello_fab,bench_r4_wait_cycles_timeout1,1029
+bargello_fab,bench_r4_wait_cycles_timeout255,2940
+bargello_fab,bench_stripe_last_cell_cycles,56
+bargello_fab,bench_stripe_latency_cycles,44
+bargello_fab,bench_throughput_gbps,716.9
+bargello_fab,cell_area_um2,4603.46
+bargello_fab,core_area_um2,64570
+bargello_fab,die_area_um2,65673
+bargello_fab,hold_slack_ns,0.000353
+bargello_fab,period_ns,1
+bargello_fab,setup_slack_ns,0.008996
+bargello_fab,synth_cells,27837
+bargello_fab,wire_length_um,517481
 bargello_tile,bench_cycles,12300
 bargello_tile,bench_ingress_stall_cycles,0
 bargello_tile,bench_r1_stall_cycles,0

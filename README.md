@@ -60,7 +60,9 @@ Closed:
 - Top routed with no router marker, GDS written (fab-10); clock tree within the 600 ps and
   100 ps targets, SLVT share 30.0%, scan shift through all twenty chains and the
   four-state reset simulation pass (`make fab-checks`); sign-off's timing, equivalence,
-  LVS and routing checks pass on it.
+  LVS, DRC, routing and levels checks pass on it, and its figures are recorded in
+  `runs/signoff.csv`. `.ci/run` passed on a clean clone of commit 52af938 with an empty
+  HOME in 14 min 54 s.
 
 Open (in `signoff/pending`):
 
@@ -72,8 +74,8 @@ Open (in `signoff/pending`):
 - Flat timing on extracted parasitics (`make fab-flat`) fails hold by up to 48.4 ps on
   `scan_in` budget paths and 13.4 ps at the stations that capture `link_out`; the boundary
   slack table is in `runs/fab-10.rst` and is the input to the rebudget.
-- The top's DRC result of the full run is recorded in `runs/fab-10.rst` once that run has
-  ended.
+- The top's DRC passed on the 135 of 675 windows that sign-off drew; the other windows
+  were not checked in that run.
 - Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
 - Ingress stalls with random arrival spacing in the reference model (not a sign-off
   figure, kept as an open item of the specification).
