@@ -264,3 +264,17 @@ command; the rest were not checked in this run.
 A run with ``--record`` of the checks that give the main figures (design,
 bench, size, placement, parasitics, slack, routing) then wrote the top's
 17 figures to ``runs/signoff.csv``.
+
+Slew repair on the routed top (not landed)
+-------------------------------------------
+
+An ECO stage with ``repair_design`` ahead of the timing repair was tried on
+the routed database. It saw 231 pins over the slew limit on the routed
+extraction, inserted 369 buffers in 347 nets and resized 16 cells, which
+left 737 nets to reroute. The router then stopped at 4,010 markers after
+64 passes (16,202 after the first), 2,385 of them shorts on M2 to M7
+between kept wires and rerouted ones. The change was withdrawn, so the
+landed ECO stage has no slew repair and the figures above stand. The
+stale wires suggest that nets whose loads moved to a new buffer keep wires
+that the stage does not destroy, since only nets on new or changed
+instances are rerouted; that is the next thing to check.
