@@ -9,8 +9,8 @@ off at two levels, `bargello_tile` and `bargello_fab`.
 
 ![Routed top](runs/bargello_fab_routed_fab-10.png)
 
-The picture is the routed top of run fab-10 (flow of commit 3e8db9e with the ECO stage of
-the commit that records it), M2 to M7 over the four tiles. The routed tile of run tile-09
+The picture is the routed top of run fab-10 (flow of commit 3e8db9e, ECO stage of commit
+52af938), M2 to M7 over the four tiles. The routed tile of run tile-09
 (commit 83e9859) is in `runs/bargello_tile_routed_tile-09.png`.
 
 ## Targets and results
@@ -21,7 +21,7 @@ top, with GDS, `make fab-checks` passing, flat timing and a full `signoff run` w
 failures are listed below and in `signoff/pending`. Figures that rest on the register
 files' typical-only Liberty are estimates. Runs are named in `runs/runs.rst`, and the
 figures below are from the commits named there (tile-09 ran the flow of commit 83e9859,
-fab-10 that of commit 3e8db9e with the later ECO stage).
+fab-10 that of commit 3e8db9e with the ECO stage of commit 52af938).
 
 | Target (specification) | Measured | Source |
 |---|---|---|
