@@ -186,9 +186,13 @@ second root drives the spine's clock gates, so that the gated registers, one gat
 subtree deeper, can be clocked as early as the free ones. The count FIFO register files'
 clocks hang beside a leaf of the free registers' tree. Delay buffers then go ahead of the
 root of each group whose mean arrival at the slow corner is more than 15 ps before the
-latest group's, a tile being taken at its pin's arrival plus its own mean insertion. The
-trunk and branches are SLVT because they are common to every register: in LVT the trunk
-alone took 265 ps of the 600 ps.
+latest group's. A tile is taken at its pin's arrival plus its own mean insertion from that
+pin, which is the tile's figure less the delay of the driving cell that the tile's SDC puts
+on its clock port. Run fab-10 counted that delay twice, and flat timing then found the
+tiles' registers 62 ps before the spine's at SS (438.9 ps against 500.8 ps), which the
+boundary paid in hold. The aim is a spine mean within 15 ps of the tiles' mean at SS, and
+closer at FF. The trunk and branches are SLVT because they are common to every register:
+in LVT the trunk alone took 265 ps of the 600 ps.
 
 ``rst_n`` is asynchronous at the top. ``reset_sync`` in the spine asserts the spine's reset
 at once and releases it two clocks later. A spine register carries it to each tile's
@@ -289,11 +293,76 @@ latency as the fabric's port registers (600 ps of insertion delay at most), and 
 integration must keep the clock arrival of the ingress buffer and egress peer registers
 within the skew limit of 100 ps of that latency.
 
+10.1 First budget
+-----------------
+
 The first tile budget is 650 ps of external delay on every spine-edge input and output,
 which leaves 350 ps inside the tile, where every spine-edge port is registered. The
 outer-edge budgets are the top's plus 50 ps for the top's port buffer and wire (ingress
-500 ps, egress 450 ps). The budget is revised once from the boundary slacks of the first
-flat run.
+500 ps, egress 450 ps). Minimum delays are 0 ps on every port. These values are kept in
+``constraints/bargello_tile/budget_first.sdc``.
+
+10.2 Second budget
+------------------
+
+The budget was revised once, from the boundary slacks of the first flat run (run fab-10 on
+tile-09, ``runs/fab-10.rst``). For each spine-edge port group, the worst flat setup slack
+over the four tile contexts (R0, MX, MY, R180) at the slow corner in functional mode is
+compared with the tile's standalone slack. Their difference is the part of the first
+budget that the top did not use. The second budget is
+
+   second = first - (worst flat slack - standalone slack) + margin
+
+rounded up to 10 ps. The margin is 100 ps for the top's next run. Tile outputs get 62 ps
+more, because that run clocks the tiles' registers 62 ps later at SS to balance them with
+the spine's (section 6), which takes as much from every path into the spine. Scan ports
+are timed in shift mode only and keep 650 ps. The outer-edge budgets are those of the
+specification plus 50 ps, and flat timing left at least 58.8 ps on them, so they are kept.
+The second budget is in ``constraints/bargello_tile/budget_second.sdc``, which the flow
+and sign-off read. The table below gives the derivation in ps (func, SS).
+
+==========  =========================================  ===  =====  ==========  =====  =======  ======
+Group       Ports                                      Dir  First  Standalone  Flat   Context  Second
+==========  =========================================  ===  =====  ==========  =====  =======  ======
+link_in     ``link_in*``                               in   650    18.6        228.5  R0       550
+grant       ``grant_*``                                in   650    40.7        483.1  MX       310
+rx_start    ``rx_start*``                              in   650    52.3        454.1  R0       350
+count       ``cnt_valid*``, ``cnt_count*``             in   650    40.2        331.0  MY       460
+control     ``ready_early``, ``cfg_timeout*``,         in   650    41.9        292.7  R180     500
+            ``slot_start``, ``rst_n``
+link_out    ``link_out*``                              out  650    111.0       748.4  MX       180
+request     ``req_*``                                  out  650    118.8       739.0  R180     200
+served      ``served_*``                               out  650    117.6       606.8  MX       330
+count_pop   ``cnt_pop*``                               out  650    189.7       683.2  MX       320
+release     ``slot_release*``                          out  650    198.6       668.2  R0       350
+==========  =========================================  ===  =====  ==========  =====  =======  ======
+
+A tile input's station or matcher register drives it across the crossbar and the spine,
+which took 208 to 440 ps of the first budget. A tile output goes to a station or matcher
+register next to the tile's edge, which took 13 to 180 ps.
+
+The minimum delays stay at 0 ps. The table below compares hold in ps (func, FF). At the
+tile's inputs flat timing left 74 ps or more. The misses at the tile's outputs lie on the
+top's side of the boundary: the spine was clocked 62 ps after the tiles at SS, and the
+tile views' fast clock-to-output arcs read up to 27 ps later than flat timing (section 5
+of the integration notes). Both are fixed at the top, by the clock balance of section 6
+and by a hold derate on the tile views in the top's flow (``block_early_derate``), so the
+tile is not asked for more hold.
+
+==========  =====  ==========  =====  =======  ======
+Group       First  Standalone  Flat   Context  Second
+==========  =====  ==========  =====  =======  ======
+link_in     0      7.6         101.2  R0       0
+grant       0      21.0        74.7   R0       0
+rx_start    0      42.5        110.5  R180     0
+count       0      26.6        145.1  MY       0
+control     0      31.2        125.3  R0       0
+link_out    0      61.9        -13.4  R180     0
+request     0      67.5        6.4    R180     0
+served      0      71.2        2.8    R0       0
+count_pop   0      49.4        25.5   R180     0
+release     0      44.7        3.8    R0       0
+==========  =====  ==========  =====  =======  ======
 
 11. Verification
 ================

@@ -6,7 +6,7 @@
 # Design
 # -----------------------------------------------------------------------------
 set design              bargello_tile
-set sdc_func            {constraints/bargello_tile/func.sdc constraints/bargello_tile/clock_driver.sdc}
+set sdc_func            {constraints/bargello_tile/func.sdc constraints/bargello_tile/clock_driver.sdc constraints/bargello_tile/budget_second.sdc}
 set sdc_shift           {constraints/bargello_tile/shift.sdc constraints/bargello_tile/clock_driver.sdc}
 set hard_blocks         {}
 

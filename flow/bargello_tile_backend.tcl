@@ -17,7 +17,9 @@ set macro_clock_levels  3
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-set setup_margin        10
+# Setup margin 20 ps from tile-10: the second budget frees the spine-edge
+# paths, and tile-09 ended at +3.2 ps on an internal path with 10.
+set setup_margin        20
 set hold_margin         15
 set slew_margin         20
 set cap_margin          20

@@ -11,8 +11,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_64x64 = 2.0       # count FIFOs; each tile instance brings its own run's power
 
 # Clock: 1.0 GHz functional, 200 MHz scan shift
 [[timing.clock]]
@@ -82,3 +81,8 @@ max = 0
 [[goal]]
 figure = "bench_stripe_latency_cycles"
 max = 68
+
+# Outline fixed at RTL freeze: 264.384 um x 248.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 65673.5

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 94.608 um x 117.720 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11137.5

@@ -27,7 +27,16 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no asynchronous reset or clock mux to bypass in test, so the scan port test_mode has no load in it"
 
-# tile port budgets: the top's plus 50 ps on the outer edge, 650 ps on the spine edge
+# tile port budgets, second version (constraints/bargello_tile/budget_second.sdc):
+# the top's plus 50 ps on the outer edge, and by port group on the spine edge
+[[timing.port]]
+name    = ["*"]
+modes   = ["func"]
+input_ns  = [0.0, 0.31]
+output_ns = [0.0, 0.18]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name    = ["ing*"]
 modes   = ["func"]
@@ -45,9 +54,71 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name    = ["*"]
+name    = ["link_in*"]
+modes   = ["func"]
+input_ns  = [0.0, 0.55]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["rx_start*"]
+modes   = ["func"]
+input_ns  = [0.0, 0.35]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["cnt_valid*", "cnt_count*"]
+modes   = ["func"]
+input_ns  = [0.0, 0.46]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["ready_early", "cfg_timeout*", "slot_start", "rst_n"]
+modes   = ["func"]
+input_ns  = [0.0, 0.50]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["scan_en", "test_mode", "scan_in*"]
 modes   = ["func"]
 input_ns  = [0.0, 0.65]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["req_*"]
+modes   = ["func"]
+output_ns = [0.0, 0.20]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["served_*"]
+modes   = ["func"]
+output_ns = [0.0, 0.33]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["cnt_pop*"]
+modes   = ["func"]
+output_ns = [0.0, 0.32]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["slot_release*"]
+modes   = ["func"]
+output_ns = [0.0, 0.35]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["scan_out*"]
+modes   = ["func"]
 output_ns = [0.0, 0.65]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -63,7 +134,7 @@ load_ff = 5.0
 # modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/bargello_tile/clock_driver.sdc", "constraints/bargello_tile/func.sdc"]
+sdc  = ["constraints/bargello_tile/clock_driver.sdc", "constraints/bargello_tile/func.sdc", "constraints/bargello_tile/budget_second.sdc"]
 
 [[mode]]
 name = "shift"

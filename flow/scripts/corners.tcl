@@ -97,13 +97,35 @@ proc clock_arrivals {clock} {
   return $result
 }
 
+# The arrival at the clock port's loads (port_ps) is mostly the driving cell
+# of the SDC. A block's insertion from its pin in place is insertion less
+# port_ps.
+proc port_arrivals {clock} {
+  set sums {}
+  set count 0
+  sta::worst_slack_cmd max
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] {
+      dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "port_arrivals: the clock port $clock has no load"
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
+
 proc report_clock_arrivals {stage clock} {
   global out_dir
+  set port_arrivals [port_arrivals $clock]
   set file [open $out_dir/$stage.figures a]
   dict for {corner figures} [clock_arrivals $clock] {
     lassign $figures earliest mean latest count
-    set line [format "%-6s insertion_min_ps %6.1f  insertion_mean_ps %6.1f  insertion_max_ps %6.1f  skew_ps %5.1f  registers %d" \
-      $corner $earliest $mean $latest [expr {$latest - $earliest}] $count]
+    set port_ps [sta::time_sta_ui [dict get $port_arrivals $corner]]
+    set line [format "%-6s insertion_min_ps %6.1f  insertion_mean_ps %6.1f  insertion_max_ps %6.1f  skew_ps %5.1f  registers %d  port_ps %5.1f" \
+      $corner $earliest $mean $latest [expr {$latest - $earliest}] $count $port_ps]
     puts $file $line
     puts "$stage $line"
   }

@@ -13,6 +13,14 @@ foreach name [sta::scenes] {
 }
 report_corners eco_start
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
 proc worst_slack {side} {
   set worst 1e30
   foreach name [sta::scenes] {
@@ -31,21 +39,40 @@ set_case_analysis 0 $scan_ports
 set setup_wns [worst_slack max]
 puts [format "eco: setup wns %.1f ps, hold wns %.1f ps with scan free" $setup_wns $hold_wns]
 
+# Where a level sets eco_repair_design, slew and capacitance misses on the
+# extraction are repaired here too.
+set electrical 0
+if {[info exists eco_repair_design] && $eco_repair_design} {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: $electrical slew and capacitance misses"
+}
+
 set block [ord::get_db_block]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
   # The routed database is copied, since writing it after extraction
   # would drop the router's patches.
   puts "eco: nothing to repair, routed database kept"
   file copy -force $out_dir/routed.odb $out_dir/eco.odb
   file copy -force $out_dir/eco_start.figures $out_dir/eco.figures
 } else {
-  # Repair
+  # Repair. Each net's pins are noted, since a buffer that the repair
+  # removes or moves hands its loads to a net whose own cells stay put
+  # (4,010 router markers on stale wires, fab-10 slew repair).
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 
   global_route -start_incremental
+  if {$electrical > 0} {
+    unset_case_analysis $scan_ports
+    repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+    set_case_analysis 0 $scan_ports
+  }
   repair_timing -setup -skip_last_gasp
   repair_hold_free_scan 0
 
@@ -65,8 +92,15 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
   }
   global_connect
 
-  # Reroute the nets of changed cells
+  # Reroute the nets of changed cells, and every net whose pins changed
   set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {SIGNAL CLOCK}
+        && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set changed $name $net
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {

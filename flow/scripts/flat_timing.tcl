@@ -70,9 +70,18 @@ if {$level eq "bargello_fab"} {
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
+# The flow's constraint files of the level, with the clock driver first as
+# in sign-off's configuration.
 set ::clock_tree_built 1
-read_sdc constraints/$level/clock_driver.sdc
-read_sdc constraints/$level/$mode.sdc
+source flow/$level.tcl
+set sdc_files [set sdc_$mode]
+set driver constraints/$level/clock_driver.sdc
+read_sdc $driver
+foreach file $sdc_files {
+  if {$file ne $driver} {
+    read_sdc $file
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Whole design

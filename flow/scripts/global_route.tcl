@@ -5,6 +5,14 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 load_clocked cts.odb
 
+# A level's route_layer_rc replaces the platform's layer values, which were
+# fitted on small blocks, with a fit to the level's own extraction.
+if {[info exists route_layer_rc]} {
+  foreach {layer resistance capacitance} $route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------

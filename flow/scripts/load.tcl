@@ -51,10 +51,18 @@ proc read_timing {{corner SS}} {
 # -----------------------------------------------------------------------------
 # Constraints and parasitic estimates
 # -----------------------------------------------------------------------------
+# A block's timing view keeps one table an arc, no shorter than its late
+# path, so its early clock-to-output is too long for hold. Where a level sets
+# block_early_derate, its flow takes that derate on the blocks' early arcs.
 proc read_constraints {{mode func}} {
-  global sdc_func sdc_shift
+  global sdc_func sdc_shift hard_blocks
   foreach file [set sdc_$mode] {
     read_sdc $file
+  }
+  if {[info exists ::block_early_derate]} {
+    foreach block $hard_blocks {
+      set_timing_derate -early -cell_delay $::block_early_derate [get_cells -filter "ref_name == $block" *]
+    }
   }
 }
 
