@@ -19,7 +19,7 @@ help:
 	@echo "tile-image    picture of the routed tile into runs/ (RUN=name)"
 	@echo "fab-cts fab-route fab-final fab-gds  the top's back end, by stage"
 	@echo "signoff-fab   full sign-off run of the top"
-	@echo "fab-checks    check-fab, fab-scan-sim, fab-reset-sim on the final top"
+	@echo "fab-checks    check-fab, fab-scan-sim, fab-reset-sim on the final top, fab-ir-sum"
 	@echo "fab-flat      flat timing of both levels, both modes, slow and fast"
 	@echo "fab-routed-image  picture of the routed top into runs/ (RUN=name)"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
@@ -447,7 +447,7 @@ fab-gds: $(FAB_BUILD)/final.gds
 FAB_NETLIST ?= $(FAB_BUILD)/final.v
 FAB_CHAINS  ?= $(FAB_BUILD)/scan_chains.txt
 
-.PHONY: check-fab fab-scan-sim fab-reset-sim fab-checks
+.PHONY: check-fab fab-scan-sim fab-reset-sim fab-ir-sum fab-checks
 fab-scan-sim: $(FAB_NETLIST) $(TILE_NETLIST) $(SIM_MODELS) scripts/scan_shift_tb.sv
 	@iverilog -g2012 -DSCAN_FAB -o $(TILE_SIM)/scan_shift_fab.vvp -s scan_shift_tb scripts/scan_shift_tb.sv \
 		$(SIM_MODELS) $(TILE_NETLIST) $(FAB_NETLIST) 2> $(TILE_SIM)/scan_shift_fab_build.log \
@@ -475,7 +475,11 @@ check-fab: $(FAB_BUILD)/final.odb
 		scripts/check_fab.tcl 2>&1 | tee $(FAB_BUILD)/check_fab.log | grep -E "^(PASS|FAIL|note|check_fab)"; \
 		grep -q "^check_fab: .*, 0 failed" $(FAB_BUILD)/check_fab.log
 
-fab-checks: check-fab fab-scan-sim fab-reset-sim
+# Static drop of both levels on each rail, from their last full sign-off runs
+fab-ir-sum:
+	@python3 scripts/ir_sum.py $(SIGNOFF_BUILD)/bargello_tile/report.json $(SIGNOFF_BUILD)/bargello_fab/report.json
+
+fab-checks: check-fab fab-scan-sim fab-reset-sim fab-ir-sum
 
 # -----------------------------------------------------------------------------
 # Flat timing and boundary slacks

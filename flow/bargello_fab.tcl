@@ -68,14 +68,18 @@ set tap_distance        25
 # Power grid
 # -----------------------------------------------------------------------------
 # layer, width, spacing, pitch, offset
+# With M7 every 10.8 um and M8 and M9 every 21.6 um the top dropped 5.9%
+# (run fab-10), most of it in the mesh between bumps and in the tiles' M6
+# pins between M7 crossings. A rebuilt grid on that layout read 2.6% with
+# M8 and M9 every 5.4 um, and 2.0% with M7 every 5.4 um as well.
 set supply_pin_layer    M9
 set pdn_rails           {M1 M2}
 set pdn_straps {
   M5  0.120  0.072   5.400  0.300
   M6  0.288  0.096   5.400  0.513
-  M7  0.544  0.096  10.800  1.000
-  M8  1.600  0.400  21.600  2.000
-  M9  1.600  0.400  21.600  2.000
+  M7  0.544  0.096   5.400  1.000
+  M8  1.600  0.400   5.400  2.000
+  M9  1.600  0.400   5.400  2.000
 }
 # layers, cut pitch; pdngen's default vias above M6 break the via spacing
 set pdn_connects {

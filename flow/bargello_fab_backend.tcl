@@ -27,17 +27,49 @@ set macro_clock_pins    {rclk wclk}
 set macro_clock_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_levels  1
 
+# Buffers with at least this many loads spread over this many um (x plus y)
+# go to the median of their loads before the tree is built.
+set fanout_min_loads    4
+set fanout_min_span     80.0
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 set setup_margin        10
 set hold_margin         10
-set slew_margin         20
+# The tile views' fast clock-to-output arcs read up to 27 ps (12%) later
+# than the tile's early paths in flat timing (run fab-10, link_out -13.4 ps
+# flat against +0.4 ps on the views), so the top's hold repair takes 12%
+# more off them than the SDC's 5%.
+set block_early_derate  0.84
+# After the layer fit below, sign-off's extraction still reads the long
+# spine nets' slew up to 1.46 times the global route's estimate (median
+# 1.18, run fab-10), since more of their capacitance sits behind the wire's
+# resistance than the estimate puts there.
+set slew_margin         30
 set cap_margin          20
+# Slew misses left on the routed extraction are repaired in the ECO stage,
+# which reroutes every net whose pins changed. The extraction is sign-off's
+# own, so its margin is small.
+set eco_repair_design   1
+set eco_repair_margin   5
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
+# Layer resistance (kohm/um) and capacitance (fF/um) for the global route's
+# estimate, fitted to sign-off's extraction of the routed top (36,457 signal
+# nets of run fab-10). The platform's values put capacitance 12 to 35% low,
+# and sign-off's slew was then 1.36 times the global route's at the median.
+set route_layer_rc {
+  M2  2.97096e-02  2.06161e-01
+  M3  3.12864e-02  1.79456e-01
+  M4  1.80236e-02  2.14256e-01
+  M5  1.89866e-02  2.12276e-01
+  M6  1.18726e-02  2.09355e-01
+  M7  1.25067e-02  1.98841e-01
+}
+
 # At 0.25 the first global route after the tree left 305 overflows after
 # five iterations, in a column of G-cells at the east edge of the spine's
 # free lane, each over by one or two tracks (rehearsal of run fab-09).

@@ -13,8 +13,9 @@ set die [$block getDieArea]
 # Bump plan
 # -----------------------------------------------------------------------------
 # Each rail has a bump every 50 um in both directions, and the two rails are
-# offset by half a pitch along x. A bump sits on the nearest M9 strap of its
-# net and feeds it at four points over a 16 um pad.
+# offset by half a pitch along x. A bump's 16 um pad sits over the M9 straps
+# of its net and feeds each strap under it at four points; where none lies
+# under the pad, the nearest strap is fed.
 set pitch      50.0
 set pad        16.0
 set layer      M9
@@ -42,15 +43,24 @@ foreach {net offset} $rails {
   for {set y [expr {$pitch / 2}]} {$y < $height} {set y [expr {$y + $pitch}]} {
     for {set x [expr {$pitch / 2 + $offset * $pitch}]} {$x < $width} {set x [expr {$x + $pitch}]} {
       set nearest [lindex $straps 0]
+      set covered {}
       foreach strap $straps {
         if {abs($strap - $x) < abs($nearest - $x)} {
           set nearest $strap
         }
+        if {abs($strap - $x) <= $pad / 2} {
+          lappend covered $strap
+        }
       }
-      foreach dy $feed_y {
-        set feed [expr {$y + $dy}]
-        if {$feed > $pad / 2 && $feed < $height - $pad / 2} {
-          lappend points [format {["%s", %.3f, %.3f]} $layer $nearest $feed]
+      if {![llength $covered]} {
+        set covered [list $nearest]
+      }
+      foreach strap $covered {
+        foreach dy $feed_y {
+          set feed [expr {$y + $dy}]
+          if {$feed > $pad / 2 && $feed < $height - $pad / 2} {
+            lappend points [format {["%s", %.3f, %.3f]} $layer $strap $feed]
+          }
         }
       }
     }

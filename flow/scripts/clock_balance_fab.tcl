@@ -4,6 +4,9 @@
 # Sourced by the top's back-end stages, and report_clock_balance called with
 # the clock built and the mode SDC read. A tile's registers are taken at its clock pin's arrival
 # plus the tile's own insertion, read from the tile's latest stage figures.
+# Those count from the driving cell of the tile's SDC, whose delay is taken
+# off, since in place the branch buffer drives the pin (run fab-10 counted
+# it twice and clocked the tiles 62 ps before the spine).
 set tile_stages {final eco detail_route global_route cts}
 
 proc tile_figures {} {
@@ -18,7 +21,10 @@ proc tile_figures {} {
     foreach line [split [read $file] \n] {
       if {[regexp {^(\w+)\s+insertion_min_ps\s+(\S+)\s+insertion_mean_ps\s+(\S+)\s+insertion_max_ps\s+(\S+)} \
           $line -> corner low mean high]} {
-        dict set found $corner [list $low $mean $high]
+        if {![regexp {port_ps\s+(\S+)} $line -> port]} {
+          error "clock_balance_fab: $path gives no port_ps, so the tile's insertion from its pin is unknown"
+        }
+        dict set found $corner [list [expr {$low - $port}] [expr {$mean - $port}] [expr {$high - $port}]]
       }
     }
     close $file

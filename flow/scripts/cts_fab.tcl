@@ -32,6 +32,52 @@ proc add_buffer {master_name name x y input} {
 }
 
 # -----------------------------------------------------------------------------
+# Fanout buffers of long spine nets
+# -----------------------------------------------------------------------------
+# The placer leaves the buffer that fans a station bit out along the spine
+# at one end of its loads, beside the station, since wire length does not
+# see where a driver sits in the box (fab-10: 915 of 951 such buffers
+# within a fifth of the span from one end, and 248 pins over the slew
+# limit). Each moves to the median of its loads and leaves its fence, so
+# that it drives two half-length branches.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < $fanout_min_loads} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < $fanout_min_span * $dbu} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  incr moved
+}
+puts "cts_fab: $moved fanout buffers moved to the median of their loads"
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Sinks
 # -----------------------------------------------------------------------------
 # The count FIFO register files' clock pins are taken off the net: the tree
