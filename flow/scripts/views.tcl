@@ -14,6 +14,11 @@ set_estimates
 read_spef $out_dir/final.spef
 read_sdc [lindex $sdc_func 0]
 
+# The mode SDC no longer measures the mean arrival, which propagated the
+# clock as a side effect; an ideal clock left the tile's tree out of every
+# clock-to-output arc (tile-10's first views, 140 ps short at SS).
+set_propagated_clock [all_clocks]
+
 write_timing_model -library_name ${design}_$role -cell_name $design $out_dir/${design}_$role.lib
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
