@@ -43,9 +43,21 @@ set tiles     {u_tile_0 u_tile_1 u_tile_2 u_tile_3}
 # The platform's Liberty warnings, in sta's own command
 suppress_msg 1212 1111
 foreach vt $vt_list {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_tag}_*.lib]
   }
+}
+
+# The platform's clock gate arc holds a when condition under which OpenSTA
+# passes no edge in shift mode, so the gated registers went untimed (2,304
+# of the tile's 5,076). Sign-off's own copies of the SEQ Liberty drop it.
+set seq_dir $so_dir/$level/liberty$platform/lib/NLDM
+foreach vt $vt_list {
+  set seq [glob -nocomplain $seq_dir/asap7sc7p5t_SEQ_${vt}_${lib_tag}_*.lib]
+  if {[llength $seq] != 1} {
+    error "flat_timing: no SEQ Liberty of sign-off for $vt $lib_tag in $seq_dir"
+  }
+  read_liberty $seq
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
