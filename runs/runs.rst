@@ -21,6 +21,7 @@ tile-06  ``bargello_tile``  global route  -112.4    -10,496   -52.4      48     
 tile-07  ``bargello_tile``  sign-off      +8.4      0         +3.9       0         11,473   6,487       31,600
 tile-08  ``bargello_tile``  sign-off      +16.6     0         +4.1       0         0        6,457       31,304
 tile-09  ``bargello_tile``  sign-off      +3.2      0         +8.6       0         0        6,530       31,997
+tile-10  ``bargello_tile``  sign-off      +10.7     0         +10.2      0         0        6,506       31,761
 fab-01   ``bargello_fab``   global place  -135.4    -135.4    +40.7      --        not run  --          --
 fab-02   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
 fab-03   ``bargello_fab``   stopped       --        --        --         --        not run  --          --

@@ -13,7 +13,10 @@ view.load_layout(gds, False)
 view.max_hier()
 view.clear_layers()
 layout = view.cellview(0).layout()
-for index in layout.layer_indexes():
+# KLayout paints the last layer of the list on top. The list goes up from
+# M2, whatever the order of the file, so a tile's M2 rails stay underneath.
+indexes = sorted(layout.layer_indexes(), key=lambda index: layout.get_info(index).layer)
+for index in indexes:
     info = layout.get_info(index)
     if info.datatype != 0 or info.layer not in COLOURS:
         continue
