@@ -21,6 +21,7 @@ help:
 	@echo "signoff-fab   full sign-off run of the top"
 	@echo "fab-checks    check-fab, fab-scan-sim, fab-reset-sim on the final top, fab-ir-sum"
 	@echo "fab-flat      flat timing of both levels, both modes, slow and fast"
+	@echo "views         hand-off views of both levels into build/views/"
 	@echo "fab-routed-image  picture of the routed top into runs/ (RUN=name)"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
 	@echo "check-floorplan  floorplan and scan targets of the placed levels"
@@ -496,7 +497,8 @@ FLAT_FIGURES := $(foreach level,bargello_tile bargello_fab,$(foreach run,$(FLAT_
 SIGNOFF_BUILD := build/signoff
 FLAT_INPUTS   := $(foreach level,bargello_tile bargello_fab,$(SIGNOFF_BUILD)/$(level)/layout/final.v \
 	$(SIGNOFF_BUILD)/$(level)/parasitics/SS.spef $(SIGNOFF_BUILD)/$(level)/parasitics/FF.spef)
-$(FAB_BUILD)/flat/%.figures: $(FLAT_INPUTS) flow/scripts/flat_timing.tcl
+$(FAB_BUILD)/flat/%.figures: $(FLAT_INPUTS) flow/scripts/flat_timing.tcl \
+		$(wildcard constraints/*/*.sdc) flow/bargello_tile.tcl flow/bargello_fab.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "sta $*"
@@ -509,3 +511,117 @@ $(FAB_BUILD)/flat/%.figures: $(FLAT_INPUTS) flow/scripts/flat_timing.tcl
 fab-flat: $(FLAT_FIGURES)
 	@python3 scripts/boundary_table.py $(FAB_BUILD)/flat
 	@python3 scripts/flat_check.py $(FAB_BUILD)/flat | tee $(FAB_BUILD)/flat/flat_check.log
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# Both levels into build/views/LEVEL/: GDS, LEF, Liberty a corner, netlist,
+# SPEF a corner and the hand-off SDC a mode and corner, from each level's
+# last full sign-off run.
+# -----------------------------------------------------------------------------
+# Hand-off view settings
+# -----------------------------------------------------------------------------
+VIEWS_BUILD     := build/views
+VIEW_ROLES      := slow typical fast
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_CPUS    ?= $(CPUS_bargello_fab)
+HANDOFF_SCRIPTS := flow/scripts/handoff_sdc.tcl flow/scripts/handoff_check.tcl /opt/signoff/sdc.tcl
+
+role_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# Sign-off's copies of the SEQ Liberty, which the constraints are timed with
+signoff_seq = $(SIGNOFF_BUILD)/$(1)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Sign-off's netlist and extraction of the levels named; the top's
+# constraints are measured with the tile's under each instance.
+signoff_files = $(foreach level,$(1),$(SIGNOFF_BUILD)/$(level)/layout/final.v \
+	$(foreach role,$(HANDOFF_CORNERS),$(SIGNOFF_BUILD)/$(level)/parasitics/$(call role_tag,$(role)).spef))
+HANDOFF_INPUTS_bargello_tile := $(call signoff_files,bargello_tile)
+HANDOFF_INPUTS_bargello_fab  := $(call signoff_files,bargello_tile bargello_fab)
+
+# -----------------------------------------------------------------------------
+# Top Liberty and abstract
+# -----------------------------------------------------------------------------
+# As the tile's, one corner an openroad session. views.tcl takes the corner
+# names from view_corners, which bargello_fab_backend.tcl must set as the
+# tile's backend file does.
+$(FAB_BUILD)/views.inputs: $(FAB_BUILD)/final.odb $(BACKEND_SCRIPTS) flow/scripts/views.tcl \
+		flow/bargello_fab.tcl flow/bargello_fab_backend.tcl $(wildcard constraints/bargello_fab/*.sdc) $(TILE_VIEWS) FORCE
+	$(stamp)
+$(FAB_BUILD)/bargello_fab_%.lib: $(FAB_BUILD)/views.inputs
+	@echo "openroad bargello_fab views $*"
+	@$(call flow_lock,bargello_fab) env $(call FLOW_ENV,bargello_fab) FLOW_VIEW=$* openroad -no_init -no_splash -exit \
+		flow/scripts/views.tcl > $(FAB_BUILD)/views_$*.log 2>&1 \
+		|| { tail -20 $(FAB_BUILD)/views_$*.log; exit 1; }
+$(FAB_BUILD)/bargello_fab.lef: $(FAB_BUILD)/bargello_fab_slow.lib
+
+# Named here, since make deletes what only a pattern rule asks for
+FAB_VIEWS := $(FAB_BUILD)/bargello_fab.lef $(foreach role,$(VIEW_ROLES),$(FAB_BUILD)/bargello_fab_$(role).lib)
+.PHONY: fab-views
+fab-views: $(FAB_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Views of one level
+# -----------------------------------------------------------------------------
+# $(1) level. Netlist, extraction and constraints are sign-off's, from the
+# level's last full run (signoff-tile, signoff-fab), and its netlist must
+# still be the flow's final.v.
+define view_rules
+$(VIEWS_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS_BUILD)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS_BUILD)/$(1)/$(1).v: $(SIGNOFF_BUILD)/$(1)/layout/final.v $(FLOW_BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	@cmp -s $$^ || { echo "views $(1): sign-off's netlist is not the flow's final.v; run its sign-off again"; exit 1; }
+	cp $$< $$@
+$(foreach role,$(VIEW_ROLES),
+$(VIEWS_BUILD)/$(1)/$(1)_$(role).spef: $(SIGNOFF_BUILD)/$(1)/parasitics/$(call role_tag,$(role)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+
+# Written and checked under check/, and copied in only with a PASS
+$(VIEWS_BUILD)/$(1)/$(1)_%.sdc: $(HANDOFF_INPUTS_$(1)) $(HANDOFF_SCRIPTS) flow/$(1).tcl \
+		$(wildcard constraints/$(1)/*.sdc $(call signoff_seq,$(1))/*SEQ*.lib) | $(FLOW_BUILD)/lib/ready
+	@mkdir -p $$(@D)/check
+	@echo "sta $(1) hand-off $$*"
+	@stem=$$*; mode=$$$${stem%_*}; corner=$$$${stem#*_}; \
+		tag=$$$$(case $$$$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac); \
+		work=$$(@D)/check/$(1)_$$*; \
+		export HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner FLOW_LIB=$(FLOW_BUILD)/lib \
+			HANDOFF_NETLIST=$(SIGNOFF_BUILD)/$(1)/layout/final.v \
+			HANDOFF_SPEF=$(SIGNOFF_BUILD)/$(1)/parasitics/$$$$tag.spef \
+			HANDOFF_TILE_NETLIST=$(SIGNOFF_BUILD)/bargello_tile/layout/final.v \
+			HANDOFF_TILE_SPEF=$(SIGNOFF_BUILD)/bargello_tile/parasitics/$$$$tag.spef \
+			HANDOFF_SEQ_LIB=$(call signoff_seq,$(1)) \
+			HANDOFF_OUT=$$$$work.sdc HANDOFF_SDC=$$$$work.sdc HANDOFF_FIGURES=$$$$work.original.figures; \
+		rm -f $$$$work.*; \
+		taskset -c $(HANDOFF_CPUS) sta -no_init -exit flow/scripts/handoff_sdc.tcl > $$$$work.sdc.log 2>&1 \
+			&& test -s $$$$work.sdc || { tail -20 $$$$work.sdc.log; exit 1; }; \
+		HANDOFF_SIDE=original taskset -c $(HANDOFF_CPUS) sta -no_init -exit flow/scripts/handoff_check.tcl \
+			> $$$$work.original.log 2>&1 && test -s $$$$work.original.figures \
+			|| { tail -20 $$$$work.original.log; exit 1; }; \
+		HANDOFF_SIDE=handoff taskset -c $(HANDOFF_CPUS) sta -no_init -exit flow/scripts/handoff_check.tcl \
+			> $$$$work.check.log 2>&1; status=$$$$?; \
+		grep -E "^(PASS|FAIL)" $$$$work.check.log || echo "FAIL $(1) $$$$mode $$$$corner: no verdict, see $$$$work.check.log"; \
+		test $$$$status -eq 0 && grep -q "^PASS" $$$$work.check.log && cp $$$$work.sdc $$@
+
+VIEW_FILES += $(addprefix $(VIEWS_BUILD)/$(1)/$(1),.gds .lef .v \
+	$(foreach role,$(VIEW_ROLES),_$(role).lib _$(role).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# -----------------------------------------------------------------------------
+# Target
+# -----------------------------------------------------------------------------
+.PHONY: views
+views: $(VIEW_FILES)

@@ -283,6 +283,13 @@ roughly 2 to 3 W/mm2 with the clock. The top's mesh is fed from pad-sized source
 M9 on a pitch of 50 um or less for each rail, because single source points drop too much
 on the thin M9.
 
+With each tile's own power counted (79.5 mW in run tile-10), the top draws about 366 mW,
+5.6 W/mm2 over the die. At that density the first top grid (M7 straps every 10.8 um, M8
+and M9 every 21.6 um) dropped 5.9% (run fab-10). Most of the drop lay in the M8 and M9
+mesh between bumps and in the tiles' M6 pins between the top's M7 crossings, so the top's
+M7, M8 and M9 straps are every 5.4 um, and a bump's 16 um pad feeds every M9 strap of its
+rail beneath it. The same layout with that grid dropped 2.0%.
+
 10. Timing budgets
 ==================
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# views.tcl  Tile abstract and timing view of one corner
+# views.tcl  Abstract and timing view of one corner
 # =============================================================================
 # Run once for each corner: with several corners in one session, every
 # view took the slow clock-to-output. The clock driver SDC is left out,
@@ -7,6 +7,9 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 set role $::env(FLOW_VIEW)
+if {![info exists view_corners]} {
+  set view_corners {slow SS typical TT fast FF}
+}
 set ::clock_tree_built 1
 read_corners [list $role [dict get $view_corners $role]]
 read_db $out_dir/final.odb
