@@ -526,7 +526,7 @@ VIEW_ROLES      := slow typical fast
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_CPUS    ?= $(CPUS_bargello_fab)
-HANDOFF_SCRIPTS := flow/scripts/handoff_sdc.tcl flow/scripts/handoff_check.tcl /opt/signoff/sdc.tcl
+HANDOFF_SCRIPTS := flow/scripts/handoff_sdc.tcl flow/scripts/handoff_check.tcl flow/scripts/handoff_read.tcl /opt/signoff/sdc.tcl
 
 role_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 

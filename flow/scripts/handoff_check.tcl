@@ -74,34 +74,12 @@ set side      $::env(HANDOFF_SIDE)
 set reference $::env(HANDOFF_FIGURES)
 source flow/$level.tcl
 set tiles [expr {[info exists tile_names] ? $tile_names : {}}]
-set lib_dir  $::env(FLOW_LIB)
-set seq_dir  $::env(HANDOFF_SEQ_LIB)
-set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_tag  [dict get {slow SS typical TT fast FF} $corner]
 
 # -----------------------------------------------------------------------------
 # Libraries, netlists and extraction
 # -----------------------------------------------------------------------------
-# SEQ from sign-off's copies, as in handoff_sdc.tcl
-suppress_msg 1212 1111
-foreach vt $vt_list {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set dir [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]
-    read_liberty [glob $dir/asap7sc7p5t_${group}_${vt}_${lib_tag}_*.lib]
-  }
-}
-foreach macro $blackbox_libs {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-if {[llength $tiles]} {
-  read_verilog $::env(HANDOFF_TILE_NETLIST)
-}
-read_verilog $::env(HANDOFF_NETLIST)
-link_design $level
-read_spef $::env(HANDOFF_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(HANDOFF_TILE_SPEF)
-}
+source flow/scripts/handoff_read.tcl
 
 # -----------------------------------------------------------------------------
 # Constraints
@@ -114,28 +92,14 @@ read_sdc $driver
 if {$side eq "original"} {
   # The helper's mean over this level's own registers, as in handoff_sdc.tcl:
   # sign-off keeps register files and tiles out as blocks.
-  rename ::sta::all_registers ::sta::all_registers_flat
-  proc ::sta::all_registers {args} {
-    set found [::sta::all_registers_flat {*}$args]
-    if {"-clock_pins" ni $args} {
-      return $found
-    }
-    lmap pin $found {
-      set instance [$pin instance]
-      set path [split [sta::get_full_name $instance] /]
-      if {[[$instance cell] name] in $::blackbox_libs} continue
-      if {[llength $path] > 1 && [lindex $path 0] in $::tiles} continue
-      set pin
-    }
-  }
+  own_registers_begin
   set ::clock_tree_built 1
   foreach file [set sdc_$mode] {
     if {$file ne $driver} {
       read_sdc $file
     }
   }
-  rename ::sta::all_registers {}
-  rename ::sta::all_registers_flat ::sta::all_registers
+  own_registers_end
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
       set_propagated_clock $clock

@@ -7,68 +7,16 @@
 set level    $::env(HANDOFF_LEVEL)
 set mode     $::env(HANDOFF_MODE)
 set corner   $::env(HANDOFF_CORNER)
-set netlist  $::env(HANDOFF_NETLIST)
-set spef     $::env(HANDOFF_SPEF)
 set out_file $::env(HANDOFF_OUT)
-set lib_dir  $::env(FLOW_LIB)
-set seq_dir  $::env(HANDOFF_SEQ_LIB)
-set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_tag  [dict get {slow SS typical TT fast FF} $corner]
 
 source flow/$level.tcl
 set tiles [expr {[info exists tile_names] ? $tile_names : {}}]
 
 # -----------------------------------------------------------------------------
-# Libraries and netlists
+# Libraries, netlists and extraction
 # -----------------------------------------------------------------------------
-# Sign-off reads its own copies of the SEQ Liberty (HANDOFF_SEQ_LIB), whose
-# clock gates have no 'when' on their clock arc. With the flow's copies,
-# shift mode's case analysis stops the clock at the gates, and 2304 of the
-# tile's 5076 registers go unclocked.
-suppress_msg 1212 1111
-foreach vt $vt_list {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set dir [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]
-    read_liberty [glob $dir/asap7sc7p5t_${group}_${vt}_${lib_tag}_*.lib]
-  }
-}
-foreach macro $blackbox_libs {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-if {[llength $tiles]} {
-  read_verilog $::env(HANDOFF_TILE_NETLIST)
-}
-read_verilog $netlist
-link_design $level
-
-read_spef $spef
-foreach tile $tiles {
-  read_spef -path $tile $::env(HANDOFF_TILE_SPEF)
-}
-
-# -----------------------------------------------------------------------------
-# Registers of this level
-# -----------------------------------------------------------------------------
-# Sign-off times the layout, where the register files and the tiles are
-# blocks, and the helper leaves blocks out of the mean clock arrival. In a
-# flat session it would count them, and every register inside the tiles:
-# the top's mean then falls on a tile register 54 ps early (slow). While the
-# constraints are read, the helper sees this level's own registers only.
-rename ::sta::all_registers ::sta::all_registers_flat
-proc ::sta::all_registers {args} {
-  set found [::sta::all_registers_flat {*}$args]
-  if {"-clock_pins" ni $args} {
-    return $found
-  }
-  lmap pin $found {
-    set instance [$pin instance]
-    set path [split [sta::get_full_name $instance] /]
-    if {[[$instance cell] name] in $::blackbox_libs} continue
-    if {[llength $path] > 1 && [lindex $path 0] in $::tiles} continue
-    set pin
-  }
-}
+source flow/scripts/handoff_read.tcl
 
 # -----------------------------------------------------------------------------
 # Commands carried into the hand-off file
@@ -164,6 +112,7 @@ foreach command $carried {
 }
 
 set ::clock_tree_built 1
+own_registers_begin
 set handoff::reading 1
 foreach file $sdc_files {
   read_sdc $file
@@ -183,8 +132,7 @@ foreach clock [all_clocks] {
   }
   dict set latencies $name [list [sta::time_sta_ui [lindex $means 1]] [dict size $pins]]
 }
-rename ::sta::all_registers {}
-rename ::sta::all_registers_flat ::sta::all_registers
+own_registers_end
 
 # Clock port's share of the latency
 proc port_share {clock} {
