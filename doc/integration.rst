@@ -3,26 +3,68 @@ Bargello-FAB integration notes
 ==================================
 
 Bargello-FAB is delivered as one hardened top level, ``bargello_fab``, which contains four
-copies of the hardened tile ``bargello_tile``. These notes give what chip integration must
-provide around it. The ports and their behaviour are in the Bargello-FAB interface, and the
-function and floorplan in the Bargello-FAB specification.
+copies of the hardened tile ``bargello_tile``. These notes are its datasheet for chip
+integration. The ports and their behaviour are in the Bargello-FAB interface, and the
+function, floorplan and budgets in the Bargello-FAB specification. Each figure names the
+run that measured it; the run records are in ``runs/``.
 
-1. Clock
+1. Outline and pins
+===================
+
+The die is 264.384 um x 248.400 um and the tile 94.608 um x 117.720 um. All signal pins lie
+on the die boundary, as listed below by edge. The ingress and egress streams of ports 0 to
+3 are on the west edge and those of ports 4 to 7 on the east edge, each beside the tile
+that serves it. The clock, reset, register port, status and scan pins sit within 41 um of
+the south-west corner.
+
+======================================================  ======  =====  =====================
+Pins                                                    Edge    Layer  Position (um)
+======================================================  ======  =====  =====================
+``ingP_*``, P = 0 to 3 (520 pins)                       west    M4     y 32.3 to 223.7
+``egrP_*``, P = 0 to 3 (520 pins)                       west    M4     y 60.0 to 196.0
+``ingP_*``, P = 4 to 7 (520 pins)                       east    M4     y 32.3 to 223.7
+``egrP_*``, P = 4 to 7 (520 pins)                       east    M4     y 60.0 to 196.0
+``clk``                                                 south   M5     x 39.52
+``rst_n``, ``fab_ready``, ``scan_en``, ``test_mode``    south   M5     x 36.5 to 39.6
+``reg_*`` (78 pins)                                     south   M5     x 1.1 to 41.1
+``scan_in[19:0]``, ``scan_out[19:0]``                   south   M5     x 2.3 to 38.3
+``VDD``, ``VSS``                                        top     M9     straps, section 6
+======================================================  ======  =====  =====================
+
+The picture ``runs/bargello_fab_routed_fab-10.png`` shows the routed top of run fab-10,
+M2 to M7.
+
+2. Clock
 ========
 
 The fabric has one clock, ``clk``, at 1.0 GHz in functional mode and 200 MHz in scan shift.
-It enters at the south-west corner of the die beside the chip's clock tap. Inside, a trunk
-runs from the corner pin to the die centre and feeds the four tiles and the spine, with an
-insertion delay of at most 600 ps and a skew of at most 100 ps across tiles and spine.
+It enters at the south-west corner pin. A trunk of six buffers runs east along the south
+channel and north up the spine to the die centre, where a branch buffer drives each tile's
+clock pin and two roots drive the spine's registers and clock gates. The table below gives
+the latency from the corner pin to the registers, with the clock port driven by a
+``BUFx2``: on the final database of run fab-10, the last top with a full sign-off run, and
+after the clock tree of run fab-11, which balances the spine against the tiles.
 
-The external delays of the ports (Bargello-FAB interface, section 1) count from the mean
-clock arrival at the fabric's port registers, not from the clock pin. The registers of the
-ingress packet buffers, the egress peers and the register master must therefore be clocked
-with the same insertion delay as the fabric's port registers, within 100 ps. A neighbour
-clocked straight from the tap beside the pin would see the fabric's registers up to 600 ps
-late and could be captured a cycle early, so that arrangement is not allowed.
+==================================  ==============  ==============
+Figure (ps)                         fab-10, final   fab-11, tree
+==================================  ==============  ==============
+Insertion delay, latest, SS         542.9           514.3
+Skew, tiles and spine, SS           83.7            75.4
+Mean register latency, spine, SS    500.8           475.9
+Mean register latency, tiles, SS    438.9 (flat)    466.5
+Insertion delay, latest, FF         332.0           309.1
+Mean register latency, spine, FF    311.9           291.1
+==================================  ==============  ==============
 
-2. Reset and start-up
+The port budgets count from the mean clock arrival at the fabric's registers (section 4).
+The registers of the ingress packet buffers, the egress peers and the register master must
+therefore see the mean register latency of the table at their own clock pins, within the
+skew limit of 100 ps. A neighbour clocked straight from the tap beside the corner pin
+would see the fabric's registers about 500 ps late at SS and could be captured a cycle
+early, so that arrangement is not allowed. The hand-off SDC (section 8) names the mean
+latency of the registers it counts from at each corner.
+
+3. Reset and start-up
 =====================
 
 ``rst_n`` is asynchronous and active low. The fabric synchronizes it and raises
@@ -32,52 +74,141 @@ and ignore ``egrP_valid`` and ``ingP_credit`` while it is low. A reset of the fa
 with the peers running, drops the cells inside the fabric and restarts both credit loops. The
 egress peer discards a cell whose last beat it has not seen when ``fab_ready`` falls.
 
-3. Power
-========
+4. Port budgets
+===============
 
-The top runs its power mesh on M7 to M9 and must be fed from pad-sized source areas on M9,
-on a pitch of 50 um or less for each rail. The static IR drop limit of 3% is shared as 0.6%
-inside a tile and 2.4% at the top, so a supply network outside the fabric must add nothing
-to that budget at the fabric's M9 sources.
+The external delays below are those of the specification, in functional mode. Each counts
+from the mean clock arrival at the fabric's registers (section 2), so an input must arrive,
+and an output is captured, that long after the clock edge at a register with the mean
+latency. The minimum delay of every port is 0 ps.
 
-4. Test
+=============================================  =====  ============
+Ports                                          Dir    Budget (ps)
+=============================================  =====  ============
+``ingP_valid``, ``ingP_sop``, ``ingP_data``    in     450
+``ingP_credit``                                out    450
+``egrP_valid``, ``egrP_sop``, ``egrP_data``    out    400
+``egrP_credit``                                in     400
+``reg_req``, ``reg_we``, ``reg_addr``,         in     550
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                     out    550
+``fab_ready``                                  out    500
+``scan_in``, ``scan_en``, ``test_mode``,       both   2000, shift
+``scan_out``
+=============================================  =====  ============
+
+The hand-off SDC (section 8) states these delays as numbers against ``clk`` with the mean
+latency of each corner added, one file a mode and corner, for a timer that does not have the
+sign-off command's helpers.
+
+5. Test
 =======
 
-All flip-flops except the two of the reset synchronizer are scan flops, in 20 chains
-(four per tile and four in the spine, ``scan_in[19:0]`` to ``scan_out[19:0]``). Shift mode
-holds ``scan_en`` and ``test_mode`` high and runs the clock at 200 MHz. Functional mode
-holds both low. The clock gates take their test enable from ``scan_en``.
+All flip-flops except the two of the reset synchronizer are scan flops, in 20 chains. Shift
+mode holds ``scan_en`` and ``test_mode`` high and runs the clock at 200 MHz; functional
+mode holds both low. The clock gates take their test enable from ``scan_en``. ASAP7's scan
+flop has only an inverted output, so a chain inverts the data of every other stage, and
+``make fab-scan-sim`` accounts for that.
 
-5. Views
+=====================  ==============  ============
+Chains                 Part            Length
+=====================  ==============  ============
+0 to 15                tile 0 to 3     1,269 each
+16                     spine           858
+17 to 19               spine           859 each
+=====================  ==============  ============
+
+Chains 4t to 4t + 3 belong to tile t.
+
+6. Power
 ========
 
-The hand-off views are built by make from the committed sources and are listed below. None
-of them is kept in the repository.
+The fabric has one supply, ``VDD``, and ``VSS``, both pins on M9 straps that cover the
+die. The mesh is on M5 to M9: M5 and M6 straps every 5.4 um outside the tiles,
+and M7, M8 and M9 straps every 5.4 um over the whole die (M8 and M9 1.6 um wide). A tile's
+supply pins are its own M6 straps, which the top's M7 straps cross. The static IR drop
+limit of 3% is shared as 0.6% inside a tile and 2.4% at the top. Sign-off feeds the top's
+mesh from bumps every 50 um for each rail, the rails half a pitch apart along x, each a
+16 um pad over the M9 straps of its rail; chip integration must supply the fabric at that
+pitch or finer. The macro powers assumed are 3 mW for each 128x64 register file and 2 mW
+for each 64x64, added to their Liberty power, and each tile counts with its own run's power.
+
+=============================  ==========  ==========  =========
+Figure                         VDD         VSS         Run
+=============================  ==========  ==========  =========
+Tile drop (share 0.6%)         0.365%      0.305%      tile-10
+Top drop (share 2.4%)          5.89%       5.42%       fab-10
+Sum (limit 3%)                 6.26%       5.73%       both
+Tile power                     79.5 mW                 tile-10
+Top power, tiles included      366 mW                  fab-10
+=============================  ==========  ==========  =========
+
+The top's drop of fab-10 was taken on its first grid (M7 straps every 10.8 um, M8 and M9
+every 21.6 um). The grid above, which run fab-11 carries, read 1.99% on VDD when rebuilt
+on the same layout and solved by sign-off's own script; the top's sign-off figure on it
+is still to be taken, so the top's share is open.
+
+7. Routing layers and blockages
+===============================
+
+The tile routes signals on M2 to M6 and its supply pins are on M6; its LEF abstract blocks
+M1 to M6 over its whole outline. The top routes signals on M2 to M7, its clock on M4 to M7,
+and uses M8 and M9 for power only. The top's LEF abstract blocks M1 to M9 over the die.
+No chip wire may cross the fabric.
+
+8. Views
+========
+
+``make views`` builds the hand-off views into ``build/views/LEVEL/`` from the committed
+sources and each level's last sign-off run. None of them is kept in the repository.
 
 =================  ===============================================================
-View               Use
+View               Contents
 =================  ===============================================================
 GDS                Layout of each level (the register file macros have no layout)
-LEF                Abstract of the tile for the top, and of the top for the chip
-Liberty            Timing views of the tile at the slow, typical and fast corners
-Netlist            Final Verilog netlist of each level
-SPEF               Parasitics of each level from the sign-off extraction
-SDC                ``constraints/LEVEL/func.sdc`` and ``shift.sdc``, with the
-                   clock driver in ``clock_driver.sdc``
+LEF                Abstract of the tile and of the top
+Liberty            Timing views at slow, typical and fast, one corner a session
+Netlist            Final Verilog netlist of each level, sign-off's own
+SPEF               Sign-off's extraction; one set of RC rules serves every corner,
+                   so the three files are the same
+SDC                Hand-off constraints by mode and corner, port delays as numbers
 =================  ===============================================================
 
-The tile's views come from ``make tile-views`` into ``build/flow/bargello_tile/``
-(``bargello_tile.lef``, ``bargello_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``,
-``final.gds``, ``final.v``), each Liberty view written in a session with only its own
-corner loaded. The top's come from ``make fab-gds`` into ``build/flow/bargello_fab/``.
+Each hand-off SDC is read back into OpenSTA with the netlist and extraction, and its worst
+port slacks are compared with those of the constraint set that sign-off reads; a view is
+written only when every compared slack agrees within 1 ps. The tile's budgets, both the
+first and the second, are in ``constraints/bargello_tile/`` and derived in the
+specification's timing budget section. The flat timing reports are rebuilt by
+``make fab-flat``, and the boundary slack tables of both budgets are in
+``runs/fab-10.rst`` and ``runs/fab-11.rst``.
 
-The tile's Liberty views carry the tile's own clock tree as clock tree path arcs. Their
-fast clock-to-output arcs read about 27 ps later than flat timing of the same netlist and
-extraction at the ``link_out`` ports, so hold at the tile's outputs must be judged flat, or
-with that much margin, at the level above. A view keeps one table for each arc, no
-shorter than the late path, while hold needs the early one. At ``link_out[0]`` in the fast
-corner, rising into 1.44 fF, with the flow's extraction and no derate, the view gives
-236.7 ps, the late path 231.1 ps and the early path 223.4 ps. A view written with the
-derates removed had the same arcs to 0.01 ps, so the derates are not the cause.
+The views have two limits. The register files' Liberty is typical only, so every figure
+that rests on it is an estimate, at both levels. And the tile's Liberty views keep one
+table for each arc, no shorter than the late path, while hold needs the early one. Their
+fast clock-to-output arcs read up to 27 ps later than flat timing of the same netlist and
+extraction at the ``link_out`` ports (``link_out[0]`` at FF into 1.44 fF: view 236.7 ps,
+late path 231.1 ps, early path 223.4 ps, run fab-10). The top's flow therefore repairs hold
+with a derate of 0.84 on the tile instances' early arcs, and the top is closed flat
+(``make fab-flat``), not only on the views.
 
-Figures that rest on the register files' typical-only Liberty are estimates.
+9. What was run
+===============
+
+The table below gives what was run for these notes and what was not.
+
+=================================================  ==============================================
+Item                                               State
+=================================================  ==============================================
+Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-10)
+Tile scan shift, reset, SLVT, insertion             pass (``make tile-checks``, tile-10)
+Tile skew share of 60 ps                           62.9 ps at SS, open (tile-10)
+Top, full sign-off run                             fab-10 only, on the first budget: fails
+                                                   slew and IR drop; fab-11 not yet run
+Top scan shift, reset, insertion, skew, SLVT       pass on fab-10 (``make fab-checks``)
+Flat timing, both levels                           fab-10 on the first budget: hold fails;
+                                                   fab-11 not yet run
+Hand-off SDC against sign-off's constraints        tile-10: four runs pass; the top's checked
+                                                   on fab-10 only
+Top DRC                                            135 of 675 windows (fab-10); others unchecked
+Top Liberty and LEF views                          written on fab-10 in a scratch run
+=================================================  ==============================================

@@ -9,30 +9,30 @@ tree, hold is against an ideal clock. Area includes the register file macros
 (2,060 um2 in a tile), and figures that rest on the typical-only register
 file Liberty are estimates.
 
-=======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
-Run      Level              Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)  Cells
-=======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
-tile-01  ``bargello_tile``  placement     +1.5      0         -7.0       --        not run  5,806       27,454
-tile-02  ``bargello_tile``  placement     -48.6     -59,228   +32.6      0         not run  6,048       30,047
-tile-03  ``bargello_tile``  placement     +5.5      0         +35.4      --        not run  6,067       30,360
-tile-04  ``bargello_tile``  placement     -1.5      -1.5      +35.2      --        not run  6,070       30,024
-tile-05  ``bargello_tile``  placement     +4.9      0         +33.1      --        not run  6,086       30,432
-tile-06  ``bargello_tile``  global route  -112.4    -10,496   -52.4      48        not run  6,520       31,925
-tile-07  ``bargello_tile``  sign-off      +8.4      0         +3.9       0         11,473   6,487       31,600
-tile-08  ``bargello_tile``  sign-off      +16.6     0         +4.1       0         0        6,457       31,304
-tile-09  ``bargello_tile``  sign-off      +3.2      0         +8.6       0         0        6,530       31,997
-tile-10  ``bargello_tile``  sign-off      +10.7     0         +10.2      0         0        6,506       31,761
-fab-01   ``bargello_fab``   global place  -135.4    -135.4    +40.7      --        not run  --          --
-fab-02   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
-fab-03   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
-fab-04   ``bargello_fab``   stopped       --        --        --         --        not run  --          --
-fab-05   ``bargello_fab``   placement     -39.7     -54.6     +13.4      0         not run  49,637      36,782
-fab-06   ``bargello_fab``   repair        -92.7     -183.0    --         --        not run  --          --
-fab-07   ``bargello_fab``   placement     +59.5     0         +16.1      0         not run  49,956      38,364
-fab-08   ``bargello_fab``   placement     +46.9     0         +40.4      --        not run  49,946      38,298
-fab-09   ``bargello_fab``   global route  +8.5      0         -10.9      0         10,793   50,322      40,878
-fab-10   ``bargello_fab``   sign-off      +9.0      0         +0.4       0         see rec. 50,295      33,647
-=======  =================  ============  ========  ========  =========  ========  =======  ==========  ======
+=======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
+Run      Level              Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area (um2)  Cells
+=======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
+tile-01  ``bargello_tile``  placement     +1.5      0         -7.0       --        not run     5,806       27,454
+tile-02  ``bargello_tile``  placement     -48.6     -59,228   +32.6      0         not run     6,048       30,047
+tile-03  ``bargello_tile``  placement     +5.5      0         +35.4      --        not run     6,067       30,360
+tile-04  ``bargello_tile``  placement     -1.5      -1.5      +35.2      --        not run     6,070       30,024
+tile-05  ``bargello_tile``  placement     +4.9      0         +33.1      --        not run     6,086       30,432
+tile-06  ``bargello_tile``  global route  -112.4    -10,496   -52.4      48        not run     6,520       31,925
+tile-07  ``bargello_tile``  sign-off      +8.4      0         +3.9       0         11,473      6,487       31,600
+tile-08  ``bargello_tile``  sign-off      +16.6     0         +4.1       0         0           6,457       31,304
+tile-09  ``bargello_tile``  sign-off      +3.2      0         +8.6       0         0           6,530       31,997
+tile-10  ``bargello_tile``  sign-off      +10.7     0         +10.2      0         0           6,506       31,761
+fab-01   ``bargello_fab``   global place  -135.4    -135.4    +40.7      --        not run     --          --
+fab-02   ``bargello_fab``   stopped       --        --        --         --        not run     --          --
+fab-03   ``bargello_fab``   stopped       --        --        --         --        not run     --          --
+fab-04   ``bargello_fab``   stopped       --        --        --         --        not run     --          --
+fab-05   ``bargello_fab``   placement     -39.7     -54.6     +13.4      0         not run     49,637      36,782
+fab-06   ``bargello_fab``   repair        -92.7     -183.0    --         --        not run     --          --
+fab-07   ``bargello_fab``   placement     +59.5     0         +16.1      0         not run     49,956      38,364
+fab-08   ``bargello_fab``   placement     +46.9     0         +40.4      --        not run     49,946      38,298
+fab-09   ``bargello_fab``   global route  +8.5      0         -10.9      0         10,793      50,322      40,878
+fab-10   ``bargello_fab``   sign-off      +9.0      0         +0.4       0         see rec.    50,295      33,647
+=======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
 (scan enable in timing repair, covering tile-03) and ``tile-04.rst``
