@@ -102,7 +102,8 @@ $(FLOW_BUILD)/lib/ready:
 # -----------------------------------------------------------------------------
 # Stages of one level
 # -----------------------------------------------------------------------------
-# $(1) level, $(2) views of its hardened blocks
+# $(1) level, $(2) views of its hardened blocks, which every stage from the
+# floorplan on reads (fab-11's placement kept views that had changed)
 define level_rules
 $(FLOW_BUILD)/$(1)/synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPTS) flow/$(1).tcl FORCE
 	$$(stamp)
@@ -121,13 +122,13 @@ $(FLOW_BUILD)/$(1)/pdn.odb: $(FLOW_BUILD)/$(1)/pdn.inputs
 	$$(call run_openroad,$(1),pdn)
 
 $(FLOW_BUILD)/$(1)/global_place.inputs: $(FLOW_BUILD)/$(1)/pdn.odb $(STAGE_SCRIPTS) flow/scripts/scan.tcl \
-		flow/scripts/global_place.tcl flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc) FORCE
+		flow/scripts/global_place.tcl flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $(2) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/global_place.odb: $(FLOW_BUILD)/$(1)/global_place.inputs
 	$$(call run_openroad,$(1),global_place)
 
 $(FLOW_BUILD)/$(1)/placed.inputs: $(FLOW_BUILD)/$(1)/global_place.odb $(STAGE_SCRIPTS) \
-		flow/scripts/detail_place.tcl flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc) FORCE
+		flow/scripts/detail_place.tcl flow/$(1).tcl $(wildcard constraints/$(1)/*.sdc) $(2) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/placed.odb: $(FLOW_BUILD)/$(1)/placed.inputs
 	$$(call run_openroad,$(1),detail_place)
