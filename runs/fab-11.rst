@@ -113,8 +113,26 @@ against 19,277 in fab-10, and needed more passes to clear them:
 
 .. code-block:: text
 
-   markers by pass  26741 9644 9671 1481 325 187 115 68 50 30
+   markers by pass  26741 9644 9671 1481 325 187 115 68 50 30 29 29
 
-The markers after the fourth pass lay in the spine's centre, around the
-unfenced matcher (x 117 to 137 um, y 125 to 135 um) and near 169 and 193 um,
-mostly end-of-line keep-out, shorts and metal spacing on M1 to M5.
+From the eleventh pass the count stood at about 29, five minutes a pass.
+The report after the tenth pass puts them in two clusters of the matcher's
+cells, which are not fenced (x 124.4 to 125.0 um, y 133.5 to 134.4 um, and
+x 127.9 to 128.7 um, y 169.1 to 170.4 um), and a few beside the rails and
+the count FIFO of quarter 3:
+
+.. code-block:: text
+
+   12 Short  6 Lef58EolKeepOut  5 Lef58CutSpacingTable  4 Metal Spacing  2 Cut Short
+   Short M3 124.8480 134.0950 net:_12122_ net:_20956_
+   Short M2 127.9660 169.1640 net:_08118_ net:_08251_
+
+Fab-10 cleared its last two markers only in its final pass; fab-11 starts
+with 39% more markers after the first pass, with the matcher's cells as
+dense as before but fewer M7 tracks (the global router counted 355,604
+M7 resources against 399,785 in the fab-10 rehearsal, 11% fewer). The router was left running when
+this record was written; the ECO stage, sign-off, the own checks and flat
+timing of fab-11 have not run. Next steps: a lower target density or a
+padding on the matcher's cells where these clusters sit, and M7 straps at
+5.4 um over the tiles only, judged at global route and by the router's
+first passes.
