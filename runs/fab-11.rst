@@ -115,7 +115,8 @@ against 19,277 in fab-10, and needed more passes to clear them:
 
    markers by pass  26741 9644 9671 1481 325 187 115 68 50 30 29 29
 
-From the eleventh pass the count stood at about 29, five minutes a pass.
+From the eleventh pass the count stood at 29, five to fifteen minutes a
+pass.
 The report after the tenth pass puts them in two clusters of the matcher's
 cells, which are not fenced (x 124.4 to 125.0 um, y 133.5 to 134.4 um, and
 x 127.9 to 128.7 um, y 169.1 to 170.4 um), and a few beside the rails and
@@ -131,8 +132,22 @@ Fab-10 cleared its last two markers only in its final pass; fab-11 starts
 with 39% more markers after the first pass, with the matcher's cells as
 dense as before but fewer M7 tracks (the global router counted 355,604
 M7 resources against 399,785 in the fab-10 rehearsal, 11% fewer). The router was left running when
-this record was written; the ECO stage, sign-off, the own checks and flat
-timing of fab-11 have not run. Next steps: a lower target density or a
-padding on the matcher's cells where these clusters sit, and M7 straps at
-5.4 um over the tiles only, judged at global route and by the router's
-first passes.
+this record was first written.
+
+The run was then stopped by hand during its thirteenth pass, judged as not
+converging, although that pass had brought the count down:
+
+.. code-block:: text
+
+   Completing 30% with 29 violations.
+   Completing 40% with 16 violations.
+   Completing 80% with 4 violations.
+
+The stop was a misjudgment: the pass was converging, and the router's
+database is written only at its end, so the routing of fab-11 is lost. The
+ECO stage, sign-off, the own checks and flat timing of fab-11 have not
+run. Next steps: a lower target density or a padding on the matcher's cells
+where these clusters sit, and M7 straps at 5.4 um over the tiles only,
+judged at global route and by the router's first passes; let the router
+finish its passes, since later passes clear clusters that earlier ones
+leave.

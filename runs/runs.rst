@@ -32,7 +32,7 @@ fab-07   ``bargello_fab``   placement     +59.5     0         +16.1      0      
 fab-08   ``bargello_fab``   placement     +46.9     0         +40.4      --        not run     49,946      38,298
 fab-09   ``bargello_fab``   global route  +8.5      0         -10.9      0         10,793      50,322      40,878
 fab-10   ``bargello_fab``   sign-off      +9.0      0         +0.4       0         see rec.    50,295      33,647
-fab-11   ``bargello_fab``   routing       +12.3     0         +10.0      0         29          50,581      42,437
+fab-11   ``bargello_fab``   stopped       +12.3     0         +10.0      0         29          50,581      42,437
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -104,4 +104,5 @@ the clock balance, slew, hold and power grid fixes of ``fab-11.rst``. Its
 setup and hold are the flow's at global route (hold at FF, with the 0.84
 derate on the tile views), its cells are all instances at global route,
 taps included, as for fab-09, and its DRC figure is the router's marker
-count after its eleventh pass, where it stood when this table was written.
+count after its twelfth pass. The router was stopped during its thirteenth
+pass, and its routing was lost (``fab-11.rst``).

@@ -18,9 +18,9 @@ views of commit 11ea3b2) is in `runs/bargello_tile_routed_tile-10.png`.
 The tile is signed off on the second port budget: the full `signoff run` of tile-10
 printed `SIGNOFF PASS bargello_tile`. The top is not signed off. Its last full sign-off run
 is fab-10's, on the first budget; run fab-11 builds the top on tile-10's views with the
-fixes that fab-10's sign-off and flat timing called for (`runs/fab-11.rst`), and was in
-detailed routing when this README was written, so the top's figures below are fab-10's
-unless a line names fab-11. Figures that rest on the register files' typical-only Liberty
+fixes that fab-10's sign-off and flat timing called for (`runs/fab-11.rst`). It met
+timing at global route with no overflow, and its detailed routing was stopped with a few
+markers left, so the top's figures below are fab-10's unless a line names fab-11. Figures that rest on the register files' typical-only Liberty
 are estimates. Runs and their commits are named in `runs/runs.rst`.
 
 | Target (specification) | Measured | Source |
@@ -60,14 +60,17 @@ Closed:
 - Tile signed off on the second budget (tile-10): routed with no router marker, GDS, LEF
   and Liberty written one corner a session; `make tile-checks` passes scan shift, the
   four-state reset simulation, the SLVT share and insertion delay.
+- CI: `.ci/run` passed on a clean clone of commit 2143887 with an empty HOME in
+  14 min 0 s.
 - Hand-off views: `make views` writes GDS, LEF, Liberty, netlist, SPEF and an SDC whose
   port delays are numbers, checked against sign-off's constraints to 1 ps
   (`doc/integration.rst`, section 8). The tile's SDCs were written and checked on tile-10.
 
 Open (in `signoff/pending`):
 
-- The top on the second budget (fab-11): in detailed routing when this was written; its
-  ECO stage, sign-off run, own checks and flat run are still to come.
+- The top on the second budget: fab-11's detailed routing was stopped by hand during its
+  thirteenth pass, at 4 markers and falling, and its routing was lost; the ECO stage,
+  sign-off run, own checks and flat run of a top on the second budget are still to come.
 - Top slew: 248 pins over 320 ps at SS on 77 spine nets (fab-10). Fab-11 moves the fanout
   buffers to the median of their loads and repairs on layer RC fitted to the extraction.
 - Top static IR drop 5.89% (fab-10) against 2.4%, and so the sum of both levels per rail
