@@ -117,10 +117,10 @@ against 19,277 in fab-10, and needed more passes to clear them:
 
 From the eleventh pass the count stood at 29, five to fifteen minutes a
 pass.
-The report after the tenth pass puts them in two clusters of the matcher's
-cells, which are not fenced (x 124.4 to 125.0 um, y 133.5 to 134.4 um, and
-x 127.9 to 128.7 um, y 169.1 to 170.4 um), and a few beside the rails and
-the count FIFO of quarter 3:
+The report after the tenth pass puts them in two clusters in the spine's
+centre band, where the unfenced matcher sits (x 124.4 to 125.0 um, y 133.5
+to 134.4 um, and x 127.9 to 128.7 um, y 169.1 to 170.4 um), and a few beside
+the rails and the count FIFO of quarter 3:
 
 .. code-block:: text
 
@@ -128,9 +128,12 @@ the count FIFO of quarter 3:
    Short M3 124.8480 134.0950 net:_12122_ net:_20956_
    Short M2 127.9660 169.1640 net:_08118_ net:_08251_
 
-Fab-10 cleared its last two markers only in its final pass; fab-11 starts
-with 39% more markers after the first pass, with the matcher's cells as
-dense as before but fewer M7 tracks (the global router counted 355,604
+The cells of the two clusters' 5 um bins fill 42% and 50% of them in the
+global-route database (the densest spine bins reach 91%), so crowding is
+not the cause there; pin access beside the denser power vias is a
+candidate that was not checked. Fab-10 cleared its last two markers only in
+its final pass; fab-11 starts with 39% more markers after the first pass,
+with fewer M7 tracks (the global router counted 355,604
 M7 resources against 399,785 in the fab-10 rehearsal, 11% fewer). The router was left running when
 this record was first written.
 
@@ -146,8 +149,8 @@ converging, although that pass had brought the count down:
 The stop was a misjudgment: the pass was converging, and the router's
 database is written only at its end, so the routing of fab-11 is lost. The
 ECO stage, sign-off, the own checks and flat timing of fab-11 have not
-run. Next steps: a lower target density or a padding on the matcher's cells
-where these clusters sit, and M7 straps at 5.4 um over the tiles only,
-judged at global route and by the router's first passes; let the router
-finish its passes, since later passes clear clusters that earlier ones
-leave.
+run. Next steps: find what the two clusters' cells share (pin access,
+power vias), consider M7 straps at 5.4 um over the tiles only, judge the
+change at global route and by the router's first passes, and let the
+router finish its passes, since later passes clear clusters that earlier
+ones leave.
