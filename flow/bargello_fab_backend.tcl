@@ -31,6 +31,11 @@ set macro_clock_levels  1
 # go to the median of their loads before the tree is built.
 set fanout_min_loads    4
 set fanout_min_span     80.0
+# Loads of such a buffer that lie in two groups at least this far apart
+# (um, along x or y) get a second buffer at the far group. The ECO stage
+# split six station nets at 40 um from their driver (run fab-14), each with
+# about 100 um between its two groups.
+set fanout_split_gap    40.0
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -40,7 +40,54 @@ proc add_buffer {master_name name x y input} {
 # within a fifth of the span from one end, and 248 pins over the slew
 # limit). Each moves to the median of its loads and leaves its fence, so
 # that it drives two half-length branches.
+#
+# Where the loads lie in two groups with a gap of at least fanout_split_gap
+# (um) between them along x or y, the median sits in one group and the
+# buffer still drives the whole gap (fab-13: net _09217_, four multiplexers
+# at y = 170 um and four at y = 67 to 71 um, 378 ps on the routed top). The
+# buffer then goes to the median of the group nearer its own driver, and a
+# second buffer of its master, at the far group's centroid, takes the far
+# group's loads from its output.
+
+# Largest gap between neighbouring values of a list: {gap cut}, where the
+# values below cut lie on one side of the gap.
+proc largest_gap {values} {
+  set sorted [lsort -integer $values]
+  set best 0
+  set cut 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i] - [lindex $sorted [expr {$i - 1}]]}]
+    if {$gap > $best} {
+      set best $gap
+      set cut [lindex $sorted $i]
+    }
+  }
+  return [list $best $cut]
+}
+
+proc median_of {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# The location of the driver of a net: an instance output or a port.
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+
 set moved 0
+set splits {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
     continue
@@ -49,11 +96,13 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
+  set loads {}
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
       lappend xs $x
       lappend ys $y
     }
@@ -66,15 +115,103 @@ foreach inst [$block getInsts] {
   if {$span < $fanout_min_span * $dbu} {
     continue
   }
-  set middle [expr {[llength $xs] / 2}]
   set group [$inst getGroup]
   if {$group ne "NULL"} {
     $group removeInst $inst
   }
-  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  lassign [largest_gap $xs] gap_x cut_x
+  lassign [largest_gap $ys] gap_y cut_y
+  if {$gap_x >= $gap_y} {
+    set axis 1
+    set gap $gap_x
+    set cut $cut_x
+  } else {
+    set axis 2
+    set gap $gap_y
+    set cut $cut_y
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set source {}
+  if {$input_net ne "NULL"} {
+    set source [driver_location $input_net]
+  }
+  if {$gap < $fanout_split_gap * $dbu || $source eq {}} {
+    $inst setLocation [median_of $xs] [median_of $ys]
+    incr moved
+    continue
+  }
+  set low {}
+  set high {}
+  foreach load $loads {
+    if {[lindex $load $axis] < $cut} {
+      lappend low $load
+    } else {
+      lappend high $load
+    }
+  }
+  # The group whose centroid lies nearer the buffer's driver stays on it.
+  set distance {}
+  foreach side [list $low $high] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $side {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set cx [expr {$sum_x / [llength $side]}]
+    set cy [expr {$sum_y / [llength $side]}]
+    lappend distance [expr {abs($cx - [lindex $source 0]) + abs($cy - [lindex $source 1])}] $cx $cy
+  }
+  if {[lindex $distance 0] <= [lindex $distance 3]} {
+    set near $low
+    set far $high
+    set far_centre [lrange $distance 4 5]
+  } else {
+    set near $high
+    set far $low
+    set far_centre [lrange $distance 1 2]
+  }
+  set near_xs {}
+  set near_ys {}
+  foreach load $near {
+    lappend near_xs [lindex $load 1]
+    lappend near_ys [lindex $load 2]
+  }
+  $inst setLocation [median_of $near_xs] [median_of $near_ys]
   incr moved
+  lappend splits [list $inst $far $far_centre]
 }
-puts "cts_fab: $moved fanout buffers moved to the median of their loads"
+puts "cts_fab: $moved fanout buffers moved to the median of their loads,\
+  [llength $splits] of them with a far group"
+
+# The far groups' buffers. A load whose name the timer does not give back
+# as the same pin leaves its net unsplit, and is counted.
+set split_index 0
+set split_skipped 0
+foreach split $splits {
+  lassign $split inst far far_centre
+  set pins {}
+  foreach load $far {
+    set iterm [lindex $load 0]
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1 || [sta::sta_to_db_pin $pin] ne $iterm} {
+      set pins {}
+      break
+    }
+    lappend pins $pin
+  }
+  if {$pins eq {}} {
+    incr split_skipped
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  insert_buffer -buffer_cell $master -load_pins $pins \
+    -location [list [um [lindex $far_centre 0]] [um [lindex $far_centre 1]]] \
+    -buffer_name fanout_split_$split_index -net_name fanout_split_net_$split_index
+  incr split_index
+}
+puts "cts_fab: $split_index far groups on buffers of their own, $split_skipped left whole\
+  (load not found by name)"
 detailed_placement
 
 # -----------------------------------------------------------------------------
