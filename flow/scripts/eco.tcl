@@ -107,6 +107,14 @@ proc split_far_loads {nets distance} {
       set master BUFx6f_ASAP7_75t_L
     }
     set location [list [expr {$sum_x / double([llength $far]) / $dbu}] [expr {$sum_y / double([llength $far]) / $dbu}]]
+    # A lone far load gains nothing from a buffer beside it, so the buffer
+    # goes halfway to it and splits the wire. The placement stage leaves such
+    # nets, where a station's fanout buffer feeds a second one at a far group
+    # of multiplexers (fanout_split_649451/A at 398 ps on the global route of
+    # run fab-15, 314 um of guides).
+    if {[llength $far] == 1} {
+      set location [list [expr {($sum_x + $driver_x) / 2.0 / $dbu}] [expr {($sum_y + $driver_y) / 2.0 / $dbu}]]
+    }
     insert_buffer -buffer_cell $master -load_pins $pins -location $location \
       -buffer_name eco_split_$index -net_name eco_split_net_$index
     puts [format "eco: %s split, %d of %d loads on eco_split_%d (%s) at (%.1f, %.1f)" \
