@@ -19,3 +19,26 @@ set eco_split_distance  40
 # Sign-off's extraction read 1.2 ps worse than the flow's on fab-13's final
 # top, and its rerouted nets moved the worst path by 3.5 ps.
 set eco_setup_margin    5
+
+# -----------------------------------------------------------------------------
+# Far-group buffers
+# -----------------------------------------------------------------------------
+# The placement stage's far-group buffers take their station buffer's
+# master (BUFx6f for most) but drive a few multiplexers close by. Beside
+# the north count FIFO macro about 130 of them drew 0.9 mW within 12 um,
+# where sign-off read a VSS drop of 2.50% against the top's 2.4% share
+# (run fab-15). The ECO takes them down to BUFx2 of the same Vt where their
+# output keeps this slack (ps) and their loads this slew (ps).
+set eco_far_buffer_pattern  fanout_split_*
+set eco_far_buffer_size     BUFx2
+set eco_far_buffer_slack    20
+set eco_far_buffer_slew     250
+
+# -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+# Sign-off holds register clock pins to 60 ps at TT, about 66 ps at SS on
+# this tree (fab-15: one gated crossbar leaf at 60.9 ps TT and 66.8 ps SS).
+# Drivers of a pin over eco_clock_slew at SS go up one size.
+set eco_clock_slew          60
+set eco_clock_sizes         {BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f}

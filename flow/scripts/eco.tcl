@@ -125,6 +125,71 @@ proc split_far_loads {nets distance} {
   return $changed
 }
 
+# Buffers matching pattern go down to size (same Vt) where the slack at
+# their output stays at least slack_floor (ps) and their loads' slew at most
+# slew_ceiling (ps); the others keep their master.
+proc resize_buffers_down {pattern size slack_floor slew_ceiling} {
+  set resized {}
+  foreach cell [get_cells -quiet $pattern] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^BUF[^_]*(_ASAP7_.*)$} $master -> suffix] || "$size$suffix" eq $master} {
+      continue
+    }
+    replace_cell $cell $size$suffix
+    lappend resized [list $cell $master]
+  }
+  set kept 0
+  foreach item $resized {
+    lassign $item cell master
+    set keep 1
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $slack_floor} {
+        set keep 0
+      }
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {[get_property $load slew_max] > $slew_ceiling} {
+          set keep 0
+        }
+      }
+    }
+    if {$keep} {
+      incr kept
+    } else {
+      replace_cell $cell $master
+    }
+  }
+  puts "eco: $kept of [llength $resized] buffers matching $pattern resized to $size"
+}
+
+# Drivers of register clock pins whose slew is over limit (ps)
+proc slow_clock_drivers {limit} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Each driver goes to the next size in sizes (a list of size pairs).
+proc upsize_cells {cells sizes} {
+  foreach cell $cells {
+    set master [get_property $cell ref_name]
+    if {![regexp {^([^_]+)(_ASAP7_.*)$} $master -> size suffix] || ![dict exists $sizes $size]} {
+      puts "eco: [get_full_name $cell] ($master) has no larger size"
+      continue
+    }
+    replace_cell $cell [dict get $sizes $size]$suffix
+    puts "eco: [get_full_name $cell] $master to [dict get $sizes $size]$suffix"
+  }
+}
+
 # Shift paths into SI count for hold, as in the repairs before routing.
 set scan_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $scan_ports
@@ -144,12 +209,31 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
   puts "eco: $electrical slew and capacitance misses"
 }
 
+# Where a level sets them, the far-group buffers go down in size and the
+# clock drivers of slow register clock pins up.
+set far_buffers 0
+if {[info exists eco_far_buffer_pattern]} {
+  foreach cell [get_cells -quiet $eco_far_buffer_pattern] {
+    if {![string match $eco_far_buffer_size* [get_property $cell ref_name]]} {
+      incr far_buffers
+    }
+  }
+  puts "eco: $far_buffers buffers matching $eco_far_buffer_pattern above $eco_far_buffer_size"
+}
+set clock_drivers {}
+if {[info exists eco_clock_slew]} {
+  set clock_drivers [slow_clock_drivers $eco_clock_slew]
+  puts "eco: [llength $clock_drivers] clock drivers with a register clock pin over $eco_clock_slew ps"
+}
+
 set block [ord::get_db_block]
-if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0} {
+if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_buffers == 0
+    && [llength $clock_drivers] == 0} {
   # The routed database is copied, since writing it after extraction
   # would drop the router's patches.
   puts "eco: nothing to repair, routed database kept"
   file copy -force $out_dir/routed.odb $out_dir/eco.odb
+  file copy -force $out_dir/routed.spef $out_dir/eco.spef
   file copy -force $out_dir/eco_start.figures $out_dir/eco.figures
 } else {
   # Repair. Each net's pins are noted, since a buffer that the repair
@@ -180,6 +264,10 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0} {
     }
     set_case_analysis 0 $scan_ports
   }
+  if {$far_buffers > 0} {
+    resize_buffers_down $eco_far_buffer_pattern $eco_far_buffer_size $eco_far_buffer_slack $eco_far_buffer_slew
+  }
+  upsize_cells $clock_drivers $eco_clock_sizes
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold_free_scan 0
 

@@ -5,9 +5,12 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 load_clocked eco.odb {slow SS}
 
-# Candidates are judged on placement estimates, since an extraction before
-# write_db would drop the router's patches from the database.
-estimate_parasitics -placement
+# Candidates are judged on the ECO stage's extraction, read from its file,
+# since an extraction here before write_db would drop the router's patches
+# from the database.
+foreach name [sta::scenes] {
+  read_spef -corner $name $out_dir/eco.spef
+}
 
 # -----------------------------------------------------------------------------
 # Candidates
@@ -17,6 +20,11 @@ estimate_parasitics -placement
 # is left.
 set vt_recover_share 0.30
 set vt_recover_slack 100.0
+
+# An LVT twin gives a slower edge. On placement estimates the swap took a
+# buffer in front of a 94 um wire to 321 ps at its far load (run fab-15,
+# limit 320 ps), so a cell whose loads are over this slew (ps) keeps SLVT.
+set vt_recover_slew  270.0
 
 # ABC maps the spine for delay and picks SLVT for half of it, though most of
 # those cells have hundreds of picoseconds to spare. Clock tree cells keep
@@ -51,13 +59,23 @@ foreach cell [get_cells *] {
       set clock 1
     }
   }
+  set slow_edge 0
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $load slew_max] > $vt_recover_slew} {
+        set slow_edge 1
+      }
+    }
   }
-  if {!$clock && $worst ne "" && $worst >= $vt_recover_slack} {
+  if {!$clock && !$slow_edge && $worst ne "" && $worst >= $vt_recover_slack} {
     lappend candidates [list $worst $inst]
   }
 }
