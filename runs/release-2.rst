@@ -1,0 +1,159 @@
+Release run 2: slew, far-group buffers and the top's ECO
+========================================================
+
+The second release run started from an empty build folder on a new
+machine at commit 002bb9a (2026-12-22, 18:01 UTC). It rebuilt the tile
+(run tile-12) and the top (run fab-15) from the committed files. The top's
+placement stage now splits the station fanout nets whose loads lie in two
+groups. Two ECO fixes followed from what the run showed, each committed
+before ``make`` redid the stages that read it: the split of a lone far
+load (commit 4056d98, before the ECO stage first ran) and the far-group
+buffers, clock drivers and Vt recovery of commit 2d1511b, after fab-15's
+sign-off. The second of these, on fab-15's routed database, is run fab-16.
+
+Tile (tile-12)
+--------------
+
+The tile's flow repeated tile-10 and tile-11 figure for figure (setup
++6.1 ps on the flow's extraction, hold +10.2 ps at FF, no router marker).
+Its full sign-off run printed ``SIGNOFF PASS bargello_tile: 28 passed``,
+with the lock compared this time, since the build lay inside the project.
+``make tile-checks`` failed only the tile's own skew share, as before
+(62.9 ps at SS against 60 ps), and passed scan shift and reset.
+
+Station fanout split (fab-15)
+-----------------------------
+
+The placement stage moves each station fanout buffer to the median of its
+loads. In fab-13 and fab-14 the loads of many such nets lay in two groups
+about 100 um apart, one per crossbar, and the median put the buffer in
+one group with 100 um of wire to the other. The stage now looks for the
+largest gap between the loads along x and y. Where it is 40 um or more,
+the buffer goes to the median of the group nearer its own driver and a
+second buffer of its master, at the far group's centroid, takes the far
+group from its output.
+
+.. code-block:: text
+
+   cts_fab: 985 fanout buffers moved to the median of their loads, 962 of them with a far group
+   cts_fab: 962 far groups on buffers of their own, 0 left whole (load not found by name)
+   global_route slow: setup wns 13.8 ps, tns 0.0 ps, hold wns 30.6 ps
+   global_route fast: setup wns 168.3 ps, tns 0.0 ps, hold wns -1.2 ps
+   global route: no overflow, 42,061 cells
+
+The global route's repair inserted 1,135 buffers in 620 nets. On its own
+parasitics one pin was left over the slew limit: a far-group buffer's
+input at 398 ps, 136 um from its driver, on a net whose guides were
+314 um long. The ECO stage then split a net with one far load by putting
+its buffer beside that load, which cannot help, so it now puts the buffer
+halfway to it (commit 4056d98). Detailed routing took 55 minutes with 12
+threads and ended with no marker after 17 passes:
+
+.. code-block:: text
+
+   25558 9451 9591 2232 1184 670 444 322 214 148 119 71 47 18 7 7 0
+   routed slow: setup wns 18.9 ps, tns 0.0 ps, hold wns 29.1 ps
+   routed fast: setup wns 178.1 ps, tns 0.0 ps, hold wns 1.8 ps
+
+The ECO stage found 18 slew misses on the routed extraction, the same
+count as fab-13, now at far-group buffers and their drivers. It split 14
+nets, ten of them with a lone far load halfway, and rerouted 28 nets.
+
+Sign-off of fab-15
+------------------
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst fanout_split_64110028/A 0.3214 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 60.899 ps (at most 60), u_spine.u_crossbar_1.route[21]$_DFF_P_/CLK; 2 of 3437 pins over
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 2.501 % (at most 2.4), 17.5 mV at _27681_ (134.865, 187.38)
+   SIGNOFF FAIL bargello_fab (not signed off): 26 passed; failed: ir, clocks; open: electrical
+
+Slew went from 24 pins (fab-14, worst 457 ps) to one pin 1.4 ps over, and
+the capacitance miss was gone. Setup (+11.7 ps) and hold (+1.9 ps) passed.
+Three misses were new:
+
+- IR drop. The 98 nodes over 14 mV on VSS lie within 3 um of
+  (134, 187), beside the north count FIFO macro. Within 6 um of that point
+  sign-off's power list puts 1.26 mW on 475 cells, 0.89 mW of it on
+  far-group buffers (most ``BUFx6f``, each driving four multiplexers
+  nearby), against 0.09 to 0.47 mW in windows of the same size elsewhere
+  in the spine. The split put the far groups of many station bits on the
+  same few multiplexer columns, each with a copy of its station buffer's
+  master.
+- Clock slew at TT. One gated leaf of crossbar 1 (``BUFx8``, seven route
+  registers 17 to 20 um away and a load cell) read 60.9 ps at TT and
+  66.8 ps at SS on sign-off's extraction. Fab-14's tree passed.
+- The slew pin. Its driver, a ``BUFx2`` in front of 94 um of wire, had
+  been swapped to LVT by the Vt recovery, which judged its candidates on
+  placement estimates and looked at slack only.
+
+``make fab-checks`` passed its insertion, skew and SLVT checks on fab-15
+(506.2 ps, 92.0 ps at SS, 60.8 ps at FF, SLVT 30.0% of 34,996 cells); its
+simulations and flat timing were stopped for the ECO below.
+
+ECO fixes (commit 2d1511b)
+--------------------------
+
+- Far-group buffers go down to ``BUFx2`` of the same Vt where the output
+  keeps 20 ps of setup slack and the loads stay under 250 ps of slew.
+- A clock driver with a register clock pin over 60 ps at SS goes up one
+  size (60 ps at TT is about 66 ps at SS on this tree).
+- The Vt recovery reads the ECO stage's extraction instead of placement
+  estimates, and a cell whose loads are over 270 ps keeps SLVT.
+
+Run fab-16: the revised ECO stage on fab-15's routed database
+-------------------------------------------------------------
+
+``make`` redid the ECO stage, its Vt recovery, the final database and the
+GDS from fab-15's routed database. The ECO stage resized 760 of 777
+far-group buffers to ``BUFx2`` (17 kept their master on slack or slew),
+took the crossbar leaf's driver from ``BUFx8`` to ``BUFx12``, split the
+same 14 nets as in fab-15 and rerouted 1,537 nets. The router needed 28
+passes and 55 minutes for them:
+
+.. code-block:: text
+
+   eco: 760 of 777 buffers matching fanout_split_* resized to BUFx2
+   eco: clkbuf_3_2__f_u_spine.u_crossbar_1.select_clk BUFx8_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+   eco: 1537 nets rerouted
+   router markers by pass: 18796 3813 2887 1261 939 647 503 321 235 171 102 91 68 18 2 ... 1 0
+   vt_recover: 15987 of 34996 cells SLVT, 15645 candidates with 100.0 ps of slack, 5489 swapped to LVT (share 30.0%)
+   final slow: setup wns 18.9 ps, tns 0.0 ps, hold wns 29.2 ps
+   final fast: setup wns 178.3 ps, tns 0.0 ps, hold wns 1.1 ps
+
+The first sign-off run of fab-16 started while the tile's sign-off run of
+the same session was still writing its folder. It passed every timing,
+electrical, IR and DRC item, but failed ``levels`` (no finished tile run
+to judge the tile's GDS) and counted the tiles without their power
+(50.3 mW in all against 368 mW), so its IR figure does not stand. It also
+asked for the ``bargello_fab:electrical`` pending row to be removed, which
+was done (commit f2f5758). The second run, after the tile's had finished,
+is the one of record:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 974 s
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS bargello_fab: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================  ===============  ===============  ===============
+Figure                        fab-14           fab-15           fab-16
+============================  ===============  ===============  ===============
+Slew pins over 320 ps (SS)    24 (457 ps)      1 (321.4 ps)     0
+Capacitance misses            1                0                0
+Clock slew at TT, worst       passed           60.9 ps          passed
+VDD / VSS drop (share 2.4%)   1.995 / 1.714%   2.26 / 2.501%    2.04 / 2.16%
+Setup at SS (sign-off)        +0.8 ps          +11.7 ps         +11.8 ps
+Hold at FF (sign-off)         +1.5 ps          +1.9 ps          +1.1 ps
+Power, tiles included         366 mW           368.4 mW         368.2 mW
+Verdict                       FAIL             FAIL             PASS
+============================  ===============  ===============  ===============
