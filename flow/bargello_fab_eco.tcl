@@ -17,8 +17,12 @@ set eco_split_distance  40
 # Setup margin
 # -----------------------------------------------------------------------------
 # Sign-off's extraction read 1.2 ps worse than the flow's on fab-13's final
-# top, and its rerouted nets moved the worst path by 3.5 ps.
-set eco_setup_margin    5
+# top, and its rerouted nets moved the worst path by 3.5 ps. Flat timing
+# reads the register port's paths 12.3 ps worse than the top's own timing
+# on the tile views (fab-16: reg_req to u_spine.u_regs.request, +11.8 ps in
+# sign-off and -0.5 ps flat), because its mean arrival, the budgets'
+# reference, counts the tiles' registers through their own trees.
+set eco_setup_margin    20
 
 # -----------------------------------------------------------------------------
 # Far-group buffers

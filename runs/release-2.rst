@@ -154,6 +154,6 @@ Clock slew at TT, worst       passed           60.9 ps          passed
 VDD / VSS drop (share 2.4%)   1.995 / 1.714%   2.26 / 2.501%    2.04 / 2.16%
 Setup at SS (sign-off)        +0.8 ps          +11.7 ps         +11.8 ps
 Hold at FF (sign-off)         +1.5 ps          +1.9 ps          +1.1 ps
-Power, tiles included         366 mW           368.4 mW         368.2 mW
+Power, tiles included         369.3 mW         368.4 mW         368.2 mW
 Verdict                       FAIL             FAIL             PASS
 ============================  ===============  ===============  ===============
