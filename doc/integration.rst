@@ -31,7 +31,7 @@ Pins                                                    Edge    Layer  Position 
 ``VDD``, ``VSS``                                        top     M9     straps, section 6
 ======================================================  ======  =====  =====================
 
-The picture ``runs/bargello_fab_routed_fab-10.png`` shows the routed top of run fab-10,
+The picture ``runs/bargello_fab_routed_fab-16.png`` shows the routed top of run fab-16,
 M2 to M7.
 
 2. Clock
@@ -41,19 +41,18 @@ The fabric has one clock, ``clk``, at 1.0 GHz in functional mode and 200 MHz in 
 It enters at the south-west corner pin. A trunk of six buffers runs east along the south
 channel and north up the spine to the die centre, where a branch buffer drives each tile's
 clock pin and two roots drive the spine's registers and clock gates. The table below gives
-the latency from the corner pin to the registers, with the clock port driven by a
-``BUFx2``: on the final database of run fab-10, the last top with a full sign-off run, and
-after the clock tree of run fab-11, which balances the spine against the tiles.
+the latency from the corner pin to the registers of each group, with the clock port driven
+by a ``BUFx2``, on the final database of run fab-16 (``make check-fab``). A tile's figures
+are its pin's arrival plus the tile's own insertion from that pin.
 
 ==================================  ==============  ==============
-Figure (ps)                         fab-10, final   fab-11, tree
+Figure (ps), run fab-16             SS              FF
 ==================================  ==============  ==============
-Insertion delay, latest, SS         542.9           514.3
-Skew, tiles and spine, SS           83.7            75.4
-Mean register latency, spine, SS    500.8           475.9
-Mean register latency, tiles, SS    438.9 (flat)    466.5
-Insertion delay, latest, FF         332.0           309.1
-Mean register latency, spine, FF    311.9           291.1
+Insertion delay, latest             506.1           314.9
+Skew, tiles and spine               92.0            60.5
+Mean register latency, spine        459.1           287.4
+Mean register latency, tiles        459.1 to 465.2  280.1 to 285.6
+Tile clock pin arrival              231.7 to 237.8  149.8 to 155.3
 ==================================  ==============  ==============
 
 The port budgets count from the mean clock arrival at the fabric's registers (section 4).
@@ -136,17 +135,16 @@ for each 64x64, added to their Liberty power, and each tile counts with its own 
 =============================  ==========  ==========  =========
 Figure                         VDD         VSS         Run
 =============================  ==========  ==========  =========
-Tile drop (share 0.6%)         0.365%      0.305%      tile-10
-Top drop (share 2.4%)          5.89%       5.42%       fab-10
-Sum (limit 3%)                 6.26%       5.73%       both
-Tile power                     79.5 mW                 tile-10
-Top power, tiles included      366 mW                  fab-10
+Tile drop (share 0.6%)         0.365%      0.305%      tile-12
+Top drop (share 2.4%)          2.044%      2.164%      fab-16
+Sum (limit 3%)                 2.408%      2.470%      both
+Tile power                     79.5 mW                 tile-12
+Top power, tiles included      368.2 mW                fab-16
 =============================  ==========  ==========  =========
 
-The top's drop of fab-10 was taken on its first grid (M7 straps every 10.8 um, M8 and M9
-every 21.6 um). The grid above, which run fab-11 carries, read 1.99% on VDD when rebuilt
-on the same layout and solved by sign-off's own script; the top's sign-off figure on it
-is still to be taken, so the top's share is open.
+The drops are sign-off's static analysis with ideal supplies at the bump pattern above,
+and the sum is ``make fab-ir-sum``. The top's worst drop lies beside the north count FIFO
+register file, where the spine's far-group fanout buffers are dense (``runs/release-2.rst``).
 
 7. Routing layers and blockages
 ===============================
@@ -180,7 +178,8 @@ written only when every compared slack agrees within 1 ps. The tile's budgets, b
 first and the second, are in ``constraints/bargello_tile/`` and derived in the
 specification's timing budget section. The flat timing reports are rebuilt by
 ``make fab-flat``, and the boundary slack tables of both budgets are in
-``runs/fab-10.rst`` (first) and ``runs/release-1.rst`` (second).
+``runs/fab-10.rst`` (first), ``runs/release-1.rst`` and ``runs/release-2.rst`` (second,
+on runs fab-14 and fab-16).
 
 The views have two limits. The register files' Liberty is typical only, so every figure
 that rests on it is an estimate, at both levels. And the tile's Liberty views keep one
@@ -194,21 +193,20 @@ with a derate of 0.84 on the tile instances' early arcs, and the top is closed f
 9. What was run
 ===============
 
-The table below gives what was run for these notes and what was not. The release run's
-records are in ``runs/release-1.rst``. Sections 2 and 6 still give the figures of runs
-fab-10 and fab-11; the release run's own are in that record and in the README.
+The table below gives what was run for these notes and what was not. The records of the
+runs behind it are in ``runs/release-2.rst``.
 
 =================================================  ==============================================
 Item                                               State
 =================================================  ==============================================
-Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-10, tile-11)
-Tile scan shift, reset, SLVT, insertion             pass (``make tile-checks``, tile-11)
-Tile skew share of 60 ps                           62.9 ps at SS, open (tile-11)
-Top, full sign-off run                             fab-14: setup, hold, DRC, LVS and IR pass;
-                                                   24 slew misses open, not signed off
-Top scan shift, reset, insertion, skew, SLVT       pass on fab-14 (``make fab-checks``)
-Flat timing, both levels                           pass on fab-14, second budget, four contexts
-Hand-off SDC against sign-off's constraints        tile-09 and fab-10 only; not run on fab-14
-Top DRC                                            135 of 675 windows (fab-14); others unchecked
-Top Liberty and LEF views                          not built on fab-14
+Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-10, tile-11, tile-12)
+Tile scan shift, reset, SLVT, insertion             pass (``make tile-checks``, tile-12)
+Tile skew share of 60 ps                           62.9 ps at SS, open (tile-12)
+Top, full sign-off run on the second budget        ``SIGNOFF PASS`` (fab-16)
+Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-16 (``make fab-checks``)
+Flat timing, both levels                           fab-16: tile ports pass in all four contexts;
+                                                   top setup -0.5 ps at ``reg_req``, open
+Hand-off SDC against sign-off's constraints        tile-12 and fab-16, every mode and corner
+Top Liberty, LEF, GDS, netlist, SPEF               built on fab-16 (``make views``)
+Top DRC                                            135 of 675 windows (fab-16); others unchecked
 =================================================  ==============================================

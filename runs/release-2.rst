@@ -157,3 +157,63 @@ Hold at FF (sign-off)         +1.5 ps          +1.9 ps          +1.1 ps
 Power, tiles included         369.3 mW         368.4 mW         368.2 mW
 Verdict                       FAIL             FAIL             PASS
 ============================  ===============  ===============  ===============
+
+Own checks and flat timing of fab-16
+------------------------------------
+
+``make fab-checks`` passed every check on fab-16:
+
+.. code-block:: text
+
+   PASS SLVT cells 10498 of 34996 (30.0%, at most 32%)
+   PASS insertion delay at slow 506.1 ps latest from the corner pin (at most 600 ps)
+   PASS skew at slow 92.0 ps across tiles and spine (at most 100 ps)
+   PASS skew at fast 60.5 ps across tiles and spine (at most 100 ps)
+   PASS scan shift: 27181 bits compared on 20 chains
+   PASS reset: control outputs known in 100 cycles after 4 cycles of reset
+   PASS VDD static drop of both levels 2.408% (tile 0.365% + top 2.044%), limit 3.0%
+   PASS VSS static drop of both levels 2.470% (tile 0.305% + top 2.164%), limit 3.0%
+
+``make fab-flat`` passed seven of its eight runs. Inside the tiles, and
+at every tile port in all four contexts, flat timing passed; the miss is
+at the top's own register port:
+
+.. code-block:: text
+
+   PASS bargello_tile_func_slow: setup +11.7 ps (TNS 0.0), hold +15.6 ps
+   PASS bargello_tile_func_fast: setup +189.2 ps (TNS 0.0), hold +10.2 ps
+   FAIL bargello_fab_func_slow: setup -0.5 ps (TNS -0.5), hold +29.2 ps
+   PASS bargello_fab_func_fast: setup +160.7 ps (TNS 0.0), hold +1.1 ps
+   flat_check: 8 runs, 1 failed
+
+The failing path runs from ``reg_req`` through a hold buffer
+(``HB4xp67``, 158.8 ps) and the port's input buffer (``HB3xp67``,
+84.4 ps) to ``u_spine.u_regs.request``. Its input delay of 550 ps counts
+from the mean register arrival, which flat timing takes over the tiles'
+registers through their own trees (502.4 ps at SS) and the top's own
+timing takes through the tile views. Sign-off reads the same path at
++11.8 ps, flat timing at -0.5 ps, so the reference differs by 12.3 ps.
+Fab-14 passed flat timing at +3.9 ps on the same definition. The ECO
+stage's setup margin was 5 ps, so it left the path alone. The margin is
+now 20 ps (commit b2a7533).
+
+The boundary slack table of the second budget on fab-16 follows (func
+mode, ps, setup / hold, standalone tile and then the four instances R0,
+MX, MY and R180). It agrees with fab-14's in ``release-1.rst`` to within
+a few picoseconds except where the spine's placement moved (``count``
+and ``control`` at SS). The full table is printed by ``make fab-flat``.
+
+.. code-block:: text
+
+   func   slow    link_in     11.7 / 37.0     43.4 / 143.8    39.9 / 143.5    14.7 / 144.1    27.4 / 138.9
+   func   slow    link_out    466.3 / 132.4   539.9 / 75.9    559.2 / 81.8    561.4 / 70.7    564.3 / 82.3
+   func   slow    request     541.7 / 135.9   644.1 / 91.1    639.7 / 91.1    648.2 / 88.6    649.4 / 91.7
+   func   slow    grant       370.3 / 67.9    596.6 / 123.9   551.5 / 156.7   585.4 / 120.4   570.3 / 161.2
+   func   slow    served      390.4 / 130.7   513.2 / 142.5   446.7 / 113.2   522.5 / 138.0   507.4 / 109.8
+   func   slow    rx_start    290.5 / 115.6   550.2 / 200.9   561.1 / 207.0   554.1 / 208.2   509.9 / 183.7
+   func   slow    count       196.9 / 111.5   454.8 / 238.3   491.7 / 254.5   305.5 / 233.3   352.7 / 222.7
+   func   slow    count_pop   412.2 / 102.2   507.9 / 177.9   506.5 / 160.4   540.8 / 163.6   456.6 / 125.1
+   func   slow    release     385.2 / 157.8   592.3 / 191.2   554.3 / 212.5   634.4 / 146.5   600.8 / 201.2
+   func   slow    control     183.2 / 81.8    242.0 / 213.8   241.7 / 219.2   338.3 / 276.5   263.8 / 280.3
+   func   fast    link_out    633.0 / 63.4    754.0 / 37.9    758.0 / 32.1    763.2 / 33.8    764.0 / 36.0
+   func   fast    served      517.2 / 64.7    726.0 / 87.0    693.0 / 64.5    742.3 / 84.2    732.9 / 61.2

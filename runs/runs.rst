@@ -39,7 +39,7 @@ fab-13   ``bargello_fab``   sign-off      -0.7      -0.7      +1.8       0      
 fab-14   ``bargello_fab``   sign-off      +0.8      0         +1.5       0         0           --          35,058
 tile-12  ``bargello_tile``  sign-off      +10.7     0         +10.2      0         0           6,506       31,761
 fab-15   ``bargello_fab``   sign-off      +11.7     0         +1.9       0         0           --          34,996
-fab-16   ``bargello_fab``   sign-off      +11.8     0         +1.1       0         0           --          35,010
+fab-16   ``bargello_fab``   sign-off      +11.8     0         +1.1       0         0           --          34,996
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``

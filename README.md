@@ -7,37 +7,37 @@ file macros) sit around a central spine that holds the four 8x8 plane crossbars,
 matcher, the count FIFOs and the register port. The design is ASAP7 at 1.0 GHz and is signed
 off at two levels, `bargello_tile` and `bargello_fab`.
 
-![Routed top](runs/bargello_fab_routed_fab-14.png)
+![Routed top](runs/bargello_fab_routed_fab-16.png)
 
-The picture is the routed top of run fab-14, the top of the release run (`runs/release-1.rst`,
-flow of commit 6094d28), M2 to M7 over the four tiles. The routed tile of run tile-10 is in
-`runs/bargello_tile_routed_tile-10.png`; the release run's tile-11 repeats it figure for figure.
+The picture is the routed top of run fab-16 (`runs/release-2.rst`, flow of commit 2d1511b),
+M2 to M7 over the four tiles. The routed tile of run tile-10 is in
+`runs/bargello_tile_routed_tile-10.png`; tile-11 and tile-12 repeat it figure for figure.
 
 ## Targets and results
 
-The tile is signed off on the second port budget: the release run's full `signoff run`
-printed `SIGNOFF PASS bargello_tile` (tile-11, as tile-10 before it). The top is not signed
-off. Its release run fab-14 passes setup, hold, DRC (sign-off's 135 windows), LVS and IR
-drop in sign-off, flat timing passes in all four tile contexts, and the own checks pass, but
-24 pins stay over the 320 ps slew limit on long spine nets, so sign-off printed
-`SIGNOFF FAIL bargello_fab` (its IR row failed only on a pending row that has since been
-removed). Figures that rest on the register files' typical-only Liberty are estimates.
-Runs are listed in `runs/runs.rst`, and each record names its commit.
+Both levels print SIGNOFF PASS in a full `signoff run` on the second port budget: the tile in
+run tile-12 and the top in run fab-16, both built on one machine from an empty build folder
+(`runs/release-2.rst`). The project's own checks pass on the top. Two of its own items stay
+open: flat timing misses setup by 0.5 ps at the top's register port (the tile ports pass
+in all four contexts), and the tile's own share of the skew budget is 62.9 ps against
+60 ps. Figures that rest on the register files' typical-only Liberty are estimates. Runs
+are listed in `runs/runs.rst`, and each record names its commit.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 1.0 GHz at SS, setup | tile +10.7 ps, top +0.8 ps (sign-off, extracted); flat +3.9 ps | tile-11, fab-14 |
-| Hold at FF | tile +10.2 ps, top +1.5 ps (sign-off); flat +1.5 ps | tile-11, fab-14 |
+| 1.0 GHz at SS, setup | tile +10.7 ps, top +11.8 ps (sign-off, extracted); flat -0.5 ps at `reg_req`, tile ports +11.7 ps or more | tile-12, fab-16 |
+| Hold at FF | tile +10.2 ps, top +1.1 ps (sign-off); flat +1.1 ps | tile-12, fab-16 |
 | Throughput at 90% load, at least 709.6 Gb/s | 716.9 Gb/s | bench `test=workload` |
 | No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 63 in 4,000,000 port cycles at random spacing | bench, `runs/r1_reference_model.rst` |
 | Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases) | bench `test=latency` |
-| Insertion delay at most 600 ps from the corner pin | 507.1 ps latest at SS (`make check-fab`) | fab-14 |
-| Skew at most 100 ps across tiles and spine | 90.3 ps at SS, 59.0 ps at FF; tile alone 62.9 ps against its own 60 ps share | fab-14, tile-11 |
-| SLVT at most 32% of cells at each level | tile 19.6%; top 30.0% of its own cells | tile-11, fab-14 |
-| Static IR drop, tile share 0.6% | 0.365% VDD, 0.305% VSS (sign-off) | tile-10 |
-| Static IR drop, top share 2.4% | 1.995% VDD, 1.714% VSS (sign-off); sum of both levels 2.360% and 2.020% (limit 3%) | fab-14 |
+| Insertion delay at most 600 ps from the corner pin | 506.1 ps latest at SS (`make check-fab`) | fab-16 |
+| Skew at most 100 ps across tiles and spine | 92.0 ps at SS, 60.5 ps at FF; tile alone 62.9 ps against its own 60 ps share | fab-16, tile-12 |
+| SLVT at most 32% of cells at each level | tile 19.6%; top 30.0% of its own cells | tile-12, fab-16 |
+| Slew, capacitance, fanout | pass at both levels (sign-off) | tile-12, fab-16 |
+| Static IR drop, tile share 0.6% | 0.365% VDD, 0.305% VSS (sign-off) | tile-12 |
+| Static IR drop, top share 2.4% | 2.044% VDD, 2.164% VSS (sign-off); sum of both levels 2.408% and 2.470% (limit 3%) | fab-16 |
 | Plane link, two cycles tile register to tile register | two cycles by construction (station register in the spine) | RTL, bench latency |
-| Cells, estimate 98,000 placed | tile 31,761 placed (four copies 127,044) and top 35,058 of its own (without taps and fill) | tile-11, fab-14 |
+| Cells, estimate 98,000 placed | tile 31,761 placed (four copies 127,044) and top 34,996 of its own (without taps and fill) | tile-12, fab-16 |
 | Coverage, 90% of lines and branches | tile 100% / 96.9%, top 99.7% / 99.6% | sign-off `coverage` |
 | Mutants | tile 29 of 30 (control 19 of 20) with its unit benches, 26 of 30 with the main bench alone; top 29 of 30 (control 19 of 20); the survivors are listed in `doc/bench.rst` | sign-off `mutants` |
 
@@ -58,32 +58,38 @@ Closed:
 - The second tile budget, derived from fab-10's boundary slack table
   (`doc/spec.rst`, section 10; `runs/budget-2.rst`). Both versions are in
   `constraints/bargello_tile/`, and the flow, sign-off and flat timing read the second.
-- Tile signed off on the second budget (tile-10, and again in the release run as tile-11): routed with no router marker, GDS, LEF
-  and Liberty written one corner a session; `make tile-checks` passes scan shift, the
-  four-state reset simulation, the SLVT share and insertion delay.
+- Tile signed off on the second budget (tile-10, tile-11, and tile-12 in the second release
+  run): routed with no router marker, GDS, LEF and Liberty written one corner a session;
+  `make tile-checks` passes scan shift, the four-state reset simulation, the SLVT share and
+  insertion delay.
+- Top signed off on the second budget (fab-16, `runs/release-2.rst`): `SIGNOFF PASS
+  bargello_fab`, with setup, hold, slew, IR drop, LVS and DRC (sign-off's 135 windows);
+  `make fab-checks` passes insertion delay, skew, SLVT share, scan shift through all twenty
+  chains, the four-state reset simulation and the IR sum of both levels.
+- Flat timing of both levels on fab-16: every tile port in all four contexts, both modes,
+  slow and fast, and the tile's own paths pass; the boundary slack tables of both budgets
+  are in `runs/fab-10.rst`, `runs/release-1.rst` and `runs/release-2.rst`.
 - Hand-off views: `make views` writes GDS, LEF, Liberty, netlist, SPEF and an SDC whose
   port delays are numbers, checked against sign-off's constraints to 1 ps
-  (`doc/integration.rst`, section 8). The SDCs were written and checked on tile-09 and
-  fab-10; the views of the release run were not built.
-
-Closed in the release run (`runs/release-1.rst`): the top's setup, hold, DRC, LVS and IR
-drop in sign-off, flat timing of both levels on the second budget (`make fab-flat`), the
-clock balance of spine and tiles, scan shift through all twenty chains and the four-state
-reset simulation.
+  (`doc/integration.rst`, section 8), built on tile-12 and fab-16.
 
 Open:
 
-- Top slew: 24 pins over 320 ps at SS (worst 457 ps) and one output over its capacitance
-  (`signoff/pending`, fab-14). The top is therefore not signed off.
+- Flat timing of the top: setup -0.5 ps at SS from `reg_req` to `u_spine.u_regs.request`
+  (sign-off +11.8 ps on the tile views). Flat timing takes the budgets' reference over the
+  tiles' registers through their own trees, 12.3 ps later on this path. The ECO stage now
+  repairs setup with a 20 ps margin (commit b2a7533), which no run has yet carried
+  (`signoff/pending`).
 - The tile's own skew share: 62.9 ps at SS against 60 ps (`signoff/pending`); the
-  specification's 100 ps across tiles and spine passes at the top (90.3 ps).
-- `make views` and the hand-off SDC check were not run on fab-14, and the four further DRC
-  draws (`make fab-drc-seeds`) were not run: 540 of the top's 675 windows are unchecked.
-- Release 1.0 is not declared: `signoff run --release` was not run while items stay open.
+  specification's 100 ps across tiles and spine passes at the top (92.0 ps).
+- The four further DRC draws (`make fab-drc-seeds`) were not run on fab-16: 540 of the
+  top's 675 windows are unchecked.
+- Release 1.0 is not declared and `signoff run --release` was not run while the two items
+  above stay open.
 - Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
 - Ingress stalls with random arrival spacing in the reference model (not a sign-off
   figure, kept as an open item of the specification).
-- The placed cell count is about 162,100 against the plan's estimate of 98,000.
+- The placed cell count is about 162,000 against the plan's estimate of 98,000.
 
 ## Building and testing
 
