@@ -217,3 +217,36 @@ and ``control`` at SS). The full table is printed by ``make fab-flat``.
    func   slow    control     183.2 / 81.8    242.0 / 213.8   241.7 / 219.2   338.3 / 276.5   263.8 / 280.3
    func   fast    link_out    633.0 / 63.4    754.0 / 37.9    758.0 / 32.1    763.2 / 33.8    764.0 / 36.0
    func   fast    served      517.2 / 64.7    726.0 / 87.0    693.0 / 64.5    742.3 / 84.2    732.9 / 61.2
+
+Hand-off views of tile-12 and fab-16
+------------------------------------
+
+``make views`` built GDS, LEF, Liberty at three corners (one corner a
+session), netlist, SPEF and the hand-off SDC of both levels, with both
+tile budgets and the flat timing reports of fab-16. Every hand-off SDC,
+read into OpenSTA with sign-off's netlist and extraction, gave the same
+worst port slacks as the constraint set that sign-off reads:
+
+.. code-block:: text
+
+   PASS bargello_tile func slow: 38 slacks within 1 ps, largest difference 0.03 ps (outputs hold)
+   PASS bargello_tile shift fast: 38 slacks within 1 ps, largest difference 0.03 ps (ingress_out setup)
+   PASS bargello_fab func slow: 22 slacks within 1 ps, largest difference 0.02 ps (register_out hold)
+   PASS bargello_fab func fast: 22 slacks within 1 ps, largest difference 0.03 ps (inputs hold)
+   PASS bargello_fab shift slow: 23 slacks within 1 ps, largest difference 0.02 ps (register_out hold)
+   PASS bargello_fab shift fast: 23 slacks within 1 ps, largest difference 0.03 ps (inputs hold)
+
+The tile's other two SDCs passed in the same way. The views were made with
+``make -o`` on both levels' final files, since the ECO's setup margin had
+changed in the checkout by then (commit b2a7533) and ``make`` would
+otherwise have redone the top's ECO stage first.
+
+Not run
+-------
+
+- The four further DRC draws (``make fab-drc-seeds``): at 974 s on every
+  core for sign-off's own 135 windows, four more draws take over an hour
+  on the whole machine, which the run of the new ECO margin needed. Only
+  sign-off's 135 of 675 windows were checked on fab-16.
+- ``signoff run --release``: the two items in ``signoff/pending`` stay
+  open.
