@@ -31,7 +31,7 @@ Pins                                                    Edge    Layer  Position 
 ``VDD``, ``VSS``                                        top     M9     straps, section 6
 ======================================================  ======  =====  =====================
 
-The picture ``runs/bargello_fab_routed_fab-16.png`` shows the routed top of run fab-16,
+The picture ``runs/bargello_fab_routed_fab-17.png`` shows the routed top of run fab-17,
 M2 to M7.
 
 2. Clock
@@ -42,17 +42,17 @@ It enters at the south-west corner pin. A trunk of six buffers runs east along t
 channel and north up the spine to the die centre, where a branch buffer drives each tile's
 clock pin and two roots drive the spine's registers and clock gates. The table below gives
 the latency from the corner pin to the registers of each group, with the clock port driven
-by a ``BUFx2``, on the final database of run fab-16 (``make check-fab``). A tile's figures
+by a ``BUFx2``, on the final database of run fab-17 (``make check-fab``). A tile's figures
 are its pin's arrival plus the tile's own insertion from that pin.
 
 ==================================  ==============  ==============
-Figure (ps), run fab-16             SS              FF
+Figure (ps), run fab-17             SS              FF
 ==================================  ==============  ==============
-Insertion delay, latest             506.1           314.9
-Skew, tiles and spine               92.0            60.5
-Mean register latency, spine        459.1           287.4
-Mean register latency, tiles        459.1 to 465.2  280.1 to 285.6
-Tile clock pin arrival              231.7 to 237.8  149.8 to 155.3
+Insertion delay, latest             506.0           314.8
+Skew, tiles and spine               92.0            60.6
+Mean register latency, spine        459.0           287.3
+Mean register latency, tiles        459.0 to 465.1  280.0 to 285.5
+Tile clock pin arrival              231.6 to 237.7  149.7 to 155.2
 ==================================  ==============  ==============
 
 The port budgets count from the mean clock arrival at the fabric's registers (section 4).
@@ -136,10 +136,10 @@ for each 64x64, added to their Liberty power, and each tile counts with its own 
 Figure                         VDD         VSS         Run
 =============================  ==========  ==========  =========
 Tile drop (share 0.6%)         0.365%      0.305%      tile-12
-Top drop (share 2.4%)          2.044%      2.164%      fab-16
-Sum (limit 3%)                 2.408%      2.470%      both
+Top drop (share 2.4%)          2.044%      2.167%      fab-17
+Sum (limit 3%)                 2.409%      2.473%      both
 Tile power                     79.5 mW                 tile-12
-Top power, tiles included      368.2 mW                fab-16
+Top power, tiles included      368.2 mW                fab-17
 =============================  ==========  ==========  =========
 
 The drops are sign-off's static analysis with ideal supplies at the bump pattern above,
@@ -179,7 +179,7 @@ first and the second, are in ``constraints/bargello_tile/`` and derived in the
 specification's timing budget section. The flat timing reports are rebuilt by
 ``make fab-flat``, and the boundary slack tables of both budgets are in
 ``runs/fab-10.rst`` (first), ``runs/release-1.rst`` and ``runs/release-2.rst`` (second,
-on runs fab-14 and fab-16).
+on runs fab-14, fab-16 and fab-17).
 
 The views have two limits. The register files' Liberty is typical only, so every figure
 that rests on it is an estimate, at both levels. And the tile's Liberty views keep one
@@ -202,11 +202,12 @@ Item                                               State
 Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-10, tile-11, tile-12)
 Tile scan shift, reset, SLVT, insertion             pass (``make tile-checks``, tile-12)
 Tile skew share of 60 ps                           62.9 ps at SS, open (tile-12)
-Top, full sign-off run on the second budget        ``SIGNOFF PASS`` (fab-16)
-Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-16 (``make fab-checks``)
-Flat timing, both levels                           fab-16: tile ports pass in all four contexts;
-                                                   top setup -0.5 ps at ``reg_req``, open
-Hand-off SDC against sign-off's constraints        tile-12 and fab-16, every mode and corner
-Top Liberty, LEF, GDS, netlist, SPEF               built on fab-16 (``make views``)
-Top DRC                                            135 of 675 windows (fab-16); others unchecked
+Top, full sign-off run on the second budget        ``SIGNOFF PASS`` (fab-16, fab-17)
+Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-17 (``make fab-checks``)
+Flat timing, both levels                           pass on fab-17, four contexts, both modes,
+                                                   slow and fast
+Hand-off SDC against sign-off's constraints        tile-12 and fab-17, every mode and corner
+Top Liberty, LEF, GDS, netlist, SPEF               built on fab-17 (``make views``)
+Top DRC                                            135 of 675 windows in sign-off (fab-17); further
+                                                   draws in ``runs/release-2.rst``
 =================================================  ==============================================

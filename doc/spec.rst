@@ -191,9 +191,9 @@ pin, which is the tile's figure less the delay of the driving cell that the tile
 on its clock port. Run fab-10 counted that delay twice, and flat timing then found the
 tiles' registers 62 ps before the spine's at SS (438.9 ps against 500.8 ps), which the
 boundary paid in hold. The aim is a spine mean within 15 ps of the tiles' mean at SS, and
-closer at FF. On the final database of run fab-16 the spine's mean register latency is
-459.1 ps against 459.1 to 465.2 ps for the four tiles at SS, and 287.4 ps against 280.1 to
-285.6 ps at FF. The trunk and branches are SLVT because they are common to every register:
+closer at FF. On the final database of run fab-17 the spine's mean register latency is
+459.0 ps against 459.0 to 465.1 ps for the four tiles at SS, and 287.3 ps against 280.0 to
+285.5 ps at FF. The trunk and branches are SLVT because they are common to every register:
 in LVT the trunk alone took 265 ps of the 600 ps.
 
 ``rst_n`` is asynchronous at the top. ``reset_sync`` in the spine asserts the spine's reset
@@ -461,7 +461,7 @@ Cell count                        The plan estimated 20,000 cells per tile and 1
                                   spine, 98,000 placed in all. Synthesis gives 26,125 cells
                                   per tile and 26,012 for the spine. The routed tile holds
                                   31,761 placed cells (run tile-12), and the top 34,996 of
-                                  its own without taps and fill (run fab-16), about 162,000
+                                  its own without taps and fill (run fab-17), about 162,000
                                   in all. The estimate is corrected to these figures.
 Outlines                          Fixed at RTL freeze: tile 94.608 um x 117.720 um, die
                                   264.384 um x 248.400 um

@@ -40,6 +40,7 @@ fab-14   ``bargello_fab``   sign-off      +0.8      0         +1.5       0      
 tile-12  ``bargello_tile``  sign-off      +10.7     0         +10.2      0         0           6,506       31,761
 fab-15   ``bargello_fab``   sign-off      +11.7     0         +1.9       0         0           --          34,996
 fab-16   ``bargello_fab``   sign-off      +11.8     0         +1.1       0         0           --          34,996
+fab-17   ``bargello_fab``   sign-off      +22.3     0         +1.7       0         0           --          34,996
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -127,9 +128,9 @@ and its hold the flow's final figure (its sign-off stopped before DRC);
 fab-14's setup and hold are sign-off's, its cells the top's own as
 ``make check-fab`` counts them, and its DRC sign-off's 135 windows.
 
-Runs tile-12, fab-15 and fab-16 are the second release run
+Runs tile-12 and fab-15 to fab-17 are the second release run
 (``release-2.rst``), from an empty build folder on a new machine. Tile-12
 repeats tile-10. Fab-15 is the top with the station fanout split before
-the clock tree, and fab-16 is fab-15's routed database through the revised
-ECO stage. Their setup and hold are sign-off's, their cells the top's own
+the clock tree, fab-16 is fab-15's routed database through the revised
+ECO stage, and fab-17 is the same with the ECO's 20 ps setup margin. Their setup and hold are sign-off's, their cells the top's own
 as ``make check-fab`` counts them, and their DRC sign-off's 135 windows.
