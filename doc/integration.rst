@@ -208,6 +208,6 @@ Flat timing, both levels                           pass on fab-17, four contexts
                                                    slow and fast
 Hand-off SDC against sign-off's constraints        tile-12 and fab-17, every mode and corner
 Top Liberty, LEF, GDS, netlist, SPEF               built on fab-17 (``make views``)
-Top DRC                                            135 of 675 windows in sign-off (fab-17); further
-                                                   draws in ``runs/release-2.rst``
+Top DRC                                            258 of 675 windows in five draws, no marker
+                                                   (fab-17); 417 windows unchecked
 =================================================  ==============================================

@@ -310,3 +310,21 @@ on three cores each, one after the other, and both passed:
 
    seed 1: PASS  drc          3 of 3 items passed, 2191 s
    seed 2: PASS  drc          3 of 3 items passed, 2416 s
+
+``make fab-drc-seeds`` then ran four draws (seeds 1 to 4) on fab-17 side
+by side, three cores each, in 40 minutes, and placed every window cut on
+the die's grid (``scripts/drc_windows.py``). Every draw passed with no
+marker, but the draws overlap, so the five draws together (sign-off's
+own and the four seeds) checked 258 distinct windows:
+
+.. code-block:: text
+
+   die grid: 27 columns x 25 rows of 9.792 um x 9.936 um, 675 windows
+   draw bargello_fab: drc pass, 0 markers, 135 windows
+   draw signoff_drc_s1 ... signoff_drc_s4: drc pass, 0 markers, 135 windows each
+   checked in at least one draw: 258 of 675 windows (38.2%)
+   never drawn: 417 windows
+   PASS drc_windows: 5 draws, no markers
+
+The 417 windows that no draw reached stay unchecked on fab-17; the full
+list is written by the target (``build/signoff_drc_windows.txt``).

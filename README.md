@@ -78,9 +78,9 @@ Open:
 
 - The tile's own skew share: 62.9 ps at SS against 60 ps (`signoff/pending`); the
   specification's 100 ps across tiles and spine passes at the top (92.0 ps).
-- The four further DRC draws (`make fab-drc-seeds`) are not recorded on fab-17. Two draws
-  passed on fab-16, whose layout differs from fab-17's only in the nets that the ECO stage
-  rerouted (`runs/release-2.rst`).
+- DRC coverage of the top: sign-off's draw and the four of `make fab-drc-seeds` passed on
+  fab-17 with no marker, but they overlap and together checked 258 of the 675 windows;
+  417 windows stay unchecked (`runs/release-2.rst`).
 - Release 1.0 is not declared and `signoff run --release` was not run while an item stays
   open.
 - Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
