@@ -13,6 +13,11 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_pins    {rclk wclk}
 set macro_clock_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_levels  3
+# A clock gate whose registers come after every ungated one drives its leaves
+# itself (gate_trim.tcl). At the tree stage of tile-12, ICGx3 left one gate's
+# output at 73.5 ps of slew, ICGx5 at 49.0 ps, and ICGx8DC trimmed 3.7 ps of
+# the 48.2 ps skew where ICGx5 trimmed 15.8.
+set gate_trim_cell      ICGx5_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Repair

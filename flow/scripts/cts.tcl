@@ -196,6 +196,22 @@ report_corners cts_built
 report_clock_arrivals cts_built $clock_port
 
 # -----------------------------------------------------------------------------
+# Late gated branches (gate_trim.tcl)
+# -----------------------------------------------------------------------------
+# A gate whose registers are clocked after every ungated register loses the
+# builder's buffer below it and drives its leaves itself. The tree then
+# stands legal again, and the constraints are read once more, since the mean
+# arrival that the port budgets count from moves.
+source flow/scripts/gate_trim.tcl
+trim_late_gates
+detailed_placement
+global_connect
+estimate_parasitics -placement
+read_constraints func
+estimate_parasitics -placement
+report_clock_arrivals cts_trimmed $clock_port
+
+# -----------------------------------------------------------------------------
 # Timing repair at the slow and fast corners
 # -----------------------------------------------------------------------------
 # Setup is repaired with scan held off, since scan_en reaches no flop at
