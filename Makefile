@@ -359,7 +359,7 @@ tile-reset-sim: $(TILE_NETLIST) $(SIM_MODELS) scripts/reset_x_tb.sv
 # =============================================================================
 # Verification and CI
 # =============================================================================
-.PHONY: ci ci-bench ci-bench-tile ci-bench-fab ci-early model refmodel-check
+.PHONY: ci ci-bench ci-bench-tile ci-bench-fab ci-early model refmodel-check unit
 
 # bench, coverage and mutants at both levels; each run empties its own folder
 ci-bench: ci-bench-tile ci-bench-fab
@@ -376,11 +376,17 @@ ci-early: $(FLOW_BUILD)/bargello_tile/global_place.odb $(FLOW_BUILD)/bargello_fa
 refmodel-check:
 	$(MAKE) -C model/refmodel check
 
+# unit benches of the tile, egress and spine units
+unit:
+	sh tests/unit/tile/regress.sh
+	sh tests/unit/egress/run.sh
+	sh tests/unit/spine/run.sh
+
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model/murphi
 
-ci: ci-bench ci-flow check-floorplan ci-early refmodel-check
+ci: ci-bench unit ci-flow check-floorplan ci-early refmodel-check
 
 # =============================================================================
 # Top level
