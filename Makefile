@@ -430,8 +430,10 @@ check-floorplan-fab:
 # from global route on. Its GDS merges the routed tile's.
 TILE_GDS := $(FLOW_BUILD)/bargello_tile/final.gds
 
-# The tile's tree stage trims late gated branches (flow/scripts/gate_trim.tcl).
+# The tile's tree stage trims late gated branches (flow/scripts/gate_trim.tcl),
+# and its ECO stage reads settings of its own.
 $(FLOW_BUILD)/bargello_tile/cts.inputs: flow/scripts/gate_trim.tcl
+$(FLOW_BUILD)/bargello_tile/eco.inputs: flow/bargello_tile_eco.tcl
 
 $(eval $(call backend_stage,bargello_fab,cts_fab,placed.odb,cts.odb))
 $(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/bargello_fab_backend.tcl \

@@ -267,7 +267,9 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_bu
   if {$far_buffers > 0} {
     resize_buffers_down $eco_far_buffer_pattern $eco_far_buffer_size $eco_far_buffer_slack $eco_far_buffer_slew
   }
-  upsize_cells $clock_drivers $eco_clock_sizes
+  if {[llength $clock_drivers] > 0} {
+    upsize_cells $clock_drivers $eco_clock_sizes
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold_free_scan 0
 
