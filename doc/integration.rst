@@ -185,8 +185,8 @@ The views have two limits. The register files' Liberty is typical only, so every
 that rests on it is an estimate, at both levels. And the tile's Liberty views keep one
 table for each arc, no shorter than the late path, while hold needs the early one. Their
 fast clock-to-output arcs read up to 27 ps later than flat timing of the same netlist and
-extraction at the ``link_out`` ports (``link_out[0]`` at FF into 1.44 fF: view 236.7 ps,
-late path 231.1 ps, early path 223.4 ps, run fab-10). The top's flow therefore repairs hold
+extraction at the ``link_out`` ports (``link_out[138]`` of ``u_tile_3`` at FF: view
+233.9 ps, flat timing 206.5 ps, run fab-09). The top's flow therefore repairs hold
 with a derate of 0.84 on the tile instances' early arcs, and the top is closed flat
 (``make fab-flat``), not only on the views.
 

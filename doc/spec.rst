@@ -95,8 +95,8 @@ first gave the aged requests a pass of their own with one iteration and the part
 iteration, keyed by presence only. The reference model showed ingress stalls at the 90%
 workload with that match whatever the timeout. Folding the aged requests into the full pass
 as its highest key gives the iteration it frees to the partial pass, and keying partial
-stripes by their cell count sends the larger ones first (Bargello-FAB reference model,
-section on the buffer study).
+stripes by their cell count sends the larger ones first (run record of the input buffer
+study, ``runs/r1_reference_model.rst``).
 
 4. Slot schedule and latency
 ============================
@@ -352,9 +352,9 @@ register next to the tile's edge, which took 13 to 180 ps.
 
 The minimum delays stay at 0 ps. The table below compares hold in ps (func, FF). At the
 tile's inputs flat timing left 74 ps or more. The misses at the tile's outputs lie on the
-top's side of the boundary: the spine was clocked 62 ps after the tiles at SS, and the
-tile views' fast clock-to-output arcs read up to 27 ps later than flat timing (section 5
-of the integration notes). Both are fixed at the top, by the clock balance of section 6
+top's side of the boundary: the spine was clocked 62 ps after the tiles at SS, and the tile
+views' fast clock-to-output arcs read up to 27 ps later than flat timing (Bargello-FAB
+integration notes, section 8). Both are fixed at the top, by the clock balance of section 6
 and by a hold derate on the tile views in the top's flow (``block_early_derate``), so the
 tile is not asked for more hold.
 
