@@ -101,13 +101,14 @@ study, ``runs/r1_reference_model.rst``).
 4. Slot schedule and latency
 ============================
 
-The matcher takes its snapshot at phase 0 of every slot and registers its grants at phase
-10. A granted input takes its stripe at phase 11, reports the cells taken at phase 12, and
-launches the first plane word from its output register at phase 0 of the next slot. A plane
-link crosses from the tile's output register to a station register in the spine and from
-there, through the crossbar's multiplexer, to the destination tile's input register, so it
-takes exactly two cycles. Plane p runs p cycles behind plane 0, so the input buffer is read
-and the output queue is written one 128-bit word per cycle.
+The matcher's snapshot register samples the requests in phase 15 of the previous slot and
+holds them from phase 0. The grants are registered at phase 10. A granted input takes its
+stripe at phase 11, reports the cells taken at phase 12, and launches the first plane word
+from its output register at phase 0 of the next slot. A plane link crosses from the tile's
+output register to a station register in the spine and from there, through the crossbar's
+multiplexer, to the destination tile's input register, so it takes exactly two cycles.
+Plane p runs p cycles behind plane 0, so the input buffer is read and the output queue is
+written one 128-bit word per cycle.
 
 The table below gives the worst case for one full stripe into an empty fabric, from its
 last ingress beat to its first egress beat.
