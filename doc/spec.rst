@@ -264,11 +264,12 @@ Tile            Ports         Orientation
 ``u_tile_3``    6, 7 (east)   R180
 ==============  ============  ===========
 
-Any horizontal cut through the spine carries the 1,024 station outputs. The vertical
-signal layers M5 (48 nm pitch) and M7 (64 nm pitch) give 1,250 and 937 tracks across a
-60 um spine, 2,187 in all, so the station outputs take about 47% of them and leave room for
-the power straps and the router's layer adjustment. A 40 um spine gives only 1,458 tracks,
-too few once straps and adjustment are taken. The die is therefore about 246 um x 240 um.
+Any horizontal cut through the spine carries the 1,024 station outputs. The vertical signal
+layers M5 (48 nm pitch) and M7 (64 nm pitch) give 1,250 and 937 tracks across a 60 um
+spine, 2,187 in all, so the station outputs take about 47% of them and leave room for the
+power straps and the router's layer adjustment. A 40 um spine gives only 1,458 tracks, too
+few once straps and adjustment are taken. The first estimate of the die was therefore about
+246 um x 240 um. The outline fixed at RTL freeze is 264.384 um x 248.400 um (section 12).
 The station registers and output multiplexers of each tile sit in the quarter of the spine
 beside that tile, with that tile's count FIFO macro. The matcher sits at the die centre,
 equidistant from the four tiles' request and grant pins, and the register block at the
@@ -281,17 +282,18 @@ M2 to M7 and runs its power mesh on M5 to M9 (section 9).
 
 The static IR drop limit of 3% is split as 0.6% inside a tile and 2.4% at the top, because
 the drops of the two levels add. The sign-off analysis adds 3 mW per 128x64 macro and 2 mW
-per 64x64 macro to the Liberty power. The macros alone draw 88 mW, so the die runs at
-roughly 2 to 3 W/mm2 with the clock. The top's mesh is fed from pad-sized source areas on
-M9 on a pitch of 50 um or less for each rail, because single source points drop too much
-on the thin M9.
+per 64x64 macro to the Liberty power. The macros alone draw 88 mW, and the first estimate
+for the whole die with the clock was roughly 2 to 3 W/mm2. The top's mesh is fed from
+pad-sized source areas on M9 on a pitch of 50 um or less for each rail, because single
+source points drop too much on the thin M9.
 
-With each tile's own power counted (79.5 mW in run tile-10), the top draws about 366 mW,
-5.6 W/mm2 over the die. At that density the first top grid (M7 straps every 10.8 um, M8
-and M9 every 21.6 um) dropped 5.9% (run fab-10). Most of the drop lay in the M8 and M9
-mesh between bumps and in the tiles' M6 pins between the top's M7 crossings, so the top's
-M7, M8 and M9 straps are every 5.4 um, and a bump's 16 um pad feeds every M9 strap of its
-rail beneath it. The same layout with that grid dropped 2.0%.
+With each tile's own power counted (79.5 mW in run tile-10), the top draws 368.2 mW in run
+fab-17 (``runs/signoff.csv``), which is 5.6 W/mm2 over the 264.384 um x 248.400 um die and
+about twice the first estimate. At that density the first top grid (M7 straps every
+10.8 um, M8 and M9 every 21.6 um) dropped 5.9% (run fab-10). Most of the drop lay in the M8
+and M9 mesh between bumps and in the tiles' M6 pins between the top's M7 crossings, so the
+top's M7, M8 and M9 straps are every 5.4 um, and a bump's 16 um pad feeds every M9 strap of
+its rail beneath it. The same layout with that grid dropped 2.0%.
 
 10. Timing budgets
 ==================
