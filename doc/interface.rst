@@ -231,8 +231,9 @@ stream, plane 0 first.
 ``cnt_valid[o]`` and ``cnt_count[o]`` show the head of output o's count FIFO. The tile
 pulses ``cnt_pop[o]`` when it takes the head count at the start of a stripe. The ports
 show the next head from the second cycle after the pulse (pulse in cycle c, next head in
-cycle c + 2), so the tile ignores them in cycles c + 1 and c + 2 as seen at its input
-register. The tile never pops an empty FIFO and pops at most once every four cycles.
+cycle c + 2), and the tile's input register holds it from cycle c + 3. The tile therefore
+ignores its count register in cycles c to c + 2. It never pops an empty FIFO and pops at
+most once every four cycles.
 
 The tile pulses ``slot_release[o]`` in the cycle after it reads the last word of a stripe,
 and only then may the spine reuse that stripe slot. A stripe slot is therefore never

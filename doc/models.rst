@@ -113,12 +113,13 @@ track the later words.
 2.2 Count path
 --------------
 
-A pop decided by the reassembler in cycle t reaches the port in t + 1, the spine's pop
-register in t + 2 and the FIFO output in t + 3, so the tile's count register holds the
-next head in t + 4. The tile ignores its count register from t + 1 to t + 3. A stripe of
-one cell takes four cycles, so the next stripe can start in t + 4, the first cycle in
-which its count is in the register. The model asserts that a stripe that has arrived and
-holds a credit never waits for its count.
+The reassembler decides a pop one cycle before its ``cnt_pop`` pulse. With the pulse at
+the port in cycle c, the pop reaches the spine's pop register in c + 1 and the FIFO
+output in c + 2, so the tile's count register holds the next head in c + 3. The tile
+ignores its count register in cycles c to c + 2. A stripe of one cell takes four cycles
+from the decision, so the next stripe can start in c + 3, the first cycle in which its
+count is in the register. The model asserts that a stripe that has arrived and holds a
+credit never waits for its count.
 
 A count pushed by the spine goes straight into the count registers only when the macro
 holds none of that output's counts and no macro read is pending, because it would
@@ -183,8 +184,9 @@ them as stated here.
    The sender must have read each cell's last beat by then.
 6. The count FIFO bypass into the registers is allowed only with no count of that output
    in the macro and no macro read pending.
-7. The tile ignores its count register for the three cycles after its pop decision. A
-   one-cell stripe then leaves no slack between the next head and the next start.
+7. The tile ignores its count register in the cycle of its ``cnt_pop`` pulse and the two
+   cycles after it. A one-cell stripe then leaves no slack between the next head and the
+   next start.
 8. The reassembler frees a stripe slot locally at the stripe's last read. The spine
    registers ``slot_release`` and lowers the in-flight count one cycle later.
 9. The egress peer holds its credits at reset and returns them in any cycle, so the

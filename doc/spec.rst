@@ -395,9 +395,10 @@ The models settled the rules below, which the design follows.
   plane 0.
 - A count may bypass the count FIFO's macro into its registers only while that output has
   no count in the macro and no macro read pending, or it passes older counts.
-- After a pop the tile ignores its count register for three cycles. A one-cell stripe then
-  leaves no slack before the next count is needed, which the reference model confirms
-  (zero cycles of margin for a four-cell stripe right behind a one-cell stripe).
+- The tile ignores its count register in the cycle of its ``cnt_pop`` pulse and the two
+  cycles after it. A one-cell stripe then leaves no slack before the next count is needed,
+  which the reference model confirms (zero cycles of margin for a four-cell stripe right
+  behind a one-cell stripe).
 
 Each of the models' seven counterexamples (faulty variants that the models reject) is
 repeated as a directed stimulus in a testbench run.
