@@ -100,15 +100,19 @@ Take, pointer reset and same-cycle append           11
 Count pushed by the spine                           13
 Count at the FIFO output, when it bypasses          14
 ``rx_start``, stripe slot claimed                   16
-Cell slots of the stripe returned                   27 (last read of plane 3)
-Plane p word w written at the receiver              22 + p + 4w
-``stripe_arrived``                                  34
+Cell slots of the stripe returned together          27
+Plane p word w written at the receiver              21 + p + 4w
+``stripe_arrived`` (plane 0 word 3 written)         33
+Stripe counted as arrived by the reassembler        34
 First read of the stripe, at the earliest           35
 ==================================================  ==========================
 
-A read of plane p word w comes at phase 35 + 4p + w at the earliest, at least four cycles
-after its write, so the model marks a stripe readable at ``stripe_arrived`` and does not
-track the later words.
+The RTL frees each cell slot of a stripe as the sender reads the cell's last word, plane
+p's in phase 26 + p (plane 3's in phase 29). The model returns all of them in phase 27.
+
+A read of plane p word w comes at phase 35 + 4p + w at the earliest, at least five cycles
+after its write, so the model marks a stripe readable from phase 34 and does not track the
+later words.
 
 2.2 Count path
 --------------
@@ -180,8 +184,9 @@ them as stated here.
 4. The request registers must show the result of a take in phase 11 by the snapshot in
    phase 15. A take later than phase 14 lets the snapshot see cells that are already
    granted, and the next grant finds the flow empty.
-5. A stripe's cell slots are returned together after plane 3's last read in phase 27.
-   The sender must have read each cell's last beat by then.
+5. A cell slot is returned when the sender reads the cell's last beat. The RTL returns
+   plane p's in phase 26 + p, and the pipeline model returns a stripe's cell slots
+   together in phase 27.
 6. The count FIFO bypass into the registers is allowed only with no count of that output
    in the macro and no macro read pending.
 7. The tile ignores its count register in the cycle of its ``cnt_pop`` pulse and the two

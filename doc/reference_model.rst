@@ -33,7 +33,7 @@ Count at the ``cnt_count`` port (odd output)        14 or 15        One cycle la
 Sender reads plane p word k                         14 + p + 4k     Assumed, see section 3
 Cell slot of plane p freed                          26 + p          Read of its word 3
 First write into the output's stripe slot           21              Assumed, checked against release
-``stripe_arrived`` (plane 0 word 3 written)         34              Assumed, see section 4
+Stripe ready for the reassembler                    34              Assumed, see section 4
 First read of the reassembler                       35 or later     Cycle after the decision
 First egress beat at the port                       first read + 2  Registered read and egress data
 ``slot_release`` at the tile                        last read + 1   Interface, section 7.3
@@ -110,8 +110,9 @@ The cell slot of plane p is therefore freed at phase 26 + p, when its last word 
 ==============
 
 Each output keeps its stripes in grant order in four stripe slots used in turn. The stripe is
-written from cycle 21, and plane 0's last word is presented to the RAM in cycle 34, one cycle
-after chunk 15 reaches the receiver's input register, so ``stripe_arrived`` is in cycle 34.
+written from cycle 21, word w of plane p in cycle 21 + p + 4w. Chunk 15 of plane 0 is at the
+tile port in cycle 32, so plane 0's last word is written in cycle 33, with the receiver's
+``stripe_arrived`` pulse, and the reassembler can start the stripe from cycle 34.
 
 The count of a stripe is at the ``cnt_count`` port from cycle 14 of its match slot, and one
 cycle later for the odd output of a pair when both outputs push in the same cycle. After a
@@ -119,7 +120,7 @@ pop in cycle c the next count is at the port from cycle c + 2 at the earliest. T
 port value one cycle later in its input register.
 
 The reassembler decides to start the next stripe in cycle D when the stripe has arrived
-(D at least the ``stripe_arrived`` cycle), the previous stripe's last read is in D or earlier,
+(D at least cycle 34 of its match slot), the previous stripe's last read is in D or earlier,
 the count is in the tile's register in D, and an egress credit is held. It reads one word per
 cycle from D + 1, pulses ``cnt_pop`` in D + 1 and ``slot_release`` in the cycle after the last
 read. The spine's in-flight count drops in the cycle after it sees ``slot_release``. Egress
