@@ -6,7 +6,7 @@ Bargello-FAB is delivered as one hardened top level, ``bargello_fab``, which con
 copies of the hardened tile ``bargello_tile``. These notes are its datasheet for chip
 integration. The ports and their behaviour are in the Bargello-FAB interface, and the
 function, floorplan and budgets in the Bargello-FAB specification. Each figure names the
-run that measured it; the run records are in ``runs/``.
+run that measured it, and the run records are in ``runs/``.
 
 1. Outline and pins
 ===================
@@ -107,7 +107,7 @@ All flip-flops except the two of the reset synchronizer are scan flops, in 20 ch
 mode holds ``scan_en`` and ``test_mode`` high and runs the clock at 200 MHz; functional
 mode holds both low. The clock gates take their test enable from ``scan_en``. ASAP7's scan
 flop has only an inverted output, so a chain inverts the data of every other stage, and
-``make fab-scan-sim`` accounts for that.
+``make fab-scan-sim`` accounts for that. The chains are listed below.
 
 =====================  ==============  ============
 Chains                 Part            Length
@@ -131,6 +131,7 @@ mesh from bumps every 50 um for each rail, the rails half a pitch apart along x,
 16 um pad over the M9 straps of its rail; chip integration must supply the fabric at that
 pitch or finer. The macro powers assumed are 3 mW for each 128x64 register file and 2 mW
 for each 64x64, added to their Liberty power, and each tile counts with its own run's power.
+The table below gives the static drops and the power of both levels.
 
 =============================  ==========  ==========  =========
 Figure                         VDD         VSS         Run
@@ -158,7 +159,8 @@ No chip wire may cross the fabric.
 ========
 
 ``make views`` builds the hand-off views into ``build/views/LEVEL/`` from the committed
-sources and each level's last sign-off run. None of them is kept in the repository.
+sources and each level's last sign-off run, and copies the flat timing reports into
+``build/views/flat/``. None of them is kept in the repository. The views are listed below.
 
 =================  ===============================================================
 View               Contents
@@ -167,16 +169,20 @@ GDS                Layout of each level (the register file macros have no layout
 LEF                Abstract of the tile and of the top
 Liberty            Timing views at slow, typical and fast, one corner a session
 Netlist            Final Verilog netlist of each level, sign-off's own
-SPEF               Sign-off's extraction; one set of RC rules serves every corner,
-                   so the three files are the same
+SPEF               Sign-off's extraction, with one set of RC rules for every
+                   corner, so the three files are the same
 SDC                Hand-off constraints by mode and corner, port delays as numbers
+Tile budgets       ``bargello_tile/budget_first.sdc`` and ``budget_second.sdc``,
+                   copies of the tile's two port budgets in
+                   ``constraints/bargello_tile/``
+Flat timing        ``flat/LEVEL_MODE_CORNER.rpt`` and ``.figures`` of both levels,
+                   func and shift, slow and fast, as ``make fab-flat`` wrote them
 =================  ===============================================================
 
 Each hand-off SDC is read back into OpenSTA with the netlist and extraction, and its worst
-port slacks are compared with those of the constraint set that sign-off reads; a view is
-written only when every compared slack agrees within 1 ps. The tile's budgets, both the
-first and the second, are in ``constraints/bargello_tile/`` and derived in the
-specification's timing budget section. The flat timing reports are rebuilt by
+port slacks are compared with those of the constraint set that sign-off reads. A view is
+written only when every compared slack agrees within 1 ps. The tile's budgets are derived
+in the specification's timing budget section. The flat timing reports are rebuilt by
 ``make fab-flat``, and the boundary slack tables of both budgets are in
 ``runs/fab-10.rst`` (first), ``runs/release-1.rst`` and ``runs/release-2.rst`` (second,
 on runs fab-14, fab-16 and fab-17).
