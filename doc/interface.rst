@@ -63,17 +63,18 @@ rising edge of ``clk`` after ``rst_n`` falls, stays low while ``rst_n`` is low, 
 at most 12 cycles after ``rst_n`` rises, once every tile has left reset. From outside the
 fabric, reset ends in the first cycle in which ``fab_ready`` is high.
 
-While ``fab_ready`` is low no port accepts a transfer. The fabric ignores
-``ingP_valid``, ``egrP_credit`` and ``reg_req``, so no ``reg_ack`` is given. It drives no ``egrP_valid`` and no ``ingP_credit`` while ``fab_ready`` is low, with one
-exception. At a reset the tiles' own copy of ``fab_ready`` falls one cycle after it and
-their registered outputs follow a cycle later, so ``egrP_valid`` and ``ingP_credit`` can
-still be high in the first two cycles after ``fab_ready`` falls. The peers ignore both whenever ``fab_ready`` is low.
+While ``fab_ready`` is low no port accepts a transfer. The fabric ignores ``ingP_valid``,
+``egrP_credit`` and ``reg_req``, so no ``reg_ack`` is given. It drives no ``egrP_valid``
+and no ``ingP_credit`` while ``fab_ready`` is low, with one exception. At a reset the
+tiles' own copy of ``fab_ready`` falls one cycle after it and their registered outputs
+follow a cycle later, so ``egrP_valid`` and ``ingP_credit`` can still be high in the first
+two cycles after ``fab_ready`` falls. The peers ignore both whenever ``fab_ready`` is low.
 
 A reset drops every cell inside the fabric, sets every register to its reset value and
-clears every counter. Cells that were partly sent on an egress stream when ``fab_ready`` fell are incomplete and must be
-discarded by the downstream peer. Both peers hold their credit counts at zero while
-``fab_ready`` is low, so both credit loops restart cleanly when it rises. There is a single
-clock domain, so a reset of the fabric is the only reset.
+clears every counter. Cells that were partly sent on an egress stream when ``fab_ready``
+fell are incomplete and must be discarded by the downstream peer. Both peers hold their
+credit counts at zero while ``fab_ready`` is low, so both credit loops restart cleanly when
+it rises. There is a single clock domain, so a reset of the fabric is the only reset.
 
 4. Ingress stream
 =================
@@ -166,27 +167,32 @@ Port               Dir   Width  Function
 ``ready_early``    in    1      ``fab_ready`` one cycle early
 ``cfg_timeout``    in    8      Age timeout in slots, 1 to 255
 ``slot_start``     in    1      First cycle of each slot
+``clk``            in    1      Clock, 1.0 GHz, 200 MHz in scan shift
 ``rst_n``          in    1      Synchronous reset, active low, from a spine register
+``scan_en``        in    1      Scan shift enable, also the test enable of the clock gates
+``test_mode``      in    1      Test mode, high in scan shift and low in functional mode
 ``scan_in``        in    4      Scan chain inputs
 ``scan_out``       out   4      Scan chain outputs
 =================  ====  =====  ==============================================================
 
-Every spine-edge input is captured in a tile register, and every spine-edge output comes
-from one. The tile's register of ``ready_early`` rises on the same edge as ``fab_ready``.
+Every spine-edge input except ``clk``, ``scan_en`` and ``test_mode`` is captured in a tile
+register, and every spine-edge output comes from one. The tile's register of
+``ready_early`` rises on the same edge as ``fab_ready``.
 
 7.1 Slot schedule
 -----------------
 
 Time is divided into slots of 16 cycles, numbered by the phase 0 to 15 of the spine's slot
 counter. Slot 0 starts three cycles before ``fab_ready`` rises, so the first cycle in which
-``fab_ready`` is high is phase 3 of slot 0. The table below gives, for a stripe matched in slot S, the phase in which each
-signal is at the tile's ports. Phases in slot S + 1 are written 16 and up.
+``fab_ready`` is high is phase 3 of slot 0. The table below gives, for a stripe matched in
+slot S, the phase in which each signal is at the tile's ports. Phases in slot S + 1 are
+written 16 and up.
 
 ===================================================  ==========================================
 Event at the tile port                               Phase
 ===================================================  ==========================================
 ``slot_start`` high                                  0 of every slot
-Requests sampled by the spine's snapshot register   15 of slot S - 1 (snapshot valid in 0)
+Requests sampled by the spine's snapshot register    15 of slot S - 1 (snapshot valid in 0)
 ``grant_valid`` and ``grant_port``                   10
 ``served_valid`` and ``served_count``                12
 ``rx_start`` at the destination tile                 16
@@ -203,9 +209,9 @@ whenever no stripe is sent.
 -----------------------
 
 A flow (i, d) holding n cells requests with ``req_weight`` = min(15, n / 4 rounded down),
-``req_partial`` = n when n is 1 to 3 and 0 otherwise, and ``req_aged`` = 1 when n > 0 and the age of its
-head stripe is at least ``cfg_timeout``. The age of the head stripe counts slot starts
-since its oldest cell was appended, up to 255. Each input stripes a flow's cells
+``req_partial`` = n when n is 1 to 3 and 0 otherwise, and ``req_aged`` = 1 when n > 0 and
+the age of its head stripe is at least ``cfg_timeout``. The age of the head stripe counts
+slot starts since its oldest cell was appended, up to 255. Each input stripes a flow's cells
 round-robin over planes 0 to 3, so every stripe starts in plane 0 and its oldest cell is in
 plane 0.
 
