@@ -65,14 +65,16 @@ The top runs place ``bargello_fab`` on the placed abstract of tile-05, so
 their timing at the tile's pins and their area are estimates. Their area
 and cell counts include the four tiles as blocks (44,549 um2) and the four
 count FIFO macros, and their overflow is from global routing on M2 to M7.
-The records are ``fab-01.rst`` to ``fab-08.rst``. Runs fab-01 to fab-04
-settled how the spine's fences work with the placer, and fab-05 is a
+The records are ``fab-01.rst`` to ``fab-04.rst`` and ``fab-06.rst`` to
+``fab-08.rst``, and ``fab-04.rst`` covers fab-05 as well. Runs fab-01 to
+fab-04 settled how the spine's fences work with the placer, and fab-05 is a
 reference without fences. Runs fab-06 to fab-08 placed the fenced top with
-the placer's buffers turned off, from a copy of the placement script outside
-the repository, whose option ``flow/bargello_fab.tcl`` now sets. Run fab-06 stopped in legalization after timing repair, and
-run fab-08 is the first top to pass every floorplan target. The spine
-midline was measured on run fab-07. ``bargello_fab_placed_fab-08.png``
-shows run fab-08 in the same colours as the tile pictures.
+the placer's buffers turned off, from a copy of the placement script
+outside the repository, whose option ``flow/bargello_fab.tcl`` now sets.
+Run fab-06 stopped in legalization after timing repair, and run fab-08 is
+the first top to pass every floorplan target. The spine midline was
+measured on run fab-07. ``bargello_fab_placed_fab-08.png`` shows run fab-08
+in the same colours as the tile pictures.
 
 From tile-06 on, the tile goes on through the clock tree and routing, and
 hold is after the tree at the worse of the slow and fast corners. Tile-06
@@ -85,24 +87,25 @@ almost all from patches that the ECO stage dropped. From tile-07 the cell
 count is sign-off's placed cells, without taps, filler and macros. Tile-08
 fixed what tile-07's sign-off found, except the static IR drop
 (``tile-08.rst``). The picture ``bargello_tile_routed_tile-08.png`` shows
-its routing on M2 to M6 over the eight register files. Run fab-09 is the first top on the routed tile's views: its clock tree
-meets the insertion and skew targets, global routing ends without
-overflow, and detailed routing did not converge within the session
-(``fab-09.rst``); its DRC figure is the router's marker count after the
-fourth pass, and its flat timing and boundary slack table were taken at
-global route. Tile-09 halved the
-power strap pitch and doubled the straps over the register files, and is
-the first tile to pass sign-off (``tile-09.rst``,
+its routing on M2 to M6 over the eight register files. Run fab-09 is the
+first top on the routed tile's views: its clock tree meets the insertion
+and skew targets, global routing ends without overflow, and detailed
+routing did not converge within the session (``fab-09.rst``); its DRC
+figure is the router's marker count after the fourth pass, and its flat
+timing and boundary slack table were taken at global route. Tile-09 halved
+the power strap pitch and doubled the straps over the register files, and
+is the first tile to pass sign-off (``tile-09.rst``,
 ``bargello_tile_routed_tile-09.png``).
 
 Run fab-10 is the first routed top (``fab-10.rst``): the count FIFO macros
 were cut out of their spine fences and the target density lowered, after
 the marker map of fab-09 showed two thirds of the router's markers in the
 cells piled up below one of them. It routed with no marker in 72 minutes.
-Its setup and hold figures are sign-off's (func mode, SS setup and FF
-hold, on the tile's views), its cell count is that of the top's own cells
-in the final database, without fill, taps and blocks (``make check-fab``), and its DRC figure is in the record. The picture
-``bargello_fab_routed_fab-10.png`` shows its routing on M2 to M7.
+Its setup and hold figures are sign-off's (func mode, SS setup and FF hold,
+on the tile's views), its cell count is that of the top's own cells in the
+final database, without fill, taps and blocks (``make check-fab``), and its
+DRC figure is in the record. The picture ``bargello_fab_routed_fab-10.png``
+shows its routing on M2 to M7.
 
 
 Tile-10 is the tile on the second port budget and the first with its
@@ -130,7 +133,8 @@ fab-14's setup and hold are sign-off's, its cells the top's own as
 
 Runs tile-12 and fab-15 to fab-17 are the second release run
 (``release-2.rst``), from an empty build folder on a new machine. Tile-12
-repeats tile-10. Fab-15 is the top with the station fanout split before
-the clock tree, fab-16 is fab-15's routed database through the revised
-ECO stage, and fab-17 is the same with the ECO's 20 ps setup margin. Their setup and hold are sign-off's, their cells the top's own
-as ``make check-fab`` counts them, and their DRC sign-off's 135 windows.
+repeats tile-10. Fab-15 is the top with the station fanout split before the
+clock tree, fab-16 is fab-15's routed database through the revised ECO
+stage, and fab-17 is the same with the ECO's 20 ps setup margin. Their
+setup and hold are sign-off's, their cells the top's own as
+``make check-fab`` counts them, and their DRC sign-off's 135 windows.
