@@ -248,8 +248,8 @@ With the second cell sent one cycle earlier than the trial intends, the take tri
 11 fails on its served counts (``CELLS_IN[0]`` stepped by 2, 2 against 1, 1, 2), so that check
 resolves a single cycle of the take's timing.
 
-5. Tile unit benches in sign-off
-================================
+5. Unit benches and surviving mutants
+=====================================
 
 Two unit benches of the tile run in the tile's sign-off as extra benches, for coverage and
 mutants. The ingress bench (``tests/unit/tile/tile_ingress_tb.sv``) is cycle-exact against a
@@ -282,3 +282,21 @@ bit every cycle, but every plane 1 read falls an even number of cycles after the
 no input shows it. A ``candidate_valid_next`` forced high in ``tile_ingress.sv`` matters
 only when a cell starts while all 32 cell slots are taken, which the credit rules forbid.
 The ``+test=expire`` run covers the comparators of cell slots 8 to 31, not 0 to 7.
+
+The top's mutant check runs the main bench alone and leaves two survivors, mutants 16 and
+94 of its draw, and neither has a test. Mutant 16 reads bit 1 of ``append_slot`` as 0 in
+the comparator that clears the expiry mark of cell slot 2 of port 1 (``tile_voq.sv``, line
+210). That comparator then never matches, so a new cell in slot 2 keeps the mark of an
+earlier cell that waited 255 slots, and it reads 255 slots old if it becomes the plane 0
+cell of a head stripe rebuilt after a take. The held trials of the ``aging`` run mark every
+slot, but in the reuse trials after them slot 2 holds the plane 2 cell of a first stripe,
+because the free list hands out the lowest free slot and second stripes come in last. The
+later traffic of the run reuses the slot with the same order and waits.
+
+Mutant 94 holds bit 0 of the age of the flow from port 3 to output 3 at 1 in every cycle in
+which the age is neither cleared nor reloaded (``tile_voq.sv``, line 285). The age then
+counts 1, 3, 5 and on, two per slot start, so the flow reads aged after about half the
+timeout. The ``trickle`` run sends this flow single cells against a stream of full stripes
+at ``TIMEOUT`` 0, 1 and 255, but it checks only a bound on every cell's wait, which the
+mutant still meets. In the ``match`` and ``aging`` runs the flow is either older than the
+timeout under both counts or taken before the faster count reaches it.
