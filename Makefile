@@ -9,15 +9,19 @@ export FLOW_HOME
 
 .PHONY: help
 help:
-	@echo "ci            the test command: bench, coverage, mutants, CI flow gate, early sign-off"
+	@echo "ci            the test command: bench, coverage, mutants, CI flow gate, floorplan check,"
+	@echo "              early sign-off, reference-model check"
 	@echo "model         the Murphi models (needs rumur)"
 	@echo "flow          tile and top through placement"
 	@echo "tile fab      one level through placement (fab first builds the routed tile)"
+	@echo "synth-tile synth-fab  one level through synthesis only"
 	@echo "tile-cts tile-route tile-final tile-gds  the tile's back end, by stage"
 	@echo "tile-views    routed tile LEF, Liberty per corner, GDS and netlist for the top"
 	@echo "signoff       every level to GDS, its sign-off run and the own checks"
 	@echo "signoff-tile  full sign-off run of the tile"
 	@echo "tile-checks   check-tile, tile-scan-sim, tile-reset-sim on the final tile"
+	@echo "check-tile    Vt share, utilization, insertion delay and skew of the final tile"
+	@echo "tile-scan-sim tile-reset-sim  scan shift and reset simulation of the tile's netlist"
 	@echo "tile-image    picture of the routed tile into runs/ (RUN=name)"
 	@echo "fab-cts fab-route fab-final fab-gds  the top's back end, by stage"
 	@echo "signoff-fab   full sign-off run of the top"
@@ -25,12 +29,15 @@ help:
 	@echo "check-fab fab-scan-sim fab-reset-sim fab-ir-sum  one of the top's checks"
 	@echo "fab-flat      flat timing of both levels, both modes, slow and fast (after both sign-off runs)"
 	@echo "fab-drc-seeds four more draws of the top's DRC windows, and their coverage"
+	@echo "fab-views     the top's LEF and Liberty per corner, from its final database"
 	@echo "views         hand-off views of both levels into build/views/ (after fab-flat)"
 	@echo "fab-routed-image  picture of the routed top into runs/ (RUN=name)"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
 	@echo "check-floorplan  floorplan and scan targets of the placed levels"
-	@echo "signoff-early signoff --early on each placed level"
+	@echo "signoff-early signoff --early on the placed tile and top, failing when the top is not placed"
 	@echo "images        pictures of the placed levels into runs/ (RUN=name)"
+	@echo "fab-midline   tracks and demand across the spine at half the die height (placed top)"
+	@echo "fab-image     picture of the placed top alone into runs/ (RUN=name)"
 	@echo "clean-flow    remove build/flow"
 
 # =============================================================================
