@@ -100,25 +100,30 @@ Take, pointer reset and same-cycle append           11
 Count pushed by the spine                           13
 Count at the FIFO output, when it bypasses          14
 ``rx_start``, stripe slot claimed                   16
-Cell slots of the stripe returned                   27 (last read of plane 3)
-Plane p word w written at the receiver              22 + p + 4w
-``stripe_arrived``                                  34
+Cell slots of the stripe returned together          27
+Plane p word w written at the receiver              21 + p + 4w
+``stripe_arrived`` (plane 0 word 3 written)         33
+Stripe counted as arrived by the reassembler        34
 First read of the stripe, at the earliest           35
 ==================================================  ==========================
 
-A read of plane p word w comes at phase 35 + 4p + w at the earliest, at least four cycles
-after its write, so the model marks a stripe readable at ``stripe_arrived`` and does not
-track the later words.
+The RTL frees each cell slot of a stripe as the sender reads the cell's last word, plane
+p's in phase 26 + p (plane 3's in phase 29). The model returns all of them in phase 27.
+
+A read of plane p word w comes at phase 35 + 4p + w at the earliest, at least five cycles
+after its write, so the model marks a stripe readable from phase 34 and does not track the
+later words.
 
 2.2 Count path
 --------------
 
-A pop decided by the reassembler in cycle t reaches the port in t + 1, the spine's pop
-register in t + 2 and the FIFO output in t + 3, so the tile's count register holds the
-next head in t + 4. The tile ignores its count register from t + 1 to t + 3. A stripe of
-one cell takes four cycles, so the next stripe can start in t + 4, the first cycle in
-which its count is in the register. The model asserts that a stripe that has arrived and
-holds a credit never waits for its count.
+The reassembler decides a pop one cycle before its ``cnt_pop`` pulse. With the pulse at
+the port in cycle c, the pop reaches the spine's pop register in c + 1 and the FIFO
+output in c + 2, so the tile's count register holds the next head in c + 3. The tile
+ignores its count register in cycles c to c + 2. A stripe of one cell takes four cycles
+from the decision, so the next stripe can start in c + 3, the first cycle in which its
+count is in the register. The model asserts that a stripe that has arrived and holds a
+credit never waits for its count.
 
 A count pushed by the spine goes straight into the count registers only when the macro
 holds none of that output's counts and no macro read is pending, because it would
@@ -179,12 +184,14 @@ them as stated here.
 4. The request registers must show the result of a take in phase 11 by the snapshot in
    phase 15. A take later than phase 14 lets the snapshot see cells that are already
    granted, and the next grant finds the flow empty.
-5. A stripe's cell slots are returned together after plane 3's last read in phase 27.
-   The sender must have read each cell's last beat by then.
+5. A cell slot is returned when the sender reads the cell's last beat. The RTL returns
+   plane p's in phase 26 + p, and the pipeline model returns a stripe's cell slots
+   together in phase 27.
 6. The count FIFO bypass into the registers is allowed only with no count of that output
    in the macro and no macro read pending.
-7. The tile ignores its count register for the three cycles after its pop decision. A
-   one-cell stripe then leaves no slack between the next head and the next start.
+7. The tile ignores its count register in the cycle of its ``cnt_pop`` pulse and the two
+   cycles after it. A one-cell stripe then leaves no slack between the next head and the
+   next start.
 8. The reassembler frees a stripe slot locally at the stripe's last read. The spine
    registers ``slot_release`` and lowers the in-flight count one cycle later.
 9. The egress peer holds its credits at reset and returns them in any cycle, so the

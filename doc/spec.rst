@@ -95,19 +95,20 @@ first gave the aged requests a pass of their own with one iteration and the part
 iteration, keyed by presence only. The reference model showed ingress stalls at the 90%
 workload with that match whatever the timeout. Folding the aged requests into the full pass
 as its highest key gives the iteration it frees to the partial pass, and keying partial
-stripes by their cell count sends the larger ones first (Bargello-FAB reference model,
-section on the buffer study).
+stripes by their cell count sends the larger ones first (run record of the input buffer
+study, ``runs/r1_reference_model.rst``).
 
 4. Slot schedule and latency
 ============================
 
-The matcher takes its snapshot at phase 0 of every slot and registers its grants at phase
-10. A granted input takes its stripe at phase 11, reports the cells taken at phase 12, and
-launches the first plane word from its output register at phase 0 of the next slot. A plane
-link crosses from the tile's output register to a station register in the spine and from
-there, through the crossbar's multiplexer, to the destination tile's input register, so it
-takes exactly two cycles. Plane p runs p cycles behind plane 0, so the input buffer is read
-and the output queue is written one 128-bit word per cycle.
+The matcher's snapshot register samples the requests in phase 15 of the previous slot and
+holds them from phase 0. The grants are registered at phase 10. A granted input takes its
+stripe at phase 11, reports the cells taken at phase 12, and launches the first plane word
+from its output register at phase 0 of the next slot. A plane link crosses from the tile's
+output register to a station register in the spine and from there, through the crossbar's
+multiplexer, to the destination tile's input register, so it takes exactly two cycles.
+Plane p runs p cycles behind plane 0, so the input buffer is read and the output queue is
+written one 128-bit word per cycle.
 
 The table below gives the worst case for one full stripe into an empty fabric, from its
 last ingress beat to its first egress beat.
@@ -263,11 +264,12 @@ Tile            Ports         Orientation
 ``u_tile_3``    6, 7 (east)   R180
 ==============  ============  ===========
 
-Any horizontal cut through the spine carries the 1,024 station outputs. The vertical
-signal layers M5 (48 nm pitch) and M7 (64 nm pitch) give 1,250 and 937 tracks across a
-60 um spine, 2,187 in all, so the station outputs take about 47% of them and leave room for
-the power straps and the router's layer adjustment. A 40 um spine gives only 1,458 tracks,
-too few once straps and adjustment are taken. The die is therefore about 246 um x 240 um.
+Any horizontal cut through the spine carries the 1,024 station outputs. The vertical signal
+layers M5 (48 nm pitch) and M7 (64 nm pitch) give 1,250 and 937 tracks across a 60 um
+spine, 2,187 in all, so the station outputs take about 47% of them and leave room for the
+power straps and the router's layer adjustment. A 40 um spine gives only 1,458 tracks, too
+few once straps and adjustment are taken. The first estimate of the die was therefore about
+246 um x 240 um. The outline fixed at RTL freeze is 264.384 um x 248.400 um (section 12).
 The station registers and output multiplexers of each tile sit in the quarter of the spine
 beside that tile, with that tile's count FIFO macro. The matcher sits at the die centre,
 equidistant from the four tiles' request and grant pins, and the register block at the
@@ -280,17 +282,18 @@ M2 to M7 and runs its power mesh on M5 to M9 (section 9).
 
 The static IR drop limit of 3% is split as 0.6% inside a tile and 2.4% at the top, because
 the drops of the two levels add. The sign-off analysis adds 3 mW per 128x64 macro and 2 mW
-per 64x64 macro to the Liberty power. The macros alone draw 88 mW, so the die runs at
-roughly 2 to 3 W/mm2 with the clock. The top's mesh is fed from pad-sized source areas on
-M9 on a pitch of 50 um or less for each rail, because single source points drop too much
-on the thin M9.
+per 64x64 macro to the Liberty power. The macros alone draw 88 mW, and the first estimate
+for the whole die with the clock was roughly 2 to 3 W/mm2. The top's mesh is fed from
+pad-sized source areas on M9 on a pitch of 50 um or less for each rail, because single
+source points drop too much on the thin M9.
 
-With each tile's own power counted (79.5 mW in run tile-10), the top draws about 366 mW,
-5.6 W/mm2 over the die. At that density the first top grid (M7 straps every 10.8 um, M8
-and M9 every 21.6 um) dropped 5.9% (run fab-10). Most of the drop lay in the M8 and M9
-mesh between bumps and in the tiles' M6 pins between the top's M7 crossings, so the top's
-M7, M8 and M9 straps are every 5.4 um, and a bump's 16 um pad feeds every M9 strap of its
-rail beneath it. The same layout with that grid dropped 2.0%.
+With each tile's own power counted (79.5 mW in run tile-10), the top draws 368.2 mW in run
+fab-17 (``runs/signoff.csv``), which is 5.6 W/mm2 over the 264.384 um x 248.400 um die and
+about twice the first estimate. At that density the first top grid (M7 straps every
+10.8 um, M8 and M9 every 21.6 um) dropped 5.9% (run fab-10). Most of the drop lay in the M8
+and M9 mesh between bumps and in the tiles' M6 pins between the top's M7 crossings, so the
+top's M7, M8 and M9 straps are every 5.4 um, and a bump's 16 um pad feeds every M9 strap of
+its rail beneath it. The same layout with that grid dropped 2.0%.
 
 10. Timing budgets
 ==================
@@ -352,9 +355,9 @@ register next to the tile's edge, which took 13 to 180 ps.
 
 The minimum delays stay at 0 ps. The table below compares hold in ps (func, FF). At the
 tile's inputs flat timing left 74 ps or more. The misses at the tile's outputs lie on the
-top's side of the boundary: the spine was clocked 62 ps after the tiles at SS, and the
-tile views' fast clock-to-output arcs read up to 27 ps later than flat timing (section 5
-of the integration notes). Both are fixed at the top, by the clock balance of section 6
+top's side of the boundary: the spine was clocked 62 ps after the tiles at SS, and the tile
+views' fast clock-to-output arcs read up to 27 ps later than flat timing (Bargello-FAB
+integration notes, section 8). Both are fixed at the top, by the clock balance of section 6
 and by a hold derate on the tile views in the top's flow (``block_early_derate``), so the
 tile is not asked for more hold.
 
@@ -392,9 +395,10 @@ The models settled the rules below, which the design follows.
   plane 0.
 - A count may bypass the count FIFO's macro into its registers only while that output has
   no count in the macro and no macro read pending, or it passes older counts.
-- After a pop the tile ignores its count register for three cycles. A one-cell stripe then
-  leaves no slack before the next count is needed, which the reference model confirms
-  (zero cycles of margin for a four-cell stripe right behind a one-cell stripe).
+- The tile ignores its count register in the cycle of its ``cnt_pop`` pulse and the two
+  cycles after it. A one-cell stripe then leaves no slack before the next count is needed,
+  which the reference model confirms (zero cycles of margin for a four-cell stripe right
+  behind a one-cell stripe).
 
 Each of the models' seven counterexamples (faulty variants that the models reject) is
 repeated as a directed stimulus in a testbench run.
