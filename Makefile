@@ -9,8 +9,9 @@ export FLOW_HOME
 
 .PHONY: help
 help:
-	@echo "ci            the test command: bench, coverage, mutants, CI flow gate, floorplan check,"
-	@echo "              early sign-off, reference-model check"
+	@echo "ci            the test command: bench, coverage, mutants, unit benches, CI flow gate,"
+	@echo "              floorplan check, early sign-off, reference-model check"
+	@echo "unit          the unit benches of the tile, egress and spine units"
 	@echo "model         the Murphi models (needs rumur)"
 	@echo "flow          tile and top through placement"
 	@echo "tile fab      one level through placement (fab first builds the routed tile)"
