@@ -41,6 +41,8 @@ tile-12  ``bargello_tile``  sign-off      +10.7     0         +10.2      0      
 fab-15   ``bargello_fab``   sign-off      +11.7     0         +1.9       0         0           --          34,996
 fab-16   ``bargello_fab``   sign-off      +11.8     0         +1.1       0         0           --          34,996
 fab-17   ``bargello_fab``   sign-off      +22.3     0         +1.7       0         0           --          34,996
+tile-13  ``bargello_tile``  sign-off      +26.1     0         +12.5      0         0           6,527       31,981
+tile-14  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -138,3 +140,9 @@ clock tree, fab-16 is fab-15's routed database through the revised ECO
 stage, and fab-17 is the same with the ECO's 20 ps setup margin. Their
 setup and hold are sign-off's, their cells the top's own as
 ``make check-fab`` counts them, and their DRC sign-off's 135 windows.
+
+Runs tile-13, tile-14 and fab-18 are the third release run
+(``release-3.rst``). Tile-13 is the first tile with the trimmed gated
+branches of its tree. Its sign-off failed on one slew miss, so its setup
+is sign-off's and its hold the flow's final figure at FF. Tile-14 is
+tile-13 through the ECO stage that repairs slew, with sign-off's figures.
