@@ -143,6 +143,6 @@ setup and hold are sign-off's, their cells the top's own as
 
 Runs tile-13, tile-14 and fab-18 are the third release run
 (``release-3.rst``). Tile-13 is the first tile with the trimmed gated
-branches of its tree. Its sign-off failed on one slew miss, so its setup
-is sign-off's and its hold the flow's final figure at FF. Tile-14 is
+branches of its tree. Its sign-off failed on one slew miss, and its
+setup and hold are the flow's final figures (hold at FF). Tile-14 is
 tile-13 through the ECO stage that repairs slew, with sign-off's figures.
