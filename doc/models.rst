@@ -108,7 +108,10 @@ First read of the stripe, at the earliest           35
 ==================================================  ==========================
 
 The RTL frees each cell slot of a stripe as the sender reads the cell's last word, plane
-p's in phase 26 + p (plane 3's in phase 29). The model returns all of them in phase 27.
+p's in phase 26 + p (plane 3's in phase 29). The model returns all of them in phase 27,
+so it frees planes 2 and 3 up to two cycles earlier than the RTL. A stripe that reused
+one of those slots inside that window would pass in the model. The model does not rule
+this out, and the testbench's slot checks cover it only as far as its runs reach.
 
 A read of plane p word w comes at phase 35 + 4p + w at the earliest, at least five cycles
 after its write, so the model marks a stripe readable from phase 34 and does not track the

@@ -523,8 +523,8 @@ ruleset append0 : boolean; append1 : boolean;
         ClearStripe(captured[i]);
       end;
 
-      -- The sender's last read is plane 3's last beat in phase 11, and the
-      -- cell slots of the stripe are returned together then.
+      -- The cell slots of the stripe are returned together in phase 11 (27).
+      -- The RTL frees plane p's slot at its last read, in phase 26 + p.
       if phase = PHASE_TAKE & sending[i].valid then
         for q : plane_t do
           if q < sending[i].count then
