@@ -197,6 +197,15 @@ closer at FF. On the final database of run fab-17 the spine's mean register late
 285.5 ps at FF. The trunk and branches are SLVT because they are common to every register:
 in LVT the trunk alone took 265 ps of the 600 ps.
 
+Inside the tile, the tree builder puts a buffer of its own below every clock gate, so a
+gated register is clocked through its parent leaf, the gate and two buffers. The egress
+receivers' slice registers were therefore the tile's latest, and the tile's skew at SS was
+62.9 ps (run tile-12) against its own 60 ps share of the 100 ps. Below each gate whose
+registers all come after the last ungated register, the tree stage removes that buffer
+and swaps the gate to ``ICGx5`` to drive the leaves itself (``flow/scripts/gate_trim.tcl``).
+In run tile-14 this applies to 26 of the 44 gates, and the tile's skew is 46.8 ps at SS,
+41.8 ps at TT and 39.1 ps at FF.
+
 ``rst_n`` is asynchronous at the top. ``reset_sync`` in the spine asserts the spine's reset
 at once and releases it two clocks later. A spine register carries it to each tile's
 synchronous ``rst_n``, and one tile register distributes it inside the tile. Every other
