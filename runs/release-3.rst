@@ -124,6 +124,31 @@ The skew share closes at the third attempt, so ``tile_skew_share`` left
 the pending list, which is now empty. ``bargello_tile_routed_tile-14.png``
 shows the routed tile.
 
+Release bars and views of tile-14
+---------------------------------
+
+``signoff run --release`` on tile-14, in a clone of commit 3b64e91 whose
+build folder held tile-14's flow files and sign-off folder, passed. Its
+``record`` check compared 23 figures with ``runs/signoff.csv``, which the
+release run's own sign-off had only written:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 1501 s
+   PASS  drc          3 of 3 items passed, 1524 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS bargello_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The tile's hand-off views were built there with ``make`` on the same
+files, and every hand-off SDC gave sign-off's worst port slacks:
+
+.. code-block:: text
+
+   PASS bargello_tile func fast: 38 slacks within 1 ps, largest difference 0.03 ps (ingress_in setup)
+   PASS bargello_tile func slow: 38 slacks within 1 ps, largest difference 0.05 ps (ingress_out setup)
+   PASS bargello_tile shift fast: 38 slacks within 1 ps, largest difference 0.03 ps (grant setup)
+   PASS bargello_tile shift slow: 38 slacks within 1 ps, largest difference 0.05 ps (ingress_out setup)
+
 Top (fab-18)
 ------------
 
