@@ -129,8 +129,9 @@ Release bars and views of tile-14
 
 ``signoff run --release`` on tile-14, in a clone of commit 3b64e91 whose
 build folder held tile-14's flow files and sign-off folder, passed. Its
-``record`` check compared 23 figures with ``runs/signoff.csv``, which the
-release run's own sign-off had only written:
+``record`` check compared 23 figures with that commit's
+``runs/signoff.csv``, which still held tile-12's figures (setup
+10.7 ps there against 26.1 ps here), and found them within its bounds:
 
 .. code-block:: text
 

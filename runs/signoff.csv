@@ -30,15 +30,15 @@ bargello_tile,bench_r4_wait_cycles_timeout255,2940
 bargello_tile,bench_stripe_last_cell_cycles,56
 bargello_tile,bench_stripe_latency_cycles,44
 bargello_tile,bench_throughput_gbps,716.9
-bargello_tile,cell_area_um2,4446.51
+bargello_tile,cell_area_um2,4467.22
 bargello_tile,core_area_um2,10683.3
 bargello_tile,die_area_um2,11137.3
 bargello_tile,excepted_endpoints,0
 bargello_tile,exceptions,4
-bargello_tile,hold_slack_ns,0.010246
+bargello_tile,hold_slack_ns,0.012291
 bargello_tile,period_ns,1
-bargello_tile,power_mw,79.4839
-bargello_tile,setup_slack_ns,0.010699
+bargello_tile,power_mw,79.495
+bargello_tile,setup_slack_ns,0.02612
 bargello_tile,synth_cells,26125
 bargello_tile,timed_endpoints,22948
-bargello_tile,wire_length_um,210636
+bargello_tile,wire_length_um,212953
