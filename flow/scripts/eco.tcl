@@ -177,6 +177,50 @@ proc slow_clock_drivers {limit} {
   return [dict values $drivers]
 }
 
+# Clock drivers of register pins over limit (ps) whose loads' centroid lies
+# farther than distance (um). In fab-18 the crossbar 1 leaves
+# clkbuf_3_4__f and clkbuf_3_5__f stood 33 um from their route registers,
+# which read 72.5 and 83.6 ps at TT once the ECO had rerouted beside them.
+proc far_clock_drivers {limit distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach cell [slow_clock_drivers $limit] {
+    set inst [$block findInst [get_full_name $cell]]
+    lassign [$inst getLocation] x y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set centroid_x [expr {round($sum_x / $count)}]
+    set centroid_y [expr {round($sum_y / $count)}]
+    set offset [expr {(abs($centroid_x - $x) + abs($centroid_y - $y)) / double($dbu)}]
+    if {$offset > $distance} {
+      lappend moves [list $inst $centroid_x $centroid_y $offset $count]
+    }
+  }
+  return $moves
+}
+
+# Each such driver goes to its loads' centroid; legalization follows.
+proc move_to_loads {moves} {
+  foreach move $moves {
+    lassign $move inst x y offset count
+    $inst setLocation $x $y
+    puts [format "eco: %s moved %.1f um to its %d loads" [$inst getName] $offset $count]
+  }
+}
+
 # Each driver goes to the next size in sizes (a list of size pairs).
 proc upsize_cells {cells sizes} {
   foreach cell $cells {
@@ -225,10 +269,15 @@ if {[info exists eco_clock_slew]} {
   set clock_drivers [slow_clock_drivers $eco_clock_slew]
   puts "eco: [llength $clock_drivers] clock drivers with a register clock pin over $eco_clock_slew ps"
 }
+set clock_moves {}
+if {[info exists eco_clock_move_slew]} {
+  set clock_moves [far_clock_drivers $eco_clock_move_slew $eco_clock_distance]
+  puts "eco: [llength $clock_moves] clock drivers with a pin over $eco_clock_move_slew ps, $eco_clock_distance um or more from their loads"
+}
 
 set block [ord::get_db_block]
 if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_buffers == 0
-    && [llength $clock_drivers] == 0} {
+    && [llength $clock_drivers] == 0 && [llength $clock_moves] == 0} {
   # The routed database is copied, since writing it after extraction
   # would drop the router's patches.
   puts "eco: nothing to repair, routed database kept"
@@ -258,7 +307,28 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_bu
     foreach net $split_nets {
       set_dont_touch [get_nets $net]
     }
+    # repair_design sizes its buffers on estimated wires, and with only the
+    # extraction loaded it takes them as zero: in fab-18 it put an HB1xp67
+    # in front of 142 um of wire (591 ps, 47.9 fF). Where a level sets
+    # eco_repair_on_guides, it repairs on the global route's parasitics and
+    # without the cells that synthesis may not use, and the extraction is
+    # read back for the timing repair.
+    set on_guides [expr {[info exists eco_repair_on_guides] && $eco_repair_on_guides}]
+    if {$on_guides} {
+      foreach pattern $dont_use_cells {
+        set_dont_use [get_lib_cells -quiet */$pattern]
+      }
+      estimate_parasitics -global_routing
+    }
     repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+    if {$on_guides} {
+      foreach pattern $dont_use_cells {
+        unset_dont_use [get_lib_cells -quiet */$pattern]
+      }
+      foreach name [sta::scenes] {
+        read_spef -corner $name $out_dir/routed.spef
+      }
+    }
     foreach net $split_nets {
       unset_dont_touch [get_nets $net]
     }
@@ -270,15 +340,20 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_bu
   if {[llength $clock_drivers] > 0} {
     upsize_cells $clock_drivers $eco_clock_sizes
   }
+  move_to_loads $clock_moves
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold_free_scan 0
 
-  # Legal placement of new and resized cells only
+  # Legal placement of new, resized and moved cells only
+  set moved {}
+  foreach move $clock_moves {
+    dict set moved [[lindex $move 0] getName] 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
