@@ -52,10 +52,10 @@ set eco_clock_distance      15
 set eco_clock_sizes         {BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f}
 
 # -----------------------------------------------------------------------------
-# Slew repair on the global route
+# Slew repair on estimated wires
 # -----------------------------------------------------------------------------
 # In fab-18 the ECO's repair_design, on wires it took as zero, put an
 # HB1xp67 in front of a 142 um station net (591 ps, 47.9 fF, and setup
-# -38.7 ps at u_tile_3/link_in[11]). It now repairs on the global route's
-# parasitics, with synthesis's unusable cells barred.
-set eco_repair_on_guides 1
+# -38.7 ps at u_tile_3/link_in[11]). It now repairs on placement estimates of
+# the wires, with synthesis's unusable cells barred.
+set eco_repair_on_estimates 1

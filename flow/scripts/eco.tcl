@@ -310,18 +310,18 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_bu
     # repair_design sizes its buffers on estimated wires, and with only the
     # extraction loaded it takes them as zero: in fab-18 it put an HB1xp67
     # in front of 142 um of wire (591 ps, 47.9 fF). Where a level sets
-    # eco_repair_on_guides, it repairs on the global route's parasitics and
+    # eco_repair_on_estimates, it repairs on placement estimates of the wires and
     # without the cells that synthesis may not use, and the extraction is
     # read back for the timing repair.
-    set on_guides [expr {[info exists eco_repair_on_guides] && $eco_repair_on_guides}]
-    if {$on_guides} {
+    set on_estimates [expr {[info exists eco_repair_on_estimates] && $eco_repair_on_estimates}]
+    if {$on_estimates} {
       foreach pattern $dont_use_cells {
         set_dont_use [get_lib_cells -quiet */$pattern]
       }
-      estimate_parasitics -global_routing
+      estimate_parasitics -placement
     }
     repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
-    if {$on_guides} {
+    if {$on_estimates} {
       foreach pattern $dont_use_cells {
         unset_dont_use [get_lib_cells -quiet */$pattern]
       }
