@@ -193,7 +193,7 @@ proc far_clock_drivers {limit distance} {
     set count 0
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[$iterm getInst] ne $inst} {
-        lassign [[$iterm getInst] getLocation] load_x load_y
+        lassign [$iterm getAvgXY] found load_x load_y
         set sum_x [expr {$sum_x + $load_x}]
         set sum_y [expr {$sum_y + $load_y}]
         incr count
