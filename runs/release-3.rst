@@ -10,7 +10,10 @@ which the tile's ECO stage now repairs (commit fb7246d). ``make signoff``
 was stopped, the clone was brought to fb7246d, and ``make signoff`` ran
 again in the same build folder at 02:43 UTC. Make redid the tile's ECO
 stage and everything after it, and the whole top, since the tile's views
-had changed. The tile of record is tile-14, and the top is fab-18.
+had changed. The tile of record is tile-14. The top's first ECO pass
+(fab-18) failed sign-off. Its routed database went through the revised
+ECO stage as run fab-19, which the machine's shutdown cut off before it
+ended; nothing of it survived.
 
 Gated branches of the tile's tree (tile-13)
 -------------------------------------------
@@ -150,12 +153,73 @@ files, and every hand-off SDC gave sign-off's worst port slacks:
    PASS bargello_tile shift fast: 38 slacks within 1 ps, largest difference 0.03 ps (grant setup)
    PASS bargello_tile shift slow: 38 slacks within 1 ps, largest difference 0.05 ps (ingress_out setup)
 
-Top (fab-18)
-------------
+Top on tile-14 (fab-18)
+-----------------------
 
-TOP_RESULTS
+The top was rebuilt from its floorplan, since the tile's abstract had
+changed. Its clock balance read 79.2 ps of skew at SS across tiles and
+spine at the tree stage, global route showed setup +24.4 ps and hold
++10.0 ps, and detailed routing ended with no marker after 45 minutes. The
+ECO stage started from setup -11.6 ps at the register port and hold
+-1.1 ps at a count FIFO macro, split seven nets, resized 762 far-group
+buffers, upsized one crossbar leaf and rerouted 1,551 nets. Its own
+extraction then read setup -38.8 ps, and sign-off failed:
 
-Not run
--------
+.. code-block:: text
 
-NOT_RUN
+   FAIL  electrical   0 of 13 items passed
+         fail slew/func/SS: 33 pins over; worst fanout_split_1179749/A 0.8368 ns (at most 0.32), _29560_/B1 0.7931 ns (at most 0.32)
+         fail capacitance/func/SS: 1 pins over; worst load_slew12322/Y 47.94 fF (at most 23.04)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/SS: -0.038681 ns (at least 0), u_spine.u_crossbar_0.station[11]$_DFF_P_/QN to u_tile_3/link_in[11]; 2 of 9142 endpoints miss, by 0.06838 ns in all
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 83.65 ps (at most 60), u_spine.u_crossbar_1.route[35]$_DFF_P_/CLK; 16 of 3437 pins over
+   SIGNOFF FAIL bargello_fab (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Two causes were found in the final database:
+
+- The ECO's ``repair_design`` ran with only the routed extraction loaded,
+  so it took the wires of the nets it built as zero (``EST-0027``, wire
+  load models) and used any buffer the libraries hold. On the station net
+  of ``u_spine.u_crossbar_0.station[11]`` it put ``load_slew12322``, an
+  ``HB1xp67``, beside the driver at (135.0, 50.2) in front of the
+  far-group buffer at (129.3, 192.5). That one cell gave the 591 ps slew,
+  the 47.9 fF load and the setup miss. The stage now repairs on placement
+  estimates of the wires, with synthesis's unusable cells (the ``xp``
+  hold cells among them) barred, and reads the extraction back for the
+  timing repair (commits 5a3ab33 and 56db16c; the second replaced an
+  estimate from the global route that stops with ``EST-0005`` in an
+  incremental route).
+- The crossbar 1 leaves ``clkbuf_3_4__f`` and ``clkbuf_3_5__f`` stand at
+  (129 to 134, 173.6), 33 um from their route registers at (111 to 114,
+  186 to 189). Upsizing one of them did not help, and after the reroute
+  beside them they read 72.5 and 83.6 ps at TT. The stage now moves a
+  clock driver of a register pin over 50 ps at SS to its loads' centroid
+  when that lies more than 15 um away.
+
+The ECO stage of fab-18 was run again with both fixes on the same routed
+database as run fab-19.
+
+The ECO stage of fab-19 (interrupted)
+-------------------------------------
+
+``make signoff`` was started again in the same build folder at commit
+c55eeb3. Make redid only the top's ECO stage and what follows it. The
+stage's log showed, before the machine was shut down:
+
+- the clock move took the two crossbar 1 leaves 27.2 um and 35.9 um to
+  their loads' centroid, and no other clock driver;
+- ``repair_design`` on placement estimates found no net to repair;
+- seven nets were split, and the split covered all eight routed pins over
+  the slew limit that the stage found;
+- the setup repair reached +22.2 ps on the stage's estimate, and the hold
+  repair inserted three buffers;
+- 1,548 nets were sent to the router.
+
+The machine was shut down while those nets were being rerouted
+(about 05:45 UTC). Its build folder did not survive, so fab-19 has no
+result: no extraction, no sign-off run, no own checks and no flat timing.
+Release run 3 therefore ends with the tile signed off (tile-14, with
+``--release``) and the top not signed off (fab-18 failed). Release run 4
+starts again from a clean clone at commit c55eeb3 with an empty build
+folder (``release-4.rst``).

@@ -43,6 +43,8 @@ fab-16   ``bargello_fab``   sign-off      +11.8     0         +1.1       0      
 fab-17   ``bargello_fab``   sign-off      +22.3     0         +1.7       0         0           --          34,996
 tile-13  ``bargello_tile``  sign-off      +26.1     0         +12.5      0         0           6,527       31,981
 tile-14  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
+fab-18   ``bargello_fab``   sign-off      -38.7     -68.4     --         0         0           --          --
+fab-19   ``bargello_fab``   stopped       --        --        --         --        not run     --          --
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -146,3 +148,8 @@ Runs tile-13, tile-14 and fab-18 are the third release run
 branches of its tree. Its sign-off failed on one slew miss, and its
 setup and hold are the flow's final figures (hold at FF). Tile-14 is
 tile-13 through the ECO stage that repairs slew, with sign-off's figures.
+Fab-18 is the top rebuilt on tile-14; its setup is sign-off's, which
+failed (hold is not listed, since the record keeps only the failed
+checks' lines). Fab-19 is fab-18's routed database through the revised
+ECO stage; the machine's shutdown stopped it while the ECO's nets were
+being rerouted, and nothing of it survived.
