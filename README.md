@@ -105,23 +105,36 @@ flow through global placement with its gate (unconstrained endpoints, constraint
 match nothing, illegal macros, unconnected supplies), the floorplan and scan check of the
 placed tile, `signoff run --early` on each level and the reference model's self-test.
 `.ci/run` installs make, g++ and Python from the distribution and runs `make -j3 ci`; the
-other tools must already be installed. It passed on a clean clone of commit 8655ee3 with an
-empty HOME in 26 min 26 s, pinned to three cores beside a routing run.
+other tools must already be installed. It passed on a clean clone of commit c55eeb3 with an
+empty HOME in 17 min 41 s (`make -j3 ci`, pinned to cores 8 to 14 with three threads a level)
+beside the release run's tile flow.
 
 | Target | What it builds |
 |---|---|
-| `make tile`, `make fab` | One level through placement under `build/flow/LEVEL/` |
+| `make tile`, `make fab` | One level through placement under `build/flow/LEVEL/`; `make fab` first builds the routed tile and its views |
 | `make ci` | The checks above |
+| `make unit` | The unit benches of the tile, egress and spine units (52 runs; part of `make ci`) |
 | `make tile-checks` | The tile's own scripts: targets, scan shift, four-state reset simulation |
 | `make signoff-tile` | The full sign-off run of the tile |
 | `make tile-views fab-gds` | Routed tile with its views, then the top to GDS |
 | `make signoff-fab` | The full sign-off run of the top |
 | `make fab-checks` | The top's own scripts: insertion delay, skew and SLVT share across tiles and spine, scan shift through all twenty chains, four-state reset simulation, static drop of both levels per rail |
 | `make -j4 fab-flat` | Flat timing of both levels, both modes, slow and fast, on sign-off's netlists and extraction, and the boundary slack table |
+| `make fab-drc-seeds` | Four more draws of the top's DRC windows, each in its own folder, and the windows they checked together |
 | `make views` | Hand-off views of both levels into `build/views/`, after both sign-off runs |
 | `make signoff` | Every level from the committed files to GDS, its sign-off run and the own checks, in order; it reports each failed step |
 | `make model` | The Murphi models (outside CI) |
 | `make -C model/refmodel r1` | The reference model's buffer study |
+| `make help` | Every target, with one line each |
+
+The flow pins each level to its own cores and thread count so that runs repeat exactly:
+the tile runs 8 threads on cores 0 to 7 and the top 12 threads on cores 0 to 11, and the
+tile's sign-off run inside `make signoff` goes to cores 12 to 14. On a machine with fewer
+cores, set them on the command line, for example
+`make fab CPUS_bargello_tile=0-3 THREADS_bargello_tile=4 CPUS_bargello_fab=0-3 THREADS_bargello_fab=4 SIGNOFF_SIDE_CPUS=0-3`.
+A different thread count can give a different placement and route, so figures are those
+of the pinned counts. Build results go to `build/`, which may be a link to a folder
+outside the checkout.
 
 ## Repository
 
@@ -130,10 +143,12 @@ empty HOME in 26 min 26 s, pinned to three cores beside a routing run.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the register file models |
 | `tb/` | Self-checking top-level testbench |
 | `tests/unit/` | Unit benches of the RTL units |
+| `designs/` | The sign-off command's design descriptions (files, top, clocks) of each level |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, and the settings of each level |
 | `scripts/` | The project's own checks |
 | `model/` | Reference model (C++) and Murphi models |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, design review, models |
-| `runs/` | Run table, run records and pictures |
+| `runs/` | Run table, run records, sign-off figures of record (`signoff.csv`) and pictures |
+| `.ci/` | `run`, the CI entry point, which installs what it needs and runs `make -j3 ci` |
