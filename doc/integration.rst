@@ -136,10 +136,10 @@ The table below gives the static drops and the power of both levels.
 =============================  ==========  ==========  =========
 Figure                         VDD         VSS         Run
 =============================  ==========  ==========  =========
-Tile drop (share 0.6%)         0.365%      0.305%      tile-12
+Tile drop (share 0.6%)         0.365%      0.305%      tile-15
 Top drop (share 2.4%)          2.044%      2.167%      fab-17
 Sum (limit 3%)                 2.409%      2.473%      both
-Tile power                     79.5 mW                 tile-12
+Tile power                     79.5 mW                 tile-15
 Top power, tiles included      368.2 mW                fab-17
 =============================  ==========  ==========  =========
 
@@ -200,20 +200,27 @@ with a derate of 0.84 on the tile instances' early arcs, and the top is closed f
 ===============
 
 The table below gives what was run for these notes and what was not. The records of the
-runs behind it are in ``runs/release-2.rst``.
+runs behind it are in ``runs/release-2.rst`` (fab-17), ``runs/release-3.rst`` (tile-14,
+fab-18) and ``runs/release-4.rst`` (tile-15, fab-20).
 
 =================================================  ==============================================
 Item                                               State
 =================================================  ==============================================
-Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-10, tile-11, tile-12)
-Tile scan shift, reset, SLVT, insertion             pass (``make tile-checks``, tile-12)
-Tile skew share of 60 ps                           62.9 ps at SS, open (tile-12)
-Top, full sign-off run on the second budget        ``SIGNOFF PASS`` (fab-16, fab-17)
-Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-17 (``make fab-checks``)
+Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-14, tile-15)
+Tile, ``signoff run --release``                    ``SIGNOFF PASS`` (tile-14, tile-15)
+Tile scan shift, reset, SLVT, insertion, skew      pass (``make tile-checks``, tile-15)
+Tile hand-off SDC against sign-off's constraints   tile-15, every mode and corner, within 0.05 ps
+Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-17 (tile-12); fab-18
+                                                   (tile-14) failed; fab-20 (tile-15) fails
+                                                   ``electrical`` and its ECO router left 9,293
+                                                   markers (``runs/release-4.rst``)
+Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-17 (``make fab-checks``); not run
+                                                   on a signed-off top of the current flow
 Flat timing, both levels                           pass on fab-17, four contexts, both modes,
-                                                   slow and fast
-Hand-off SDC against sign-off's constraints        tile-12 and fab-17, every mode and corner
+                                                   slow and fast; not run on tile-15
+Top hand-off SDC against sign-off's constraints    fab-17, every mode and corner
 Top Liberty, LEF, GDS, netlist, SPEF               built on fab-17 (``make views``)
 Top DRC                                            258 of 675 windows in five draws, no marker
                                                    (fab-17); 417 windows unchecked
+Top, ``signoff run --release``                     not run
 =================================================  ==============================================

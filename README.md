@@ -10,38 +10,52 @@ off at two levels, `bargello_tile` and `bargello_fab`.
 ![Routed top](runs/bargello_fab_routed_fab-17.png)
 
 The picture is the routed top of run fab-17 (`runs/release-2.rst`, flow of commit b2a7533),
-M2 to M7 over the four tiles. The routed tile of run tile-10 is in
-`runs/bargello_tile_routed_tile-10.png`; tile-11 and tile-12 repeat it figure for figure.
+M2 to M7 over the four tiles. The routed tile of run tile-14 is in
+`runs/bargello_tile_routed_tile-14.png`; tile-15, of the release run below, repeats it
+figure for figure.
 
 ## Targets and results
 
-Both levels print SIGNOFF PASS in a full `signoff run` on the second port budget: the tile in
-run tile-12 and the top in run fab-17, built on one machine from an empty build folder
-(`runs/release-2.rst`). The top's own checks pass, and flat timing of both levels passes in
-all four tile contexts, both modes, slow and fast. One of the project's own items stays
-open: the tile's own share of the skew budget is 62.9 ps against 60 ps, while the
-specification's skew across tiles and spine passes at 92.0 ps. Figures that rest on the
-register files' typical-only Liberty are estimates. Runs are listed in `runs/runs.rst`,
-and each record names its commit.
+Release run 4 (`runs/release-4.rst`) is one `make signoff` of a clean clone of commit
+c55eeb3 with an empty build folder, started 2026-12-23 05:53 UTC. The tile's figures below
+come from it.
+The tile signed off in it (tile-15). Its top (fab-20) did not: the ECO stage's router ended
+with 9,293 markers in the spine, and its sign-off run, still going when this README was written, fails `electrical` (two slew pins
+within 4.5 ps of the limit, and `scan_out[17]` without a port buffer); every other check
+that had ended, `slack`, `clocks`, `routing`, `lvs` and `ir` among them, passed. The top's figures below are therefore those of
+fab-17, the last top that signed off (`runs/release-2.rst`, flow of commit b2a7533, on
+tile-12: the same budget, the tile's tree before the gated-branch trim).
+Runs are listed in `runs/runs.rst`, and each record names its commit. Figures that rest on
+the register files' typical-only Liberty are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 1.0 GHz at SS, setup | tile +10.7 ps, top +22.3 ps (sign-off, extracted); flat +7.6 ps at the top, +11.7 ps in the tile, tile ports +15.2 ps or more | tile-12, fab-17 |
-| Hold at FF | tile +10.2 ps, top +1.7 ps (sign-off); flat +1.7 ps | tile-12, fab-17 |
-| Throughput at 90% load, at least 709.6 Gb/s | 716.9 Gb/s | bench `test=workload` |
+| 1.0 GHz at SS, setup | tile +26.1 ps (sign-off, extracted); top +22.3 ps; flat +7.6 ps at the top, +11.7 ps in the tile (fab-17 on tile-12) | tile-15, fab-17 |
+| Hold at FF | tile +12.3 ps (sign-off); top +1.7 ps, flat +1.7 ps (fab-17) | tile-15, fab-17 |
+| Throughput at 90% load, at least 709.6 Gb/s | 716.9 Gb/s | bench `test=workload` (tile-15 sign-off) |
 | No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 63 in 4,000,000 port cycles at random spacing | bench, `runs/r1_reference_model.rst` |
 | Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases) | bench `test=latency` |
 | Insertion delay at most 600 ps from the corner pin | 506.0 ps latest at SS (`make check-fab`) | fab-17 |
-| Skew at most 100 ps across tiles and spine | 92.0 ps at SS, 60.6 ps at FF; tile alone 62.9 ps against its own 60 ps share | fab-17, tile-12 |
-| SLVT at most 32% of cells at each level | tile 19.6%; top 30.0% of its own cells | tile-12, fab-17 |
-| Slew, capacitance, fanout | pass at both levels (sign-off) | tile-12, fab-17 |
-| Static IR drop, tile share 0.6% | 0.365% VDD, 0.305% VSS (sign-off) | tile-12 |
+| Skew at most 100 ps across tiles and spine | 92.0 ps at SS, 60.6 ps at FF (fab-17); tile alone 46.8 ps at SS, 39.1 ps at FF, within its own 60 ps share | fab-17, tile-15 |
+| SLVT at most 32% of cells at each level | tile 19.4%; top 30.0% of its own cells | tile-15, fab-17 |
+| Slew, capacitance, fanout | pass at both levels (sign-off) | tile-15, fab-17 |
+| Static IR drop, tile share 0.6% | 0.365% VDD, 0.305% VSS (sign-off) | tile-15 |
 | Static IR drop, top share 2.4% | 2.044% VDD, 2.167% VSS (sign-off); sum of both levels 2.409% and 2.473% (limit 3%) | fab-17 |
 | Plane link, two cycles tile register to tile register | two cycles by construction (station register in the spine) | RTL, bench latency |
-| Cells, estimate 98,000 placed | tile 31,761 placed (four copies 127,044) and top 34,996 of its own (without taps and fill) | tile-12, fab-17 |
+| Cells, estimate 98,000 placed | tile 31,983 placed (four copies 127,932); top 34,996 of its own (without taps and fill) | tile-15, fab-17 |
 | Coverage, 90% of lines and branches | tile 100% / 96.9%, top 99.7% / 99.6% | sign-off `coverage` |
 | Mutants | tile 29 of 30 (control 19 of 20) with its unit benches, 26 of 30 with the main bench alone; top 29 of 30 (control 19 of 20); the survivors are listed in `doc/bench.rst` | sign-off `mutants` |
 
+## Release
+
+Release 1.0 is not declared: the top is not signed off on the current flow and tile. Its bar
+is one release run in which both levels print SIGNOFF PASS, the own checks and flat timing
+pass, and `signoff run --release` passes at each level with nothing open. In release run 4
+the tile meets it (tile-15, `signoff run --release` PASS) and the top (fab-20) does not;
+the top's `signoff run --release`, DRC draws and views were not run on it, and its own
+checks and flat timing had not run when this README was written. Release runs 1 and 2 signed both levels off with the tile's own skew share open;
+release run 3's top failed sign-off (fab-18), and the run of its revised ECO stage (fab-19)
+was lost with the machine it ran on.
 
 ## Status
 
@@ -59,30 +73,34 @@ Closed:
 - The second tile budget, derived from fab-10's boundary slack table
   (`doc/spec.rst`, section 10; `runs/budget-2.rst`). Both versions are in
   `constraints/bargello_tile/`, and the flow, sign-off and flat timing read the second.
-- Tile signed off on the second budget (tile-10, tile-11, and tile-12 in the second release
-  run): routed with no router marker, GDS, LEF and Liberty written one corner a session;
-  `make tile-checks` passes scan shift, the four-state reset simulation, the SLVT share and
-  insertion delay.
-- Top signed off on the second budget (fab-17, `runs/release-2.rst`): `SIGNOFF PASS
-  bargello_fab`, with setup, hold, slew, IR drop, LVS and DRC (sign-off's 135 windows);
-  `make fab-checks` passes insertion delay, skew, SLVT share, scan shift through all twenty
-  chains, the four-state reset simulation and the IR sum of both levels.
-- Flat timing of both levels on fab-17, on sign-off's netlists and extraction: every run
-  passes, the tile's four instances in both modes, slow and fast; the boundary slack tables
-  of both budgets are in `runs/fab-10.rst`, `runs/release-1.rst` and `runs/release-2.rst`.
-- Hand-off views: `make views` writes GDS, LEF, Liberty, netlist, SPEF and an SDC whose
-  port delays are numbers, checked against sign-off's constraints to 1 ps
-  (`doc/integration.rst`, section 8), built on tile-12 and fab-17.
+- Tile signed off on the second budget in release run 4 (tile-15, commit c55eeb3):
+  `SIGNOFF PASS bargello_tile` in the full run and in `signoff run --release`; routed with
+  no router marker; `make tile-checks` passes scan shift, the four-state reset simulation,
+  the SLVT share, insertion delay and the tile's own skew share (46.8 ps at SS against
+  60 ps, closed by the gated-branch trim of the tree stage at the third attempt,
+  `runs/release-3.rst`). `signoff/pending` is empty.
+- Tile hand-off views of tile-15 built with `make` (GDS, LEF, netlist, Liberty and SPEF at
+  three corners, SDC by mode and corner, both budgets), every hand-off SDC within 0.05 ps
+  of sign-off's worst port slacks.
+- The top's last SIGNOFF PASS is fab-17 (release run 2, on tile-12): `make fab-checks` and
+  flat timing passed there, and its hand-off views were built and checked.
 
 Open:
 
-- The tile's own skew share: 62.9 ps at SS against 60 ps (`signoff/pending`); the
-  specification's 100 ps across tiles and spine passes at the top (92.0 ps).
-- DRC coverage of the top: sign-off's draw and the four of `make fab-drc-seeds` passed on
-  fab-17 with no marker, but they overlap and together checked 258 of the 675 windows;
-  417 windows stay unchecked (`runs/release-2.rst`).
-- Release 1.0 is not declared and `signoff run --release` was not run while an item stays
-  open.
+- The top on the current flow and tile is not signed off. Fab-18 (release run 3) failed on
+  setup, slew and one clock slew, from two faults of the ECO stage, fixed in commits 5a3ab33,
+  56db16c and c55eeb3 (`runs/release-3.rst`). With those fixes fab-20 meets setup and hold
+  in sign-off, but its ECO router ended with 9,293 markers after a `DRT-1231` retry in the
+  same session, and sign-off fails on two slew pins (324.5 and 320.8 ps against 320 ps) and
+  on `scan_out[17]`, which the placement stage's slew repair leaves without a port buffer
+  (`runs/release-4.rst`). The next run needs a retry that reroutes every changed net, a stage
+  that stops on router markers, and a port buffer kept on every output; none is landed or run.
+- On a top of the current flow, `make fab-drc-seeds`, the top's hand-off views and
+  `signoff run --release` have not been run, and `make fab-checks` and `make fab-flat` had
+  not run on fab-20 when this README was written. On fab-17 the five
+  DRC draws checked 258 of the 675 windows with no marker, and 417 stayed unchecked.
+- The ECO stage's `set_dont_touch` of the nets it splits names them wrongly (`STA-0361` in
+  fab-20); it protected nothing there, since `repair_design` changed no net.
 - Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
 - Ingress stalls with random arrival spacing in the reference model (not a sign-off
   figure, kept as an open item of the specification).
