@@ -441,7 +441,7 @@ TILE_GDS := $(FLOW_BUILD)/bargello_tile/final.gds
 # The tile's tree stage trims late gated branches (flow/scripts/gate_trim.tcl),
 # and its ECO stage reads settings of its own.
 $(FLOW_BUILD)/bargello_tile/cts.inputs: flow/scripts/gate_trim.tcl
-$(FLOW_BUILD)/bargello_tile/eco.inputs: flow/bargello_tile_eco.tcl
+$(FLOW_BUILD)/bargello_tile/eco.inputs: flow/bargello_tile_eco.tcl flow/scripts/router_markers.tcl
 
 $(eval $(call backend_stage,bargello_fab,cts_fab,placed.odb,cts.odb))
 $(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/bargello_fab_backend.tcl \
@@ -450,7 +450,7 @@ $(eval $(call backend_stage,bargello_fab,global_route,cts.odb,global_route.odb))
 $(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.odb))
 # The top's ECO stage ends with its Vt recovery (vt_recover.tcl), which
 # rewrites eco.odb in a session of its own.
-$(FAB_BUILD)/eco.inputs: $(FAB_BUILD)/routed.odb $(BACKEND_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_recover.tcl \
+$(FAB_BUILD)/eco.inputs: $(FAB_BUILD)/routed.odb $(BACKEND_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_recover.tcl flow/scripts/router_markers.tcl \
 		flow/bargello_fab.tcl flow/bargello_fab_backend.tcl flow/bargello_fab_eco.tcl \
 		$(wildcard constraints/bargello_fab/*.sdc) FORCE
 	$(stamp)

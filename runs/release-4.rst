@@ -186,7 +186,10 @@ Not run
 
 - On fab-20: ``signoff run --release``, ``make fab-drc-seeds`` and the
   top's hand-off views, since the top is not signed off.
-- A second ECO run with a retry that destroys every changed net's wires,
-  a stop on router markers and a port buffer on ``scan_out[17]``: not
-  written or run yet.
+- A second ECO run. After this record the ECO stage's retry destroys
+  the wires of every changed net again, and the stage stops when the
+  router's report holds markers (``flow/scripts/router_markers.tcl``; on
+  the reports it counted 9,293 for fab-20 and 0 for tile-15, and a
+  missing report is an error). No flow run has used either yet, and a
+  port buffer for ``scan_out[17]`` is not yet written.
 

@@ -3,6 +3,7 @@
 # =============================================================================
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/router_markers.tcl
 if {[file exists flow/${level}_eco.tcl]} {
   source flow/${level}_eco.tcl
 }
@@ -412,8 +413,27 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_bu
     }
     puts "eco: $pin has no access point, net [[$iterm getNet] getName] rerouted"
     odb::dbWire_destroy [[$iterm getNet] getWire]
+    # The stopped call may have left wires of the changed nets; in fab-20
+    # the second call kept them beside their new routes and ended with
+    # 9,293 markers. Every changed net is routed afresh.
+    set cleared 0
+    dict for {name net} $changed {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared changed nets destroyed again before the retry"
   }
   check_antennas -report_file $out_dir/eco_antennas.rpt
+  # Router markers stop the stage; the database is kept under another
+  # name for diagnosis, so that no later stage starts from it.
+  set markers [router_markers $out_dir/eco_drc.rpt]
+  if {$markers > 0} {
+    write_db $out_dir/eco_markers.odb
+    error "eco: the router ended with $markers markers ($out_dir/eco_drc.rpt, database eco_markers.odb)"
+  }
   write_db $out_dir/eco.odb
 
   read_extracted $out_dir/eco.spef

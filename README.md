@@ -93,8 +93,11 @@ Open:
   in sign-off, but its ECO router ended with 9,293 markers after a `DRT-1231` retry in the
   same session, and sign-off fails on two slew pins (324.5 and 320.8 ps against 320 ps) and
   on `scan_out[17]`, which the placement stage's slew repair leaves without a port buffer
-  (`runs/release-4.rst`). The next run needs a retry that reroutes every changed net, a stage
-  that stops on router markers, and a port buffer kept on every output; none is landed or run.
+  (`runs/release-4.rst`). Commit 'ECO stage: a retry routes every changed net afresh'
+  makes the ECO stage's retry route every changed net afresh and stops the stage on router
+  markers (`flow/scripts/router_markers.tcl`, seen to count 9,293 on fab-20's report, 0 on
+  tile-15's, and to fail on a missing report); no flow run has used it yet. A port buffer on
+  every output is not yet written.
 - On a top of the current flow, `make fab-drc-seeds`, the top's hand-off views and
   `signoff run --release` have not been run, and `make fab-checks` and `make fab-flat` had
   not run on fab-20 when this README was written. On fab-17 the five
