@@ -93,8 +93,7 @@ Open:
   in sign-off, but its ECO router ended with 9,293 markers after a `DRT-1231` retry in the
   same session, and sign-off fails on two slew pins (324.5 and 320.8 ps against 320 ps) and
   on `scan_out[17]`, which the placement stage's slew repair leaves without a port buffer
-  (`runs/release-4.rst`). Commit 'ECO stage: a retry routes every changed net afresh'
-  makes the ECO stage's retry route every changed net afresh and stops the stage on router
+  (`runs/release-4.rst`). Commit 664e3dd makes the ECO stage's retry route every changed net afresh and stops the stage on router
   markers (`flow/scripts/router_markers.tcl`, seen to count 9,293 on fab-20's report, 0 on
   tile-15's, and to fail on a missing report); no flow run has used it yet. A port buffer on
   every output is not yet written.
