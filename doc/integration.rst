@@ -212,8 +212,8 @@ Tile scan shift, reset, SLVT, insertion, skew      pass (``make tile-checks``, t
 Tile hand-off SDC against sign-off's constraints   tile-15, every mode and corner, within 0.05 ps
 Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-17 (tile-12); fab-18
                                                    (tile-14) failed; fab-20 (tile-15) fails
-                                                   ``electrical`` and its ECO router left 9,293
-                                                   markers (``runs/release-4.rst``)
+                                                   ``electrical`` only, and its ECO router left
+                                                   9,293 markers (``runs/release-4.rst``)
 Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-17 (``make fab-checks``); not run
                                                    on a signed-off top of the current flow
 Flat timing, both levels                           pass on fab-17, four contexts, both modes,

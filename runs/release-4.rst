@@ -162,8 +162,7 @@ database already, ``scan_out[17]`` sits on the net of the flop
 flop's other loads, and no port buffer is left on it (it stays so on the
 tree, global route, routed and ECO databases, as ``load_slew12228``).
 
-The later lines, up to 11:32 UTC, when this record was written with the
-run's DRC check still going:
+The later lines, and the verdict at 11:38 UTC:
 
 .. code-block:: text
 
@@ -171,15 +170,34 @@ run's DRC check still going:
    PASS  routing      6 of 6 items passed, 852 s
    PASS  lvs          7 of 7 items passed, 1028 s
    PASS  ir           2 of 2 items passed, 1054 s
+   PASS  drc          3 of 3 items passed, 1902 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=367.77 ... setup_slack_ns=0.017617 hold_slack_ns=0.002315 ...
+   SIGNOFF FAIL bargello_fab (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every check but ``electrical`` had passed by then, ``clocks`` among them:
-the clock move of the ECO stage took away fab-18's clock slew miss
-(83.6 ps at TT). Sign-off's ``routing`` check, which runs the router's
-checker on two sample tiles of the die, and its ``lvs`` passed, while the
-flow's own router report holds 9,293 markers; the markers are a fault of
-the flow's ECO stage whatever sign-off's sample reads. The verdict of
-fab-20 is therefore a failure on ``electrical`` at the least. Its DRC,
-own checks and flat timing had no result when this record was written.
+Every check but ``electrical`` passed, ``clocks`` among them: the clock
+move of the ECO stage took away fab-18's clock slew miss (83.6 ps at
+TT). Sign-off's ``routing`` check, which runs the router's checker on
+sample tiles of the die, its ``lvs`` and its ``drc`` on its own draw of
+windows passed, while the flow's own router report holds 9,293 markers;
+the markers are a fault of the flow's ECO stage whatever sign-off's
+samples read. Setup is +17.6 ps and hold +2.3 ps on sign-off's
+extraction, and the top draws 367.8 mW with its tiles. ``--record``
+wrote fab-20's figures into the release clone's ``runs/signoff.csv``;
+they are not copied into the repository's, since the run failed.
+
+The top's own checks then began (``make fab-checks``):
+
+.. code-block:: text
+
+   PASS SLVT cells 10451 of 34839 (30.0%, at most 32%)
+   PASS insertion delay at slow 498.2 ps latest from the corner pin (at most 600 ps)
+   PASS skew at slow 88.5 ps across tiles and spine (at most 100 ps)
+   PASS insertion delay at fast 314.5 ps latest from the corner pin (at most 600 ps)
+   PASS skew at fast 62.4 ps across tiles and spine (at most 100 ps)
+
+Its scan and reset simulations and flat timing had no result when this
+record was written.
 
 Not run
 -------

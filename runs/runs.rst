@@ -46,7 +46,7 @@ tile-14  ``bargello_tile``  sign-off      +26.1     0         +12.3      0      
 fab-18   ``bargello_fab``   sign-off      -38.7     -68.4     --         0         0           --          --
 fab-19   ``bargello_fab``   stopped       --        --        --         --        not run     --          --
 tile-15  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
-fab-20   ``bargello_fab``   ECO           +22.1     0         +2.6       --        9,293       --          --
+fab-20   ``bargello_fab``   sign-off      +17.6     0         +2.3       --        9,293       --          34,839
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -159,7 +159,7 @@ being rerouted, and nothing of it survived.
 Runs tile-15 and fab-20 are the fourth release run (``release-4.rst``),
 one ``make signoff`` of a clean clone of commit c55eeb3. Tile-15 repeats
 tile-14 figure for figure and passes ``signoff run --release``. Fab-20's
-setup and hold are the ECO stage's own extraction (hold at FF), and its
-DRC the router's markers at the end of that stage (``eco_drc.rpt``);
-sign-off's ``slack`` check passed on it and its ``electrical`` check
-failed.
+setup and hold are sign-off's, its DRC the router's markers at the end
+of the ECO stage (``eco_drc.rpt``), and its cells the top's own as
+``make check-fab`` counts them; its sign-off failed on ``electrical``
+alone.
