@@ -214,10 +214,10 @@ Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-17 (t
                                                    (tile-14) failed; fab-20 (tile-15) fails
                                                    ``electrical`` only, and its ECO router left
                                                    9,293 markers (``runs/release-4.rst``)
-Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-17 (``make fab-checks``); not run
-                                                   on a signed-off top of the current flow
-Flat timing, both levels                           pass on fab-17, four contexts, both modes,
-                                                   slow and fast; not run on tile-15
+Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-17 and on fab-20
+                                                   (``make fab-checks``)
+Flat timing, both levels                           pass on fab-17 and on fab-20 (tile-15), four
+                                                   contexts, both modes, slow and fast
 Top hand-off SDC against sign-off's constraints    fab-17, every mode and corner
 Top Liberty, LEF, GDS, netlist, SPEF               built on fab-17 (``make views``)
 Top DRC                                            258 of 675 windows in five draws, no marker

@@ -195,9 +195,98 @@ The top's own checks then began (``make fab-checks``):
    PASS skew at slow 88.5 ps across tiles and spine (at most 100 ps)
    PASS insertion delay at fast 314.5 ps latest from the corner pin (at most 600 ps)
    PASS skew at fast 62.4 ps across tiles and spine (at most 100 ps)
+   PASS scan shift: 27181 bits compared on 20 chains
+   PASS reset: control outputs known in 100 cycles after 4 cycles of reset
+   PASS VDD static drop of both levels 2.360% (tile 0.365% + top 1.995%), limit 3.0%
+   PASS VSS static drop of both levels 2.008% (tile 0.305% + top 1.703%), limit 3.0%
 
-Its scan and reset simulations and flat timing had no result when this
-record was written.
+Every own check of the top passed. Flat timing (``make fab-flat``), on
+sign-off's netlists and extraction of tile-15 and fab-20, passed in
+every run:
+
+.. code-block:: text
+
+   PASS bargello_tile_func_slow: setup +26.1 ps (TNS 0.0), hold +11.3 ps
+   PASS bargello_tile_func_fast: setup +192.8 ps (TNS 0.0), hold +11.9 ps
+   PASS bargello_tile_shift_slow: setup +2577.4 ps (TNS 0.0), hold +11.3 ps
+   PASS bargello_tile_shift_fast: setup +2771.6 ps (TNS 0.0), hold +11.9 ps
+   PASS bargello_fab_func_slow: setup +1.7 ps (TNS 0.0), hold +28.2 ps
+   PASS bargello_fab_func_fast: setup +161.2 ps (TNS 0.0), hold +2.3 ps
+   PASS bargello_fab_shift_slow: setup +2403.6 ps (TNS 0.0), hold +28.2 ps
+   PASS bargello_fab_shift_fast: setup +2651.7 ps (TNS 0.0), hold +2.3 ps
+   flat_check: 8 runs, 0 failed
+
+The top's flat setup margin at SS is +1.7 ps, against +17.6 ps in its
+own sign-off on the tile views, so the top has little margin left
+flat. The boundary slack table of this run (worst setup / hold slack in
+ps of each tile port group, the tile alone and in each of the four
+contexts), as ``make fab-flat`` wrote it:
+
+.. code-block:: text
+
+   =====  ======  ==========  ==============  ==============  ==============  ==============  ==============
+   Mode   Corner  Port group  alone           R0              MX              MY              R180
+   =====  ======  ==========  ==============  ==============  ==============  ==============  ==============
+   func   fast    ingress     271.6 / 25.4    271.7 / 31.8    273.2 / 30.3    264.7 / 38.6    261.8 / 39.4
+   func   fast    ing_credit  344.5 / 79.7    352.9 / 114.3   351.0 / 115.6   361.4 / 108.3   361.6 / 107.3
+   func   fast    egress      376.3 / 74.6    372.4 / 108.8   370.5 / 109.5   380.3 / 100.1   381.2 / 100.5
+   func   fast    egr_credit  388.1 / 28.6    388.5 / 52.6    390.5 / 54.1    381.6 / 62.5    383.0 / 62.2
+   func   fast    link_in     246.5 / 12.4    498.9 / 73.1    496.5 / 76.7    485.6 / 78.5    493.3 / 78.8
+   func   fast    link_out    634.7 / 64.7    759.7 / 35.2    756.2 / 48.5    763.5 / 29.5    774.4 / 30.3
+   func   fast    request     653.6 / 69.2    793.0 / 51.0    789.2 / 49.0    801.1 / 46.1    794.5 / 43.7
+   func   fast    grant       519.5 / 25.4    797.2 / 32.7    790.8 / 50.8    783.2 / 38.8    783.1 / 52.3
+   func   fast    served      502.2 / 65.2    710.5 / 78.2    697.6 / 61.4    733.1 / 84.3    730.0 / 50.5
+   func   fast    rx_start    463.8 / 54.9    758.9 / 102.0   767.3 / 80.5    759.2 / 104.5   756.0 / 87.0
+   func   fast    count       343.4 / 46.2    683.6 / 133.1   708.3 / 79.9    650.1 / 133.8   683.7 / 124.4
+   func   fast    count_pop   520.2 / 54.8    691.7 / 106.8   687.5 / 65.0    710.6 / 106.8   677.9 / 58.6
+   func   fast    release     493.8 / 80.0    772.0 / 93.7    734.8 / 111.5   787.3 / 73.3    761.4 / 91.7
+   func   fast    control     336.5 / 33.8    584.6 / 89.4    585.7 / 97.1    627.5 / 134.7   600.9 / 138.3
+   func   slow    ingress     77.4 / 57.9     38.1 / 88.5     40.1 / 86.0     29.6 / 94.8     24.1 / 97.3
+   func   slow    ing_credit  254.8 / 156.1   224.0 / 215.6   221.7 / 216.9   233.6 / 210.5   235.1 / 207.7
+   func   slow    egress      223.9 / 153.9   183.3 / 211.9   180.9 / 212.0   191.9 / 200.2   194.7 / 201.2
+   func   slow    egr_credit  238.7 / 76.1    199.0 / 142.7   202.0 / 146.4   191.6 / 154.8   194.3 / 155.6
+   func   slow    link_in     65.8 / 40.7     129.4 / 162.4   157.6 / 171.0   112.8 / 163.3   133.9 / 155.0
+   func   slow    link_out    470.9 / 135.7   556.7 / 78.4    556.3 / 91.4    562.5 / 64.2    585.7 / 74.4
+   func   slow    request     542.8 / 141.2   654.3 / 91.7    640.3 / 92.3    656.0 / 86.7    645.8 / 84.6
+   func   slow    grant       372.6 / 63.9    605.4 / 122.2   560.3 / 158.4   583.1 / 127.3   555.5 / 157.0
+   func   slow    served      357.2 / 132.5   466.9 / 144.5   457.7 / 111.6   511.7 / 138.4   519.8 / 97.4
+   func   slow    rx_start    301.9 / 117.8   546.0 / 230.2   526.3 / 195.1   545.2 / 230.4   511.2 / 200.5
+   func   slow    count       182.4 / 103.7   509.1 / 251.2   421.2 / 176.5   318.6 / 258.8   464.6 / 237.6
+   func   slow    count_pop   400.5 / 106.8   485.2 / 168.9   484.2 / 116.3   528.4 / 188.2   465.5 / 133.1
+   func   slow    release     375.0 / 164.3   613.6 / 186.2   573.1 / 217.8   634.9 / 147.4   613.5 / 184.4
+   func   slow    control     190.6 / 80.3    282.1 / 219.1   283.5 / 229.8   381.5 / 282.8   316.7 / 286.1
+   shift  fast    ingress     2771.6 / 25.4   2721.7 / 31.8   2723.2 / 30.3   2714.7 / 38.6   2711.8 / 39.4
+   shift  fast    ing_credit  2844.5 / 79.7   2802.9 / 114.3  2801.0 / 115.6  2811.4 / 108.3  2811.6 / 107.3
+   shift  fast    egress      2826.3 / 74.6   2772.4 / 108.8  2770.5 / 109.5  2780.3 / 100.1  2781.2 / 100.5
+   shift  fast    egr_credit  2838.1 / 28.6   2788.5 / 52.6   2790.5 / 54.1   2781.6 / 62.5   2783.0 / 62.2
+   shift  fast    link_in     2796.5 / 12.4   4498.9 / 73.1   4496.5 / 76.7   4485.6 / 78.5   4493.3 / 78.8
+   shift  fast    link_out    2814.7 / 64.7   4759.7 / 35.2   4756.2 / 48.5   4763.5 / 29.5   4774.4 / 30.3
+   shift  fast    request     2853.6 / 69.2   4793.0 / 51.0   4789.2 / 49.0   4801.1 / 46.1   4794.5 / 43.7
+   shift  fast    grant       2829.5 / 25.4   4797.2 / 32.7   4790.8 / 50.8   4783.2 / 38.8   4783.1 / 52.3
+   shift  fast    served      2832.2 / 65.2   4710.5 / 78.2   4697.6 / 61.4   4733.1 / 84.3   4730.0 / 50.5
+   shift  fast    rx_start    2813.8 / 54.9   4758.9 / 102.0  4767.3 / 80.5   4759.2 / 104.5  4756.0 / 87.0
+   shift  fast    count       2803.4 / 46.2   4683.6 / 133.1  4708.3 / 79.9   4650.1 / 133.8  4683.7 / 124.4
+   shift  fast    count_pop   2840.2 / 54.8   4691.7 / 106.8  4687.5 / 65.0   4710.6 / 106.8  4677.9 / 58.6
+   shift  fast    release     2843.8 / 80.0   4772.0 / 93.7   4734.8 / 111.5  4787.3 / 73.3   4761.4 / 91.7
+   shift  fast    control     2836.5 / 33.8   4584.6 / 89.4   4585.7 / 97.1   4627.5 / 134.7  4600.9 / 138.3
+   shift  slow    ingress     2577.4 / 57.9   2488.1 / 88.5   2490.1 / 86.0   2479.6 / 94.8   2474.1 / 97.3
+   shift  slow    ing_credit  2754.8 / 156.1  2674.0 / 215.6  2671.7 / 216.9  2683.6 / 210.5  2685.1 / 207.7
+   shift  slow    egress      2673.9 / 153.9  2583.3 / 211.9  2580.9 / 212.0  2591.9 / 200.2  2594.7 / 201.2
+   shift  slow    egr_credit  2688.7 / 76.1   2599.0 / 142.7  2602.0 / 146.4  2591.6 / 154.8  2594.3 / 155.6
+   shift  slow    link_in     2615.8 / 40.7   4129.4 / 162.4  4157.6 / 171.0  4112.8 / 163.3  4133.9 / 155.0
+   shift  slow    link_out    2650.9 / 135.7  4556.7 / 78.4   4556.3 / 91.4   4562.5 / 64.2   4585.7 / 74.4
+   shift  slow    request     2742.8 / 141.2  4654.3 / 91.7   4640.3 / 92.3   4656.0 / 86.7   4645.8 / 84.6
+   shift  slow    grant       2682.6 / 63.9   4605.4 / 122.2  4560.3 / 158.4  4583.1 / 127.3  4555.5 / 157.0
+   shift  slow    served      2687.2 / 132.5  4466.9 / 144.5  4457.7 / 111.6  4511.7 / 138.4  4519.8 / 97.4
+   shift  slow    rx_start    2651.9 / 117.8  4546.0 / 230.2  4526.3 / 195.1  4545.2 / 230.4  4511.2 / 200.5
+   shift  slow    count       2642.4 / 103.7  4509.1 / 251.2  4421.2 / 176.5  4318.6 / 258.8  4464.6 / 237.6
+   shift  slow    count_pop   2720.5 / 106.8  4485.2 / 168.9  4484.2 / 116.3  4528.4 / 188.2  4465.5 / 133.1
+   shift  slow    release     2725.0 / 164.3  4613.6 / 186.2  4573.1 / 217.8  4634.9 / 147.4  4613.5 / 184.4
+   shift  slow    control     2690.6 / 80.3   4282.1 / 219.1  4283.5 / 229.8  4381.5 / 282.8  4316.7 / 286.1
+   =====  ======  ==========  ==============  ==============  ==============  ==============  ==============
+
+``make signoff`` ended at 12:09 UTC, after 6 h 16 min, with
+``make signoff: failed: signoff-fab``: every other step passed.
 
 Not run
 -------

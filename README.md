@@ -22,8 +22,10 @@ come from it.
 The tile signed off in it (tile-15). Its top (fab-20) did not: the ECO stage's router ended
 with 9,293 markers in the spine, and its sign-off run ends SIGNOFF FAIL on `electrical` alone (two slew pins within 4.5 ps of
 the limit, and `scan_out[17]` without a port buffer): 28 checks pass, with setup +17.6 ps,
-hold +2.3 ps, 367.8 mW, and `make check-fab` passes (skew 88.5 ps at SS, insertion 498.2 ps,
-SLVT 30.0%). The top's figures below are therefore those of
+hold +2.3 ps, 367.8 mW; `make fab-checks` passes (skew 88.5 ps at SS, insertion 498.2 ps,
+SLVT 30.0%, scan shift through all twenty chains, reset, IR sum 2.360% / 2.008%), and flat
+timing passes in every run, with +1.7 ps of setup at the top at SS. `make signoff` took
+6 h 16 min and reported `signoff-fab` as its only failed step. The top's figures below are therefore those of
 fab-17, the last top that signed off (`runs/release-2.rst`, flow of commit b2a7533, on
 tile-12: the same budget, the tile's tree before the gated-branch trim).
 Runs are listed in `runs/runs.rst`, and each record names its commit. Figures that rest on
@@ -53,8 +55,7 @@ Release 1.0 is not declared: the top is not signed off on the current flow and t
 is one release run in which both levels print SIGNOFF PASS, the own checks and flat timing
 pass, and `signoff run --release` passes at each level with nothing open. In release run 4
 the tile meets it (tile-15, `signoff run --release` PASS) and the top (fab-20) does not;
-the top's `signoff run --release`, DRC draws and views were not run on it, and its scan and
-reset simulations and flat timing had no result when this README was written. Release runs 1 and 2 signed both levels off with the tile's own skew share open;
+the top's `signoff run --release`, DRC draws and views were not run on it. Release runs 1 and 2 signed both levels off with the tile's own skew share open;
 release run 3's top failed sign-off (fab-18), and the run of its revised ECO stage (fab-19)
 was lost with the machine it ran on.
 
@@ -99,8 +100,8 @@ Open:
   tile-15's, and to fail on a missing report); no flow run has used it yet. A port buffer on
   every output is not yet written.
 - On a top of the current flow, `make fab-drc-seeds`, the top's hand-off views and
-  `signoff run --release` have not been run, and the scan and reset simulations of `make fab-checks`
-  and `make fab-flat` had no result on fab-20 when this README was written. On fab-17 the five
+  `signoff run --release` have not been run (`make fab-checks` and `make fab-flat` pass on
+  fab-20). On fab-17 the five
   DRC draws checked 258 of the 675 windows with no marker, and 417 stayed unchecked.
 - The ECO stage's `set_dont_touch` of the nets it splits names them wrongly (`STA-0361` in
   fab-20); it protected nothing there, since `repair_design` changed no net.
