@@ -285,6 +285,9 @@ contexts), as ``make fab-flat`` wrote it:
    shift  slow    control     2690.6 / 80.3   4282.1 / 219.1  4283.5 / 229.8  4381.5 / 282.8  4316.7 / 286.1
    =====  ======  ==========  ==============  ==============  ==============  ==============  ==============
 
+``bargello_fab_routed_fab-20.png`` shows fab-20's final GDS, M2 to M7
+over the four tiles (``flow/scripts/gds_image.py``).
+
 ``make signoff`` ended at 12:09 UTC, after 6 h 16 min, with
 ``make signoff: failed: signoff-fab``: every other step passed.
 
