@@ -440,11 +440,11 @@ TILE_GDS := $(FLOW_BUILD)/bargello_tile/final.gds
 
 # The tile's tree stage trims late gated branches (flow/scripts/gate_trim.tcl),
 # and its ECO stage reads settings of its own.
-$(FLOW_BUILD)/bargello_tile/cts.inputs: flow/scripts/gate_trim.tcl
+$(FLOW_BUILD)/bargello_tile/cts.inputs: flow/scripts/gate_trim.tcl flow/scripts/scan_ports.tcl
 $(FLOW_BUILD)/bargello_tile/eco.inputs: flow/bargello_tile_eco.tcl flow/scripts/router_markers.tcl
 
 $(eval $(call backend_stage,bargello_fab,cts_fab,placed.odb,cts.odb))
-$(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/bargello_fab_backend.tcl \
+$(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/scripts/scan_ports.tcl flow/bargello_fab_backend.tcl \
 		$(TILE_VIEWS) $(FLOW_BUILD)/bargello_tile/final.figures
 $(eval $(call backend_stage,bargello_fab,global_route,cts.odb,global_route.odb))
 $(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.odb))

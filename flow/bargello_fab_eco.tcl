@@ -14,6 +14,16 @@
 set eco_split_distance  40
 
 # -----------------------------------------------------------------------------
+# Slew watch limit
+# -----------------------------------------------------------------------------
+# Pins just under sign-off's 320 ps on the routed extraction can end over it:
+# the Vt recovery after this stage and the stage's own reroute moved
+# fanout_split_269658/A, 133 um from its driver, from 317.2 ps on the routed
+# extraction to 324.5 ps on the final one and in sign-off (run fab-20). The
+# stage takes 5% off the limit, so such nets are split and repaired here.
+set eco_slew_watch      304
+
+# -----------------------------------------------------------------------------
 # Setup margin
 # -----------------------------------------------------------------------------
 # Sign-off's extraction read 1.2 ps worse than the flow's on fab-13's final

@@ -3,6 +3,7 @@
 # =============================================================================
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/scan_ports.tcl
 read_corners
 read_db $out_dir/placed.odb
 set_estimates
@@ -14,48 +15,9 @@ set clock_net [[$block findBTerm $clock_port] getNet]
 # -----------------------------------------------------------------------------
 # Scan port buffers
 # -----------------------------------------------------------------------------
-# Port buffers were inserted before the chains were stitched, when the scan
-# ports had no loads, so a scan port that meets a flop or logic directly
-# gets its buffer here, placed at the pin and legalized with the tree.
-set primary [string map {VT {}} [lindex $vt_list 0]]
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_(in|out)\[\d+\]$} [$bterm getName] -> direction]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set buffered 1
-  foreach iterm [$net getITerms] {
-    set cell [[[$iterm getInst] getMaster] getName]
-    set output [expr {[$iterm getIoType] eq "OUTPUT"}]
-    if {($direction eq "in" || $output) && ![string match BUF* $cell]} {
-      set buffered 0
-    }
-  }
-  if {$buffered} {
-    continue
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]_port_buffer
-  set inst [odb::dbInst_create $block $port_buffer $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  if {$direction eq "in"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $port_net
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $port_net
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  $inst setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
-    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-  $inst setPlacementStatus PLACED
-  puts "cts: $name added on [$bterm getName]"
-}
+# Chain ports that meet a flop or logic directly get their buffer here
+# (scan_ports.tcl), placed at the pin and legalized with the tree.
+scan_port_buffers $scan_in_base $scan_chains [string map {VT {}} [lindex $vt_list 0]]
 
 # -----------------------------------------------------------------------------
 # Register file clocks off the tree

@@ -4,6 +4,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/clock_balance_fab.tcl
+source flow/scripts/scan_ports.tcl
 read_corners
 read_db $out_dir/placed.odb
 set_estimates
@@ -212,6 +213,13 @@ foreach split $splits {
 }
 puts "cts_fab: $split_index far groups on buffers of their own, $split_skipped left whole\
   (load not found by name)"
+
+# -----------------------------------------------------------------------------
+# Scan port buffers
+# -----------------------------------------------------------------------------
+# The spine's chain ports that meet a flop or logic directly get their
+# buffer here (scan_ports.tcl), legalized with the moves above.
+scan_port_buffers $scan_in_base $scan_chains [string map {VT {}} [lindex $vt_list 0]]
 detailed_placement
 
 # -----------------------------------------------------------------------------

@@ -120,7 +120,10 @@ proc split_far_loads {nets distance} {
       -buffer_name eco_split_$index -net_name eco_split_net_$index
     puts [format "eco: %s split, %d of %d loads on eco_split_%d (%s) at (%.1f, %.1f)" \
       $name [llength $far] [expr {[llength $far] + [llength $near]}] $index $master {*}$location]
-    lappend changed $name eco_split_net_$index
+    # insert_buffer may add a suffix to the names it is given (fab-20:
+    # eco_split_net_0 came out as eco_split_net_112310), so the new net is
+    # taken from a far load.
+    lappend changed $name [[[lindex $far 0] getNet] getName]
     incr index
   }
   return $changed
@@ -247,9 +250,15 @@ puts [format "eco: setup wns %.1f ps, hold wns %.1f ps with scan free" $setup_wn
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 
 # Where a level sets eco_repair_design, slew and capacitance misses on the
-# extraction are repaired here too.
+# extraction are repaired here too. Where it sets eco_slew_watch (ps), that
+# slew limit stands for the whole stage in place of the library's, so that
+# pins just under the library's limit count as misses.
 set electrical 0
 if {[info exists eco_repair_design] && $eco_repair_design} {
+  if {[info exists eco_slew_watch]} {
+    set_max_transition $eco_slew_watch [current_design]
+    puts "eco: slew limit $eco_slew_watch ps for this stage"
+  }
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "eco: $electrical slew and capacitance misses"
 }

@@ -65,6 +65,12 @@ foreach cell [get_cells *] {
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
+  }
+  # The nets on its inputs count too: an LVT twin's input pins load them
+  # differently. In fab-20 four OAI22x1 on the net of fanout_split_269658/A
+  # went to LVT and that pin, 133 um from its driver, went from 317.2 to
+  # 324.5 ps with the ECO's changes.
+  foreach pin [get_pins -of_objects $cell] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
@@ -84,6 +90,7 @@ foreach cell [get_cells *] {
 # Swap, most slack first
 # -----------------------------------------------------------------------------
 set wanted [expr {$slvt - int(floor($vt_recover_share * $total))}]
+set slew_misses [sta::max_slew_violation_count]
 set swapped 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   if {$swapped >= $wanted} {
@@ -99,6 +106,12 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
 }
 puts [format "vt_recover: %d of %d cells SLVT, %d candidates with %s ps of slack, %d swapped to LVT (share %.1f%%)" \
   $slvt $total [llength $candidates] $vt_recover_slack $swapped [expr {100.0 * ($slvt - $swapped) / $total}]]
+
+# The swap must add no slew miss on the ECO stage's extraction.
+set slew_after [sta::max_slew_violation_count]
+if {$slew_after > $slew_misses} {
+  error "vt_recover: slew misses rose from $slew_misses to $slew_after with the swap"
+}
 
 write_db $out_dir/eco.odb
 
