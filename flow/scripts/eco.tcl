@@ -4,6 +4,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/router_markers.tcl
+source flow/scripts/eco_route.tcl
 if {[file exists flow/${level}_eco.tcl]} {
   source flow/${level}_eco.tcl
 }
@@ -403,49 +404,9 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_bu
   puts "eco: [dict size $changed] nets rerouted"
   global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 
-  # The router can stop on a pin that has lost its access point, on a net
-  # that the ECO did not touch (DRT-1231, run fab-10). That net's wires are
-  # destroyed as well and the router runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1} message]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin]} {
-      error $message
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      error "eco: no routed net on $pin after DRT-1231"
-    }
-    puts "eco: $pin has no access point, net [[$iterm getNet] getName] rerouted"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    # The stopped call may have left wires of the changed nets; in fab-20
-    # the second call kept them beside their new routes and ended with
-    # 9,293 markers. Every changed net is routed afresh.
-    set cleared 0
-    dict for {name net} $changed {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "eco: wires of $cleared changed nets destroyed again before the retry"
-  }
-  check_antennas -report_file $out_dir/eco_antennas.rpt
-  # Router markers stop the stage; the database is kept under another
-  # name for diagnosis, so that no later stage starts from it.
-  set markers [router_markers $out_dir/eco_drc.rpt]
-  if {$markers > 0} {
-    write_db $out_dir/eco_markers.odb
-    error "eco: the router ended with $markers markers ($out_dir/eco_drc.rpt, database eco_markers.odb)"
-  }
-  write_db $out_dir/eco.odb
-
-  read_extracted $out_dir/eco.spef
-  report_corners eco
-  report_clock_arrivals eco $clock_port
+  # The database before the router's call, for a retry in a session of
+  # its own (eco_route.tcl, eco_retry.tcl).
+  write_db $out_dir/eco_guided.odb
+  eco_detailed_route
+  eco_finish
 }

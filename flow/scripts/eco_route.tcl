@@ -1,0 +1,74 @@
+# =============================================================================
+# eco_route.tcl  Detailed route and close of the ECO stage
+# =============================================================================
+# Used by eco.tcl and by eco_retry.tcl, which routes again in a session of
+# its own.
+#
+# The router can stop on a pin that has lost its access point, on a net
+# that the ECO did not touch (DRT-1231, runs fab-10 and fab-20). A second
+# call in the same session does not read the database again but starts from
+# the first call's routes in memory: in fab-20 it began with the first
+# call's 9,293 violations, though the wires of every changed net had been
+# destroyed in the database, and ended with 9,293 markers after 63
+# iterations. So the pin's net is written to eco_retry_nets.txt and the
+# stage stops; eco_retry.tcl then reads eco_guided.odb, the database as it
+# stood before the first call, destroys the wires of the nets listed there
+# and routes in a fresh session (Makefile, run_eco).
+
+proc eco_retry_file {} {
+  return $::out_dir/eco_retry_nets.txt
+}
+
+proc eco_retry_nets {} {
+  if {![file exists [eco_retry_file]]} {
+    return {}
+  }
+  set channel [open [eco_retry_file] r]
+  set nets [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $nets
+}
+
+proc eco_detailed_route {} {
+  global out_dir
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on $pin after DRT-1231"
+  }
+  set net [[$iterm getNet] getName]
+  if {$net in [eco_retry_nets]} {
+    error "eco: $pin has no access point again, on net $net, after its wires were destroyed"
+  }
+  set channel [open [eco_retry_file] a]
+  puts $channel $net
+  close $channel
+  error "eco: $pin has no access point; net $net is routed again by eco_retry.tcl"
+}
+
+# Antennas, router markers, the database and timing on its extraction.
+# Router markers stop the stage; the database is kept under another name
+# for diagnosis, so that no later stage starts from it.
+proc eco_finish {} {
+  global out_dir clock_port
+  check_antennas -report_file $out_dir/eco_antennas.rpt
+  set markers [router_markers $out_dir/eco_drc.rpt]
+  if {$markers > 0} {
+    write_db $out_dir/eco_markers.odb
+    error "eco: the router ended with $markers markers ($out_dir/eco_drc.rpt, database eco_markers.odb)"
+  }
+  write_db $out_dir/eco.odb
+
+  read_extracted $out_dir/eco.spef
+  report_corners eco
+  report_clock_arrivals eco $clock_port
+}
