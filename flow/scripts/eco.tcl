@@ -68,7 +68,9 @@ proc split_far_loads {nets distance} {
   set changed {}
   set index 0
   foreach name $nets {
-    set net [$block findNet $name]
+    # The timer's names escape brackets and the database's do not, so the
+    # net is looked up through the timer.
+    set net [sta::sta_to_db_net [get_nets $name]]
     set driver NULL
     set near {}
     set far {}
@@ -123,8 +125,13 @@ proc split_far_loads {nets distance} {
       $name [llength $far] [expr {[llength $far] + [llength $near]}] $index $master {*}$location]
     # insert_buffer may add a suffix to the names it is given (fab-20:
     # eco_split_net_0 came out as eco_split_net_112310), so the new net is
-    # taken from a far load.
-    lappend changed $name [[[lindex $far 0] getNet] getName]
+    # taken from a far load, through the timer: the database's handle of
+    # a far load gave no net after one of fab-21's splits.
+    set new_net [get_nets -quiet -of_objects [lindex $pins 0]]
+    if {[llength $new_net] != 1} {
+      error "eco: no net on [get_full_name [lindex $pins 0]] after splitting $name"
+    }
+    lappend changed $name [get_full_name $new_net]
     incr index
   }
   return $changed
