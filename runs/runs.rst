@@ -47,6 +47,8 @@ fab-18   ``bargello_fab``   sign-off      -38.7     -68.4     --         0      
 fab-19   ``bargello_fab``   stopped       --        --        --         --        not run     --          --
 tile-15  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 fab-20   ``bargello_fab``   sign-off      +17.6     0         +2.3       --        9,293       --          34,839
+tile-16  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
+fab-21   ``bargello_fab``   ECO route     +7.6      0         +0.4       0         see rec.    50,423      --
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -163,3 +165,10 @@ setup and hold are sign-off's, its DRC the router's markers at the end
 of the ECO stage (``eco_drc.rpt``), and its cells the top's own as
 ``make check-fab`` counts them; its sign-off failed on ``electrical``
 alone.
+
+Runs tile-16 and fab-21 (``fab-21.rst``) restart each level from the
+stage whose inputs changed with the fixes that followed release run 4.
+Tile-16's databases and views are byte for byte tile-15's, and its
+sign-off run repeats tile-15's figures. Fab-21's figures are those of its
+detailed route (setup at SS, hold at FF, no router violation); its
+record gives the ECO stage's course.

@@ -89,22 +89,30 @@ Closed:
 
 Open:
 
-- The top on the current flow and tile is not signed off. Fab-18 (release run 3) failed on
-  setup, slew and one clock slew, from two faults of the ECO stage, fixed in commits 5a3ab33,
-  56db16c and c55eeb3 (`runs/release-3.rst`). With those fixes fab-20 meets setup and hold
-  in sign-off, but its ECO router ended with 9,293 markers after a `DRT-1231` retry in the
-  same session, and sign-off fails only `electrical`: two slew pins (324.5 and 320.8 ps
-  against 320 ps) and `scan_out[17]`, which the placement stage's slew repair leaves without
-  a port buffer (`runs/release-4.rst`). Commit 664e3dd makes the ECO stage's retry route
-  every changed net afresh and stops the stage on router markers (`flow/scripts/router_markers.tcl`, seen to count 9,293 on fab-20's report, 0 on
-  tile-15's, and to fail on a missing report); no flow run has used it yet. A port buffer on
-  every output is not yet written.
+- The top on the current flow and tile is not signed off. Fab-20 (release run 4) failed
+  sign-off on `electrical` alone (two slew pins at 324.5 and 320.8 ps against 320 ps, and
+  `scan_out[17]` without a port buffer), and its ECO router ended with 9,293 markers after
+  a `DRT-1231` retry in the same session (`runs/release-4.rst`). The causes are fixed in
+  commits f545277, 34dc382 and c4673e0 (`runs/fab-21.rst`): the top's tree stage buffers
+  its own chain ports as the tile's does, the ECO stage watches slew at 304 ps and the Vt
+  recovery keeps SLVT where a cell's input net is slow, and a router stopped by a pin
+  without an access point runs again in a fresh session from the database written before
+  its first call. Fab-21, the top rebuilt from its tree stage with these fixes, routed
+  with no violation (setup +7.6 ps, hold +0.4 ps); its ECO router stopped on
+  `DRT-1231` at a pin whose neighbourhood the ECO had not changed, and at the time of
+  `runs/fab-21.rst` its retry session was still routing. Fab-21 has no sign-off run.
+- Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
+  the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
+  checks.
 - On a top of the current flow, `make fab-drc-seeds`, the top's hand-off views and
   `signoff run --release` have not been run (`make fab-checks` and `make fab-flat` pass on
   fab-20). On fab-17 the five
   DRC draws checked 258 of the 675 windows with no marker, and 417 stayed unchecked.
-- The ECO stage's `set_dont_touch` of the nets it splits names them wrongly (`STA-0361` in
-  fab-20); it protected nothing there, since `repair_design` changed no net.
+- The ECO stage's `set_dont_touch` of split nets named them wrongly in fab-20 (`STA-0361`);
+  fab-21's ECO stage, with the fix, split 21 nets without that warning.
+- The top's ECO router can stop on `DRT-1231` at a pin that pin access had served
+  (fab-10, fab-20, fab-21; the OpenROAD project's issue 6344 describes the same): a fault
+  of the router, which the stage meets by routing again in a fresh session.
 - Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
 - Ingress stalls with random arrival spacing in the reference model (not a sign-off
   figure, kept as an open item of the specification).
