@@ -111,3 +111,28 @@ access away; the pin was routed in the detailed route stage. The
 router's pin access and its rip-up disagree here, as in the OpenROAD
 project's issue 6344 (``DRT-1231`` on a pin for which pin access had
 found an access point).
+
+The retry session (``eco_retry_1.log``) read ``eco_guided.odb``, destroyed
+the wires of ``_07051_`` and routed without stopping. Its violations by
+iteration were 18444 2488 1811 705 434 301 260 244 244 224 124 94 82 35
+20 20 11 9 5 5 5 2 2 2 2 2 2 0, in 1 h 52 min on 12 threads (16:27 to
+18:17 UTC); ``eco_drc.rpt`` holds no marker and the stage closed:
+
+.. code-block:: text
+
+   eco slow: setup wns 21.4 ps, tns 0.0 ps, hold wns 27.9 ps, tns 0.0 ps
+   eco fast: setup wns 145.2 ps, tns 0.0 ps, hold wns -0.4 ps, tns -0.4 ps
+   eco slow   insertion_mean_ps  460.9  insertion_max_ps  501.8  skew_ps  86.6  registers 3437
+   vt_recover: 15977 of 34958 cells SLVT, 15665 candidates with 100.0 ps of slack, 5490 swapped to LVT (share 30.0%)
+   vt_recover slow: setup wns 21.4 ps, tns 0.0 ps, hold wns 28.1 ps, tns 0.0 ps
+
+The fresh-session retry therefore works where fab-20's in-session retry
+did not. The Vt recovery added no slew miss (it stops if it does). Hold at
+FF is -0.4 ps on the stage's own extraction: the stage repairs hold with no
+margin before its reroute (``repair_hold_free_scan 0``), and the reroute
+of 1,598 nets took 0.8 ps from a path that had +0.4 ps on the routed
+database. That is a miss for sign-off's hold check unless sign-off's
+extraction reads it differently; the fix to weigh is a hold margin in the
+ECO stage's repair. The final stage and the top's sign-off run were
+started at 18:25 UTC and had not finished when this record was written;
+fab-21 has no sign-off verdict here.

@@ -48,7 +48,7 @@ fab-19   ``bargello_fab``   stopped       --        --        --         --     
 tile-15  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 fab-20   ``bargello_fab``   sign-off      +17.6     0         +2.3       --        9,293       --          34,839
 tile-16  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
-fab-21   ``bargello_fab``   ECO route     +7.6      0         +0.4       0         see rec.    50,423      --
+fab-21   ``bargello_fab``   ECO           +21.4     0         -0.4       0         0           50,408      --
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -170,5 +170,5 @@ Runs tile-16 and fab-21 (``fab-21.rst``) restart each level from the
 stage whose inputs changed with the fixes that followed release run 4.
 Tile-16's databases and views are byte for byte tile-15's, and its
 sign-off run repeats tile-15's figures. Fab-21's figures are those of its
-detailed route (setup at SS, hold at FF, no router violation); its
-record gives the ECO stage's course.
+ECO stage after the Vt recovery (setup at SS, hold at FF on the stage's
+own extraction, router markers); it has no sign-off run in its record.

@@ -99,8 +99,11 @@ Open:
   without an access point runs again in a fresh session from the database written before
   its first call. Fab-21, the top rebuilt from its tree stage with these fixes, routed
   with no violation (setup +7.6 ps, hold +0.4 ps); its ECO router stopped on
-  `DRT-1231` at a pin whose neighbourhood the ECO had not changed, and at the time of
-  `runs/fab-21.rst` its retry session was still routing. Fab-21 has no sign-off run.
+  `DRT-1231` at a pin whose neighbourhood the ECO had not changed, and the fresh-session
+  retry then routed to 0 markers. After the ECO and Vt recovery (SLVT 30.0%) setup is
+  +21.4 ps at SS, but hold at FF is -0.4 ps on the flow's extraction, since the ECO's hold
+  repair has no margin before its reroute. Fab-21's sign-off run had not finished when
+  this was written; it has no verdict here.
 - Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
   the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
   checks.
