@@ -35,6 +35,15 @@ set eco_slew_watch      304
 set eco_setup_margin    20
 
 # -----------------------------------------------------------------------------
+# Hold margin
+# -----------------------------------------------------------------------------
+# Hold is repaired before the stage's reroute, on the routed extraction. In
+# fab-21 a path at +0.4 ps at FF before it ended at -0.4 ps after the
+# reroute of 1,598 nets, and sign-off's extraction read fab-20's hold
+# 0.3 ps below the stage's own. Paths under this margin (ps) are repaired.
+set eco_hold_margin     5
+
+# -----------------------------------------------------------------------------
 # Far-group buffers
 # -----------------------------------------------------------------------------
 # The placement stage's far-group buffers take their station buffer's

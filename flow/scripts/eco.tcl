@@ -256,6 +256,7 @@ set_case_analysis 0 $scan_ports
 set setup_wns [worst_slack max]
 puts [format "eco: setup wns %.1f ps, hold wns %.1f ps with scan free" $setup_wns $hold_wns]
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
 
 # Where a level sets eco_repair_design, slew and capacitance misses on the
 # extraction are repaired here too. Where it sets eco_slew_watch (ps), that
@@ -294,7 +295,7 @@ if {[info exists eco_clock_move_slew]} {
 }
 
 set block [ord::get_db_block]
-if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_buffers == 0
+if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $electrical == 0 && $far_buffers == 0
     && [llength $clock_drivers] == 0 && [llength $clock_moves] == 0} {
   # The routed database is copied, since writing it after extraction
   # would drop the router's patches.
@@ -360,7 +361,7 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0 && $electrical == 0 && $far_bu
   }
   move_to_loads $clock_moves
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_hold_free_scan 0
+  repair_hold_free_scan $hold_margin
 
   # Legal placement of new, resized and moved cells only
   set moved {}
