@@ -102,8 +102,9 @@ Open:
   `DRT-1231` at a pin whose neighbourhood the ECO had not changed, and the fresh-session
   retry then routed to 0 markers. After the ECO and Vt recovery (SLVT 30.0%) setup is
   +21.4 ps at SS, but hold at FF is -0.4 ps on the flow's extraction, since the ECO's hold
-  repair has no margin before its reroute. Fab-21's sign-off run had not finished when
-  this was written; it has no verdict here.
+  repair had no margin before its reroute; commit a84a93b gives the top's ECO a 5 ps hold
+  margin, not yet used by a flow run. Fab-21's sign-off run (on the flow of c4673e0) had not
+  finished when this was written; it has no verdict here.
 - Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
   the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
   checks.
