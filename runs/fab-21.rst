@@ -136,3 +136,20 @@ extraction reads it differently; the fix to weigh is a hold margin in the
 ECO stage's repair. The final stage and the top's sign-off run were
 started at 18:25 UTC and had not finished when this record was written;
 fab-21 has no sign-off verdict here.
+
+Sign-off's first lines, read at 18:43 UTC (run still going, no verdict):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 702 s
+         fail slew/func/SS: 2 pins over; worst fanout_split_41910051/A 0.4914 ns (at most 0.32), fanout_split_2919923/A 0.4068 ns (at most 0.32)
+         (the same two pins in every mode and corner)
+   PASS  structure, equiv, placement, bench, crossings, grid, corners, coverage, macros, gatesim, power, rtl
+
+``port_buffers`` is not among the failed items, so the chain port fix
+holds. The slew watch did not: two station-net far-group buffers read
+491 and 407 ps at their inputs, worse than fab-20's two (324.5 and
+320.8 ps). Their nets were not looked at in this session; the likely
+places are the nets the ECO split or repaired on placement estimates, and
+the Vt recovery's swaps, to be read from this run's netlist and
+extraction next.

@@ -104,7 +104,9 @@ Open:
   +21.4 ps at SS, but hold at FF is -0.4 ps on the flow's extraction, since the ECO's hold
   repair had no margin before its reroute; commit a84a93b gives the top's ECO a 5 ps hold
   margin, not yet used by a flow run. Fab-21's sign-off run (on the flow of c4673e0) had not
-  finished when this was written; it has no verdict here.
+  finished when this was written, and its `electrical` check already fails: two
+  far-group buffer inputs at 491 and 407 ps against 320 ps, worse than fab-20's; the
+  port-buffer item passes.
 - Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
   the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
   checks.
