@@ -94,22 +94,22 @@ define run_openroad
 	@case $@ in *.odb) touch $@ ;; esac
 endef
 
-# The ECO stage (eco.tcl), and its detailed route again in a session of its
-# own (eco_retry.tcl) each time a pin without an access point stops the
-# router, five times at most. Each such stop adds one net to
-# eco_retry_nets.txt; any other failure ends the stage.
+# An ECO pass ($(2): eco.tcl, or eco_slew.tcl at the top), and its detailed
+# route again in a session of its own (eco_retry.tcl) each time a pin
+# without an access point stops the router, five times at most. Each such
+# stop adds one net to eco_retry_nets.txt; any other failure ends the stage.
 define run_eco
-	@echo "openroad $(1) eco"
-	@rm -f $(FLOW_BUILD)/$(1)/eco_retry_nets.txt $(FLOW_BUILD)/$(1)/eco_retry_*.log
-	@dir=$(FLOW_BUILD)/$(1); script=eco; log=$$dir/eco.log; attempt=0; \
+	@echo "openroad $(1) $(2)"
+	@rm -f $(FLOW_BUILD)/$(1)/eco_retry_nets.txt $(FLOW_BUILD)/$(1)/$(2)_retry_*.log
+	@dir=$(FLOW_BUILD)/$(1); script=$(2); log=$$dir/$(2).log; attempt=0; \
 	while :; do \
 		$(call flow_lock,$(1)) env $(call FLOW_ENV,$(1)) openroad -no_init -no_splash -exit flow/scripts/$$script.tcl \
 			> $$log 2>&1 && break; \
 		attempt=$$((attempt + 1)); \
 		if [ $$attempt -gt 5 ] || [ "$$(cat $$dir/eco_retry_nets.txt 2>/dev/null | wc -l)" -ne $$attempt ]; then \
 			tail -20 $$log; exit 1; fi; \
-		script=eco_retry; log=$$dir/eco_retry_$$attempt.log; \
-		echo "openroad $(1) eco_retry $$attempt ($$(tail -1 $$dir/eco_retry_nets.txt))"; \
+		script=eco_retry; log=$$dir/$(2)_retry_$$attempt.log; \
+		echo "openroad $(1) $(2) retry $$attempt ($$(tail -1 $$dir/eco_retry_nets.txt))"; \
 	done
 	@touch $@
 endef
@@ -194,7 +194,7 @@ $(FLOW_BUILD)/$(1)/eco.inputs: $(FLOW_BUILD)/$(1)/routed.odb $(BACKEND_SCRIPTS) 
 		flow/$(1).tcl flow/$(1)_backend.tcl $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.inputs
-	$$(call run_eco,$(1))
+	$$(call run_eco,$(1),eco)
 $(call backend_stage,$(1),final,eco.odb,final.odb)
 
 $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.figures: $(FLOW_BUILD)/$(1)/final.odb
@@ -473,15 +473,17 @@ $(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/scripts/sca
 		$(TILE_VIEWS) $(FLOW_BUILD)/bargello_tile/final.figures
 $(eval $(call backend_stage,bargello_fab,global_route,cts.odb,global_route.odb))
 $(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.odb))
-# The top's ECO stage ends with its Vt recovery (vt_recover.tcl), which
-# rewrites eco.odb in a session of its own.
+# The top's ECO stage repairs the slew misses left on its own extraction in
+# a second pass (eco_slew.tcl), and ends with its Vt recovery
+# (vt_recover.tcl); each rewrites eco.odb in a session of its own.
 $(FAB_BUILD)/eco.inputs: $(FAB_BUILD)/routed.odb $(BACKEND_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_recover.tcl flow/scripts/router_markers.tcl \
-		flow/scripts/eco_route.tcl flow/scripts/eco_retry.tcl \
+		flow/scripts/eco_route.tcl flow/scripts/eco_retry.tcl flow/scripts/eco_slew.tcl \
 		flow/bargello_fab.tcl flow/bargello_fab_backend.tcl flow/bargello_fab_eco.tcl \
 		$(wildcard constraints/bargello_fab/*.sdc) FORCE
 	$(stamp)
 $(FAB_BUILD)/eco.odb: $(FAB_BUILD)/eco.inputs
-	$(call run_eco,bargello_fab)
+	$(call run_eco,bargello_fab,eco)
+	$(call run_eco,bargello_fab,eco_slew)
 	$(call run_openroad,bargello_fab,vt_recover)
 $(eval $(call backend_stage,bargello_fab,final,eco.odb,final.odb))
 $(FAB_BUILD)/final.def $(FAB_BUILD)/final.v: $(FAB_BUILD)/final.odb

@@ -91,6 +91,11 @@ foreach cell [get_cells *] {
 # -----------------------------------------------------------------------------
 set wanted [expr {$slvt - int(floor($vt_recover_share * $total))}]
 set slew_misses [sta::max_slew_violation_count]
+# The ECO stage's second pass (eco_slew.tcl) leaves no pin over the
+# library's limit; its retry session does not check, so the check is here.
+if {$slew_misses > 0} {
+  error "vt_recover: $slew_misses slew misses on the ECO stage's extraction before the swap"
+}
 set swapped 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   if {$swapped >= $wanted} {
