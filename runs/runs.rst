@@ -49,6 +49,7 @@ tile-15  ``bargello_tile``  sign-off      +26.1     0         +12.3      0      
 fab-20   ``bargello_fab``   sign-off      +17.6     0         +2.3       --        9,293       --          34,839
 tile-16  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 fab-21   ``bargello_fab``   ECO           +21.4     0         -0.4       0         0           50,408      --
+tile-17  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -171,4 +172,11 @@ stage whose inputs changed with the fixes that followed release run 4.
 Tile-16's databases and views are byte for byte tile-15's, and its
 sign-off run repeats tile-15's figures. Fab-21's figures are those of its
 ECO stage after the Vt recovery (setup at SS, hold at FF on the stage's
-own extraction, router markers); it has no sign-off run in its record.
+own extraction, router markers). Its sign-off run failed on ``electrical``
+on two far-group buffer inputs at 491 and 407 ps; the checks still running
+at 18:43 UTC were not read before the machine was replaced.
+
+Runs tile-17 and fab-22 (``fab-22.rst``) build both levels from synthesis
+in an empty build folder on the flow of commit 0e8e48d, which adds the
+top's second ECO pass for slew. Tile-17's sign-off figures are
+tile-16's.

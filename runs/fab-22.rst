@@ -1,0 +1,78 @@
+Runs tile-17 and fab-22: both levels from synthesis with the ECO slew pass
+==========================================================================
+
+Fab-21 (``fab-21.rst``) failed sign-off on ``electrical`` alone: two
+far-group buffer inputs, ``fanout_split_41910051/A`` at 491.4 ps and
+``fanout_split_2919923/A`` at 406.8 ps at SS (limit 320 ps), in every
+mode and corner. The machine that held fab-21's build folder was replaced
+before its nets could be read, so these runs build both levels again from
+synthesis in an empty build folder, on the flow of commit 0e8e48d (the
+top's ECO hold margin of a84a93b and the slew pass below). The tile ran on
+cores 0 to 7 with 8 threads from 19:04 UTC, the top on cores 0 to 11 with
+12 threads from 20:35 UTC, and the tile's sign-off and checks on cores 12
+to 14.
+
+Cause and fix
+-------------
+
+The ECO stage (``eco.tcl``) judges its edits on the routed stage's
+extraction, read from its file. Its far-load splits, the resizer's buffers
+and its hold buffers make nets that the file does not hold, and its
+far-group buffer resizing, its timing repairs and its hold repair then time
+those nets without their wires, until the stage has routed and extracted
+them at its end. Its slew watch (304 ps) is applied before the edits, on
+the routed extraction. Which of these edits made fab-21's two nets was not
+read (the database was lost with the machine).
+
+The fix does not depend on which one it was: a second pass of the stage,
+``flow/scripts/eco_slew.tcl``, reads the stage's own database and
+extraction, where every wire is real, and repairs each net with a load over
+the watch. The driver goes up in size within its family and Vt to the
+smallest master whose loads read under 95% of the watch on that extraction
+(only the driver's master changes, so the net's parasitics still hold);
+where no size does, a buffer halfway to the slow loads drives them. Changed
+cells are legalized with the rest locked, the nets of every changed cell
+are routed again through the same retry loop as the first pass
+(``run_eco`` in the Makefile), and the pass stops if a pin is over the
+library's 320 ps after its extraction. The pass prints each slow pin with
+its net, driver, master and distance, so that its log names the edit that
+made it. The Vt recovery now stops before its swap on any pin over the
+library's limit, since the retry session does not come back to the pass's
+own check.
+
+Trial on the tile, before the top's run: the pass on tile-17's ECO
+database with the watch set to 200 ps in a copy of the flow found 158 nets,
+resized 235 drivers or gave them a halfway buffer, and rerouted 322 nets.
+The router stopped on ``DRT-1231`` at
+``g_ingress[0].u_ingress.group_index[2]$_SDFF_PN0_/SE`` at its second
+iteration; the retry session (``eco_retry.tcl`` from the pass's
+``eco_guided.odb``) routed to 0 violations, setup +27.2 ps at SS and hold
++10.1 ps at FF. No pin was over 320 ps after it, and 19 input pins were
+still over 200 ps, most within 10 ps of it: a ``BUFx4`` chosen at 197.5 ps
+read 205.3 ps once legalization had moved it and its nets were routed
+again, which is why the pass aims at 95% of the watch. The Vt recovery's
+new check was run once on a tile database with one buffer replaced by an
+``HB1xp67`` and stopped as meant (``33 slew misses on the ECO stage's
+extraction before the swap``).
+
+Tile (tile-17)
+--------------
+
+Synthesis to views in 90 minutes (19:04 to 20:34 UTC). The ECO stage read
+setup +26.1 ps at SS and hold +12.6 ps at FF, as tile-15 and tile-16.
+``make signoff-tile SIGNOFF_FLAGS=--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bargello_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` left ``runs/signoff.csv`` unchanged: every figure is tile-16's.
+``make tile-checks``: SLVT 19.4%, insertion 302.1 ps mean at SS, skew
+46.8 / 41.8 / 39.1 ps at SS / TT / FF, scan shift 5108 bits on four
+chains, reset known in 200 cycles: every check passes.
+
+Top (fab-22)
+------------
+
+Global route: setup +14.3 ps at SS, hold +10.0 ps at FF, 41,993 cells, as
+fab-21.

@@ -103,13 +103,17 @@ Open:
   retry then routed to 0 markers. After the ECO and Vt recovery (SLVT 30.0%) setup is
   +21.4 ps at SS, but hold at FF is -0.4 ps on the flow's extraction, since the ECO's hold
   repair had no margin before its reroute; commit a84a93b gives the top's ECO a 5 ps hold
-  margin, not yet used by a flow run. Fab-21's sign-off run (on the flow of c4673e0) had not
-  finished when this was written, and its `electrical` check already fails: two
-  far-group buffer inputs at 491 and 407 ps against 320 ps, worse than fab-20's; the
-  port-buffer item passes.
+  margin. Fab-21's sign-off run (on the flow of c4673e0) failed `electrical` alone: two
+  far-group buffer inputs at 491 and 407 ps against 320 ps; the port-buffer item passed.
+  Commit 0e8e48d adds a second ECO pass at the top (`flow/scripts/eco_slew.tcl`) that
+  reads the ECO's own extraction and repairs every net with a load over the 304 ps watch,
+  and the Vt recovery now stops on any pin over 320 ps (`runs/fab-22.rst`). Fab-22, both
+  levels rebuilt from synthesis on that flow, is recorded in `runs/fab-22.rst` as far as
+  it has run.
 - Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
   the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
-  checks.
+  checks. Tile-17, rebuilt from synthesis on the flow of 0e8e48d, signs off again with
+  every recorded figure unchanged and passes `make tile-checks`.
 - On a top of the current flow, `make fab-drc-seeds`, the top's hand-off views and
   `signoff run --release` have not been run (`make fab-checks` and `make fab-flat` pass on
   fab-20). On fab-17 the five
