@@ -75,4 +75,33 @@ Top (fab-22)
 ------------
 
 Global route: setup +14.3 ps at SS, hold +10.0 ps at FF, 41,993 cells, as
+fab-21. Detailed route in 98 minutes (21:12 to 22:50 UTC), 0 violations,
+setup +7.6 ps at SS and hold +0.4 ps at FF on the routed extraction, as
 fab-21.
+
+The ECO stage's first pass, with the 5 ps hold margin, began as fab-21's:
+
+.. code-block:: text
+
+   eco: setup wns 7.5 ps, hold wns 0.4 ps with scan free
+   eco: slew limit 304 ps for this stage
+   eco: 53 slew and capacitance misses
+   eco: 757 buffers matching fanout_split_* above BUFx2
+   eco: 762 of 762 buffers matching fanout_split_* resized to BUFx2
+   eco: 1616 nets rerouted
+
+It split 21 nets. Its router's violations by iteration were 18652 2465
+1771 626 397 290 286 227 227 226 71 54 35 33 32 27 27 27 12 12 12 8 8 8 8
+8 8 7 up to 00:40 UTC, with no ``DRT-1231``; the pass was still routing
+when this was written.
+
+A probe on tile-17's ECO database showed that ``replace_cell`` keeps a
+net's extraction after ``estimate_parasitics -placement`` and a second
+``read_spef`` (a load of a ``BUFx2`` read 267.7 ps on the extraction,
+231.9 ps on the placement estimate, 267.7 ps on the extraction read again,
+198.3 ps with a ``BUFx3`` and 267.7 ps back on the ``BUFx2``). The far-group
+buffer resizing is therefore judged on the routed wires of its nets, and
+every one of the 762 buffers passed its 250 ps ceiling there. What is left
+to explain fab-21's 491 ps is the reroute of the resized buffers' nets
+(1,616 nets routed again among fixed wires) and the nets the stage makes;
+the second pass's log names the drivers.
