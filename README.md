@@ -123,6 +123,9 @@ Open:
 - The top's ECO router can stop on `DRT-1231` at a pin that pin access had served
   (fab-10, fab-20, fab-21; the OpenROAD project's issue 6344 describes the same): a fault
   of the router, which the stage meets by routing again in a fresh session.
+- `flow/scripts/eco_slew.tcl` repeats the legalization and reroute block of
+  `flow/scripts/eco.tcl`. Moving it into `flow/scripts/eco_route.tcl` changes the tile's
+  ECO inputs and reruns its ECO, so it waits for the next run of both levels.
 - Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
 - Ingress stalls with random arrival spacing in the reference model (not a sign-off
   figure, kept as an open item of the specification).
