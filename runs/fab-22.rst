@@ -92,8 +92,24 @@ The ECO stage's first pass, with the 5 ps hold margin, began as fab-21's:
 
 It split 21 nets. Its router's violations by iteration were 18652 2465
 1771 626 397 290 286 227 227 226 71 54 35 33 32 27 27 27 12 12 12 8 8 8 8
-8 8 7 up to 00:40 UTC, with no ``DRT-1231``; the pass was still routing
-when this was written.
+8 8 7 6 6, then 4 from the 31st iteration to the 45th, the last ones in the
+router's stubborn-tile and guide-tile iterations (one of them 38 minutes):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4.
+   Viol/Layer          M2     M3     M4
+   Metal Spacing        0      1      0
+   Short                1      0      0
+   eolKeepOut           0      0      2
+
+The router met no ``DRT-1231``. With the count unchanged for 15 iterations
+the run was stopped at 01:45 UTC as not converging, 2 h 53 min after the
+stage began. The router writes its marker report only at its end, so the four
+markers' places and nets were not read; the stage's ``eco_guided.odb``
+(the database before the router's call) is kept in the build folder. The
+slew pass, the Vt recovery, the final stage and fab-22's sign-off did not
+run, so the slew pass is not yet tried on the top.
 
 A probe on tile-17's ECO database showed that ``replace_cell`` keeps a
 net's extraction after ``estimate_parasitics -placement`` and a second
@@ -105,3 +121,15 @@ every one of the 762 buffers passed its 250 ps ceiling there. What is left
 to explain fab-21's 491 ps is the reroute of the resized buffers' nets
 (1,616 nets routed again among fixed wires) and the nets the stage makes;
 the second pass's log names the drivers.
+
+Next
+----
+
+Most of the ECO's reroute comes from the far-group buffer resizing: the
+input and output nets of the 762 buffers taken to ``BUFx2`` (up to 1,524
+nets) make up most of the 1,616 nets routed again, and the router then needs hours and may not converge (fab-20
+and fab-21 stopped on ``DRT-1231``, fab-22 stayed at four markers). Sizing
+those buffers before detailed routing, on the global route's parasitics,
+would leave the ECO a few dozen nets to route, and the slew pass would then
+see the routed wires of every far-group net. That change reroutes the top
+from its global route stage, about 2 h before the ECO.

@@ -50,6 +50,7 @@ fab-20   ``bargello_fab``   sign-off      +17.6     0         +2.3       --     
 tile-16  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 fab-21   ``bargello_fab``   ECO           +21.4     0         -0.4       0         0           50,408      --
 tile-17  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
+fab-22   ``bargello_fab``   stopped       +7.6      0         +0.4       0         4           50,423      --
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -179,4 +180,5 @@ at 18:43 UTC were not read before the machine was replaced.
 Runs tile-17 and fab-22 (``fab-22.rst``) build both levels from synthesis
 in an empty build folder on the flow of commit 0e8e48d, which adds the
 top's second ECO pass for slew. Tile-17's sign-off figures are
-tile-16's.
+tile-16's. Fab-22's figures are those of its routed extraction, and its DRC
+the ECO router's last count of violations, when the run was stopped.

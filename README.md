@@ -108,8 +108,10 @@ Open:
   Commit 0e8e48d adds a second ECO pass at the top (`flow/scripts/eco_slew.tcl`) that
   reads the ECO's own extraction and repairs every net with a load over the 304 ps watch,
   and the Vt recovery now stops on any pin over 320 ps (`runs/fab-22.rst`). Fab-22, both
-  levels rebuilt from synthesis on that flow, is recorded in `runs/fab-22.rst` as far as
-  it has run.
+  levels rebuilt from synthesis on that flow, routed as fab-21, but its ECO router stayed
+  at four markers from its 31st to its 45th iteration and the run was stopped as not
+  converging; the slew pass has not yet run on the top. Next: size the far-group buffers
+  before detailed routing, so that the ECO no longer reroutes about 1,600 nets.
 - Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
   the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
   checks. Tile-17, rebuilt from synthesis on the flow of 0e8e48d, signs off again with
@@ -122,7 +124,8 @@ Open:
   fab-21's ECO stage, with the fix, split 21 nets without that warning.
 - The top's ECO router can stop on `DRT-1231` at a pin that pin access had served
   (fab-10, fab-20, fab-21; the OpenROAD project's issue 6344 describes the same): a fault
-  of the router, which the stage meets by routing again in a fresh session.
+  of the router, which the stage meets by routing again in a fresh session. In fab-22 it
+  did not stop but kept four markers for 15 iterations.
 - `flow/scripts/eco_slew.tcl` repeats the legalization and reroute block of
   `flow/scripts/eco.tcl`. Moving it into `flow/scripts/eco_route.tcl` changes the tile's
   ECO inputs and reruns its ECO, so it waits for the next run of both levels.
