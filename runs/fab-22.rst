@@ -133,3 +133,24 @@ those buffers before detailed routing, on the global route's parasitics,
 would leave the ECO a few dozen nets to route, and the slew pass would then
 see the routed wires of every far-group net. That change reroutes the top
 from its global route stage, about 2 h before the ECO.
+
+A trial of that change at global route, in a copy of the flow that was not
+committed, read fab-22's ``cts.odb`` and took the far-group buffers
+(``fanout_split_*``) to ``BUFx2`` after the stage's electrical repair, with
+the ECO's checks (20 ps of output slack, 250 ps at the loads) on the global
+route's parasitics:
+
+.. code-block:: text
+
+   trial: 756 of 762 far-group buffers resized to BUFx2
+   [INFO RSZ-0098] No setup violations found
+   [ERROR EST-0104] inconsistent parasitics state
+
+The setup repair after it found nothing under its 20 ps margin, and the
+hold repair that follows stopped on ``EST-0104``, which the trial's extra
+``estimate_parasitics -global_routing`` before the resize, outside the
+stage's incremental route, is the first suspect for. Its slew and timing at
+the end of the stage were therefore not measured. For comparison, fab-22's
+own ``global_route.odb`` on the global route's parasitics, with scan free:
+152 of its 914 far-group buffers are ``BUFx2``, and 23, 31 and 91 pins are
+over 320, 304 and 250 ps.
