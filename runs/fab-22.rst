@@ -147,9 +147,9 @@ route's parasitics:
    [ERROR EST-0104] inconsistent parasitics state
 
 The setup repair after it found nothing under its 20 ps margin, and the
-hold repair that follows stopped on ``EST-0104``, which the trial's extra
-``estimate_parasitics -global_routing`` before the resize, outside the
-stage's incremental route, is the first suspect for. Its slew and timing at
+hold repair that follows stopped on ``EST-0104``. The first suspect is the
+trial's extra ``estimate_parasitics -global_routing`` before the resize,
+outside the stage's incremental route. Its slew and timing at
 the end of the stage were therefore not measured. For comparison, fab-22's
 own ``global_route.odb`` on the global route's parasitics, with scan free:
 152 of its 914 far-group buffers are ``BUFx2``, and 23, 31 and 91 pins are
