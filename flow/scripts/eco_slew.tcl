@@ -3,8 +3,8 @@
 # =============================================================================
 # The ECO stage (eco.tcl) judges its splits, its far-group buffer resizing
 # and its timing repairs on the routed stage's extraction, read from its
-# file. Nets that its edits create or change have no parasitics there until
-# the stage has routed and extracted them. In fab-21 two far-group buffer
+# file. Nets that its edits create have no parasitics there, and every net
+# of a changed cell is routed again after the judgement. In fab-21 two far-group buffer
 # inputs read 491 and 407 ps in sign-off (limit 320 ps), though the stage
 # watched slew at 304 ps. This pass reads the stage's result and its
 # extraction, where every wire is real, and repairs each net with a load
