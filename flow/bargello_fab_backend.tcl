@@ -36,6 +36,18 @@ set fanout_min_span     80.0
 # split six station nets at 40 um from their driver (run fab-14), each with
 # about 100 um between its two groups.
 set fanout_split_gap    40.0
+# The far group's buffer drives a few multiplexers close by, and is placed
+# as a BUFx2 in its station buffer's Vt. Placed in the station buffer's
+# master (BUFx6f for most), about 130 of them beside the north count FIFO
+# macro drew 0.9 mW within 12 um, where sign-off read a VSS drop of 2.50%
+# against the top's 2.4% share (run fab-15). The ECO stage took them down
+# to BUFx2 on the routed top instead (runs fab-16 to fab-22), and with that
+# rerouted about 1,600 nets (fab-22: 762 buffers resized, 1,616 nets
+# rerouted, and a router that stayed at four markers from its 31st to its
+# 45th iteration); placed at BUFx2, they are sized up by the global route
+# stage's repairs only where its estimate asks for it, before detailed
+# routing.
+set fanout_split_size   BUFx2
 
 # -----------------------------------------------------------------------------
 # Repair

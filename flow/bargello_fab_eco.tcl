@@ -44,20 +44,6 @@ set eco_setup_margin    20
 set eco_hold_margin     5
 
 # -----------------------------------------------------------------------------
-# Far-group buffers
-# -----------------------------------------------------------------------------
-# The placement stage's far-group buffers take their station buffer's
-# master (BUFx6f for most) but drive a few multiplexers close by. Beside
-# the north count FIFO macro about 130 of them drew 0.9 mW within 12 um,
-# where sign-off read a VSS drop of 2.50% against the top's 2.4% share
-# (run fab-15). The ECO takes them down to BUFx2 of the same Vt where their
-# output keeps this slack (ps) and their loads this slew (ps).
-set eco_far_buffer_pattern  fanout_split_*
-set eco_far_buffer_size     BUFx2
-set eco_far_buffer_slack    20
-set eco_far_buffer_slew     250
-
-# -----------------------------------------------------------------------------
 # Clock slew
 # -----------------------------------------------------------------------------
 # Sign-off holds register clock pins to 60 ps at TT, about 66 ps at SS on

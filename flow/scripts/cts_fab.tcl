@@ -47,8 +47,10 @@ proc add_buffer {master_name name x y input} {
 # buffer still drives the whole gap (fab-13: net _09217_, four multiplexers
 # at y = 170 um and four at y = 67 to 71 um, 378 ps on the routed top). The
 # buffer then goes to the median of the group nearer its own driver, and a
-# second buffer of its master, at the far group's centroid, takes the far
-# group's loads from its output.
+# second buffer at the far group's centroid takes the far group's loads
+# from its output: of the level's fanout_split_size where it sets one, in
+# the station buffer's Vt, else of the station buffer's master. The global
+# route stage's repairs size it up where slew or setup need it.
 
 # Largest gap between neighbouring values of a list: {gap cut}, where the
 # values below cut lie on one side of the gap.
@@ -206,6 +208,9 @@ foreach split $splits {
     continue
   }
   set master [[$inst getMaster] getName]
+  if {[info exists fanout_split_size]} {
+    regsub {^BUF[^_]*} $master $fanout_split_size master
+  }
   insert_buffer -buffer_cell $master -load_pins $pins \
     -location [list [um [lindex $far_centre 0]] [um [lindex $far_centre 1]]] \
     -buffer_name fanout_split_$split_index -net_name fanout_split_net_$split_index
