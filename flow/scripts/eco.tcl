@@ -59,8 +59,22 @@ proc slew_miss_nets {} {
   return [dict keys $nets]
 }
 
+# Where a pin lies (dbu): the centre of its shapes, else its instance's
+# origin. A tile instance's origin is its lower left corner, up to about
+# 200 um from the pin: in fab-23 the split of cnt_count[4] went halfway to
+# u_tile_0's origin and its buffer then drove 146 um of wire to the tile
+# pin (318.1 ps at the pin against the stage's 304 ps watch).
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 # A buffer of the driver's size beside the loads that lie farther than
 # distance (um) from the driver, where nearer loads stay on the driver.
+# Distances and the buffer's place are taken from the pins.
 # Returns the nets changed: the driver's and the new buffer's.
 proc split_far_loads {nets distance} {
   set block [ord::get_db_block]
@@ -82,12 +96,12 @@ proc split_far_loads {nets distance} {
     if {$driver eq "NULL"} {
       continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [iterm_location $driver] driver_x driver_y
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [iterm_location $iterm] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $distance * $dbu} {
         lappend far $iterm
       } else {
@@ -101,7 +115,7 @@ proc split_far_loads {nets distance} {
     set sum_y 0
     set pins {}
     foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [iterm_location $iterm] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
