@@ -10,7 +10,10 @@
 # extraction, where every wire is real, and repairs each net with a load
 # over the watch limit (eco_slew_watch of the level's ECO settings):
 #
-#  - the net's driver goes up in size within its family and Vt, to the
+#  - the net's driver first goes to a faster Vt of its own size (RVT to LVT,
+#    then SLVT; the twins share footprint and pins, so no wire moves), where
+#    that takes its loads under 95% of the limit;
+#  - else the net's driver goes up in size within its family and Vt, to the
 #    smallest master whose loads then read under 95% of the limit (the
 #    net's extraction stays valid, since only the driver's master changes,
 #    but legalization moves the larger cell and its nets are routed again:
@@ -25,8 +28,12 @@
 # closes as the ECO does (eco_route.tcl): a pin without an access point
 # hands its net to eco_retry.tcl, which starts from eco_guided.odb as
 # written here. With no pin over the limit the database and extraction are
-# kept as they are. After the repair, a pin over the library's limit stops
-# the stage.
+# kept as they are. Where every repair is a Vt swap, nothing is placed or
+# routed again: the database is written as it stands, with the first pass's
+# extraction, since no wire has changed. In fab-23 the router, started from
+# the first pass's database for two and then four rerouted nets, stayed at
+# about 84 markers (M1 and M2 spacing) for three iterations. After the
+# repair, a pin over the library's limit stops the stage.
 #
 # The ECO stage's database and figures are kept as eco_pass1.*; eco.odb
 # exists again only when this pass has closed, so that a failed pass leaves
@@ -118,6 +125,31 @@ proc worst_load_slew {net} {
   return $worst
 }
 
+# The driver's faster Vt twins of the same size, slower first: an RVT cell
+# gives {LVT SLVT}, an LVT cell {SLVT}. The cells that synthesis may not use
+# are left out.
+proc faster_twins {cell} {
+  global dont_use_cells
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return {}
+  }
+  set twins {}
+  foreach faster [dict get {R {L SL} L {SL} SL {}} $vt] {
+    set name $stem$faster
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [llength [get_lib_cells -quiet */$name]] > 0} {
+      lappend twins $name
+    }
+  }
+  return $twins
+}
+
 # Masters of the driver's family and Vt with the same pins, larger in area,
 # smallest first; the cells that synthesis may not use are left out.
 proc larger_masters {cell} {
@@ -206,8 +238,27 @@ dict for {name loads} $misses {
       [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
   }
 
-  # The smallest larger master that takes every load under the limit
+  # A faster Vt twin of the driver that takes every load under the limit
   set fixed 0
+  if {$cell ne ""} {
+    foreach candidate [faster_twins $cell] {
+      replace_cell $cell $candidate
+      set slew [worst_load_slew $net]
+      if {$slew <= 0.95 * $eco_slew_watch} {
+        set fixed 1
+        puts [format "eco_slew: %s %s to %s, worst load %.1f ps" $driver_name $master $candidate $slew]
+        break
+      }
+    }
+    if {!$fixed} {
+      replace_cell $cell $master
+    }
+  }
+  if {$fixed} {
+    continue
+  }
+
+  # The smallest larger master that takes every load under the limit
   if {$cell ne ""} {
     set best_master $master
     set best_slew [worst_load_slew $net]
@@ -254,6 +305,32 @@ dict for {name loads} $misses {
   incr index
 }
 
+# Where every repair was a Vt swap, no cell is new, larger or moved, and no
+# wire changes: the database is written with the first pass's extraction.
+set reshaped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr reshaped
+    continue
+  }
+  set old_master [lindex [dict get $before $name] 0]
+  set new_master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(R|L|SL)$} $old_master {} ] ne [regsub {_ASAP7_75t_(R|L|SL)$} $new_master {}]
+      || [lrange [dict get $before $name] 1 end] ne [$inst getLocation]} {
+    incr reshaped
+  }
+}
+if {$reshaped == 0} {
+  global_route -end_incremental -congestion_report_file $out_dir/eco_slew_congestion.rpt
+  set_case_analysis 0 $scan_ports
+  puts "eco_slew: Vt swaps only, nothing placed or routed again"
+  write_db $out_dir/eco.odb
+  file copy -force $out_dir/eco_pass1.spef $out_dir/eco.spef
+  report_corners eco
+  report_clock_arrivals eco $clock_port
+} else {
+
 # Legal placement of new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -296,6 +373,7 @@ set_case_analysis 0 $scan_ports
 write_db $out_dir/eco_guided.odb
 eco_detailed_route
 eco_finish
+}
 
 # -----------------------------------------------------------------------------
 # Check on the new extraction
