@@ -1,0 +1,190 @@
+Run fab-23: far-group buffers placed at BUFx2, far-load splits at the pins
+=========================================================================
+
+Fab-22 (``fab-22.rst``) routed with no violation, but its ECO stage took
+762 far-group buffers (``fanout_split_*``) from their station buffer's
+master (``BUFx6f`` for most) down to ``BUFx2`` on the routed top and so
+routed 1,616 nets again; its router then stayed at four markers from its
+31st to its 45th iteration and the run was stopped.
+
+Cause and fix
+-------------
+
+The far-group buffers are made by the top's tree stage (``cts_fab.tcl``),
+which placed each as a copy of its station buffer's master. They drive a
+few multiplexers close by, and the ECO stage took them down in size after
+fab-15, where about 130 of them beside the north count FIFO macro drew
+0.9 mW within 12 um and sign-off read a VSS drop of 2.50% against the top's
+2.4% share. Every buffer so resized brings its input and output nets into
+the ECO's reroute.
+
+Commit 93e1cbb places them as ``BUFx2`` in the station buffer's Vt
+(``fanout_split_size`` in ``flow/bargello_fab_backend.tcl``), so that the
+global route stage's electrical and timing repairs size up only those that
+its estimate asks for, before detailed routing; the ECO stage no longer
+sets ``eco_far_buffer_pattern`` and leaves them as routed. This replaces the
+trial of ``fab-22.rst`` (resizing at global route after the electrical
+repair), which stopped on ``EST-0104``: the estimator's source shows that
+nets changed by ``replace_cell`` outside the resizer's own commands stay
+marked invalid, that a full ``estimate_parasitics`` does not clear the mark,
+and that the next repair command stops on it. Placing the buffers at their
+size needs no such edit.
+
+A side trial, started before this run on cores 12 to 14 with 3 threads,
+took fab-22's routed database through the ECO stage of commit 93e1cbb (no
+far-group resizing) in a copy of the build folder: the stage found the same
+53 slew misses and split 21 nets, and rerouted 112 nets instead of 1,616.
+It was stopped at 03:07 UTC, in its router's first iteration, since with
+the top's detailed route beside it 37 of the machine's 47 GB were in use.
+
+Run
+---
+
+The top restarted from its tree stage on the flow of commit 93e1cbb, on
+tile-17's views (the tile's inputs did not change), on cores 0 to 11 with
+12 threads, from 02:14 UTC.
+
+Tree stage (``cts_fab``), as fab-22: 948 fanout buffers moved to the median
+of their loads, 914 with a far group, 914 far-group buffers placed.
+
+Global route, 02:18 to 02:34 UTC:
+
+.. code-block:: text
+
+   global_route slow: setup wns 12.0 ps, tns 0.0 ps, hold wns 28.4 ps, tns 0.0 ps
+   global_route fast: setup wns 203.5 ps, tns 0.0 ps, hold wns 10.0 ps, tns 0.0 ps
+
+41,991 cells (fab-22: 41,993), skew 89.3 ps at SS and 57.3 ps at FF. A
+probe of ``global_route.odb`` on the stage's parasitics, with scan free,
+found 912 of the 914 far-group buffers at ``BUFx2`` and two at ``BUFx3``
+(fab-22: 152 at ``BUFx2``), and 24, 35 and 83 pins over 320, 304 and
+250 ps (fab-22: 23, 31 and 91).
+
+Detailed route, 02:34 to 04:18 UTC, 0 violations after 20 iterations
+(21514 6875 6445 802 438 301 184 153 125 122 19 18 18 11 8 5 5 3 3 0);
+on the routed extraction setup +5.3 ps at SS and hold -3.1 ps at FF (one
+endpoint).
+
+ECO stage, first pass (04:18 to 05:03 UTC):
+
+.. code-block:: text
+
+   eco: setup wns 4.8 ps, hold wns -3.1 ps with scan free
+   eco: slew limit 304 ps for this stage
+   eco: 40 slew and capacitance misses
+   eco: 1 clock drivers with a register clock pin over 60 ps
+   eco: 3 clock drivers with a pin over 50 ps, 15 um or more from their loads
+   eco: 77 nets rerouted
+   eco slow: setup wns 22.6 ps, tns 0.0 ps, hold wns 26.9 ps, tns 0.0 ps
+   eco fast: setup wns 197.4 ps, tns 0.0 ps, hold wns 5.9 ps, tns 0.0 ps
+
+It split 13 nets, the resizer added 19 buffers in 26 nets, the setup repair
+swapped the Vt of two cells and the hold repair added six buffers. Its
+router went 1295 214 198 0 in four iterations, with no ``DRT-1231``.
+
+ECO stage, slew pass:
+
+.. code-block:: text
+
+   eco_slew: 0 nets with a load over the library's 320.00 ps, 1 with a load over 304 ps
+   eco_slew: u_tile_0/cnt_count[4] 318.1 ps, net eco_split_net_512395 (1 loads), driver eco_split_512399 (BUFx6f_ASAP7_75t_L), 146.1 um away
+   eco_slew: eco_split_512399 BUFx6f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, worst load 285.9 ps
+   eco_slew: 2 nets rerouted
+
+The pass's router did not converge: 86 violations after its first
+iteration (M1 spacing 21, M2 spacing 60, M3 spacing 1, M2 short 2, M3 short
+2), then 84 and 84. The run was stopped at 05:42 UTC, in the third
+iteration. The router writes its marker report only at its end, so the
+markers' places were not read; a probe of the pass's ``eco_guided.odb``
+found the ``BUFx16f`` at (59.9, 8.1) um, legally placed
+(``check_placement`` silent), between a ``BUFx16f`` and a ``BUFx6f`` in the
+row above. Why an in-place upsizing with two nets rerouted leaves markers
+the router does not clear is not known; it stays open.
+
+Cause of the slow net
+---------------------
+
+The net came from the first pass's far-load split of ``cnt_count[4]``
+(one of its two loads moved to a new buffer at (59.9, 18.2) um). The split
+(``split_far_loads`` in ``flow/scripts/eco.tcl``) took each load at its
+instance's origin. For a tile pin that is the tile's lower left corner: a
+probe read ``u_tile_0`` at (5.4, 9.7) um and its pin ``cnt_count[4]`` at
+(100.0, 114.9) um. The split's buffer therefore went halfway to the tile's
+corner and drove 146 um of wire to the pin. Four more of the first pass's
+13 splits had a tile pin as their far load (``cfg_timeout[5]``,
+``cfg_timeout[4]``, ``cfg_timeout[2]``, ``cnt_valid[1]``); fab-20 to
+fab-22 made the same kind of split.
+
+Commit 736b244 takes every distance and the buffer's place from the pins
+(the centre of the pin's shapes, else the instance's origin). The tile's ECO
+settings set no split distance, so the tile's ECO does not run this code;
+its stage inputs still change, and this run holds the tile's files as they
+are (``make -o``), on tile-17.
+
+Second ECO attempt
+------------------
+
+The ECO stage ran again from fab-23's ``routed.odb`` on the flow of commit
+736b244, from 05:43 UTC.
+
+.. code-block:: text
+
+   eco: cfg_timeout[5] split, 4 of 5 loads on eco_split_0 (BUFx6f_ASAP7_75t_L) at (132.2, 128.0)
+   eco: cnt_valid[1] split, 1 of 2 loads on eco_split_2 (BUFx6f_ASAP7_75t_L) at (107.8, 77.8)
+   eco: cnt_count[4] split, 1 of 2 loads on eco_split_5 (BUFx6f_ASAP7_75t_L) at (107.2, 70.9)
+   eco: 77 nets rerouted
+
+The same 40 misses, 13 splits, clock driver changes and repairs as the first
+attempt; the splits to tile pins now sit at the centroid of the tile pins
+(``cfg_timeout``, four tiles, at the spine's centre) or halfway to the
+lone tile pin (``cnt_count[4]``, ``cnt_valid[1]``). The router went 1375
+227 197 0 (05:43 to 06:32 UTC), with no ``DRT-1231``:
+
+.. code-block:: text
+
+   eco slow: setup wns 23.9 ps, tns 0.0 ps, hold wns 26.9 ps, tns 0.0 ps
+   eco fast: setup wns 197.4 ps, tns 0.0 ps, hold wns 5.9 ps, tns 0.0 ps
+
+The slew pass then found two tile scan inputs over the watch, each driven by
+the top's ``BUFx2`` port buffer 117 to 137 um away:
+
+.. code-block:: text
+
+   eco_slew: 0 nets with a load over the library's 320.00 ps, 2 with a load over 304 ps
+   eco_slew: u_tile_1/scan_in[1] 315.1 ps, net net1589 (1 loads), driver input1590 (BUFx2_ASAP7_75t_R), 137.2 um away
+   eco_slew: input1590 BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R, worst load 239.7 ps
+   eco_slew: u_tile_0/scan_in[0] 305.6 ps, net net1578 (1 loads), driver input1579 (BUFx2_ASAP7_75t_R), 117.0 um away
+   eco_slew: input1579 BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R, worst load 243.0 ps
+   eco_slew: 4 nets rerouted
+
+The pass's router began as the first attempt's: 137 violations after its
+0th iteration, then 89 and 87, of which 22 M1 and 61 M2 spacing, as the
+first attempt's 21 and 60 with a different cell and place changed. It was
+stopped at 07:12 UTC in its third iteration. That both attempts keep the
+same kind and number of markers, with two and with four nets rerouted in
+different places, points to the first pass's database as the router reads
+it in a fresh session rather than to the pass's edits; this was not
+confirmed, since the router writes its marker report only at its end.
+
+Third attempt of the slew pass (commit fb8b7a8)
+-----------------------------------------------
+
+The pass now tries a faster Vt twin of the driver first (same footprint and
+pins, so no wire moves), and where every repair is such a swap it writes
+the database with the first pass's extraction and routes nothing. It was
+run by hand, with the stage's own command and settings (12 threads, cores 0
+to 11), on the first pass's database of 06:32 UTC restored as ``eco.odb``:
+
+.. code-block:: text
+
+   eco_slew: input1590 BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, worst load 267.4 ps
+   eco_slew: input1579 BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, worst load 266.2 ps
+   eco_slew: Vt swaps only, nothing placed or routed again
+   eco slow: setup wns 22.9 ps, tns 0.0 ps, hold wns 26.9 ps, tns 0.0 ps
+   eco fast: setup wns 197.2 ps, tns 0.0 ps, hold wns 5.9 ps, tns 0.0 ps
+   eco_slew: after repair 0 nets with a load over the library's 320.00 ps, 0 over 304 ps
+
+The Vt recovery followed by hand, and the final stage, GDS, sign-off and
+own checks by ``make`` with the tile's files and ``eco.odb`` held as they
+were (``make -o``). The ECO stage's input stamp was not rewritten, so the
+next ``make`` of the top runs the whole stage again from ``routed.odb``.

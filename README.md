@@ -110,8 +110,21 @@ Open:
   and the Vt recovery now stops on any pin over 320 ps (`runs/fab-22.rst`). Fab-22, both
   levels rebuilt from synthesis on that flow, routed as fab-21, but its ECO router stayed
   at four markers from its 31st to its 45th iteration and the run was stopped as not
-  converging; the slew pass has not yet run on the top. Next: size the far-group buffers
-  before detailed routing, so that the ECO no longer reroutes about 1,600 nets.
+  converging. Fab-23 (`runs/fab-23.rst`) places the far-group buffers as `BUFx2`
+  (commit 93e1cbb), so the ECO no longer resizes them: it routed with no violation (setup
+  +5.3 ps, hold -3.1 ps at one endpoint), and the ECO's first pass rerouted 77 nets
+  instead of 1,616, converged in four router iterations and read setup +23.9 ps at SS,
+  hold +5.9 ps at FF and no pin over 320 ps. Its slew pass found a far-load split whose
+  buffer drove 146 um to a tile pin; the split had taken the tile pin at the tile's origin
+  (fixed in commit 736b244). In both attempts of the slew pass, on two and then four
+  rerouted nets, the router's first iterations kept about 84 markers, most of them M1 and
+  M2 spacing (22 and 61 in the second); the first attempt stayed at 84 for three
+  iterations and was stopped. Commit fb8b7a8 makes the pass try a faster Vt twin of the driver
+  first (no wire moves) and route nothing when every repair is such a swap: the two tile
+  scan inputs at 315.1 and 305.6 ps read 267.4 and 266.2 ps with their port buffers at
+  LVT, and after the Vt recovery setup is +23.0 ps at SS. Fab-23's sign-off run was started at 07:21 UTC on this database
+  (`runs/fab-23.rst`).
+  Why the router keeps those markers on the first pass's database is not known.
 - Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
   the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
   checks. Tile-17, rebuilt from synthesis on the flow of 0e8e48d, signs off again with
@@ -129,6 +142,10 @@ Open:
 - `flow/scripts/eco_slew.tcl` repeats the legalization and reroute block of
   `flow/scripts/eco.tcl`. Moving it into `flow/scripts/eco_route.tcl` changes the tile's
   ECO inputs and reruns its ECO, so it waits for the next run of both levels.
+- Commit 736b244 changes `flow/scripts/eco.tcl`, an input of the tile's ECO stage, in
+  code that the tile's settings do not reach (no split distance). Fab-23 ran on tile-17's
+  files held as they were (`make -o`); the tile has not been rebuilt or signed off on that
+  commit.
 - Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
 - Ingress stalls with random arrival spacing in the reference model (not a sign-off
   figure, kept as an open item of the specification).
