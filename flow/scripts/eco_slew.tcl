@@ -204,7 +204,56 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-global_route -start_incremental
+# Signal and clock nets with two or more pins and no wire; the count may
+# not rise where nothing is routed again.
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired_before [unwired_nets]
+
+# Faster Vt twins first, before the global router's incremental window:
+# the window's end takes the wires off the nets of every cell changed in
+# it (a probe on fab-23's first pass database: input1590 swapped to LVT
+# inside the window lost the wire of its output net, and fab-23's sign-off
+# found the four nets of the two swapped port buffers open), and a swap
+# moves no wire.
+set vt_fixed {}
+dict for {name loads} $misses {
+  set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects [lindex $drivers 0]]
+  set master [get_property $cell ref_name]
+  foreach candidate [faster_twins $cell] {
+    replace_cell $cell $candidate
+    set slew [worst_load_slew [get_nets $name]]
+    if {$slew <= 0.95 * $eco_slew_watch} {
+      foreach item $loads {
+        puts [format "eco_slew: %s %.1f ps, net %s, driver %s (%s)" \
+          [get_full_name [lindex $item 0]] [lindex $item 1] $name [get_full_name $cell] $master]
+      }
+      puts [format "eco_slew: %s %s to %s, worst load %.1f ps" [get_full_name $cell] $master $candidate $slew]
+      dict set vt_fixed $name 1
+      break
+    }
+  }
+  if {![dict exists $vt_fixed $name]} {
+    replace_cell $cell $master
+  }
+}
+set misses [dict remove $misses {*}[dict keys $vt_fixed]]
+set incremental [expr {[dict size $misses] > 0}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 set index 0
 dict for {name loads} $misses {
@@ -238,27 +287,8 @@ dict for {name loads} $misses {
       [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
   }
 
-  # A faster Vt twin of the driver that takes every load under the limit
-  set fixed 0
-  if {$cell ne ""} {
-    foreach candidate [faster_twins $cell] {
-      replace_cell $cell $candidate
-      set slew [worst_load_slew $net]
-      if {$slew <= 0.95 * $eco_slew_watch} {
-        set fixed 1
-        puts [format "eco_slew: %s %s to %s, worst load %.1f ps" $driver_name $master $candidate $slew]
-        break
-      }
-    }
-    if {!$fixed} {
-      replace_cell $cell $master
-    }
-  }
-  if {$fixed} {
-    continue
-  }
-
   # The smallest larger master that takes every load under the limit
+  set fixed 0
   if {$cell ne ""} {
     set best_master $master
     set best_slew [worst_load_slew $net]
@@ -322,8 +352,14 @@ foreach inst [$block getInsts] {
   }
 }
 if {$reshaped == 0} {
-  global_route -end_incremental -congestion_report_file $out_dir/eco_slew_congestion.rpt
+  if {$incremental} {
+    error "eco_slew: cells changed inside the router's incremental window, but none is new, larger or moved"
+  }
   set_case_analysis 0 $scan_ports
+  set unwired_after [unwired_nets]
+  if {$unwired_after > $unwired_before} {
+    error "eco_slew: nets without wires rose from $unwired_before to $unwired_after with Vt swaps alone"
+  }
   puts "eco_slew: Vt swaps only, nothing placed or routed again"
   write_db $out_dir/eco.odb
   file copy -force $out_dir/eco_pass1.spef $out_dir/eco.spef
