@@ -188,3 +188,71 @@ The Vt recovery followed by hand, and the final stage, GDS, sign-off and
 own checks by ``make`` with the tile's files and ``eco.odb`` held as they
 were (``make -o``). The ECO stage's input stamp was not rewritten, so the
 next ``make`` of the top runs the whole stage again from ``routed.odb``.
+
+First sign-off run: four open nets
+----------------------------------
+
+``make signoff-fab SIGNOFF_FLAGS=--record`` on that database (07:21 to
+07:51 UTC):
+
+.. code-block:: text
+
+   fail opens: 4 of 38590 signal nets open: scan_in[0] (input1579/A on M1 at 99.117 1.485 um does not reach port scan_in[0]), scan_in[5] (input1590/A on M1 at 98.955 1.755 um does not reach port scan_in[5]), net1578 (u_tile_0/scan_in[0] on M4 at 99.966 117.804 um does not reach input1579/Y), net1589 (u_tile_1/scan_in[1] on M4 at 99.966 138.156 um does not reach input1590/Y)
+   SIGNOFF FAIL bargello_fab (not signed off): 26 passed; failed: routing, lvs, parasitics; not applicable: frozen, antenna, rebuilt, faults, record
+
+The four nets are those of the two swapped port buffers. A probe on the
+first pass's database: a ``replace_cell`` outside the global router's
+incremental window keeps the nets' wires, one inside it keeps them until
+``global_route -end_incremental``, which takes the wire off (``net1589``
+had a wire before the window's end and none after). The pass had opened the
+window before its repairs. ``make fab-checks`` passed on this database
+(skew 90.4 ps at SS, insertion 502.5 ps, SLVT 30.0%, scan shift 27,181 bits
+on 20 chains, reset, IR sums 2.360% and 2.007%), and ``make fab-flat``
+failed hold at the top at FF, -10.0 ps from ``scan_in[0]`` through the
+open ``input1579`` into ``u_tile_0``'s chain, timed without its wire.
+
+Commit a44b80f makes the Vt swaps before the window and opens it only for
+the nets that need a larger driver or a buffer; where nothing is routed
+again the pass stops if the count of nets without wires has risen. That
+check was run on the failed database (``4 nets without wires``) and on the
+first pass's (``0``), so it fails as meant on a bad input.
+
+Sign-off
+--------
+
+The slew pass of a44b80f ran by hand on the first pass's database restored
+as ``eco.odb`` (08:29 UTC), with the same two swaps and figures as above,
+then the Vt recovery and the final stage and GDS by ``make`` as before.
+``make signoff-fab SIGNOFF_FLAGS=--record`` (08:35 to 08:59 UTC):
+
+.. code-block:: text
+
+   SIGNOFF PASS bargello_fab: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.018235 hold_slack_ns=0.005928 power_mw=367.82 wire_length_um=5.8303e+05
+   note: the deck ran on 135 of the die's 675 windows; --seed draws others
+
+``make fab-ir-sum``: VDD 2.360% (tile 0.365% + top 1.995%), VSS 2.007%
+(tile 0.305% + top 1.702%), limit 3.0%. The top's drop is within its 2.4%
+share with the far-group buffers placed at ``BUFx2``.
+
+``make fab-flat`` (on sign-off's netlists and extractions of fab-23 and
+tile-17): every run passes; at the top setup +16.0 ps at SS and hold +5.9 ps
+at FF in both modes, in the tile setup +26.1 ps and hold +11.3 ps:
+
+.. code-block:: text
+
+   PASS bargello_fab_func_slow: setup +16.0 ps (TNS 0.0), hold +26.9 ps
+   PASS bargello_fab_func_fast: setup +185.1 ps (TNS 0.0), hold +5.9 ps
+   flat_check: 8 runs, 0 failed
+
+``make check-fab``: SLVT 30.0% of the top's own cells, insertion 502.5 ps
+at SS and 314.2 ps at FF, skew 90.4 ps at SS and 60.0 ps at FF, 0 failed.
+``make fab-scan-sim``: 27,181 bits compared on 20 chains, pass;
+``make fab-reset-sim``: control outputs known in 100 cycles, pass.
+
+Not run on fab-23: ``signoff run --release``, ``make fab-drc-seeds`` and the
+top's hand-off views. The tile was not rebuilt on commits 736b244 to
+a44b80f, whose ECO changes it does not reach; the ECO stage's input stamp
+still holds the earlier scripts, so the next ``make`` runs the top's ECO
+stage again from ``routed.odb``, and a clean ``make signoff`` runs every
+stage from the committed files.

@@ -51,7 +51,7 @@ tile-16  ``bargello_tile``  sign-off      +26.1     0         +12.3      0      
 fab-21   ``bargello_fab``   ECO           +21.4     0         -0.4       0         0           50,408      --
 tile-17  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 fab-22   ``bargello_fab``   stopped       +7.6      0         +0.4       0         4           50,423      --
-fab-23   ``bargello_fab``   ECO           +23.0     0         +5.9       0         0           50,409      --
+fab-23   ``bargello_fab``   sign-off      +18.2     0         +5.9       0         0           50,409      34,950
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -188,6 +188,6 @@ Run fab-23 (``fab-23.rst``) restarts the top from its tree stage with the
 far-group buffers placed at ``BUFx2`` (commit 93e1cbb), on tile-17's files.
 Its ECO stage ran three times from the same routed database, with the fixes
 of commits 736b244 (far-load splits at the pins) and fb8b7a8 (Vt swaps
-before upsizing in the slew pass); its figures are those of the final
-stage, on the ECO stage's extraction after the Vt recovery.
+before upsizing in the slew pass); its figures are those of its sign-off run
+(SIGNOFF PASS); its own checks and flat timing pass.
 

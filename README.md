@@ -7,9 +7,9 @@ file macros) sit around a central spine that holds the four 8x8 plane crossbars,
 matcher, the count FIFOs and the register port. The design is ASAP7 at 1.0 GHz and is signed
 off at two levels, `bargello_tile` and `bargello_fab`.
 
-![Routed top](runs/bargello_fab_routed_fab-17.png)
+![Routed top](runs/bargello_fab_routed_fab-23.png)
 
-The picture is the routed top of run fab-17 (`runs/release-2.rst`, flow of commit b2a7533),
+The picture is the routed top of run fab-23 (`runs/fab-23.rst`, flow of commit a44b80f),
 M2 to M7 over the four tiles. The routed tile of run tile-14 is in
 `runs/bargello_tile_routed_tile-14.png`; tile-15, of the release run below, repeats it
 figure for figure.
@@ -25,33 +25,37 @@ the limit, and `scan_out[17]` without a port buffer): 28 checks pass, with setup
 hold +2.3 ps, 367.8 mW; `make fab-checks` passes (skew 88.5 ps at SS, insertion 498.2 ps,
 SLVT 30.0%, scan shift through all twenty chains, reset, IR sum 2.360% / 2.008%), and flat
 timing passes in every run, with +1.7 ps of setup at the top at SS. `make signoff` took
-6 h 16 min and reported `signoff-fab` as its only failed step. The top's figures below are therefore those of
-fab-17, the last top that signed off (`runs/release-2.rst`, flow of commit b2a7533, on
-tile-12: the same budget, the tile's tree before the gated-branch trim).
+6 h 16 min and reported `signoff-fab` as its only failed step. The top's figures below are those of fab-23 (`runs/fab-23.rst`,
+2026-12-24): the top rebuilt from its tree stage on the flow of commit a44b80f, on
+tile-17's files (tile-15's figures), `SIGNOFF PASS bargello_fab` (29 passed), with
+`make check-fab` and `make fab-flat` passing. It is not a release run: its slew pass and Vt
+recovery were run by hand with the stage's own commands, and the tile was not rebuilt on
+the ECO changes of 736b244 to a44b80f, which its settings do not reach.
 Runs are listed in `runs/runs.rst`, and each record names its commit. Figures that rest on
 the register files' typical-only Liberty are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 1.0 GHz at SS, setup | tile +26.1 ps (sign-off, extracted); top +22.3 ps; flat +7.6 ps at the top, +11.7 ps in the tile (fab-17 on tile-12) | tile-15, fab-17 |
-| Hold at FF | tile +12.3 ps (sign-off); top +1.7 ps, flat +1.7 ps (fab-17) | tile-15, fab-17 |
+| 1.0 GHz at SS, setup | tile +26.1 ps (sign-off, extracted); top +18.2 ps; flat +16.0 ps at the top, +26.1 ps in the tile (fab-23 on tile-17) | tile-15, fab-23 |
+| Hold at FF | tile +12.3 ps (sign-off); top +5.9 ps, flat +5.9 ps at the top and +11.3 ps in the tile (fab-23) | tile-15, fab-23 |
 | Throughput at 90% load, at least 709.6 Gb/s | 716.9 Gb/s | bench `test=workload` (tile-15 sign-off) |
 | No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 63 in 4,000,000 port cycles at random spacing | bench, `runs/r1_reference_model.rst` |
 | Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases) | bench `test=latency` |
-| Insertion delay at most 600 ps from the corner pin | 506.0 ps latest at SS (`make check-fab`) | fab-17 |
-| Skew at most 100 ps across tiles and spine | 92.0 ps at SS, 60.6 ps at FF (fab-17); tile alone 46.8 ps at SS, 39.1 ps at FF, within its own 60 ps share | fab-17, tile-15 |
-| SLVT at most 32% of cells at each level | tile 19.4%; top 30.0% of its own cells | tile-15, fab-17 |
-| Slew, capacitance, fanout | pass at both levels (sign-off) | tile-15, fab-17 |
+| Insertion delay at most 600 ps from the corner pin | 502.5 ps latest at SS (`make check-fab`) | fab-23 |
+| Skew at most 100 ps across tiles and spine | 90.4 ps at SS, 60.0 ps at FF (fab-23); tile alone 46.8 ps at SS, 39.1 ps at FF, within its own 60 ps share | fab-23, tile-15 |
+| SLVT at most 32% of cells at each level | tile 19.4%; top 30.0% of its own cells | tile-15, fab-23 |
+| Slew, capacitance, fanout | pass at both levels (sign-off) | tile-15, fab-23 |
 | Static IR drop, tile share 0.6% | 0.365% VDD, 0.305% VSS (sign-off) | tile-15 |
-| Static IR drop, top share 2.4% | 2.044% VDD, 2.167% VSS (sign-off); sum of both levels 2.409% and 2.473% (limit 3%) | fab-17 |
+| Static IR drop, top share 2.4% | 1.995% VDD, 1.702% VSS (sign-off); sum of both levels 2.360% and 2.007% (limit 3%) | fab-23 |
 | Plane link, two cycles tile register to tile register | two cycles by construction (station register in the spine) | RTL, bench latency |
-| Cells, estimate 98,000 placed | tile 31,983 placed (four copies 127,932); top 34,996 of its own (without taps and fill) | tile-15, fab-17 |
+| Cells, estimate 98,000 placed | tile 31,983 placed (four copies 127,932); top 34,950 of its own (without taps and fill) | tile-15, fab-23 |
 | Coverage, 90% of lines and branches | tile 100% / 96.9%, top 99.7% / 99.6% | sign-off `coverage` |
 | Mutants | tile 29 of 30 (control 19 of 20) with its unit benches, 26 of 30 with the main bench alone; top 29 of 30 (control 19 of 20); the survivors are listed in `doc/bench.rst` | sign-off `mutants` |
 
 ## Release
 
-Release 1.0 is not declared: the top is not signed off on the current flow and tile. Its bar
+Release 1.0 is not declared: both levels are signed off on the current flow (tile-15 to
+tile-17, fab-23), but not yet in one release run. Its bar
 is one release run in which both levels print SIGNOFF PASS, the own checks and flat timing
 pass, and `signoff run --release` passes at each level with nothing open. In release run 4
 the tile meets it (tile-15, `signoff run --release` PASS) and the top (fab-20) does not;
@@ -84,12 +88,16 @@ Closed:
 - Tile hand-off views of tile-15 built with `make` (GDS, LEF, netlist, Liberty and SPEF at
   three corners, SDC by mode and corner, both budgets), every hand-off SDC within 0.05 ps
   of sign-off's worst port slacks.
-- The top's last SIGNOFF PASS is fab-17 (release run 2, on tile-12): `make fab-checks` and
-  flat timing passed there, and its hand-off views were built and checked.
+- Top signed off on the current flow: fab-23 (commit a44b80f, on tile-17), `SIGNOFF PASS
+  bargello_fab` with setup +18.2 ps at SS, hold +5.9 ps at FF and 367.8 mW; `make check-fab`,
+  `make fab-ir-sum` and `make fab-flat` (every level, mode and corner) pass
+  (`runs/fab-23.rst`). The top's scan shift (27,181 bits on all twenty chains) and
+  four-state reset simulations pass on its netlist.
 
 Open:
 
-- The top on the current flow and tile is not signed off. Fab-20 (release run 4) failed
+- How the top came back to sign-off on the current tile (closed by fab-23 above; kept
+  here because the release run is still open). Fab-20 (release run 4) failed
   sign-off on `electrical` alone (two slew pins at 324.5 and 320.8 ps against 320 ps, and
   `scan_out[17]` without a port buffer), and its ECO router ended with 9,293 markers after
   a `DRT-1231` retry in the same session (`runs/release-4.rst`). The causes are fixed in
@@ -122,16 +130,20 @@ Open:
   iterations and was stopped. Commit fb8b7a8 makes the pass try a faster Vt twin of the driver
   first (no wire moves) and route nothing when every repair is such a swap: the two tile
   scan inputs at 315.1 and 305.6 ps read 267.4 and 266.2 ps with their port buffers at
-  LVT, and after the Vt recovery setup is +23.0 ps at SS. Fab-23's sign-off run was started at 07:21 UTC on this database
-  (`runs/fab-23.rst`).
-  Why the router keeps those markers on the first pass's database is not known.
+  LVT. Its first sign-off run failed on four open nets, the swapped buffers' own: the
+  global router's incremental window had taken their wires off at its end. Commit a44b80f
+  swaps before the window and stops the pass if a net has lost its wire; the second
+  sign-off run passed. Why the router keeps about 84 markers on the first pass's database
+  is not known (open).
+- Open for release 1.0 (issue 10): `signoff run --release` on the top, `make
+  fab-drc-seeds`, the top's hand-off views and the clean `make signoff` release run have
+  not been run on fab-23. A clean run of the committed flow runs the top's ECO stage whole
+  (first pass, slew pass, Vt recovery) by `make`, which fab-23 did not do in one piece.
 - Tile-16 (commit c4673e0) is tile-15 byte for byte (databases, netlist, LEF, Liberty;
   the GDS differs in its header dates only) and repeats its SIGNOFF PASS and its own
   checks. Tile-17, rebuilt from synthesis on the flow of 0e8e48d, signs off again with
   every recorded figure unchanged and passes `make tile-checks`.
-- On a top of the current flow, `make fab-drc-seeds`, the top's hand-off views and
-  `signoff run --release` have not been run (`make fab-checks` and `make fab-flat` pass on
-  fab-20). On fab-17 the five
+- On fab-17 the five
   DRC draws checked 258 of the 675 windows with no marker, and 417 stayed unchecked.
 - The ECO stage's `set_dont_touch` of split nets named them wrongly in fab-20 (`STA-0361`);
   fab-21's ECO stage, with the fix, split 21 nets without that warning.
