@@ -9,6 +9,7 @@ export FLOW_HOME
 
 .PHONY: help
 help:
+	@echo "help          this list"
 	@echo "ci            the test command: bench, coverage, mutants, unit benches, CI flow gate,"
 	@echo "              floorplan check, early sign-off, reference-model check"
 	@echo "unit          the unit benches of the tile, egress and spine units"
@@ -31,9 +32,10 @@ help:
 	@echo "fab-flat      flat timing of both levels, both modes, slow and fast (after both sign-off runs)"
 	@echo "fab-drc-seeds four more draws of the top's DRC windows, and their coverage"
 	@echo "fab-views     the top's LEF and Liberty per corner, from its final database"
-	@echo "views         hand-off views of both levels into build/views/ (after fab-flat)"
+	@echo "views         hand-off views of both levels into build/views/ (after both sign-off runs)"
 	@echo "fab-routed-image  picture of the routed top into runs/ (RUN=name)"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
+	@echo "ci-bench ci-early refmodel-check  the other parts of make ci"
 	@echo "check-floorplan  floorplan and scan targets of the placed levels"
 	@echo "signoff-early signoff --early on the placed tile and top, failing when the top is not placed"
 	@echo "images        pictures of the placed levels into runs/ (RUN=name)"
@@ -265,9 +267,13 @@ ci-flow: $(FLOW_BUILD)/bargello_tile/global_place.odb
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_BUILD)/bargello_tile/placed.odb
 	@for level in $(LEVELS); do \
+		case $$level in \
+			bargello_tile) cpus="$(CPUS_bargello_tile)"; threads=$(or $(THREADS_bargello_tile),$(THREADS));; \
+			*)             cpus="$(CPUS_bargello_fab)";  threads=$(or $(THREADS_bargello_fab),$(THREADS));; \
+		esac; \
 		if [ -f $(FLOW_BUILD)/$$level/placed.odb ]; then \
-			flock $(FLOW_BUILD)/$$level/.lock env FLOW_LEVEL=$$level FLOW_OUT=$(FLOW_BUILD)/$$level FLOW_LIB=$(FLOW_BUILD)/lib \
-				FLOW_THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+			flock $(FLOW_BUILD)/$$level/.lock $${cpus:+taskset -c $$cpus} env FLOW_LEVEL=$$level FLOW_OUT=$(FLOW_BUILD)/$$level \
+				FLOW_LIB=$(FLOW_BUILD)/lib FLOW_THREADS=$$threads openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 				2>&1 | tee $(FLOW_BUILD)/$$level/check_floorplan.log | grep -E "^(PASS|FAIL|check_floorplan)" || exit 1; \
 		fi; \
 	done
@@ -329,7 +335,6 @@ signoff-tile: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.odb
 SIGNOFF_SIDE_CPUS ?= 12-14
 SIGNOFF_SIDE_JOBS ?= 3
 TILE_FINAL_OLD    := -o $(TILE_BUILD)/final.odb -o $(TILE_BUILD)/final.gds -o $(TILE_BUILD)/final.v
-SIGNOFF_STEPS     := tile-views signoff-tile tile-checks fab-gds signoff-fab fab-checks fab-flat
 
 .PHONY: signoff
 signoff:
@@ -637,12 +642,18 @@ signoff_files = $(foreach level,$(1),$(SIGNOFF_BUILD)/$(level)/layout/final.v \
 HANDOFF_INPUTS_bargello_tile := $(call signoff_files,bargello_tile)
 HANDOFF_INPUTS_bargello_fab  := $(call signoff_files,bargello_tile bargello_fab)
 
+# Only a full sign-off run writes these
+SIGNOFF_OUTPUTS := $(sort $(FLAT_INPUTS) $(HANDOFF_INPUTS_bargello_fab) \
+	$(foreach level,$(LEVELS),$(SIGNOFF_BUILD)/$(level)/parasitics/TT.spef))
+$(SIGNOFF_OUTPUTS):
+	@echo "$@ is missing: run make signoff-tile and make signoff-fab first"; exit 1
+
 # -----------------------------------------------------------------------------
 # Top Liberty and abstract
 # -----------------------------------------------------------------------------
 # As the tile's, one corner an openroad session. views.tcl takes the corner
-# names from view_corners, which bargello_fab_backend.tcl must set as the
-# tile's backend file does.
+# names from view_corners, or slow, typical and fast where a level's backend
+# file does not set it.
 $(FAB_BUILD)/views.inputs: $(FAB_BUILD)/final.odb $(BACKEND_SCRIPTS) flow/scripts/views.tcl \
 		flow/bargello_fab.tcl flow/bargello_fab_backend.tcl $(wildcard constraints/bargello_fab/*.sdc) $(TILE_VIEWS) FORCE
 	$(stamp)

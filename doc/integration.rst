@@ -31,7 +31,7 @@ Pins                                                    Edge    Layer  Position 
 ``VDD``, ``VSS``                                        top     M9     straps, section 6
 ======================================================  ======  =====  =====================
 
-The picture ``runs/bargello_fab_routed_fab-17.png`` shows the routed top of run fab-17,
+The picture ``runs/bargello_fab_routed_fab-23.png`` shows the routed top of run fab-23,
 M2 to M7.
 
 2. Clock
@@ -42,17 +42,17 @@ It enters at the south-west corner pin. A trunk of six buffers runs east along t
 channel and north up the spine to the die centre, where a branch buffer drives each tile's
 clock pin and two roots drive the spine's registers and clock gates. The table below gives
 the latency from the corner pin to the registers of each group, with the clock port driven
-by a ``BUFx2``, on the final database of run fab-17 (``make check-fab``). A tile's figures
+by a ``BUFx2``, on the final database of run fab-23 (``make check-fab``). A tile's figures
 are its pin's arrival plus the tile's own insertion from that pin.
 
 ==================================  ==============  ==============
-Figure (ps), run fab-17             SS              FF
+Figure (ps), run fab-23             SS              FF
 ==================================  ==============  ==============
-Insertion delay, latest             506.0           314.8
-Skew, tiles and spine               92.0            60.6
-Mean register latency, spine        459.0           287.3
-Mean register latency, tiles        459.0 to 465.1  280.0 to 285.5
-Tile clock pin arrival              231.6 to 237.7  149.7 to 155.2
+Insertion delay, latest             502.5           314.2
+Skew, tiles and spine               90.4            60.0
+Mean register latency, spine        457.5           287.5
+Mean register latency, tiles        455.0 to 462.9  277.7 to 284.9
+Tile clock pin arrival              229.4 to 237.3  148.6 to 155.8
 ==================================  ==============  ==============
 
 The port budgets count from the mean clock arrival at the fabric's registers (section 4).
@@ -92,9 +92,13 @@ Ports                                          Dir    Budget (ps)
 ``reg_wdata``
 ``reg_ack``, ``reg_rdata``                     out    550
 ``fab_ready``                                  out    500
-``scan_in``, ``scan_en``, ``test_mode``,       both   2000, shift
-``scan_out``
+``scan_in``, ``scan_en``, ``test_mode``,       both   500, func;
+``scan_out``                                          2000, shift
 =============================================  =====  ============
+
+In functional mode ``scan_en`` and ``test_mode`` are held low, and the setup paths from
+``scan_in`` are false, because ``scan_en`` low deselects the scan inputs of the chain heads.
+Hold from ``scan_in`` is still checked in that mode.
 
 The hand-off SDC (section 8) states these delays as numbers against ``clk`` with the mean
 latency of each corner added, one file a mode and corner, for a timer that does not have the
@@ -137,15 +141,16 @@ The table below gives the static drops and the power of both levels.
 Figure                         VDD         VSS         Run
 =============================  ==========  ==========  =========
 Tile drop (share 0.6%)         0.365%      0.305%      tile-15
-Top drop (share 2.4%)          2.044%      2.167%      fab-17
-Sum (limit 3%)                 2.409%      2.473%      both
+Top drop (share 2.4%)          1.995%      1.702%      fab-23
+Sum (limit 3%)                 2.360%      2.007%      both
 Tile power                     79.5 mW                 tile-15
-Top power, tiles included      368.2 mW                fab-17
+Top power, tiles included      367.8 mW                fab-23
 =============================  ==========  ==========  =========
 
 The drops are sign-off's static analysis with ideal supplies at the bump pattern above,
-and the sum is ``make fab-ir-sum``. The top's worst drop lies beside the north count FIFO
-register file, where the spine's far-group fanout buffers are dense (``runs/release-2.rst``).
+and the sum is ``make fab-ir-sum``. In fab-17 the top's worst drop lay beside the north count
+FIFO register file, where the spine's far-group fanout buffers are dense
+(``runs/release-2.rst``). Its place was not read again on fab-23.
 
 7. Routing layers and blockages
 ===============================

@@ -192,9 +192,9 @@ pin, which is the tile's figure less the delay of the driving cell that the tile
 on its clock port. Run fab-10 counted that delay twice, and flat timing then found the
 tiles' registers 62 ps before the spine's at SS (438.9 ps against 500.8 ps), which the
 boundary paid in hold. The aim is a spine mean within 15 ps of the tiles' mean at SS, and
-closer at FF. On the final database of run fab-17 the spine's mean register latency is
-459.0 ps against 459.0 to 465.1 ps for the four tiles at SS, and 287.3 ps against 280.0 to
-285.5 ps at FF. The trunk and branches are SLVT because they are common to every register:
+closer at FF. On the final database of run fab-23 the spine's mean register latency is
+457.5 ps against 455.0 to 462.9 ps for the four tiles at SS, and 287.5 ps against 277.7 to
+284.9 ps at FF. The trunk and branches are SLVT because they are common to every register:
 in LVT the trunk alone took 265 ps of the 600 ps.
 
 Inside the tile, the tree builder puts a buffer of its own below every clock gate, so a
@@ -296,8 +296,8 @@ for the whole die with the clock was roughly 2 to 3 W/mm2. The top's mesh is fed
 pad-sized source areas on M9 on a pitch of 50 um or less for each rail, because single
 source points drop too much on the thin M9.
 
-With each tile's own power counted (79.5 mW in run tile-10), the top draws 368.2 mW in run
-fab-17 (``runs/signoff.csv``), which is 5.6 W/mm2 over the 264.384 um x 248.400 um die and
+With each tile's own power counted (79.5 mW in run tile-15), the top draws 367.8 mW in run
+fab-23 (``runs/signoff.csv``), which is 5.6 W/mm2 over the 264.384 um x 248.400 um die and
 about twice the first estimate. At that density the first top grid (M7 straps every
 10.8 um, M8 and M9 every 21.6 um) dropped 5.9% (run fab-10). Most of the drop lay in the M8
 and M9 mesh between bumps and in the tiles' M6 pins between the top's M7 crossings, so the
@@ -307,8 +307,8 @@ its rail beneath it. The same layout with that grid dropped 2.0%.
 10. Timing budgets
 ==================
 
-The external delays of the top-level ports are those of the specification (Bargello-FAB
-interface, section 1), counted from the mean clock arrival at the port registers. The
+The external delays of the top-level ports are given in the Bargello-FAB interface,
+section 1. They are counted from the mean clock arrival at the port registers. The
 neighbouring registers outside the fabric are therefore assumed to see the same clock
 latency as the fabric's port registers (600 ps of insertion delay at most), and chip
 integration must keep the clock arrival of the ingress buffer and egress peer registers
@@ -473,8 +473,8 @@ Ingress stalls, random spacing    63 stall cycles in 4,000,000 port cycles in th
 Cell count                        The plan estimated 20,000 cells per tile and 18,000 for the
                                   spine, 98,000 placed in all. Synthesis gives 26,125 cells
                                   per tile and 26,012 for the spine. The routed tile holds
-                                  31,761 placed cells (run tile-12), and the top 34,996 of
-                                  its own without taps and fill (run fab-17), about 162,000
+                                  31,983 placed cells (run tile-15), and the top 34,950 of
+                                  its own without taps and fill (run fab-23), about 162,000
                                   in all. The estimate is corrected to these figures.
 Outlines                          Fixed at RTL freeze: tile 94.608 um x 117.720 um, die
                                   264.384 um x 248.400 um

@@ -1,5 +1,5 @@
 Run fab-09: the top on the routed tile, clock tree to detailed routing
-=====================================================================
+======================================================================
 
 Run fab-09 built the top from synthesis on the frozen RTL (commit 022ce9b)
 with the routed tile of run tile-09 as its hardened block: the tile's LEF
@@ -195,21 +195,21 @@ Figures
 The table gives the run's figures by stage, at the slow corner unless
 named, from the flow with estimated parasitics.
 
-==================================  ==============  ==============
-Figure                              fab-08          fab-09
-==================================  ==============  ==============
-Tile view                           placed abstract routed tile-09
-Setup WNS at placement (ps)         +47.4           +2.7
-Setup WNS after the tree (ps)       --              +20.8
-Hold WNS after the tree, FF (ps)    --              +9.1
-Setup WNS after global route (ps)   --              +8.5
-Hold WNS after global route, FF     --              -10.9
-Insertion delay, latest (ps)        --              546
-Skew, tiles and spine (ps)          --              81
-Global route overflow               --              0
-Router markers, fourth pass         --              10,793
-Cells of the top's own              38,298          40,878
-==================================  ==============  ==============
+=================================  ===============  ==============
+Figure                             fab-08           fab-09
+=================================  ===============  ==============
+Tile view                          placed abstract  routed tile-09
+Setup WNS at placement (ps)        +47.4            +2.7
+Setup WNS after the tree (ps)      --               +20.8
+Hold WNS after the tree, FF (ps)   --               +9.1
+Setup WNS after global route (ps)  --               +8.5
+Hold WNS after global route, FF    --               -10.9
+Insertion delay, latest (ps)       --               546
+Skew, tiles and spine (ps)         --               81
+Global route overflow              --               0
+Router markers, fourth pass        --               10,793
+Cells of the top's own             38,298           40,878
+=================================  ===============  ==============
 
 Not run: the ECO stage and its Vt recovery, the final stage, GDS, the
 top's sign-off run, flat timing on extracted parasitics, the top's scan

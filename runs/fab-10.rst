@@ -1,5 +1,5 @@
 Run fab-10: count FIFO macros out of the spine fences
-====================================================
+=====================================================
 
 Run fab-10 repeats run fab-09 (frozen RTL of commit 022ce9b, routed tile of
 run tile-09) with two floorplan changes that come from the router's marker
@@ -46,21 +46,21 @@ of markers each, and those under 60% tens. The register block's fence is
 filled to 55.6%, so the placer raised its own target to 0.55. The top now
 runs on 12 threads.
 
-=====================================  ============  ============
-Figure                                 fab-09        fab-10
-=====================================  ============  ============
-Quarter 3 cells in its southmost 20 um 1,870         966
-Densest 5 um bin in the spine, GR      96%           88%
-Bins over 70% in the spine, GR         45            24
-Setup WNS after global route (ps)      +8.5          +10.1
-Hold WNS after global route, FF (ps)   -10.9         +10.0
-Insertion delay, latest, SS (ps)       569           566
-Skew, tiles and spine, SS (ps)         88.9          77.9
-Global route overflow                  0             0
-Router markers after the first pass    33,385        19,277
-Router markers after the second pass   17,667        4,945
-Router markers at the end              not reached   0
-=====================================  ============  ============
+======================================  ===========  ======
+Figure                                  fab-09       fab-10
+======================================  ===========  ======
+Quarter 3 cells in its southmost 20 um  1,870        966
+Densest 5 um bin in the spine, GR       96%          88%
+Bins over 70% in the spine, GR          45           24
+Setup WNS after global route (ps)       +8.5         +10.1
+Hold WNS after global route, FF (ps)    -10.9        +10.0
+Insertion delay, latest, SS (ps)        569          566
+Skew, tiles and spine, SS (ps)          88.9         77.9
+Global route overflow                   0            0
+Router markers after the first pass     33,385       19,277
+Router markers after the second pass    17,667       4,945
+Router markers at the end               not reached  0
+======================================  ===========  ======
 
 The bins still over 80% are the strips beside each count FIFO's pin edge
 (all 210 pins of the macro lie on one edge, 125 of them tied by a cell of

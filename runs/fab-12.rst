@@ -1,5 +1,5 @@
 Run fab-12: the top on the second budget, routed to the end
-==========================================================
+===========================================================
 
 Run fab-12 is run fab-11 (flow of commit 2bc1686 and later, routed tile of
 run tile-10 on the second budget) started again from global placement,

@@ -1,5 +1,5 @@
 Run fab-23: far-group buffers placed at BUFx2, far-load splits at the pins
-=========================================================================
+==========================================================================
 
 Fab-22 (``fab-22.rst``) routed with no violation, but its ECO stage took
 762 far-group buffers (``fanout_split_*``) from their station buffer's
@@ -249,6 +249,46 @@ at FF in both modes, in the tile setup +26.1 ps and hold +11.3 ps:
 at SS and 314.2 ps at FF, skew 90.4 ps at SS and 60.0 ps at FF, 0 failed.
 ``make fab-scan-sim``: 27,181 bits compared on 20 chains, pass;
 ``make fab-reset-sim``: control outputs known in 100 cycles, pass.
+
+Boundary slacks
+---------------
+
+The boundary slack table of ``make fab-flat`` on fab-23 and tile-17 follows
+(func mode, ps, setup / hold, the tile alone on the second budget and then
+the four instances R0, MX, MY and R180), for the port groups at the spine
+edge. Among these, the worst flat setup is 99.8 ps at ``link_in`` in the MY
+instance (65.8 ps alone), and the worst flat hold 28.5 ps at ``link_out`` in
+the MY instance at FF. The full table, with the ports of the chip edge and shift
+mode, is ``build/flow/bargello_fab/flat/boundary_table.rst``.
+
+.. code-block:: text
+
+   func   slow    link_in     65.8 / 40.7     113.3 / 165.1   142.7 / 168.5   99.8 / 165.5    141.9 / 153.9
+   func   slow    link_out    470.9 / 135.7   571.9 / 79.0    562.2 / 87.0    566.0 / 64.0    582.8 / 76.1
+   func   slow    request     542.8 / 141.2   653.5 / 88.9    639.0 / 91.8    654.5 / 83.4    643.3 / 84.6
+   func   slow    grant       372.6 / 63.9    602.3 / 125.4   543.5 / 159.1   585.9 / 130.0   561.5 / 158.5
+   func   slow    served      357.2 / 132.5   476.8 / 133.8   471.7 / 106.6   519.3 / 136.5   500.0 / 96.0
+   func   slow    rx_start    301.9 / 117.8   547.0 / 229.1   522.7 / 198.8   544.7 / 232.6   506.1 / 199.9
+   func   slow    count       182.4 / 103.7   486.2 / 225.0   412.7 / 182.5   330.2 / 235.9   472.2 / 237.8
+   func   slow    count_pop   400.5 / 106.8   512.8 / 158.8   485.9 / 119.2   515.1 / 182.2   467.1 / 132.3
+   func   slow    release     375.0 / 164.3   616.1 / 184.3   578.7 / 219.3   638.3 / 147.6   611.2 / 191.1
+   func   slow    control     190.6 / 80.3    293.0 / 224.5   292.9 / 234.7   411.5 / 280.2   325.7 / 282.8
+   func   fast    link_in     246.5 / 12.4    485.9 / 76.3    506.9 / 80.9    475.7 / 80.9    489.3 / 79.0
+   func   fast    link_out    634.7 / 64.7    766.2 / 35.5    760.6 / 44.9    765.3 / 28.5    772.1 / 32.9
+   func   fast    request     653.6 / 69.2    796.4 / 48.7    789.1 / 48.8    799.3 / 42.5    794.6 / 43.0
+   func   fast    grant       519.5 / 25.4    795.3 / 35.1    781.9 / 51.8    784.4 / 41.2    784.7 / 54.5
+   func   fast    served      502.2 / 65.2    715.7 / 79.8    706.3 / 57.7    734.4 / 83.7    721.7 / 49.2
+   func   fast    rx_start    463.8 / 54.9    761.4 / 101.2   764.3 / 83.6    758.4 / 106.4   752.7 / 88.2
+   func   fast    count       343.4 / 46.2    673.7 / 119.2   703.0 / 83.3    651.2 / 125.3   682.6 / 126.7
+   func   fast    count_pop   520.2 / 54.8    708.6 / 99.1    686.0 / 66.4    712.4 / 109.7   676.0 / 57.3
+   func   fast    release     493.8 / 80.0    771.9 / 90.8    739.6 / 111.7   790.3 / 72.7    760.0 / 94.8
+   func   fast    control     336.5 / 33.8    586.4 / 90.7    586.3 / 99.4    648.3 / 135.2   616.4 / 137.8
+
+The top's final database holds 34,950 cells of its own without taps and
+fill (sign-off's ``placed_cells``). The flow's final stage reports
+50,409.1 um2 of cell area with the tile instances and register files
+included, and sign-off counts 4,717.6 um2 of standard cells and
+45,485.3 um2 of macros.
 
 Not run on fab-23: ``signoff run --release``, ``make fab-drc-seeds`` and the
 top's hand-off views. The tile was not rebuilt on commits 736b244 to

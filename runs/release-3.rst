@@ -37,14 +37,14 @@ buffer below each such gate, hangs the leaves on the gate's output and
 swaps the gate to a stronger one. On tile-12's tree database, trial swaps
 gave:
 
-=====================  ==============  =========================
-Gate after the trim    Skew at SS      Worst gate output slew
-=====================  ==============  =========================
-none (tile-12)         48.2 ps         --
-``ICGx3_ASAP7_75t_L``  32.4 ps         73.5 ps
-``ICGx5_ASAP7_75t_L``  32.4 ps         49.0 ps
-``ICGx8DC_ASAP7_75t_L`` 44.5 ps        --
-=====================  ==============  =========================
+=======================  ==========  ======================
+Gate after the trim      Skew at SS  Worst gate output slew
+=======================  ==========  ======================
+none (tile-12)           48.2 ps     --
+``ICGx3_ASAP7_75t_L``    32.4 ps     73.5 ps
+``ICGx5_ASAP7_75t_L``    32.4 ps     49.0 ps
+``ICGx8DC_ASAP7_75t_L``  44.5 ps     --
+=======================  ==========  ======================
 
 ``ICGx5`` was chosen. In the run, 26 gates were trimmed (25 egress
 receiver slices and one ingress sender gate), and the skew fell at every

@@ -169,20 +169,22 @@ The tools needed are the installed `signoff` command (the project's sign-off; on
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
 Icarus Verilog, KLayout, g++ and GNU make, with the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. The Murphi models need Debian's
-`rumur`.
+`rumur` (`apt-get install rumur`), which CI does not install. The limits in
+`signoff/*.limits.toml` are locked, and the sign-off `lock` check in `make ci` compares
+them with the locked copy kept beside the checkout (`signoff help lock`).
 
 The test command is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile
-flow through global placement with its gate (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies), the floorplan and scan check of the
-placed tile, `signoff run --early` on each level and the reference model's self-test.
-`.ci/run` installs make, g++ and Python from the distribution and runs `make -j3 ci`; the
-other tools must already be installed. It passed on a clean clone of commit c55eeb3 with an
-empty HOME in 17 min 41 s (`make -j3 ci`, pinned to cores 8 to 14 with three threads a level)
-beside the release run's tile flow.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the unit
+benches, the tile flow through global placement with its gate (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies), the floorplan and
+scan check of the placed tile, the top's synthesis and `signoff run --early` on each level,
+and the reference model's self-test. `.ci/run` installs make, g++, Python and util-linux
+from the distribution, stops if `signoff`, Yosys, OpenROAD, OpenSTA, Icarus Verilog,
+Verilator or the ASAP7 platform is missing, and runs `make -j3 ci`. CI passed in 922 s on
+the landing of commit 304230c.
 
 | Target | What it builds |
 |---|---|
@@ -206,7 +208,7 @@ The flow pins each level to its own cores and thread count so that runs repeat e
 the tile runs 8 threads on cores 0 to 7 and the top 12 threads on cores 0 to 11, and the
 tile's sign-off run inside `make signoff` goes to cores 12 to 14. On a machine with fewer
 cores, set them on the command line, for example
-`make fab CPUS_bargello_tile=0-3 THREADS_bargello_tile=4 CPUS_bargello_fab=0-3 THREADS_bargello_fab=4 SIGNOFF_SIDE_CPUS=0-3`.
+`make signoff CPUS_bargello_tile=0-3 THREADS_bargello_tile=4 CPUS_bargello_fab=0-3 THREADS_bargello_fab=4 SIGNOFF_SIDE_CPUS=0-3`.
 A different thread count can give a different placement and route, so figures are those
 of the pinned counts. Build results go to `build/`, which may be a link to a folder
 outside the checkout.
@@ -224,6 +226,6 @@ outside the checkout.
 | `scripts/` | The project's own checks |
 | `model/` | Reference model (C++) and Murphi models |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, design review, models |
+| `doc/` | Specification (`spec.rst`), interface, integration notes for the chip team (`integration.rst`), testbench, design review, reference model and Murphi models |
 | `runs/` | Run table, run records, sign-off figures of record (`signoff.csv`) and pictures |
-| `.ci/` | `run`, the CI entry point, which installs what it needs and runs `make -j3 ci` |
+| `.ci/` | `run`, the CI entry point, which installs make, g++ and Python, checks for the EDA tools and runs `make -j3 ci` |
