@@ -189,43 +189,41 @@ port slacks are compared with those of the constraint set that sign-off reads. A
 written only when every compared slack agrees within 1 ps. The tile's budgets are derived
 in the specification's timing budget section. The flat timing reports are rebuilt by
 ``make fab-flat``, and the boundary slack tables of both budgets are in
-``runs/fab-10.rst`` (first), ``runs/release-1.rst`` and ``runs/release-2.rst`` (second,
-on runs fab-14, fab-16 and fab-17).
+``runs/fab-10.rst`` (first) and ``runs/fab-23.rst`` (second, on fab-23 and tile-17, which
+release run 5 rebuilt byte for byte as fab-24 and tile-18). Older tables of the second
+budget are in ``runs/release-1.rst`` and ``runs/release-2.rst``.
 
 The views have two limits. The register files' Liberty is typical only, so every figure
 that rests on it is an estimate, at both levels. And the tile's Liberty views keep one
 table for each arc, no shorter than the late path, while hold needs the early one. Their
 fast clock-to-output arcs read up to 27 ps later than flat timing of the same netlist and
 extraction at the ``link_out`` ports (``link_out[138]`` of ``u_tile_3`` at FF: view
-233.9 ps, flat timing 206.5 ps, run fab-09). The top's flow therefore repairs hold
+233.9 ps, flat timing 206.5 ps, run fab-09, not measured again since). The top's flow therefore repairs hold
 with a derate of 0.84 on the tile instances' early arcs, and the top is closed flat
 (``make fab-flat``), not only on the views.
 
 9. What was run
 ===============
 
-The table below gives what was run for these notes and what was not. The records of the
-runs behind it are in ``runs/release-2.rst`` (fab-17), ``runs/release-3.rst`` (tile-14,
-fab-18) and ``runs/release-4.rst`` (tile-15, fab-20).
+The table below gives what was run for these notes and what was not. Release run 5
+(``runs/release-5.rst``) is one ``make signoff`` of a clean clone of commit 304230c. Its
+tile (tile-18) and top (fab-24) are tile-17 and fab-23 byte for byte, so the checks run on
+fab-23 (``runs/fab-23.rst``) hold for the release layout.
 
 =================================================  ==============================================
 Item                                               State
 =================================================  ==============================================
-Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-14, tile-15)
+Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-15, tile-17, tile-18)
 Tile, ``signoff run --release``                    ``SIGNOFF PASS`` (tile-14, tile-15)
-Tile scan shift, reset, SLVT, insertion, skew      pass (``make tile-checks``, tile-15)
-Tile hand-off SDC against sign-off's constraints   tile-15, every mode and corner, within 0.05 ps
-Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-17 (tile-12); fab-18
-                                                   (tile-14) failed; fab-20 (tile-15) fails
-                                                   ``electrical`` only, and its ECO router left
-                                                   9,293 markers (``runs/release-4.rst``)
-Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-17 and on fab-20
-                                                   (``make fab-checks``)
-Flat timing, both levels                           pass on fab-17 and on fab-20 (tile-15), four
-                                                   contexts, both modes, slow and fast
-Top hand-off SDC against sign-off's constraints    fab-17, every mode and corner
-Top Liberty, LEF, GDS, netlist, SPEF               built on fab-17 (``make views``)
-Top DRC                                            258 of 675 windows in five draws, no marker
-                                                   (fab-17); 417 windows unchecked
-Top, ``signoff run --release``                     not run
+Tile scan shift, reset, SLVT, insertion, skew      pass (``make tile-checks``, tile-18)
+Tile hand-off SDC against sign-off's constraints   tile-17, every mode and corner, within 0.05 ps
+Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-23 and on fab-24 (release run 5)
+Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-23 (``make fab-checks``)
+Flat timing, both levels                           pass on fab-23 (tile-17), four contexts, both
+                                                   modes, slow and fast
+Top hand-off SDC against sign-off's constraints    fab-23, every mode and corner, within 0.05 ps
+Top Liberty, LEF, GDS, netlist, SPEF               built on fab-23 (``make views``)
+Top DRC                                            247 of 675 windows in five draws, no marker
+                                                   (fab-23); 428 windows unchecked
+Top, ``signoff run --release``                     running on fab-24 (``runs/release-5.rst``)
 =================================================  ==============================================

@@ -52,6 +52,8 @@ fab-21   ``bargello_fab``   ECO           +21.4     0         -0.4       0      
 tile-17  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 fab-22   ``bargello_fab``   stopped       +7.6      0         +0.4       0         4           50,423      --
 fab-23   ``bargello_fab``   sign-off      +18.2     0         +5.9       0         0           50,409      34,950
+tile-18  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
+fab-24   ``bargello_fab``   sign-off      +18.2     0         +5.9       0         0           50,409      34,950
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -190,4 +192,8 @@ Its ECO stage ran three times from the same routed database, with the fixes
 of commits 736b244 (far-load splits at the pins) and fb8b7a8 (Vt swaps
 before upsizing in the slew pass); its figures are those of its sign-off run
 (SIGNOFF PASS); its own checks and flat timing pass.
+
+Runs tile-18 and fab-24 are the fifth release run (``release-5.rst``), one
+``make signoff`` of a clean clone of commit 304230c. They repeat tile-17
+and fab-23 byte for byte, netlists, DEFs and databases included.
 
