@@ -218,12 +218,13 @@ Tile, ``signoff run --release``                    ``SIGNOFF PASS`` (tile-14, ti
 Tile scan shift, reset, SLVT, insertion, skew      pass (``make tile-checks``, tile-18)
 Tile hand-off SDC against sign-off's constraints   tile-17, every mode and corner, within 0.05 ps
 Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-23 and on fab-24 (release run 5)
-Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-23 (``make fab-checks``)
-Flat timing, both levels                           pass on fab-23 (tile-17), four contexts, both
+Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-23 and fab-24 (``make fab-checks``)
+Flat timing, both levels                           pass on fab-23 and fab-24, four contexts, both
                                                    modes, slow and fast
 Top hand-off SDC against sign-off's constraints    fab-23, every mode and corner, within 0.05 ps
 Top Liberty, LEF, GDS, netlist, SPEF               built on fab-23 (``make views``)
 Top DRC                                            247 of 675 windows in five draws, no marker
                                                    (fab-23); 428 windows unchecked
-Top, ``signoff run --release``                     running on fab-24 (``runs/release-5.rst``)
+Top, ``signoff run --release``                     started on fab-24, stopped in its DRC check
+                                                   (``runs/release-5.rst``)
 =================================================  ==============================================

@@ -98,14 +98,32 @@ Top's detailed routing                             11:55 to 13:40
 Top's ECO stage                                    13:40 to 14:19
 Top's GDS                                          14:23
 Top's sign-off run                                 14:23 to 15:02
-``make fab-checks``                                from 15:02
+``make fab-checks``                                15:02 to 15:33
+``make fab-flat``                                  15:33 to 15:52
+End (``make signoff: every step passed``)          15:52
 =================================================  ==============
 
-At 15:31 UTC the run was in ``make fab-checks``: ``check-fab`` had passed
-(SLVT 30.0%, insertion 502.5 ps at SS and 314.2 ps at FF, skew 90.4 ps and
-60.0 ps), and the scan shift simulation was running, with ``make fab-flat``
-still to come. ``signoff run --release`` on fab-24 had started at 15:01 in
-the release clone with its own ``--out``, on cores 4 to 14.
+``make signoff`` took 5 h 56 min and printed ``make signoff: every step
+passed``. The top's own checks and flat timing:
+
+.. code-block:: text
+
+   check_fab: bargello_fab, 0 failed
+   PASS scan shift: 27181 bits compared on 20 chains
+   PASS reset: control outputs known in 100 cycles after 4 cycles of reset
+   PASS VDD static drop of both levels 2.360% (tile 0.365% + top 1.995%), limit 3.0%
+   PASS VSS static drop of both levels 2.007% (tile 0.305% + top 1.702%), limit 3.0%
+   PASS bargello_tile_func_slow: setup +26.1 ps (TNS 0.0), hold +11.3 ps
+   PASS bargello_fab_func_slow: setup +16.0 ps (TNS 0.0), hold +26.9 ps
+   PASS bargello_fab_func_fast: setup +185.1 ps (TNS 0.0), hold +5.9 ps
+   flat_check: 8 runs, 0 failed
+   make signoff: every step passed
+
+Not finished: ``signoff run --release`` on fab-24, started at 15:01 in the
+release clone with its own ``--out`` on cores 4 to 14, had passed 26 of its
+groups and was in its DRC and LVS checks when the session stopped at its
+six-hour mark, which ended it. It was not run on tile-18. Both remain for
+release 1.0.
 
 Run beside it on fab-23
 -----------------------

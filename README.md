@@ -18,10 +18,9 @@ to tile-18 repeat its figures.
 ## Targets and results
 
 Release run 5 (`runs/release-5.rst`) is one `make signoff` of a clean clone of commit
-304230c with an empty build folder, started 2026-12-24 09:55 UTC. Both levels print `SIGNOFF PASS` in it (tile-18 at 12:25 UTC, fab-24 at 15:02 UTC), and
-the tile's own checks pass. At this commit its `make fab-checks` (check-fab passed; scan
-shift running) and `make fab-flat` steps and the top's `signoff run --release` were still
-running; `runs/release-5.rst` holds the state.
+304230c with an empty build folder, started 2026-12-24 09:55 UTC. It took 5 h 56 min and printed `make signoff: every step passed`: both levels print
+`SIGNOFF PASS`, and the own checks and flat timing pass at both levels. `signoff run
+--release` has not yet run to its end on either level of it (`runs/release-5.rst`).
 Its tile (tile-18) is tile-17 byte for byte and tile-15 figure for figure, and its top (fab-24) is fab-23
 byte for byte (netlist, DEF, routed and ECO databases), so the figures below are those of
 release run 5 and of the runs it repeats. Runs are listed in `runs/runs.rst`, and each
@@ -50,10 +49,11 @@ The targets of the specification and the measured figures are listed below.
 
 ## Release
 
-Release 1.0 is not declared at this commit. Its bar is release run 5 (commit 304230c)
-with every step passing, and `signoff run --release` passing at each level. Both levels
-have printed `SIGNOFF PASS` in it; its top's own checks, flat timing and
-`signoff run --release` were still running. The tile's `signoff run --release` passed on
+Release 1.0 is not declared yet. Its bar is one release run with every step passing and
+`signoff run --release` passing at each level with nothing open. Release run 5 (commit
+304230c, 2026-12-24) meets the first part: every step of `make signoff` passed. The top's
+`signoff run --release` on fab-24 had passed 26 groups when the session's stop ended it
+in its DRC and LVS checks. The tile's `signoff run --release` passed on
 tile-15 (`runs/release-4.rst`), whose recorded figures tile-18 repeats; it has not been run
 on tile-18 itself. The hand-off views and the DRC draws were made on fab-23 and tile-17,
 the same layouts byte for byte.
@@ -88,9 +88,9 @@ Closed:
 - Top signed off on the second budget: fab-23 (`runs/fab-23.rst`) and its byte-for-byte
   repeat fab-24 in release run 5. `SIGNOFF PASS
   bargello_fab` (29 passed) with setup +18.2 ps at SS, hold +5.9 ps at FF and 367.8 mW.
-  On fab-23, `make fab-checks` (insertion, skew, SLVT, scan shift of 27,181 bits on all
-  twenty chains, four-state reset, IR sum of both levels) and `make fab-flat` (every
-  level, mode and corner) pass; on fab-24, `make check-fab` passes.
+  `make fab-checks` (insertion, skew, SLVT, scan shift of 27,181 bits on all twenty
+  chains, four-state reset, IR sum of both levels) and `make fab-flat` (every level, mode
+  and corner) pass on fab-23 and in release run 5.
 - The top's clock balance (spine mean latency within 6 ps of the tiles' at SS), slew
   repair and hold margin on tile outputs, recorded in `runs/fab-21.rst` to
   `runs/fab-23.rst`.
@@ -101,8 +101,8 @@ Closed:
 
 Open:
 
-- Release 1.0: the top's own checks, flat timing and `signoff run --release` of release
-  run 5 (above), and the tile's `signoff run --release` on tile-18 itself.
+- Release 1.0: `signoff run --release` on fab-24 and on tile-18, the layouts of release
+  run 5, each to its end. Nothing else stands between release run 5 and 1.0.
 - DRC coverage: 428 of the top's 675 windows were never drawn by sign-off's deck in five
   draws, and stay unchecked (`runs/release-5.rst`).
 - Why the detailed router, started in a fresh session from the ECO first pass's database,
