@@ -7,6 +7,8 @@ import sys
 
 CONTEXTS = [("alone", "alone"), ("u_tile_0", "R0"), ("u_tile_1", "MX"), ("u_tile_2", "MY"), ("u_tile_3", "R180")]
 
+if len(sys.argv) != 2:
+    sys.exit("usage: python3 boundary_table.py FLAT_DIR  (the folder of make fab-flat, holding boundary_*.tsv)")
 flat_dir = pathlib.Path(sys.argv[1])
 rows = {}
 runs = []

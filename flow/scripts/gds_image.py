@@ -8,6 +8,11 @@ import pya
 # shows over the macros and the cell rows.
 COLOURS = {20: 0x3060ff, 30: 0x20a040, 40: 0xe08020, 50: 0xc02060, 60: 0x8040c0, 70: 0x10a0a0}
 
+try:
+    gds, png
+except NameError:
+    raise RuntimeError("usage: klayout -zz -rd gds=FILE -rd png=FILE -r gds_image.py")
+
 view = pya.LayoutView()
 view.load_layout(gds, False)
 view.max_hier()

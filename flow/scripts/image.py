@@ -17,6 +17,8 @@ COLOURS = {
 }
 ORDER = ["die", "cell", "tap", "flop", "macro", "pin", "clock"]
 
+if len(sys.argv) != 4:
+    sys.exit("usage: python3 image.py BOXES PNG TITLE  (BOXES as written by image.tcl)")
 boxes_file, png_file, title = sys.argv[1], sys.argv[2], sys.argv[3]
 boxes = []
 with open(boxes_file) as handle:

@@ -123,6 +123,8 @@ def write_tcl(path, c_pf, rv):
 
 
 if __name__ == '__main__':
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: python3 fit.py WIRES.tsv NETS.tsv LABEL [OUT.tcl]")
     rows = load(sys.argv[1], sys.argv[2])
     results = report(sys.argv[3], rows)
     if len(sys.argv) > 4:

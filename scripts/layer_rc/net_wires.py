@@ -5,6 +5,8 @@
 import sys, time
 import odb
 
+if len(sys.argv) != 3:
+    sys.exit("usage: openroad -python net_wires.py DATABASE.odb OUT.tsv")
 database = odb.dbDatabase.create()
 start = time.time()
 odb.read_db(database, sys.argv[1])

@@ -7,6 +7,8 @@ import sys
 def unescape(name):
     return name.replace('\\', '')
 
+if len(sys.argv) != 3:
+    sys.exit("usage: python3 spef_nets.py FILE.spef OUT.tsv")
 names = {}
 out = open(sys.argv[2], 'w')
 out.write('net\tcap_pf\tground_pf\tcoupling_pf\tres_ohm\tresistors\n')
