@@ -7,9 +7,11 @@ import sys
 
 CONTEXTS = [("alone", "alone"), ("u_tile_0", "R0"), ("u_tile_1", "MX"), ("u_tile_2", "MY"), ("u_tile_3", "R180")]
 
-if len(sys.argv) != 2:
+if len(sys.argv) != 2 or not pathlib.Path(sys.argv[1]).is_dir():
     sys.exit("usage: python3 boundary_table.py FLAT_DIR  (the folder of make fab-flat, holding boundary_*.tsv)")
 flat_dir = pathlib.Path(sys.argv[1])
+if not any(flat_dir.glob("boundary_*.tsv")):
+    sys.exit(f"boundary_table: no boundary_*.tsv in {flat_dir}")
 rows = {}
 runs = []
 for path in sorted(flat_dir.glob("boundary_*.tsv")):

@@ -124,8 +124,8 @@ Open:
   figure, kept as an open item of the specification).
 - The placed cell count is about 162,000 against the plan's estimate of 98,000
   (`doc/spec.rst`, section 12).
-- Most of the Python scripts under `scripts/` print no usage message, and some take
-  `--help` as a folder name.
+- `flow/scripts/def_stubs.py`, an input of the GDS stage, stops with a Python traceback
+  on missing arguments; its header gives its usage. The other scripts print their usage.
 
 ## Building and testing
 
