@@ -208,13 +208,14 @@ with a derate of 0.84 on the tile instances' early arcs, and the top is closed f
 The table below gives what was run for these notes and what was not. Release run 5
 (``runs/release-5.rst``) is one ``make signoff`` of a clean clone of commit 304230c. Its
 tile (tile-18) and top (fab-24) are tile-17 and fab-23 byte for byte, so the checks run on
-fab-23 (``runs/fab-23.rst``) hold for the release layout.
+fab-23 (``runs/fab-23.rst``) hold for the release layout. Release 1.0 is commit 304230c,
+whose layouts pass ``signoff run --release`` at both levels.
 
 =================================================  ==============================================
 Item                                               State
 =================================================  ==============================================
 Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-15, tile-17, tile-18)
-Tile, ``signoff run --release``                    ``SIGNOFF PASS`` (tile-14, tile-15)
+Tile, ``signoff run --release``                    ``SIGNOFF PASS`` (tile-14, tile-15, tile-18)
 Tile scan shift, reset, SLVT, insertion, skew      pass (``make tile-checks``, tile-18)
 Tile hand-off SDC against sign-off's constraints   tile-17, every mode and corner, within 0.05 ps
 Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-23 and on fab-24 (release run 5)
@@ -225,6 +226,5 @@ Top hand-off SDC against sign-off's constraints    fab-23, every mode and corner
 Top Liberty, LEF, GDS, netlist, SPEF               built on fab-23 (``make views``)
 Top DRC                                            247 of 675 windows in five draws, no marker
                                                    (fab-23); 428 windows unchecked
-Top, ``signoff run --release``                     started on fab-24, stopped in its DRC check
-                                                   (``runs/release-5.rst``)
+Top, ``signoff run --release``                     ``SIGNOFF PASS`` (fab-24, ``runs/release-5.rst``)
 =================================================  ==============================================

@@ -119,11 +119,46 @@ passed``. The top's own checks and flat timing:
    flat_check: 8 runs, 0 failed
    make signoff: every step passed
 
-Not finished: ``signoff run --release`` on fab-24, started at 15:01 in the
-release clone with its own ``--out`` on cores 4 to 14, had passed 26 of its
-groups and was in its DRC and LVS checks when the session stopped at its
-six-hour mark, which ended it. It was not run on tile-18. Both remain for
-release 1.0.
+Release check
+-------------
+
+The next session ran ``signoff run --release`` on both layouts of the run,
+in the release clone and its build folder, each with its own ``--out``
+and side by side from 16:10 UTC (top on ten cores, tile on five). Both
+passed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 972 s
+   PASS  mutants      2 of 2 items passed, 2113 s
+   PASS  drc          3 of 3 items passed, 2586 s
+           note: the deck ran on 135 of the die's 675 windows; --seed draws others
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS bargello_fab: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  drc          3 of 3 items passed, 2074 s
+   PASS  mutants      2 of 2 items passed, 2189 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS bargello_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top took 43 minutes and the tile 37. Every figure the two runs print
+equals the release run's sign-off (setup +18.2 ps and +26.1 ps, hold
++5.9 ps and +12.3 ps, 367.8 mW and 79.5 mW). At a release the unit
+benches do not count towards the mutant check, so the tile's draw read
+the main bench alone, as the table below gives. The tile's 26 of 30 is
+the bar's minimum.
+
+=====  ===============  =====================  =====================================
+Level  Draw             Caught                 Survivors
+=====  ===============  =====================  =====================================
+Tile   all              26 of 30 (bar 85%)     10, 14, 17, 28
+Tile   control          18 of 20 (bar 70%)     90, 106
+Top    all              29 of 30, 1 proved     16
+                        equivalent
+Top    control          19 of 20               94
+=====  ===============  =====================  =====================================
+
+Release 1.0 is declared on commit 304230c with these two runs.
 
 Run beside it on fab-23
 -----------------------

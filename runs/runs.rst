@@ -195,5 +195,6 @@ before upsizing in the slew pass); its figures are those of its sign-off run
 
 Runs tile-18 and fab-24 are the fifth release run (``release-5.rst``), one
 ``make signoff`` of a clean clone of commit 304230c. They repeat tile-17
-and fab-23 byte for byte, netlists, DEFs and databases included.
+and fab-23 byte for byte, netlists, DEFs and databases included. Both pass
+``signoff run --release``, and release 1.0 is declared on 304230c with them.
 

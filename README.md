@@ -20,7 +20,7 @@ to tile-18 repeat its figures.
 Release run 5 (`runs/release-5.rst`) is one `make signoff` of a clean clone of commit
 304230c with an empty build folder, started 2026-12-24 09:55 UTC. It took 5 h 56 min and printed `make signoff: every step passed`: both levels print
 `SIGNOFF PASS`, and the own checks and flat timing pass at both levels. `signoff run
---release` has not yet run to its end on either level of it (`runs/release-5.rst`).
+--release` on its two layouts printed `SIGNOFF PASS` at both levels (`runs/release-5.rst`).
 Its tile (tile-18) is tile-17 byte for byte and tile-15 figure for figure, and its top (fab-24) is fab-23
 byte for byte (netlist, DEF, routed and ECO databases), so the figures below are those of
 release run 5 and of the runs it repeats. Runs are listed in `runs/runs.rst`, and each
@@ -45,18 +45,17 @@ The targets of the specification and the measured figures are listed below.
 | Plane link, two cycles tile register to tile register | two cycles by construction (station register in the spine) | RTL, bench latency |
 | Cells, estimate 98,000 placed | tile 31,983 placed (four copies 127,932); top 34,950 of its own (without taps and fill) | tile-18, fab-23 |
 | Coverage, 90% of lines and branches | tile 100% / 96.9%, top 100% / 98.2% | sign-off `coverage`, tile-18, fab-23 |
-| Mutants | tile 29 of 30 (control 19 of 20), 26 of 30 by its own bench alone; top 29 of 30 (control 19 of 20); the survivors are listed in `doc/bench.rst` | sign-off `mutants`, tile-18, fab-23 |
+| Mutants | tile 29 of 30 (control 19 of 20) with the unit benches, 26 of 30 (control 18 of 20) by the main bench alone, which is what `--release` counts; top 29 of 30 (control 19 of 20); the survivors are listed in `doc/bench.rst` | sign-off `mutants`, tile-18, fab-23; `--release` on tile-18 and fab-24 |
 
 ## Release
 
-Release 1.0 is not declared yet. Its bar is one release run with every step passing and
-`signoff run --release` passing at each level with nothing open. Release run 5 (commit
-304230c, 2026-12-24) meets the first part: every step of `make signoff` passed. The top's
-`signoff run --release` on fab-24 had passed 26 groups when the session's stop ended it
-in its DRC and LVS checks. The tile's `signoff run --release` passed on
-tile-15 (`runs/release-4.rst`), whose recorded figures tile-18 repeats; it has not been run
-on tile-18 itself. The hand-off views and the DRC draws were made on fab-23 and tile-17,
-the same layouts byte for byte.
+Release 1.0 is commit 304230c, declared on 2026-12-24. Release run 5 built it from a clean
+clone with an empty build folder, and every step of `make signoff` passed
+(`runs/release-5.rst`). `signoff run --release` then printed `SIGNOFF PASS bargello_tile`
+(29 passed) on tile-18 and `SIGNOFF PASS bargello_fab` (30 passed) on fab-24, the layouts
+of that run. The hand-off views and the DRC draws were made on fab-23 and tile-17, which
+are those layouts byte for byte. Commits after 304230c change documents and scripts outside
+the flow's stages, and are not part of 1.0.
 
 Earlier release runs: release runs 1 and 2 signed both levels off with the tile's own skew
 share open; release run 3's top failed sign-off (fab-18), and the run of its revised ECO
@@ -96,13 +95,13 @@ Closed:
   `runs/fab-23.rst`.
 - Hand-off views of both levels built with `make views` on fab-23 and tile-17 (the
   release layouts). Every hand-off SDC gave sign-off's worst port slacks within 0.05 ps.
+- Release 1.0 (commit 304230c): release run 5 passed every step, and `signoff run
+  --release` passed at both levels on its layouts (`runs/release-5.rst`).
 - DRC draws on the final top: sign-off's own and four `--seed` draws checked 247 of the
   675 windows with no marker (`make fab-drc-seeds`, fab-23).
 
 Open:
 
-- Release 1.0: `signoff run --release` on fab-24 and on tile-18, the layouts of release
-  run 5, each to its end. Nothing else stands between release run 5 and 1.0.
 - DRC coverage: 428 of the top's 675 windows were never drawn by sign-off's deck in five
   draws, and stay unchecked (`runs/release-5.rst`).
 - Why the detailed router, started in a fresh session from the ECO first pass's database,
