@@ -53,7 +53,8 @@
       "+test=pattern",
       "+test=registers",
       "+test=match",
-      "+test=aging"
+      "+test=aging",
+      "+test=reuse"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,18 +69,22 @@ checks of section 1.
      - Four egress credits in the first four cycles after power-up with five cells queued
        per output. Traffic, then a reset in mid-traffic with the peers running and pushing
        junk, a register read and four credits in the first cycles after ``fab_ready``
-       rises, then traffic again
+       rises, then traffic again. Then a one-cycle pulse of ``rst_n`` at each of the 16
+       slot phases, with traffic on every port before and after it
      - Exactly four cells per output on the four credits, both times. ``fab_ready`` timing,
-       ``TIMEOUT`` back to 16, ``SLOTS`` restarted, nothing driven or counted while down
+       ``TIMEOUT`` back to 16, ``SLOTS`` restarted, nothing driven or counted while down.
+       Every cell after a pulse intact
      - none
    * - ``race``
      - Take trials: a flow holds one cell when it is matched and a second cell is appended
        in each phase from 8 to 18 of the grant slot, two lanes. Then eight lanes of two
        cells and three more after a gap of 0 to 39 cycles, over every slot phase, idle and
-       with aged stripes
+       with aged stripes. Then partial trials on every input and output: one input sends
+       one cell and another two cells to the same output, all appended in the slot before
+       the match, the single cell in phases 12 to 15
      - ``CELLS_IN`` steps of 2, 2 for an append by phase 10 and 1, 1, 2 from phase 11.
        ``MATCH`` counters rise once per take. Cells of one stripe leave in consecutive
-       cycles. Order per flow
+       cycles. Order per flow. The pair leaves before the single cell
      - none
    * - ``count``
      - Short and full stripes to outputs 2 and 3 in both orders over slot phases and
@@ -126,6 +130,16 @@ checks of section 1.
        partial stripes that only their age can serve at ``TIMEOUT`` 128 and 255
      - Order as in ``match``. Each aged stripe leaves between timeout and timeout + 8
        slots, ``MATCH_AGED`` rises by 12
+     - none
+   * - ``reuse``
+     - Every output masked while each input fills its 32 cell slots in a fixed order, held
+       for 260 slots at ``TIMEOUT`` 255. Two steps each free cell slot 19 and then 2 on
+       every input and send a fifth cell to a held stripe's flow, which takes that slot.
+       Then the aging trials at ``TIMEOUT`` 128 for every output, each with the input of
+       its number and the next three as the late inputs
+     - Each step raises ``MATCH_AGED`` by 16 and ``MATCH_PARTIAL`` by 8 and
+       ``MATCH_FULL`` not at all, so the fifth cells are matched as young. Aging checks as
+       in ``aging``
      - none
    * - All
      - Peers obey ``fab_ready`` and the credit rules
@@ -283,20 +297,106 @@ no input shows it. A ``candidate_valid_next`` forced high in ``tile_ingress.sv``
 only when a cell starts while all 32 cell slots are taken, which the credit rules forbid.
 The ``+test=expire`` run covers the comparators of cell slots 8 to 31, not 0 to 7.
 
-The top's mutant check runs the main bench alone and leaves two survivors, mutants 16 and
-94 of its draw, and neither has a test. Mutant 16 reads bit 1 of ``append_slot`` as 0 in
-the comparator that clears the expiry mark of cell slot 2 of port 1 (``tile_voq.sv``, line
-210). That comparator then never matches, so a new cell in slot 2 keeps the mark of an
-earlier cell that waited 255 slots, and it reads 255 slots old if it becomes the plane 0
-cell of a head stripe rebuilt after a take. The held trials of the ``aging`` run mark every
-slot, but in the reuse trials after them slot 2 holds the plane 2 cell of a first stripe,
-because the free list hands out the lowest free slot and second stripes come in last. The
-later traffic of the run reuses the slot with the same order and waits.
+At a release only the main bench counts. The release check of release run 5 left four survivors of
+the main bench in the tile's draw, mutants 10, 17, 28 and 90, besides mutants 14 and 106,
+which are the two faults above without a test. The top's draw left mutants 16 and 94. The
+checks below answer five of the six. Each was seen to fail on the mutant bench built from
+that draw's netlist and run with ``+signoff_mutant`` set to the mutant's number, and each
+passes on the design as it is.
 
-Mutant 94 holds bit 0 of the age of the flow from port 3 to output 3 at 1 in every cycle in
-which the age is neither cleared nor reloaded (``tile_voq.sv``, line 285). The age then
-counts 1, 3, 5 and on, two per slot start, so the flow reads aged after about half the
-timeout. The ``trickle`` run sends this flow single cells against a stream of full stripes
-at ``TIMEOUT`` 0, 1 and 255, but it checks only a bound on every cell's wait, which the
-mutant still meets. In the ``match`` and ``aging`` runs the flow is either older than the
-timeout under both counts or taken before the faster count reaches it.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 10 46
+
+   * - Mutant
+     - Fault
+     - Run
+     - First failing check on the mutant
+   * - Tile 10
+     - ``append_slot`` bit 1 inverted in the ``stamp_expired`` comparator of cell slot 19
+       of port 1 (``tile_voq.sv``, line 210)
+     - ``reuse``
+     - Cycle 5113, reuse of cell slot 19, ``MATCH`` counters rose by 20 aged, 0 full,
+       4 partial, expected 16, 0, 8
+   * - Tile 28
+     - Bit 1 of the pointer after an append stuck at 1 in ``req_partial`` of the flow from
+       port 1 to output 6 (``tile_voq.sv``, line 313)
+     - ``race``
+     - Cycle 22634, partial trial with the single cell of input 3 appended in phase 14
+       and two cells of input 7, output 6, the single cell left first
+   * - Tile 90
+     - ``delay_active`` of the receiver of output 0 not reset (``tile_receiver.sv``,
+       line 76)
+     - ``reset``
+     - Cycle 15207, output 0 sent a corrupted or lost cell of input 3 after a pulse of
+       ``rst_n``
+   * - Top 16
+     - ``append_slot`` bit 1 stuck at 0 in the ``stamp_expired`` comparator of cell slot 2
+       of port 1 (``tile_voq.sv``, line 210, ``u_tile_0``)
+     - ``reuse``
+     - Cycle 5641, reuse of cell slot 2, ``MATCH`` counters rose by 17 aged, 0 full,
+       7 partial, expected 16, 0, 8
+   * - Top 94
+     - Bit 0 of the age of the flow from port 3 to output 3 stuck at 1 in every cycle
+       without a clear or reload (``tile_voq.sv``, line 285, ``u_tile_1``)
+     - ``reuse``
+     - Cycle 31961, aging at ``TIMEOUT`` 128, stripe A of input 3 to output 3 left after
+       1080 cycles, outside 2048 to 2176
+
+The tile's mutant bench builds every copy of the tile from the mutated netlist, so the
+failures of mutants 28 and 90 also name ports of the other tiles.
+
+The ``reuse`` run answers the two ``stamp_expired`` comparators. A comparator that fails to
+match leaves the expiry mark of its slot on a new cell, and the mark shows only when that
+cell is the plane 0 cell of a head stripe rebuilt after a take. The ``aging`` run marks every
+slot, but its later traffic never puts such a cell in slot 2 or 19. In ``reuse`` the lowest
+free slot goes to the next cell, so the fill order places a one-cell hole flow in each of
+the two slots, next to a held full stripe. Releasing the hole's output frees the slot, and
+the fifth cell of the stripe's flow takes it. The step for slot 19 comes first because the
+inverted comparator of mutant 10 also matches an append to slot 17, which would clear the
+mark. The aging trials at the end include the flow from every input to the output of its
+own number, against full stripes. Mutant 94's age counts two per slot, so its stripe A left after half
+the timeout.
+
+The partial trials of ``race`` answer mutant 28. For the one cycle after the first cell of
+a flow is appended, the mutant reports a partial request of 3 instead of 1, and only a
+snapshot in that cycle sees it. A cell appended in phase 14 shows in phase 15, when the
+snapshot is taken, so the single cell's key of 3 beat the pair's key of 2.
+
+The pulses of ``reset`` answer mutant 90. A pulse of one cycle on ``rst_n`` holds the tiles
+in reset for two cycles, while the receiver's delay line has four stages. With the mutant,
+stages of the stripe in flight outlive the reset and act on the output queue after it. The
+earlier reset of the run lasts 16 cycles, which empties the delay line on its own.
+
+Mutant 17 of the tile's draw cannot be caught by any legal input. It writes the link of cell
+slot 20 of port 0 in cycles without an append instead of in the append cycle. The input
+buffer sets ``append_slot`` and the tail lookup for a cell two cycles before its append, and
+appends are at least four cycles apart, so the idle cycles before an append already write
+the right link. Writes in other idle cycles reach only the tail of a list, whose link is
+never read, because a take reads the link of a head and rebuilds the age only from a list
+of two or more cells. A trial that appended the fifth cell of a flow in phase 10, one cycle
+before the take of its first stripe, with the stripe starting in each of cell slots 0 to 27
+of every input, passed on the mutant and was not kept. The ingress unit bench catches the
+mutant in its ``relink`` run, because it compares every link word the tile writes, but that
+bench does not count at a release.
+
+Both levels then went through the sign-off checks from ``lock`` to ``mutants`` with the run
+list above, and every check passed. The table below gives the mutant results. A release counts the main bench
+alone, which at the tile level leaves mutants 14, 17 and 106.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Level
+     - All draw
+     - Control draw
+     - Survivors
+   * - Tile
+     - 29 of 30 caught, 28 by the main bench
+     - 19 of 20 caught
+     - 14 (all), 106 (control). Mutant 17 fell to the ingress unit bench
+   * - Top
+     - 30 of 30 caught, one more proved equivalent
+     - 20 of 20 caught
+     - none

@@ -874,6 +874,23 @@ module bargello_tb;
       egress[p].pool = 16;
     end
     uniform_traffic(cycle + 1500, 5);
+
+    // One-cycle pulses of rst_n in every slot phase, with stripes crossing
+    // to every output. The cells after each pulse must arrive intact.
+    for (int phase = 0; phase < SLOT_CYCLES; phase++) begin
+      uniform_traffic(cycle + 300, 5);
+      for (int p = 0; p < PORTS; p++) begin
+        ingress[p].clear_queue();
+      end
+      while (slot_phase(cycle + 1) != phase) begin
+        tick();
+      end
+      assert_reset();
+      release_reset();
+      wait_ready();
+      uniform_traffic(cycle + 300, 5);
+      drain(2000);
+    end
   endtask
 
   // ==========================================================================
@@ -958,6 +975,44 @@ module bargello_tb;
     $display("%s (phase %0d): served%s, %0d matched", what, 10 + offset, step_list(source), matched);
   endtask
 
+  // Input one sends a single cell and input two a pair to one output, all
+  // appended in the slot before the match, the single cell in the given
+  // phase. The pair has the larger partial request, so it leaves first.
+  task automatic partial_trials(int phase, int rotation, bit swap);
+    int    ones         [4];
+    int    twos         [4];
+    int    destinations [4];
+    cell_t single       [4];
+    cell_t pair         [4][2];
+    int    base;
+    string what;
+
+    base = next_slot_start(8);
+    for (int j = 0; j < 4; j++) begin
+      ones[j]         = swap ? j + 4 : j;
+      twos[j]         = swap ? j : j + 4;
+      destinations[j] = (j + rotation) % PORTS;
+      pair[j][0]      = offer(twos[j], destinations[j], base + 10 - APPEND_DELAY);
+      pair[j][1]      = offer(twos[j], destinations[j], base + 14 - APPEND_DELAY);
+      single[j]       = offer(ones[j], destinations[j], base + phase - APPEND_DELAY);
+    end
+    wait_until(base + 6 * SLOT_CYCLES);
+
+    for (int j = 0; j < 4; j++) begin
+      what = $sformatf("partial trial, input %0d one cell appended in phase %0d, input %0d two cells, output %0d",
+                       ones[j], phase, twos[j], destinations[j]);
+      if (!board.start_cycle_of.exists(cell_tools::tag_of(single[j]))
+          || !board.start_cycle_of.exists(cell_tools::tag_of(pair[j][0]))) begin
+        fail($sformatf("%s: cells not delivered", what));
+      end else if (board.start_cycle_of[cell_tools::tag_of(single[j])]
+                   < board.start_cycle_of[cell_tools::tag_of(pair[j][0])]) begin
+        fail($sformatf("%s: the single cell left in cycle %0d, before the pair in cycle %0d",
+                       what, board.start_cycle_of[cell_tools::tag_of(single[j])],
+                       board.start_cycle_of[cell_tools::tag_of(pair[j][0])]));
+      end
+    end
+  endtask
+
   task automatic test_race();
     int round_start;
     int destination;
@@ -1010,6 +1065,17 @@ module bargello_tb;
           end
         end
         tick();
+      end
+    end
+    drain(2000);
+
+    // a single cell against a pair at the snapshot
+    reg_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    board.keep_times = 1'b1;
+    for (int phase = 12; phase <= 15; phase++) begin
+      for (int rotation = 0; rotation < PORTS; rotation++) begin
+        partial_trials(phase, rotation, 1'b0);
+        partial_trials(phase, rotation, 1'b1);
       end
     end
   endtask
@@ -1899,7 +1965,8 @@ module bargello_tb;
   // ==========================================================================
   // Four feeders keep output hot matched in the first pass of every slot.
   // Each of the other four inputs streams full stripes to an output of its
-  // own and sends the hot output a stripe A of four cells with a cell B right
+  // own, or to the first feeder's output when its own is the hot one. It
+  // sends the hot output a stripe A of four cells with a cell B right
   // behind it, and later a lone cell C once B has left. Only their age can
   // win them the hot output. Each must leave at least timeout slots after
   // its oldest cell came in and at most eight slots later: one slot for the
@@ -1909,6 +1976,7 @@ module bargello_tb;
   task automatic aging_phase(int timeout, int hot, int first_feeder);
     int          feeders      [4];
     int          victims      [4];
+    int          streams      [4];
     cell_t       stripe_a     [4];
     cell_t       cell_b       [4];
     cell_t       cell_c       [4];
@@ -1929,6 +1997,7 @@ module bargello_tb;
     for (int j = 0; j < 4; j++) begin
       feeders[j]     = (first_feeder + j) % PORTS;
       victims[j]     = (first_feeder + 4 + j) % PORTS;
+      streams[j]     = (victims[j] == hot) ? (first_feeder % PORTS) : victims[j];
       victim_time[j] = cycle + 400 + 8 * SLOT_CYCLES * j + 5 * j;
       lone_time[j]   = victim_time[j] + SLOT_CYCLES * timeout + 480 + 7 * j;
     end
@@ -1953,7 +2022,7 @@ module bargello_tb;
           cell_c[j] = offer(victims[j], hot, cycle + 1);
         end
         while (ingress[victims[j]].queue.size() < 2) begin
-          void'(offer(victims[j], victims[j], cycle + 1));
+          void'(offer(victims[j], streams[j], cycle + 1));
         end
       end
       tick();
@@ -2062,6 +2131,144 @@ module bargello_tb;
   endtask
 
   // ==========================================================================
+  // Cell slots reused after a hold
+  // ==========================================================================
+  // Every output is masked while each input fills its 32 cell slots, in the
+  // order below, so the slot of a cell is its place in that order. The hold
+  // lasts past the maximum age, so every slot is marked as expired. Each
+  // step then frees one slot per input by releasing its holder's output, and
+  // the fifth cell of a held stripe's flow takes that slot. When the stripe
+  // leaves, the fifth cell is the plane 0 cell of the new head stripe, whose
+  // age must count from its own arrival.
+  localparam int REUSE_LOW_FLOW  = 1;
+  localparam int REUSE_HIGH_FLOW = 2;
+  localparam int REUSE_LOW_HOLE  = 3;
+  localparam int REUSE_HIGH_HOLE = 4;
+  localparam int REUSE_KEEP      = 5;
+
+  task automatic wait_delivered(int port, int count, string what);
+    int target;
+    int start;
+    target = board.delivered_out[port] + count;
+    start  = cycle;
+    while (board.delivered_out[port] < target && cycle - start < 3000) begin
+      tick();
+    end
+    if (board.delivered_out[port] < target) begin
+      fail($sformatf("%s: output %0d delivered %0d of %0d cells", what, port,
+                     count - (target - board.delivered_out[port]), count));
+    end
+  endtask
+
+  // The hole's cells and the held stripes are aged, the fifth cells are not.
+  task automatic reuse_step(int hole, int flow, int slot);
+    int          id_before [3];
+    int          id_after  [3];
+    int          counted   [3];
+    cell_t       fifth     [PORTS];
+    string       what;
+
+    what = $sformatf("reuse of cell slot %0d", slot);
+    for (int k = 0; k < 3; k++) begin
+      id_before[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    reg_wait(id_before[2]);
+
+    // free the slot
+    give_credits(hole, 4 + PORTS);
+    wait_delivered(hole, 4 + PORTS, what);
+
+    // fifth cells, then the held stripes leave
+    for (int i = 0; i < PORTS; i++) begin
+      fifth[i] = offer(i, flow, cycle + 1);
+    end
+    while (peers_busy()) begin
+      tick();
+    end
+    tick(2 * SLOT_CYCLES);
+    give_credits(flow, 4 + 5 * PORTS);
+    wait_delivered(flow, 4 + 5 * PORTS, what);
+
+    for (int k = 0; k < 3; k++) begin
+      id_after[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    reg_wait(id_after[2]);
+    for (int k = 0; k < 3; k++) begin
+      counted[k] = int'(reg_results[id_after[k]] - reg_results[id_before[k]]);
+    end
+    if (counted[0] != 2 * PORTS || counted[1] != 0 || counted[2] != PORTS) begin
+      fail($sformatf("%s: MATCH counters rose by %0d aged, %0d full, %0d partial, expected %0d, 0, %0d (the fifth cells in slot %0d are young)",
+                     what, counted[0], counted[1], counted[2], 2 * PORTS, PORTS, slot));
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      if (board.start_cycle_of.exists(cell_tools::tag_of(fifth[i]))
+          && board.start_cycle_of[cell_tools::tag_of(fifth[i])] - board.accept_cycle_of[cell_tools::tag_of(fifth[i])]
+             >= SLOT_CYCLES * timeout_now) begin
+        fail($sformatf("bench: %s, cell %s waited past the timeout", what, cell_tools::name_of(fifth[i])));
+      end
+    end
+    $display("%s: matched %0d aged, %0d full, %0d partial", what, counted[0], counted[1], counted[2]);
+  endtask
+
+  task automatic test_reuse();
+    int layout [$];
+    int filler_start;
+    int fill_done;
+
+    reg_write(ADDR_TIMEOUT, 32'd255);
+    timeout_now = 255;
+
+    // mask every output
+    filler_start = cycle + 2;
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(offer(p, p, filler_start + 64 * k));
+      end
+    end
+    wait_until(filler_start + 4 * 64 + 16);
+
+    // slots 2 and 19 hold the holes, 3 to 6 and 7 to 10 the stripes
+    layout = '{REUSE_KEEP, REUSE_KEEP, REUSE_LOW_HOLE};
+    repeat (4) layout.push_back(REUSE_LOW_FLOW);
+    repeat (4) layout.push_back(REUSE_HIGH_FLOW);
+    repeat (8) layout.push_back(REUSE_KEEP);
+    layout.push_back(REUSE_HIGH_HOLE);
+    repeat (12) layout.push_back(REUSE_KEEP);
+    for (int i = 0; i < PORTS; i++) begin
+      foreach (layout[k]) begin
+        void'(offer(i, layout[k], cycle + 1));
+      end
+    end
+    while (peers_busy()) begin
+      tick();
+    end
+    fill_done = cycle;
+    wait_until(fill_done + SLOT_CYCLES * 260);
+
+    // high slot first, so no slot below it is written in between
+    reuse_step(REUSE_HIGH_HOLE, REUSE_HIGH_FLOW, 19);
+    reuse_step(REUSE_LOW_HOLE, REUSE_LOW_FLOW, 2);
+
+    // the rest of the hold
+    give_credits(REUSE_KEEP, 4 + 22 * PORTS);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != REUSE_KEEP && !(p >= REUSE_LOW_FLOW && p <= REUSE_HIGH_HOLE)) begin
+        give_credits(p, 4);
+      end
+    end
+    drain(6000);
+
+    // every output from the input of its number and the next three
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].hold_returns = 1'b0;
+      egress[p].owed        += 16;
+    end
+    for (int hot = 0; hot < PORTS; hot++) begin
+      aging_phase(128, hot, (hot + 4) % PORTS);
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   function automatic void configure(string test);
@@ -2092,7 +2299,7 @@ module bargello_tb;
           egress[p].hold_returns = 1'b1;
         end
       end
-      "match", "aging": begin
+      "match", "aging", "reuse": begin
         cycle_limit = (test == "match") ? 60000 : 100000;
         board.keep_times = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
@@ -2144,6 +2351,7 @@ module bargello_tb;
       "registers":    test_registers();
       "match":        test_match();
       "aging":        test_aging();
+      "reuse":        test_reuse();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run(6000);

@@ -45,7 +45,7 @@ The targets of the specification and the measured figures are listed below.
 | Plane link, two cycles tile register to tile register | two cycles by construction (station register in the spine) | RTL, bench latency |
 | Cells, estimate 98,000 placed | tile 31,983 placed (four copies 127,932); top 34,950 of its own (without taps and fill) | tile-18, fab-23 |
 | Coverage, 90% of lines and branches | tile 100% / 96.9%, top 100% / 98.2% | sign-off `coverage`, tile-18, fab-23 |
-| Mutants | tile 29 of 30 (control 19 of 20) with the unit benches, 26 of 30 (control 18 of 20) by the main bench alone, which is what `--release` counts; top 29 of 30 (control 19 of 20); the survivors are listed in `doc/bench.rst` | sign-off `mutants`, tile-18, fab-23; `--release` on tile-18 and fab-24 |
+| Mutants | tile 29 of 30 (control 19 of 20), 28 of 30 (control 19 of 20) by the main bench alone, which is what `--release` counts; top 30 of 30 (control 20 of 20). Release 1.0's bench: tile 26 of 30 (control 18 of 20) at `--release`, top 29 of 30 (control 19 of 20). Survivors and the runs added after 1.0 are in `doc/bench.rst` | sign-off `mutants` with the bench after 1.0 (`--only` runs from `lock` to `mutants`); `--release` on tile-18 and fab-24 |
 
 ## Release
 
@@ -54,8 +54,10 @@ clone with an empty build folder, and every step of `make signoff` passed
 (`runs/release-5.rst`). `signoff run --release` then printed `SIGNOFF PASS bargello_tile`
 (29 passed) on tile-18 and `SIGNOFF PASS bargello_fab` (30 passed) on fab-24, the layouts
 of that run. The hand-off views and the DRC draws were made on fab-23 and tile-17, which
-are those layouts byte for byte. Commits after 304230c change documents and scripts outside
-the flow's stages, and are not part of 1.0.
+are those layouts byte for byte. Commits after 304230c change documents, scripts outside
+the flow's stages and the testbench (three stronger runs that catch five survivors of the
+release draw, `doc/bench.rst`, section 5), and are not part of 1.0. None of them changes
+the RTL, the constraints or the flow, so the layouts stay those of 1.0.
 
 Earlier release runs: release runs 1 and 2 signed both levels off with the tile's own skew
 share open; release run 3's top failed sign-off (fab-18), and the run of its revised ECO
@@ -118,7 +120,9 @@ Open:
 - The views' limits (`doc/integration.rst`, section 8): the register files' Liberty is
   typical only, and the tile's fast Liberty arcs read clock-to-output at `link_out` up to
   27 ps later than flat timing (run fab-09, not measured again).
-- Two tile mutants that no legal input reveals (`doc/bench.rst`, section 5).
+- Three tile mutants that no input at the fabric's ports reveals (14, 17 and 106 of the
+  tile's draw, `doc/bench.rst`, section 5). The ingress unit bench catches 17, but a
+  release counts the main bench alone.
 - Ingress stalls with random arrival spacing in the reference model (not a sign-off
   figure, kept as an open item of the specification).
 - The placed cell count is about 162,000 against the plan's estimate of 98,000
