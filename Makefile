@@ -31,6 +31,7 @@ help:
 	@echo "check-fab fab-scan-sim fab-reset-sim fab-ir-sum  one of the top's checks"
 	@echo "fab-flat      flat timing of both levels, both modes, slow and fast (after both sign-off runs)"
 	@echo "fab-drc-seeds four more draws of the top's DRC windows, and their coverage"
+	@echo "tile-drc-seeds the same for the tile"
 	@echo "fab-views     the top's LEF and Liberty per corner, from its final database"
 	@echo "views         hand-off views of both levels into build/views/ (after both sign-off runs)"
 	@echo "fab-routed-image  picture of the routed top into runs/ (RUN=name)"
@@ -562,24 +563,31 @@ fab-checks:
 # -----------------------------------------------------------------------------
 # DRC coverage of the top
 # -----------------------------------------------------------------------------
-# Sign-off's deck checks a fifth of the top's windows a run. Four more draws
-# of the final top (--seed 1 to 4), side by side, each in its own folder,
+# Sign-off's deck checks a fifth of the top's windows and under a third of
+# the tile's a run. Four more draws of a level's final layout (--seed 1 to 4,
+# or DRC_SEEDS on the command line), side by side, each in its own folder,
 # then the windows that the full run and these draws checked together.
 DRC_SEEDS      := 1 2 3 4
 DRC_SEED_CORES ?= 3
 DRC_SEED_OUT   := build/signoff_drc
-.PHONY: fab-drc-seeds
-fab-drc-seeds: $(FAB_BUILD)/final.gds $(FAB_BUILD)/final.odb
-	@test -f $(SIGNOFF_BUILD)/bargello_fab/report.json || { echo "fab-drc-seeds: run make signoff-fab first"; exit 1; }
-	@pids=""; for seed in $(DRC_SEEDS); do \
-		echo "signoff drc --seed $$seed"; \
-		signoff run signoff/bargello_fab.toml --only drc --seed $$seed -j $(DRC_SEED_CORES) \
-			--out $(DRC_SEED_OUT)_s$$seed > $(DRC_SEED_OUT)_s$$seed.log 2>&1 & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for seed in $(DRC_SEEDS); do tail -1 $(DRC_SEED_OUT)_s$$seed.log; done; \
-	$${PYTHON_EXE:-python3} scripts/drc_windows.py -j $(DRC_SEED_CORES) --table $(DRC_SEED_OUT)_windows.txt \
-		$(SIGNOFF_BUILD)/bargello_fab $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_OUT)_s$(seed)) || status=1; \
-	exit $$status
+
+# $(1) target, $(2) level, $(3) its flow folder, $(4) folder prefix
+define drc_seed_rules
+.PHONY: $(1)
+$(1): $(3)/final.gds $(3)/final.odb
+	@test -f $$(SIGNOFF_BUILD)/$(2)/report.json || { echo "$(1): run the sign-off of $(2) first"; exit 1; }
+	@pids=""; for seed in $$(DRC_SEEDS); do \
+		echo "signoff $(2) drc --seed $$$$seed"; \
+		signoff run signoff/$(2).toml --only drc --seed $$$$seed -j $$(DRC_SEED_CORES) \
+			--out $(4)_s$$$$seed > $(4)_s$$$$seed.log 2>&1 & pids="$$$$pids $$$$!"; \
+	done; status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	for seed in $$(DRC_SEEDS); do tail -1 $(4)_s$$$$seed.log; done; \
+	$$$${PYTHON_EXE:-python3} scripts/drc_windows.py -j $$(DRC_SEED_CORES) --table $(4)_windows.txt \
+		$$(SIGNOFF_BUILD)/$(2) $$(foreach seed,$$(DRC_SEEDS),$(4)_s$$(seed)) || status=1; \
+	exit $$$$status
+endef
+$(eval $(call drc_seed_rules,fab-drc-seeds,bargello_fab,$(FAB_BUILD),$(DRC_SEED_OUT)))
+$(eval $(call drc_seed_rules,tile-drc-seeds,bargello_tile,$(FLOW_BUILD)/bargello_tile,$(DRC_SEED_OUT)_tile))
 
 # -----------------------------------------------------------------------------
 # Flat timing and boundary slacks

@@ -151,7 +151,9 @@ scan check of the placed tile, the top's synthesis and `signoff run --early` on 
 and the reference model's self-test. `.ci/run` installs make, g++, Python and util-linux
 from the distribution, stops if `signoff`, Yosys, OpenROAD, OpenSTA, Icarus Verilog,
 Verilator or the ASAP7 platform is missing, and runs `make -j3 ci`. CI passed in 922 s on
-the landing of commit 304230c.
+the landing of commit 304230c. With the stronger bench of commit 8e7bb72, `.ci/run` in a
+clean clone with an empty HOME, pinned to five cores, passed in 1,463 s, most of it in the
+top's mutant check (1,170 s).
 
 | Target | What it builds |
 |---|---|
@@ -164,7 +166,7 @@ the landing of commit 304230c.
 | `make signoff-fab` | The full sign-off run of the top |
 | `make fab-checks` | The top's own scripts: insertion delay, skew and SLVT share across tiles and spine, scan shift through all twenty chains, four-state reset simulation, static drop of both levels per rail |
 | `make -j4 fab-flat` | Flat timing of both levels, both modes, slow and fast, on sign-off's netlists and extraction, and the boundary slack table |
-| `make fab-drc-seeds` | Four more draws of the top's DRC windows, each in its own folder, and the windows they checked together |
+| `make fab-drc-seeds`, `make tile-drc-seeds` | Four more draws of a level's DRC windows (or the seeds in `DRC_SEEDS`), each in its own folder, and the windows they and sign-off's own draw checked together |
 | `make views` | Hand-off views of both levels into `build/views/`, after both sign-off runs |
 | `make signoff` | Every level from the committed files to GDS, its sign-off run and the own checks, in order; it reports each failed step |
 | `make model` | The Murphi models (outside CI) |
