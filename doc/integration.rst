@@ -224,7 +224,9 @@ Flat timing, both levels                           pass on fab-23 and fab-24, fo
                                                    modes, slow and fast
 Top hand-off SDC against sign-off's constraints    fab-23, every mode and corner, within 0.05 ps
 Top Liberty, LEF, GDS, netlist, SPEF               built on fab-23 (``make views``)
-Top DRC                                            247 of 675 windows in five draws, no marker
-                                                   (fab-23); 428 windows unchecked
+Top DRC                                            372 of 675 windows in 14 draws, no marker
+                                                   (fab-23, fab-24); 303 windows unchecked
+Tile DRC                                           99 of 120 windows in seven draws, no marker
+                                                   (tile-18); 21 windows unchecked
 Top, ``signoff run --release``                     ``SIGNOFF PASS`` (fab-24, ``runs/release-5.rst``)
 =================================================  ==============================================

@@ -202,6 +202,36 @@ slacks of the constraint set that sign-off reads:
    PASS bargello_tile shift fast: 38 slacks within 1 ps, largest difference 0.03 ps (grant setup)
    PASS bargello_tile shift slow: 38 slacks within 1 ps, largest difference 0.05 ps (ingress_out setup)
 
+Further DRC draws on the release layouts
+----------------------------------------
+
+After ``signoff run --release``, more draws ran in the release clone on
+fab-24 and tile-18 themselves. ``make fab-drc-seeds`` ran seeds 5 to 9
+(17:00 to 19:04 UTC) and seeds 10 to 16 (from 19:05, two cores each).
+Seeds 14 to 16 were stopped an hour in to free cores for the tile, so
+make's own window count failed on their missing reports. Seeds 10 to 13
+passed at 21:20. The tile's drc check ran with seeds 1 to 6 (20:03 to
+20:58, three cores each), the rule that is now ``make tile-drc-seeds``.
+Every draw passed with no marker. ``scripts/drc_windows.py`` then counted
+the windows of all draws of each level, fab-23's from the session before
+included (their layout is fab-24's):
+
+.. code-block:: text
+
+   bargello_fab: checked in at least one draw: 372 of 675 windows (55.1%)
+   never drawn: 303 windows
+   PASS drc_windows: 15 draws, no markers
+   bargello_tile: checked in at least one draw: 99 of 120 windows (82.5%)
+   never drawn: 21 windows
+   PASS drc_windows: 8 draws, no markers
+
+The top's own draw and the release check's draw are the same windows, and
+so are the tile's. The top's draws keep coming back to the spine. Of the
+303 windows never drawn, 274 lie in the columns over the four tiles
+(x below 98 um or above 166 um), whose cells the tile's draws check in
+its own layout, and 29 lie in the spine's columns. The 303 top windows and
+the 21 tile windows stay unchecked.
+
 Reading the repository as a new user
 ------------------------------------
 

@@ -99,13 +99,15 @@ Closed:
   release layouts). Every hand-off SDC gave sign-off's worst port slacks within 0.05 ps.
 - Release 1.0 (commit 304230c): release run 5 passed every step, and `signoff run
   --release` passed at both levels on its layouts (`runs/release-5.rst`).
-- DRC draws on the final top: sign-off's own and four `--seed` draws checked 247 of the
-  675 windows with no marker (`make fab-drc-seeds`, fab-23).
+- DRC draws on the final layouts: the top's draws checked 372 of its 675 windows and the
+  tile's 99 of its 120, with no marker (`make fab-drc-seeds`, `make tile-drc-seeds`,
+  `runs/release-5.rst`).
 
 Open:
 
-- DRC coverage: 428 of the top's 675 windows were never drawn by sign-off's deck in five
-  draws, and stay unchecked (`runs/release-5.rst`).
+- DRC coverage: 303 of the top's 675 windows (274 of them over the tiles) and 21 of the
+  tile's 120 were never drawn by sign-off's deck in 14 and 7 distinct draws, and stay
+  unchecked (`runs/release-5.rst`).
 - Why the detailed router, started in a fresh session from the ECO first pass's database,
   kept about 84 M1/M2 spacing markers in both of fab-23's trial slew passes is not known
   (`runs/fab-23.rst`). The committed slew pass repairs by Vt swaps alone on this layout and
