@@ -20,12 +20,12 @@ set blackbox_libs       {fakeregfile_128x64 fakeregfile_64x64}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The die follows from the placed tile: a port buffer channel, two tiles and
-# a gap on each side of the spine across, and a south channel for the clock,
-# reset, register port and scan, two tiles and a north margin up.
+# The die holds a port buffer channel, two tiles and a gap on each side of
+# the spine across, and a south channel for the clock, reset, register port
+# and scan, two tiles and a north margin up.
 set row_height          0.27
 set site_width          0.054
-set die_size            {}
+set die_size            {264.384 248.400}
 set core_margin         1.08
 set core_utilization    {}
 

@@ -20,11 +20,10 @@ set blackbox_libs       {fakeregfile_128x64 fakeregfile_64x64}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline follows from the synthesized area until RTL freeze, when
-# die_size is written in here and stays.
+# The outline was sized at RTL freeze for 52% utilization, with the core
+# 1.25 times as high as wide, and is fixed.
 set core_utilization    0.52
-set core_aspect         1.25
-set die_size            {}
+set die_size            {94.608 117.720}
 set core_margin         1.08
 
 set row_height          0.27

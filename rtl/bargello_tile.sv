@@ -89,6 +89,8 @@ module bargello_tile
     end
   end
 
+  // The timeout changes on the edge at which the head ages advance, so an
+  // age is never compared with the timeout of the slot before.
   always_ff @(posedge clk) begin
     if (!tile_rst_n) begin
       ready         <= 1'b0;
@@ -103,7 +105,7 @@ module bargello_tile
       grant_port_q  <= grant_port;
       slot_tick     <= slot_start;
       timeout_port  <= cfg_timeout;
-      if (slot_tick) begin
+      if (slot_boundary) begin
         timeout <= timeout_port;
       end
     end

@@ -85,4 +85,5 @@ max = 68
 # Outline fixed at RTL freeze: 264.384 um x 248.400 um
 [[goal]]
 figure = "die_area_um2"
+min = 65672.5
 max = 65673.5

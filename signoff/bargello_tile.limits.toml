@@ -30,4 +30,5 @@ uncertainty_ns = [0.008, 0.030]
 # Outline fixed at RTL freeze: 94.608 um x 117.720 um, 52% utilization
 [[goal]]
 figure = "die_area_um2"
+min = 11137.0
 max = 11137.5

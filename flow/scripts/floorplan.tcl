@@ -13,9 +13,7 @@ read_constraints func
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# Until RTL freeze the tile's core is sized from the synthesized cell area
-# and the macros at the target utilization, as a rectangle of the set aspect
-# ratio. The top is sized around its tiles.
+# Both outlines are fixed in the level settings.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -31,27 +29,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-proc snap {value step} {
-  return [expr {ceil($value / $step - 1e-6) * $step}]
+if {[llength $die_size] != 2} {
+  error "floorplan: die_size of $level is not set"
 }
-if {[llength $die_size]} {
-  lassign $die_size die_width die_height
-} elseif {[llength $hard_blocks]} {
-  # Top: a port buffer channel, two tiles and a gap each side of the spine
-  # across, the south channel and two tiles up.
-  set tile [[ord::get_db] findMaster [lindex $hard_blocks 0]]
-  set tile_width [expr {[$tile getWidth] / double($dbu)}]
-  set tile_height [expr {[$tile getHeight] / double($dbu)}]
-  set die_width [snap [expr {2 * ($core_margin + $port_channel + $tile_width + $spine_gap) + $spine_width}] \
-    [expr {8 * $site_width}]]
-  set die_height [snap [expr {2 * $core_margin + $south_channel + 2 * $tile_height + $north_margin}] \
-    [expr {2 * $row_height}]]
-} else {
-  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-  set core_width [expr {sqrt($core_area / $core_aspect)}]
-  set die_width [snap [expr {$core_width + 2 * $core_margin}] [expr {8 * $site_width}]]
-  set die_height [snap [expr {$core_aspect * $core_width + 2 * $core_margin}] [expr {2 * $row_height}]]
-}
+lassign $die_size die_width die_height
 set core [list $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
