@@ -58,17 +58,20 @@ leave in the order they arrived. Cells of different flows may leave in any order
 ======================
 
 ``rst_n`` is asynchronous. Inside the fabric it is synchronized, and the tiles leave
-reset a few cycles after the spine. ``fab_ready`` is registered. It falls at the first
-rising edge of ``clk`` after ``rst_n`` falls, stays low while ``rst_n`` is low, and rises
-at most 12 cycles after ``rst_n`` rises, once every tile has left reset. From outside the
-fabric, reset ends in the first cycle in which ``fab_ready`` is high.
+reset a few cycles after the spine. A low pulse of ``rst_n`` of any length is a full
+reset, also one that no rising edge of ``clk`` samples and one applied while ``clk`` is
+stopped. ``fab_ready`` is registered. It falls at the first rising edge of ``clk`` after
+``rst_n`` falls, stays low while ``rst_n`` is low, and rises at most 12 rising edges of
+``clk`` after ``rst_n`` rises, once every tile has left reset. From outside the fabric,
+reset ends in the first cycle in which ``fab_ready`` is high.
 
 While ``fab_ready`` is low no port accepts a transfer. The fabric ignores ``ingP_valid``,
 ``egrP_credit`` and ``reg_req``, so no ``reg_ack`` is given. It drives no ``egrP_valid``
 and no ``ingP_credit`` while ``fab_ready`` is low, with one exception. At a reset the
 tiles' own copy of ``fab_ready`` falls one cycle after it and their registered outputs
 follow a cycle later, so ``egrP_valid`` and ``ingP_credit`` can still be high in the first
-two cycles after ``fab_ready`` falls. The peers ignore both whenever ``fab_ready`` is low.
+two cycles after the first rising edge of ``clk`` after ``rst_n`` falls, also when
+``fab_ready`` had not yet risen. The peers ignore both whenever ``fab_ready`` is low.
 
 A reset drops every cell inside the fabric, sets every register to its reset value and
 clears every counter. Cells that were partly sent on an egress stream when ``fab_ready``
@@ -210,8 +213,9 @@ whenever no stripe is sent.
 
 A flow (i, d) holding n cells requests with ``req_weight`` = min(15, n / 4 rounded down),
 ``req_partial`` = n when n is 1 to 3 and 0 otherwise, and ``req_aged`` = 1 when n > 0 and
-the age of its head stripe is at least ``cfg_timeout``. The age of the head stripe counts
-slot starts since its oldest cell was appended, up to 255. Each input stripes a flow's cells
+the age of its head stripe is at least ``cfg_timeout`` as it stood in phase 15 of the slot
+before, or the head stripe was aged before and has not changed. The age of the head stripe
+counts slot starts since its oldest cell was appended, up to 255. Each input stripes a flow's cells
 round-robin over planes 0 to 3, so every stripe starts in plane 0 and its oldest cell is in
 plane 0.
 

@@ -76,11 +76,21 @@ iterative longest-queue-first match over the inputs and outputs that are still f
 
 In one iteration every free output grants the eligible request with the highest key, and
 every input that received grants accepts the one with the highest key. Ties are broken in a
-rotating order. With r the number modulo 8 of the slot in which the match is computed
-(slot 0 starts three cycles before ``fab_ready`` rises), output d prefers input (r + d) mod 8, then
-the next, and input i prefers output (r + i) mod 8, then the next. The rotation serves aged
-requests in round-robin order, so no stripe waits for ever. A pair matched in one iteration
-stays matched for the rest of the slot.
+rotating order. Let n be the number of the slot in which the match is computed (slot 0
+starts three cycles before ``fab_ready`` rises), r = n mod 8 and q = (n / 8 rounded down)
+mod 8. Output d prefers input (r + d) mod 8, then the next, and input i prefers output
+(q + i) mod 8, then the next. The grant orders thus turn every slot and the accept orders
+every eight slots, and every pair of orders recurs once in 64 slots. A pair matched in one
+iteration stays matched for the rest of the slot.
+
+The rotation bounds the wait of every aged request. In the one slot of every 64 with
+r = (i - d) mod 8 and q = (d - i) mod 8, output d prefers input i and input i prefers output
+d. An aged request of flow (i, d) carries the highest key, so in that slot output d grants
+it and input i accepts it in the first iteration, whatever the other requests, unless
+output d is masked. An aged head stripe is therefore matched within 64 slots of becoming
+aged while its output is not masked. With one rotation for grants and accepts, some sets
+of three aged flows, such as (i, e), (i, d) and (j, d), can keep one of them unmatched for
+ever.
 
 =====================  ==========  ===================================
 Pass                   Iterations  Parameter
@@ -207,9 +217,15 @@ In run tile-14 this applies to 26 of the 44 gates, and the tile's skew is 46.8 p
 41.8 ps at TT and 39.1 ps at FF.
 
 ``rst_n`` is asynchronous at the top. ``reset_sync`` in the spine asserts the spine's reset
-at once and releases it two clocks later. A spine register carries it to each tile's
-synchronous ``rst_n``, and one tile register distributes it inside the tile. Every other
-flip-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+at once and releases it after three rising edges of ``clk`` have seen ``rst_n`` high. A
+spine register carries it to each tile's synchronous ``rst_n``, and one tile register
+distributes it inside the tile, so the tiles' reset acts two edges after the spine's. The
+third synchronizer stage keeps the spine in reset through the first edge at which the
+tiles' reset acts, so no stripe, served report, count pop or release from before a reset
+reaches the spine. This holds for a pulse of ``rst_n`` that no edge samples and for one
+applied while ``clk`` is stopped, because the synchronizer is cleared asynchronously.
+Every other flip-flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
 
 ``fab_ready`` rises from a spine register once every tile has left reset. One cycle
 earlier the spine raises ``ready_early`` to every tile, so the tile's register of it rises

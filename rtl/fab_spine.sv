@@ -52,7 +52,11 @@ module fab_spine
   logic spine_rst_n;
   logic ready_spine;
 
-  reset_sync u_reset_sync (
+  // The tiles' reset runs two registers behind the spine's. A third stage
+  // keeps the spine in reset through the first edge at which the tiles'
+  // reset acts, also after a pulse that no edge samples, so that no report
+  // from before the reset reaches the spine.
+  reset_sync #(.STAGES(3)) u_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .sync_rst_n  (spine_rst_n)

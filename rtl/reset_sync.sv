@@ -1,25 +1,24 @@
 // ============================================================================
 // reset_sync.sv  Asynchronous assert, synchronous release
 // ============================================================================
-module reset_sync (
+module reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic async_rst_n,
   output logic sync_rst_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic [STAGES-1:0] stage;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage <= '0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stage <= {stage[STAGES-2:0], 1'b1};
     end
   end
 
-  assign sync_rst_n = stage2;
+  assign sync_rst_n = stage[STAGES-1];
 
 endmodule

@@ -68,18 +68,25 @@ module spine_matcher
   // ==========================================================================
   // Slot timer
   // ==========================================================================
+  // rr rotates the grant orders every slot and accept_rr the accept orders
+  // every eight slots, so every pair of orders recurs once in 64 slots.
   logic [PORT_BITS-1:0] rr;
+  logic [PORT_BITS-1:0] accept_rr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase      <= '0;
       rr         <= '0;
+      accept_rr  <= '0;
       slot_start <= 1'b1;
     end else begin
       phase      <= phase + 1'b1;
       slot_start <= (phase == PHASE_LAST);
       if (phase == PHASE_LAST) begin
         rr <= rr + 1'b1;
+      end
+      if (phase == PHASE_LAST && rr == PORT_BITS'(PORTS - 1)) begin
+        accept_rr <= accept_rr + 1'b1;
       end
     end
   end
@@ -152,8 +159,10 @@ module spine_matcher
   // ==========================================================================
   // The order of every pair is resolved for the coming pass before each
   // grant cycle, so the grant and accept cycles see one order bit per pair
-  // and no pass select. Slice k orders the inputs of output k and the
-  // outputs of input k, both rotated from rr + k.
+  // and no pass select. Slice k orders the inputs of output k from rr + k
+  // and the outputs of input k from accept_rr + k. The two rotations are
+  // independent, so every aged request comes first at its output and at its
+  // input in one slot of every 64.
   localparam int KEY_BITS = WEIGHT_BITS + 1;
 
   logic                            order_clk;
@@ -171,9 +180,11 @@ module spine_matcher
   end
 
   for (genvar k = 0; k < PORTS; k++) begin : g_order
-    logic [PORT_BITS-1:0] start;
+    logic [PORT_BITS-1:0] grant_start;
+    logic [PORT_BITS-1:0] accept_start;
 
-    assign start = rr + PORT_BITS'(k);
+    assign grant_start  = rr + PORT_BITS'(k);
+    assign accept_start = accept_rr + PORT_BITS'(k);
 
     for (genvar a = 0; a < PORTS; a++) begin : g_first
       for (genvar b = a + 1; b < PORTS; b++) begin : g_second
@@ -183,16 +194,18 @@ module spine_matcher
         logic [KEY_BITS-1:0] output_b;
         logic [KEY_BITS-1:0] input_a;
         logic [KEY_BITS-1:0] input_b;
-        logic                rotation;
+        logic                grant_rotation;
+        logic                accept_rotation;
 
         assign output_a = key[KEY_BITS*(PORTS*a+k) +: KEY_BITS];
         assign output_b = key[KEY_BITS*(PORTS*b+k) +: KEY_BITS];
         assign input_a  = key[KEY_BITS*(PORTS*k+a) +: KEY_BITS];
         assign input_b  = key[KEY_BITS*(PORTS*k+b) +: KEY_BITS];
-        assign rotation = rotation_first(a, b, start);
+        assign grant_rotation  = rotation_first(a, b, grant_start);
+        assign accept_rotation = rotation_first(a, b, accept_start);
 
-        assign output_order_next[N] = (output_a != output_b) ? (output_a > output_b) : rotation;
-        assign input_order_next[N]  = (input_a != input_b) ? (input_a > input_b) : rotation;
+        assign output_order_next[N] = (output_a != output_b) ? (output_a > output_b) : grant_rotation;
+        assign input_order_next[N]  = (input_a != input_b) ? (input_a > input_b) : accept_rotation;
       end
     end
   end
