@@ -85,7 +85,7 @@ it rises. There is a single clock domain, so a reset of the fabric is the only r
 Each ingress port has a credit loop of ``INGRESS_DEPTH`` (32) cells. After ``fab_ready``
 rises the fabric pulses ``ingP_credit`` once for each of its 32 cell slots, then once more
 each time a cell slot is freed. At most one credit is returned per cycle, and the first
-credit comes in the cycle after ``fab_ready`` rises at the earliest. The peer counts a
+credit comes in the second cycle with ``fab_ready`` high at the earliest. The peer counts a
 pulse only while ``fab_ready`` is high.
 
 The peer may start a cell only while it holds a credit, and spends one credit per cell.
@@ -106,7 +106,8 @@ starts a cell only while it holds a credit and spends one credit per cell.
 
 An egress cell is four beats on consecutive cycles with ``egrP_valid`` high, the first with
 ``egrP_sop`` high. Cells of one stripe follow each other without idle cycles while
-credits last. ``egrP_data`` and ``egrP_sop`` are zero while ``egrP_valid`` is low.
+credits last (a credit pulsed in cycle c serves a cell whose first beat comes in cycle
+c + 5 or later). ``egrP_data`` and ``egrP_sop`` are zero while ``egrP_valid`` is low.
 
 6. Register port
 ================
@@ -117,16 +118,19 @@ cycles later (request in cycle c, acknowledge in cycle c + 2), with the read dat
 ``reg_rdata`` in the same cycle. ``reg_rdata`` is zero in every other cycle. The requester
 issues no new request before the acknowledge of the last one. A write takes effect at the
 edge that ends cycle c + 1, so a read issued in cycle c + 2 or later returns the new value.
+A reset abandons a request in progress, and no ``reg_ack`` is given in a cycle with
+``fab_ready`` low.
 
-The registers are listed below. Addresses are byte addresses of 32-bit registers. Bits
-that a register does not define read as zero.
+The registers are listed below. Addresses are byte addresses of 32-bit registers. An
+address that is not a multiple of 4 is unmapped. Bits that a register does not define read
+as zero.
 
 ===========  ==================  ====  ======================================================
 Address      Name                Type  Function
 ===========  ==================  ====  ======================================================
 0x000        ``ID``              RO    0x4246_0001
 0x004        ``TIMEOUT``         RW    Age timeout in slots, bits [7:0], 1 to 255, reset 16
-0x010        ``SLOTS``           RO    Slots since reset
+0x010        ``SLOTS``           RO    Slot starts since reset, 1 in slot 0
 0x014        ``MATCH_AGED``      RO    Stripes matched on an aged request
 0x018        ``MATCH_FULL``      RO    Other stripes matched by the aged and full pass
 0x01C        ``MATCH_PARTIAL``   RO    Stripes matched by the partial pass
@@ -232,7 +236,9 @@ the take.
 ---------------
 
 Each output has four stripe slots. The spine counts the stripes in flight to each output,
-from the grant to ``slot_release``, and does not match an output with four in flight. For
+from the grant to ``slot_release``, and does not match an output with four in flight. The
+match of a slot masks an output that has four stripes in flight in phase 15 of the slot
+before, and a stripe stops counting in the cycle after its last egress beat. For
 each grant to output o, the spine pulses ``rx_start[o]`` at phase 16 and pushes the
 reported ``served_count`` into output o's count FIFO. The tile writes the stripe into its
 next stripe slot in turn, and reads the stripe slots in the same order onto the egress
