@@ -18,6 +18,8 @@ import sys
 HALF_WIDTH = 9
 TOKEN = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)|;|\S+")
 
+if len(sys.argv) != 3:
+    sys.exit("usage: def_stubs.py IN.def OUT.def")
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 start = text.index("\nNETS ")

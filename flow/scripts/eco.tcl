@@ -377,54 +377,11 @@ if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $electrical == 0
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold_free_scan $hold_margin
 
-  # Legal placement of new, resized and moved cells only
   set moved {}
   foreach move $clock_moves {
     dict set moved [[lindex $move 0] getName] 1
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-
-  # Reroute the nets of changed cells, and every net whose pins changed
-  set changed {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {SIGNAL CLOCK}
-        && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-      dict set changed $name $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set changed [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $changed] nets rerouted"
-  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+  eco_legalize_and_reroute eco $before $moved $pins_before $out_dir/eco_congestion.rpt
 
   # The database before the router's call, for a retry in a session of
   # its own (eco_route.tcl, eco_retry.tcl).

@@ -1,8 +1,8 @@
 # =============================================================================
 # eco_route.tcl  Detailed route and close of the ECO stage
 # =============================================================================
-# Used by eco.tcl and by eco_retry.tcl, which routes again in a session of
-# its own.
+# Used by eco.tcl, eco_slew.tcl and eco_retry.tcl, which routes again in a
+# session of its own.
 #
 # The router can stop on a pin that has lost its access point, on a net
 # that the ECO did not touch (DRT-1231, runs fab-10 and fab-20). A second
@@ -27,6 +27,58 @@ proc eco_retry_nets {} {
   set nets [split [string trim [read $channel]] "\n"]
   close $channel
   return $nets
+}
+
+# Legal placement of new, resized and moved cells only, then the nets of
+# every such cell, and at the first pass every net whose pins changed, are
+# routed again globally. before holds each cell's master and location,
+# pins_before each net's pins (empty to skip that test).
+proc eco_legalize_and_reroute {prefix before moved pins_before congestion_file} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  set changed {}
+  if {[dict size $pins_before] > 0} {
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[$net getSigType] in {SIGNAL CLOCK}
+          && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+        dict set changed $name $net
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$prefix: [dict size $changed] nets rerouted"
+  global_route -end_incremental -congestion_report_file $congestion_file
 }
 
 proc eco_detailed_route {} {

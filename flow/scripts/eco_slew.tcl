@@ -367,43 +367,7 @@ if {$reshaped == 0} {
   report_clock_arrivals eco $clock_port
 } else {
 
-# Legal placement of new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# The nets of every cell that is new, resized or moved are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco_slew: [dict size $changed] nets rerouted"
-global_route -end_incremental -congestion_report_file $out_dir/eco_slew_congestion.rpt
+eco_legalize_and_reroute eco_slew $before {} {} $out_dir/eco_slew_congestion.rpt
 set_case_analysis 0 $scan_ports
 
 write_db $out_dir/eco_guided.odb
