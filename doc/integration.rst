@@ -107,7 +107,7 @@ sign-off command's helpers.
 5. Test
 =======
 
-All flip-flops except the two of the reset synchronizer are scan flops, in 20 chains. Shift
+All flip-flops except the four of the reset synchronizer are scan flops, in 20 chains. Shift
 mode holds ``scan_en`` and ``test_mode`` high and runs the clock at 200 MHz; functional
 mode holds both low. The clock gates take their test enable from ``scan_en``. ASAP7's scan
 flop has only an inverted output, so a chain inverts the data of every other stage, and

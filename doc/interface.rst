@@ -60,9 +60,12 @@ leave in the order they arrived. Cells of different flows may leave in any order
 ``rst_n`` is asynchronous. Inside the fabric it is synchronized, and the tiles leave
 reset a few cycles after the spine. A low pulse of ``rst_n`` of any length is a full
 reset, also one that no rising edge of ``clk`` samples and one applied while ``clk`` is
-stopped. ``fab_ready`` is registered. It falls at the first rising edge of ``clk`` after
-``rst_n`` falls, stays low while ``rst_n`` is low, and rises at most 12 rising edges of
-``clk`` after ``rst_n`` rises, once every tile has left reset. From outside the fabric,
+stopped, provided it meets the minimum pulse width of the synchronizer's clear (81 ps).
+``fab_ready`` is registered. It falls at the first rising edge of ``clk`` after ``rst_n``
+falls, stays low while ``rst_n`` is low, and rises at most 12 rising edges of ``clk`` after
+``rst_n`` rises, once every tile has left reset. A fall of ``rst_n`` within the reset
+path's delay before an edge is taken at the next edge, which then counts as the first
+rising edge after it, here and below. From outside the fabric,
 reset ends in the first cycle in which ``fab_ready`` is high.
 
 While ``fab_ready`` is low no port accepts a transfer. The fabric ignores ``ingP_valid``,
@@ -218,7 +221,7 @@ whenever no stripe is sent.
 A flow (i, d) holding n cells requests with ``req_weight`` = min(15, n / 4 rounded down),
 ``req_partial`` = n when n is 1 to 3 and 0 otherwise, and ``req_aged`` = 1 when n > 0 and
 the age of its head stripe is at least ``cfg_timeout`` as it stood in phase 15 of the slot
-before, or the head stripe was aged before and has not changed. The age of the head stripe
+before, or the head stripe was aged before and has not been taken since. The age of the head stripe
 counts slot starts since its oldest cell was appended, up to 255. Each input stripes a flow's cells
 round-robin over planes 0 to 3, so every stripe starts in plane 0 and its oldest cell is in
 plane 0.
@@ -265,8 +268,9 @@ Case                                                      Outcome
 ========================================================  =========================================
 Two ``served`` reports for the two outputs of one count   Both are pushed, one cycle apart; the
 FIFO macro in one cycle                                   order between the two outputs is free
-Timeout written while traffic flows                       New value used from the next slot start;
-                                                          aged head stripes stay aged
+Timeout written while traffic flows                       New value used from the first slot that
+                                                          starts after the write takes effect
+                                                          (section 6); aged head stripes stay aged
 Egress credit in the first cycle with ``fab_ready`` high  Counted
 Credit pulse while ``fab_ready`` is low                   Ignored, on both streams
 Register access to an unmapped address                    Acknowledged; no effect; reads zero

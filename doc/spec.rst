@@ -217,13 +217,18 @@ In run tile-14 this applies to 26 of the 44 gates, and the tile's skew is 46.8 p
 41.8 ps at TT and 39.1 ps at FF.
 
 ``rst_n`` is asynchronous at the top. ``reset_sync`` in the spine asserts the spine's reset
-at once and releases it after three rising edges of ``clk`` have seen ``rst_n`` high. A
+at once and releases it after four rising edges of ``clk`` have seen ``rst_n`` high. A
 spine register carries it to each tile's synchronous ``rst_n``, and one tile register
-distributes it inside the tile, so the tiles' reset acts two edges after the spine's. The
-third synchronizer stage keeps the spine in reset through the first edge at which the
-tiles' reset acts, so no stripe, served report, count pop or release from before a reset
-reaches the spine. This holds for a pulse of ``rst_n`` that no edge samples and for one
-applied while ``clk`` is stopped, because the synchronizer is cleared asynchronously.
+distributes it inside the tile, so the tiles' reset acts two edges after the spine's.
+Without more stages the spine would run from the edge at which the tiles' reset first
+acts and register their ``slot_release``, served reports and count pops from before the
+reset. With three stages the spine is still reset at that edge. The fourth covers a pulse
+that clears the synchronizer less than a register's setup time before an edge: the
+spine's registers miss it at that edge while the first stage already counts the edge, and
+the tiles' reset then acts one edge later. The synchronizer is cleared asynchronously, so
+this holds for a pulse of ``rst_n`` that no edge samples and for one applied while ``clk``
+is stopped, as long as it meets the minimum pulse width of the synchronizer's clear pin
+(at most 81 ps at SS for input slews up to 80 ps).
 Every other flip-flop has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one.
 
@@ -246,7 +251,7 @@ Mode       Clock       ``scan_en``  ``test_mode``
 ``shift``  200 MHz     1            1
 =========  ==========  ===========  =============
 
-Every flip-flop except the two of the reset synchronizer is a scan flop. Each tile has four
+Every flip-flop except the four of the reset synchronizer is a scan flop. Each tile has four
 chains and the spine four, so the top has 20. Chains are stitched by location after global
 placement, and no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG
 cells behind ``clock_gate``, with their test enable on ``scan_en``, on every register bank

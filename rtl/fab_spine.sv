@@ -52,11 +52,13 @@ module fab_spine
   logic spine_rst_n;
   logic ready_spine;
 
-  // The tiles' reset runs two registers behind the spine's. A third stage
-  // keeps the spine in reset through the first edge at which the tiles'
-  // reset acts, also after a pulse that no edge samples, so that no report
-  // from before the reset reaches the spine.
-  reset_sync #(.STAGES(3)) u_reset_sync (
+  // The tiles' reset runs two registers behind the spine's. Four stages keep
+  // the spine in reset through the first edge at which the tiles' reset
+  // acts, so that no report from before the reset reaches the spine. The
+  // fourth covers a pulse that clears the stages too late for the edge
+  // after it, which the spine's registers then miss while the first stage
+  // already counts that edge.
+  reset_sync #(.STAGES(4)) u_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .sync_rst_n  (spine_rst_n)

@@ -671,4 +671,4 @@ reason = "scan_in reaches only the SI pins of the tiles' scan flops, which scan_
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "rst_n is asynchronous at the top and reaches only the spine's reset_sync, whose three stages are not scanned, so shift mode has the same path"
+reason = "rst_n is asynchronous at the top and reaches only the spine's reset_sync, whose four stages are not scanned, so shift mode has the same path"

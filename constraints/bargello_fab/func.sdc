@@ -78,7 +78,7 @@ set_false_path -setup -from [get_ports scan_in*]
 # Asynchronous reset
 # -----------------------------------------------------------------------------
 # rst_n has no clock: it goes straight to the asynchronous pins of the
-# spine's reset synchroniser, whose release is retimed by its three stages.
+# spine's reset synchroniser, whose release is retimed by its four stages.
 # The wire is bounded to one period, and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

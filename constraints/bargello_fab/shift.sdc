@@ -54,7 +54,7 @@ set_output_delay {*}$outside -min 0    $data_outputs
 # Asynchronous reset
 # -----------------------------------------------------------------------------
 # rst_n has no clock: it goes straight to the asynchronous pins of the
-# spine's reset synchroniser, whose release is retimed by its three stages.
+# spine's reset synchroniser, whose release is retimed by its four stages.
 # The wire is bounded to one shift period, and hold is not checked.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
