@@ -7,7 +7,8 @@ fabric: eight ingress ports with their credit loops, the striping and the input 
 spine's snapshot, match and in-flight count, the four planes, the count FIFOs and the eight
 reassemblers. It moves cell identities, never cell data. It is built and run from
 ``model/refmodel`` with ``make build``, ``make check`` (a short self-test) and ``make r1``
-(the buffer study recorded in ``runs/r1_reference_model.rst``). Outputs go to
+(the buffer study, recorded in the run records of the input buffer study and of the accept
+rotation). Outputs go to
 ``build/refmodel``. One run of 100,000 cycles takes about 0.25 s, and the whole study about
 86 s on four threads.
 
@@ -56,11 +57,13 @@ cycle 1, and traffic starts at cycle 48.
 
 The match is that of the Bargello-FAB specification, section 3, kept exactly. It is
 computed from the snapshot of ``req_aged``, ``req_weight`` and ``req_partial`` with outputs
-masked when four stripes are in flight. The rr value is the number of the match slot modulo 8. Each iteration is one grant
-and one accept. Grants go to the highest key with ties in the order (rr + d) mod 8 onward,
-and accepts to the highest key with ties in the order (rr + i) mod 8 onward. Inputs and
-outputs matched in an earlier iteration take no further part. The two passes are listed
-below in the order they run.
+masked when four stripes are in flight. The match slot n is the slot after the snapshot,
+and the model's slot 0 starts at cycle 0. Each iteration is one grant and one accept.
+Output d grants the highest key with ties in the order (r + d) mod 8 onward, where
+r = n mod 8, and input i accepts the highest key with ties in the order (q + i) mod 8
+onward, where q = (n / 8 rounded down) mod 8. The RTL holds r and q in its counters ``rr``
+and ``accept_rr``. Inputs and outputs matched in an earlier iteration take no further part.
+The two passes are listed below in the order they run.
 
 =================  ==========  ================================  ===================================
 Pass               Iterations  Eligible request                  Key
@@ -71,9 +74,14 @@ Partial            2           Partial count above 0             Partial count (
 =================  ==========  ================================  ===================================
 
 An aged request therefore outranks every full stripe (weights are at most 15), and aged
-requests tie among themselves, so they are served in the rr order whatever their weight.
-``ITER_AGED`` is 0. A match on an aged request is counted as aged, as ``MATCH_AGED`` counts
-it, and the other matches of the first pass as full.
+requests tie among themselves, so they are served in the rotating order whatever their
+weight. ``ITER_AGED`` is 0. A match on an aged request is counted as aged, as
+``MATCH_AGED`` counts it, and the other matches of the first pass as full.
+
+In the slot with r = (i - d) mod 8 and q = (d - i) mod 8 an aged request of flow (i, d)
+comes first at output d and at input i, so it is matched in the first iteration unless
+output d is masked. An aged request is therefore matched within 64 slots while its output
+is not masked. The model reports the longest such wait as the aged wait (section 5).
 
 A flow holding n cells requests with weight min(15, n / 4), with partial count n when n is
 1 to 3 and 0 otherwise, and aged when the age of its head stripe is at least the timeout.
@@ -81,8 +89,8 @@ The age is the number of slot starts after the append of the flow's oldest cell,
 255. A written timeout of 0 is stored as 1.
 
 The match as first specified stays in the model for the buffer study. It has three passes
-(aged, full and partial) of 1, 2 and 1 iterations, with key 0 in the aged and partial passes.
-The settings below select it or other variants.
+(aged, full and partial) of 1, 2 and 1 iterations, with key 0 in the aged and partial passes,
+and the same rotation. The settings below select it or other variants.
 
 ==================================  ===========================================================
 Setting                             Effect
@@ -146,6 +154,28 @@ checker must catch: a pointer reset four cycles late, a lost cell, and a missing
 mask. The match cases fail on an aged key of 15, on an aged key raised by the weight, and on
 a partial key of 0.
 
+The rotation is checked by the cases below. Each fails when the accept orders turn with r
+instead of q.
+
+=====================================  ======================================================
+Case                                   Pass condition
+=====================================  ======================================================
+Accept order                           Aged flows (0, 4), (0, 6) and (4, 6) match 0 to 4 in
+                                       slot 2 and 0 to 6 in slot 50
+Own slot                               An aged flow is matched in its own slot of 64 in 50
+                                       random request sets for each of the 64 flows
+Aged triples                           Flows (i, e) and (j, d) at one cell every 4 cycles
+                                       with a backlog, (i, d) one cell every 2,400 cycles,
+                                       egress credits held for 800 cycles, 30,000 cycles,
+                                       nine settings of i, e, d, j and a timeout of 1 to 4
+Seven flows                            Flows 0 to 4, 1 to 3, 1 to 4, 3 to 4, 4 to 3, 5 to 4
+                                       and 6 to 3 at 1.25 times their share of an all-aged
+                                       match, timeout 16, 60,000 cycles
+=====================================  ======================================================
+
+The triples and the seven flows pass when the model reports no error, the aged wait never
+exceeds 64 slots and the flow (i, d), or 1 to 4, is matched at least once.
+
 Each run reports the figures listed in the table below.
 
 =============================  ==============================================================
@@ -156,6 +186,9 @@ Occupancy, mean and worst      Cell slots in use per input, sampled every cycle
 Throughput                     Payload (56 bytes per cell) leaving all eight ports per ns,
                                from cycle 5,000 on
 Stripe wait                    Cycles from the append of a stripe's oldest cell to its take
+Aged wait                      Match slots from the first one with the flow's request aged to
+                               the one that matches it, counted while the output is not
+                               masked and restarted after a masked slot
 Stripe latency                 Last ingress beat of a full stripe to the first egress beat of
                                the stripe that carries its last cell, empty fabric
 Count margin                   Decision cycle minus the cycle the count reached the tile register
@@ -177,9 +210,10 @@ Same, best over the 16 phases                      29 cycles
 Last cell of the stripe, worst                     56 cycles
 Stripe latency with the partial pass off           41 to 56 cycles  Plan budget 57
 Ingress stall cycles, fixed spacing                0                0
-Worst occupancy, fixed spacing                     28 cells         32 cells
-Ingress stall cycles, random spacing, uniform      63               0
-Ingress stall cycles, random spacing, pattern      11               0
+Worst occupancy, fixed spacing                     29 cells         32 cells
+Ingress stall cycles, random spacing, uniform      55               0
+Ingress stall cycles, random spacing, pattern      0                0
+Aged wait, worst over the four workloads           2 slots          64 slots
 Throughput at the 90% workload                     716.8 Gb/s       Offered load
 Count margin, 1-cell stripe then 4-cell stripe     0 cycles         No late count
 Count margin, stripes not back to back             12 cycles

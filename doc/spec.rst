@@ -445,15 +445,15 @@ occupancy with the adopted match at a timeout of 16 slots.
 =====  ===================  ===================  ===================  ===================
 Depth  Fixed, uniform       Random, uniform      Fixed, pattern       Random, pattern
 =====  ===================  ===================  ===================  ===================
-32     0, 28 cells          63, 32 cells         0, 26 cells          11, 32 cells
-24     7,950, 24 cells      72,183, 24 cells     1,377, 24 cells      40,729, 24 cells
+32     0, 29 cells          55, 32 cells         0, 27 cells          0, 31 cells
+24     8,231, 24 cells      75,596, 24 cells     1,452, 24 cells      42,131, 24 cells
 =====  ===================  ===================  ===================  ===================
 
 Depth 24 stalls in every setting, so the depth stays 32. A timeout of 8 slots or less
 stalls at fixed spacing, because small partial stripes are then sent as aged, and 32 raises
-the worst stripe wait from 299 to 538 cycles with no gain at fixed spacing, so the timeout is
-16. With random spacing of the same mean the input buffer still fills on rare occasions.
-That case is open (section 12).
+the worst stripe wait from 298 to 538 cycles with no gain at fixed spacing, so the timeout is
+16. With random spacing of the same mean and uniform destinations the input buffer still
+fills on rare occasions. That case is open (section 12).
 
 11.3 Testbench
 --------------
@@ -489,7 +489,7 @@ The open items of the specification are listed below.
 ================================  ===========================================================
 Item                              State
 ================================  ===========================================================
-Ingress stalls, random spacing    63 stall cycles in 4,000,000 port cycles in the reference
+Ingress stalls, random spacing    55 stall cycles in 4,000,000 port cycles in the reference
                                   model at depth 32; none at the specification's fixed spacing
 Cell count                        The plan estimated 20,000 cells per tile and 18,000 for the
                                   spine, 98,000 placed in all. Synthesis gives 26,125 cells

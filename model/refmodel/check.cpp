@@ -5,6 +5,8 @@
 #include "scenarios.hpp"
 
 #include <cstdio>
+#include <random>
+#include <vector>
 
 namespace fabmodel {
 
@@ -52,7 +54,7 @@ void checkMatch()
     requests.aged[3][0] = 1;
     requests.aged[5][0] = 1;
     const MatchResult result = match(requests, open, 4, iterations);
-    expect(result.output[5] == 0 && result.pass[5] == int(Pass::Aged), "aged tie goes to rr order");
+    expect(result.output[5] == 0 && result.pass[5] == int(Pass::Aged), "aged tie goes to the grant order");
   }
   {
     // input 2 comes first in the rotation, so a key of 16 plus the weight would pick input 1
@@ -146,6 +148,103 @@ void checkMatch()
     requests.partial[2][4] = 3;
     const MatchResult result = match(requests, open, 0, first.iterations, first.options);
     expect(result.output[1] == 4, "first match ranks partial stripes by rr only");
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Match rotation
+// ----------------------------------------------------------------------------
+void checkRotation()
+{
+  const std::array<bool, kPorts> open{};
+  const std::array<int, 3> iterations = Config().iterations;
+
+  // aged flows (0, 4), (0, 6) and (4, 6): the grant and accept orders turn apart
+  Requests requests;
+  requests.aged[0][4] = 1;
+  requests.aged[0][6] = 1;
+  requests.aged[4][6] = 1;
+  const MatchResult early = match(requests, open, 2, iterations);
+  const MatchResult late = match(requests, open, 50, iterations);
+  expect(early.output[0] == 4 && late.output[0] == 6, "accept order turns every eight slots");
+
+  // every aged flow wins its own slot of 64, whatever the other requests
+  std::mt19937 random(7);
+  int missed = 0;
+  int trials = 0;
+  for (int i = 0; i < kPorts; ++i) {
+    for (int d = 0; d < kPorts; ++d) {
+      const int64_t slot = kPorts * ((d - i + kPorts) % kPorts) + (i - d + kPorts) % kPorts;
+      for (int trial = 0; trial < 50; ++trial) {
+        Requests requests;
+        for (int a = 0; a < kPorts; ++a) {
+          for (int b = 0; b < kPorts; ++b) {
+            requests.aged[a][b] = random() % 2;
+            requests.weight[a][b] = uint8_t(random() % 16);
+            requests.partial[a][b] = uint8_t(random() % 4);
+          }
+        }
+        requests.aged[i][d] = 1;
+        if (match(requests, open, slot, iterations).output[i] != d) ++missed;
+        ++trials;
+      }
+    }
+  }
+  expect(missed == 0, "aged flow wins its slot of 64",
+         std::to_string(missed) + " of " + std::to_string(trials) + " request sets missed");
+}
+
+// ----------------------------------------------------------------------------
+// Aged wait bound
+// ----------------------------------------------------------------------------
+void expectBound(const std::string& name, const Stats& stats, int input, int output)
+{
+  const std::string detail = "worst " + std::to_string(stats.agedWaitMax) + " slots, flow " +
+                             std::to_string(input) + "->" + std::to_string(output) + " " +
+                             std::to_string(stats.agedWaitByFlow[input][output]) + " slots in " +
+                             std::to_string(stats.stripesByFlow[input][output]) + " stripes";
+  expect(stats.errors == 0 && stats.agedWaitMax <= kAgedBound && stats.stripesByFlow[input][output] > 0,
+         name, stats.errors ? firstMessage(stats) : detail);
+}
+
+void checkAgedBound()
+{
+  // Hold the egress credits for the first 800 cycles, so the two full-rate flows keep a
+  // backlog that stays aged at timeouts up to 4.
+  struct Triple {
+    int i, e, d, j, timeout;
+  };
+  const std::vector<Triple> triples{{0, 4, 6, 4, 1}, {0, 4, 6, 4, 2}, {0, 4, 6, 4, 3},
+                                    {0, 4, 6, 4, 4}, {2, 2, 3, 1, 2}, {5, 0, 2, 1, 3},
+                                    {3, 5, 2, 1, 1}, {7, 6, 1, 3, 4}, {6, 3, 1, 5, 2}};
+  for (const Triple& t : triples) {
+    Config config;
+    config.cycles = 30000;
+    config.timeout = t.timeout;
+    const std::vector<Feed> feeds{{t.i, t.d, 2400, 48}, {t.i, t.e, 4, 52}, {t.j, t.d, 4, 48}};
+    const Stats stats = runFeeds(config, feeds, 800);
+    const std::string name = "aged bound, " + std::to_string(t.i) + "->" + std::to_string(t.e) + " " +
+                             std::to_string(t.i) + "->" + std::to_string(t.d) + " " +
+                             std::to_string(t.j) + "->" + std::to_string(t.d) + " at timeout " +
+                             std::to_string(t.timeout);
+    expectBound(name, stats, t.i, t.d);
+  }
+
+  // seven flows at 1.25 times their share of an all-aged match, in cells per 1,024 cycles
+  {
+    Config config;
+    config.cycles = 60000;
+    config.timeout = 16;
+    struct Flow {
+      int input, output, cells;
+    };
+    const std::vector<Flow> flows{{0, 4, 120}, {1, 3, 115}, {1, 4, 5},  {3, 4, 115},
+                                  {4, 3, 125}, {5, 4, 80},  {6, 3, 80}};
+    std::vector<Feed> feeds;
+    for (const Flow& flow : flows)
+      feeds.push_back({flow.input, flow.output, 1024.0 / flow.cells, 48 + 3 * flow.input + flow.output});
+    const Stats stats = runFeeds(config, feeds, 0);
+    expectBound("aged bound, seven flows into outputs 3 and 4 at timeout 16", stats, 1, 4);
   }
 }
 
@@ -244,6 +343,8 @@ void checkOutputMask()
 int checkCommand(const std::vector<std::string>&)
 {
   checkMatch();
+  checkRotation();
+  checkAgedBound();
   checkWorkload();
   checkLatency();
   checkPointerReset();

@@ -12,8 +12,10 @@ namespace fabmodel {
 // Match
 // ----------------------------------------------------------------------------
 MatchResult match(const Requests& requests, const std::array<bool, kPorts>& masked,
-                  int rr, const std::array<int, 3>& iterations, const MatchOptions& options)
+                  int64_t slot, const std::array<int, 3>& iterations, const MatchOptions& options)
 {
+  const int grantStart = int(slot % kPorts);
+  const int acceptStart = int(slot / kPorts % kPorts);
   MatchResult result;
   result.output.fill(-1);
   result.pass.fill(-1);
@@ -43,7 +45,7 @@ MatchResult match(const Requests& requests, const std::array<bool, kPorts>& mask
         int best = -1;
         int bestKey = -1;
         for (int k = 0; k < kPorts; ++k) {
-          int i = (rr + d + k) % kPorts;
+          int i = (grantStart + d + k) % kPorts;
           if (inputMatched[i] || !eligible(i, d)) continue;
           if (key(i, d) > bestKey) {
             best = i;
@@ -59,7 +61,7 @@ MatchResult match(const Requests& requests, const std::array<bool, kPorts>& mask
         int best = -1;
         int bestKey = -1;
         for (int k = 0; k < kPorts; ++k) {
-          int d = (rr + i + k) % kPorts;
+          int d = (acceptStart + i + k) % kPorts;
           if (grantTo[d] != i) continue;
           if (key(i, d) > bestKey) {
             best = d;
@@ -221,8 +223,25 @@ void Fabric::snapshot()
     stats_.maskedSnapshots += masked[d];
   }
 
-  const int rr = int((slotNow + 1) % kPorts);
-  MatchResult result = match(requests, masked, rr, config_.iterations, config_.options);
+  MatchResult result = match(requests, masked, slotNow + 1, config_.iterations, config_.options);
+
+  // aged wait, restarted by a masked output
+  for (int i = 0; i < kPorts; ++i) {
+    for (int d = 0; d < kPorts; ++d) {
+      int64_t& run = agedRun_[i][d];
+      if (!requests.aged[i][d] || masked[d]) {
+        run = 0;
+        continue;
+      }
+      // a request still waiting is matched in the next slot at the earliest
+      const bool matched = result.output[i] == d;
+      const int64_t wait = run + 1;
+      run = matched ? 0 : wait;
+      stats_.agedWaitByFlow[i][d] = std::max(stats_.agedWaitByFlow[i][d], matched ? wait : wait + 1);
+      stats_.agedWaitMax = std::max(stats_.agedWaitMax, stats_.agedWaitByFlow[i][d]);
+    }
+  }
+
   pendingGrant_ = result.output;
   pendingPass_ = result.pass;
   grantsPending_ = true;
@@ -308,6 +327,7 @@ void Fabric::take()
     stats_.waitMaxByInput[i] = std::max(stats_.waitMaxByInput[i], wait);
     stats_.waitSum += double(wait);
     ++stats_.stripes;
+    ++stats_.stripesByFlow[i][d];
     stats_.stripesByPass[pendingPass_[i]] += 1;
     stats_.cellsByPass[pendingPass_[i]] += stripe.count;
 

@@ -23,6 +23,7 @@ constexpr int kWeightMax    = 15;
 constexpr int kAgeMax       = 255;
 constexpr int kKeyAged      = 16;
 constexpr int kPayloadBits  = 56 * 8;
+constexpr int kAgedBound    = kPorts * kPorts;   // slots from aged to matched, output unmasked
 
 // slot schedule, phases relative to phase 0 of the match slot S
 constexpr int kPhaseSnapshot   = 15;   // of slot S - 1
@@ -67,8 +68,9 @@ struct MatchResult {
   std::array<int, kPorts> pass{};     // counter the match is added to, as Pass
 };
 
+// Slot n turns the grant orders by n mod 8 and the accept orders by n / 8 mod 8.
 MatchResult match(const Requests& requests, const std::array<bool, kPorts>& masked,
-                  int rr, const std::array<int, 3>& iterations,
+                  int64_t slot, const std::array<int, 3>& iterations,
                   const MatchOptions& options = MatchOptions());
 
 // ----------------------------------------------------------------------------
@@ -163,6 +165,9 @@ struct Stats {
   double waitSum = 0;
   int64_t stripes = 0;
   int64_t maskedSnapshots = 0;
+  int64_t agedWaitMax = 0;          // match slots of an aged request, output unmasked
+  std::array<std::array<int64_t, kPorts>, kPorts> agedWaitByFlow{};
+  std::array<std::array<int64_t, kPorts>, kPorts> stripesByFlow{};
   int64_t countStallCycles = 0;
   int64_t countMarginMin = INT64_MAX;
   int64_t plane0MarginMin = INT64_MAX;
@@ -249,6 +254,7 @@ private:
   std::vector<Cell> cells_;
   std::array<int, kPorts> pendingGrant_{};
   std::array<int, kPorts> pendingPass_{};
+  std::array<std::array<int64_t, kPorts>, kPorts> agedRun_{};
   bool grantsPending_ = false;
   Stats stats_;
 };

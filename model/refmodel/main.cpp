@@ -108,6 +108,7 @@ int runCommand(const std::vector<std::string>& arguments)
   std::printf("cells per stripe    %.2f\n", stats.stripes ? double(cellsTaken) / double(stats.stripes) : 0.0);
   std::printf("stripe wait         mean %.1f, worst %lld cycles\n",
               stats.stripes ? stats.waitSum / double(stats.stripes) : 0.0, (long long)stats.waitMax);
+  std::printf("aged wait           worst %lld slots\n", (long long)stats.agedWaitMax);
   std::printf("masked snapshots    %lld\n", (long long)stats.maskedSnapshots);
   std::printf("count stall cycles  %lld\n", (long long)stats.countStallCycles);
   std::printf("count margin        %lld cycles, %lld to the end of plane 0\n",

@@ -3,6 +3,7 @@
 // ============================================================================
 #include "scenarios.hpp"
 
+#include <algorithm>
 #include <random>
 
 namespace fabmodel {
@@ -166,6 +167,36 @@ Stats runPointerCase(const Config& base)
   Source& source = fabric.source(0);
   source.spacing = Spacing::Script;
   for (int64_t sop : {44, 48, 71, 75, 79}) source.script.push_back({sop, 5});
+  fabric.run();
+  return fabric.stats();
+}
+
+// ----------------------------------------------------------------------------
+// Flows at fixed rates
+// ----------------------------------------------------------------------------
+Stats runFeeds(const Config& base, const std::vector<Feed>& feeds, int64_t creditFrom)
+{
+  Config config = base;
+  for (const Feed& feed : feeds) config.egressCreditFrom[size_t(feed.output)] = creditFrom;
+  Fabric fabric(config);
+
+  for (int port = 0; port < kPorts; ++port) {
+    std::vector<ScriptCell> script;
+    for (const Feed& feed : feeds) {
+      if (feed.input != port) continue;
+      for (int64_t k = 0;; ++k) {
+        const int64_t cycle = feed.first + int64_t(double(k) * feed.gap);
+        if (cycle >= config.cycles) break;
+        script.push_back({cycle, feed.output});
+      }
+    }
+    if (script.empty()) continue;
+    std::stable_sort(script.begin(), script.end(),
+                     [](const ScriptCell& a, const ScriptCell& b) { return a.cycle < b.cycle; });
+    Source& source = fabric.source(port);
+    source.spacing = Spacing::Script;
+    source.script = script;
+  }
   fabric.run();
   return fabric.stats();
 }

@@ -51,4 +51,13 @@ CountResult runCounts(const Config& base, bool backlogged);
 // two cells served as a partial stripe, a third appended right after the take
 Stats runPointerCase(const Config& base);
 
+// flows fed at fixed spacing, egress credits of their outputs held until creditFrom
+struct Feed {
+  int input;
+  int output;
+  double gap;                       // cycles between cells
+  int64_t first;                    // cycle of the first cell
+};
+Stats runFeeds(const Config& base, const std::vector<Feed>& feeds, int64_t creditFrom);
+
 }  // namespace fabmodel

@@ -26,6 +26,7 @@ struct Summary {
   double mean = 0;
   double gbps = 0;
   int64_t waitMax = 0;
+  int64_t agedWaitMax = 0;
   double cellsPerStripe = 0;
   int64_t errors = 0;
 };
@@ -69,6 +70,7 @@ void sweepSetting(const Config& config, int seeds,
         summary.mean = stats.meanOccupancy();
         summary.gbps = stats.throughputGbps(local.cycles - local.warmup);
         summary.waitMax = stats.waitMax;
+        summary.agedWaitMax = stats.agedWaitMax;
         const int64_t cells = stats.cellsByPass[0] + stats.cellsByPass[1] + stats.cellsByPass[2];
         summary.cellsPerStripe = stats.stripes ? double(cells) / double(stats.stripes) : 0;
         summary.errors = stats.errors;
@@ -90,6 +92,7 @@ std::array<Summary, 4> collect(const std::vector<Summary>& runs, size_t first, i
       total.mean += run.mean / seeds;
       total.gbps += run.gbps / seeds;
       total.waitMax = std::max(total.waitMax, run.waitMax);
+      total.agedWaitMax = std::max(total.agedWaitMax, run.agedWaitMax);
       total.cellsPerStripe += run.cellsPerStripe / seeds;
       total.errors += run.errors;
     }
@@ -233,7 +236,7 @@ int studyCommand(const std::vector<std::string>& arguments)
   // ----------------------------------------------------------------------------
   // Sweep tables
   // ----------------------------------------------------------------------------
-  std::fprintf(csv, "match,depth,iterations,timeout,workload,stalls,worst,mean,gbps,wait_max,cells_per_stripe,errors\n");
+  std::fprintf(csv, "match,depth,iterations,timeout,workload,stalls,worst,mean,gbps,wait_max,aged_wait_max,cells_per_stripe,errors\n");
   int64_t totalErrors = 0;
   for (const char* match : {"first", "adopted"}) {
     print(report, "R1 sweep, %s match: stall cycles over %d seeds x %lld cycles x 8 ports / worst occupancy\n",
@@ -253,10 +256,11 @@ int studyCommand(const std::vector<std::string>& arguments)
           print(report, " %10lld / %3d", (long long)result[w].stalls, result[w].worst);
           waitMax = std::max(waitMax, result[w].waitMax);
           totalErrors += result[w].errors;
-          std::fprintf(csv, "%s,%d,\"%s\",%d,%s,%lld,%d,%.2f,%.1f,%lld,%.3f,%lld\n", match, depth,
+          std::fprintf(csv, "%s,%d,\"%s\",%d,%s,%lld,%d,%.2f,%.1f,%lld,%lld,%.3f,%lld\n", match, depth,
                        iterationText(config).c_str(), config.timeout, workloadName(kWorkloads[w]),
                        (long long)result[w].stalls, result[w].worst, result[w].mean, result[w].gbps,
-                       (long long)result[w].waitMax, result[w].cellsPerStripe,
+                       (long long)result[w].waitMax, (long long)result[w].agedWaitMax,
+                       result[w].cellsPerStripe,
                        (long long)result[w].errors);
         }
         print(report, " %8lld\n", (long long)waitMax);
@@ -268,22 +272,25 @@ int studyCommand(const std::vector<std::string>& arguments)
   // ----------------------------------------------------------------------------
   // Match variants
   // ----------------------------------------------------------------------------
-  print(report, "Match variants at timeout 16: stall cycles / worst occupancy / mean occupancy, worst stripe wait in cycles\n");
+  print(report, "Match variants at timeout 16: stall cycles / worst occupancy / mean occupancy, worst stripe wait in cycles, "
+                "worst aged wait in slots\n");
   print(report, "%-24s %-5s %-6s %-7s", "setting", "depth", "iter", "timeout");
   for (Workload w : kWorkloads) print(report, " %22s", workloadName(w));
-  print(report, " %6s %7s\n", "wait", "Gb/s");
+  print(report, " %6s %5s %7s\n", "wait", "aged", "Gb/s");
   for (size_t k = 0; k < attempts.size(); ++k) {
     const Config& config = attempts[k].config;
     const auto result = collect(runs, attemptFirst[k], seeds);
     print(report, "%-24s %-5d %-6s %-7d", attempts[k].name.c_str(), config.depth,
           iterationText(config).c_str(), config.timeout);
     int64_t waitMax = 0;
+    int64_t agedWaitMax = 0;
     for (size_t w = 0; w < kWorkloads.size(); ++w) {
       print(report, " %10lld / %2d / %4.1f", (long long)result[w].stalls, result[w].worst, result[w].mean);
       waitMax = std::max(waitMax, result[w].waitMax);
+      agedWaitMax = std::max(agedWaitMax, result[w].agedWaitMax);
       totalErrors += result[w].errors;
     }
-    print(report, " %6lld %7.1f\n", (long long)waitMax, result[0].gbps);
+    print(report, " %6lld %5lld %7.1f\n", (long long)waitMax, (long long)agedWaitMax, result[0].gbps);
   }
 
   // ----------------------------------------------------------------------------

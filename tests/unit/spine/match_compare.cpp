@@ -25,11 +25,12 @@ int main(int argc, char** argv)
   while (std::getline(std::cin, line)) {
     std::istringstream fields(line);
     int rr = 0;
+    int acceptRr = 0;
     std::string mask;
     std::string aged;
     std::string weight;
     std::string partial;
-    fields >> rr >> mask >> aged >> weight >> partial;
+    fields >> rr >> acceptRr >> mask >> aged >> weight >> partial;
 
     std::array<int, kPorts> granted{};
     for (auto& port : granted) fields >> port;
@@ -50,8 +51,9 @@ int main(int argc, char** argv)
       }
     }
 
-    // reference match and its counts
-    const MatchResult result = match(requests, masked, rr, iterations);
+    // reference match and its counts, in a slot with the same rr and accept_rr
+    const int64_t slot = int64_t(kPorts) * acceptRr + rr;
+    const MatchResult result = match(requests, masked, slot, iterations);
     std::array<int, 3> expected{};
     bool same = true;
     for (int i = 0; i < kPorts; ++i) {

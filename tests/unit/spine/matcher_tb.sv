@@ -64,6 +64,7 @@ module matcher_tb;
   bit masked   [8];
   int in_flight[8];
   int rr;
+  int accept_rr;
 
   bit in_matched [8];
   bit out_matched[8];
@@ -159,7 +160,7 @@ module matcher_tb;
             continue;
           end
           key_best = key_of(pass, i, best);
-          if (key_d > key_best || (key_d == key_best && first_in_rotation(d, best, (rr + i) % 8))) best = d;
+          if (key_d > key_best || (key_d == key_best && first_in_rotation(d, best, (accept_rr + i) % 8))) best = d;
         end
         if (best >= 0) begin
           in_matched[i]     = 1;
@@ -175,11 +176,12 @@ module matcher_tb;
   // ==========================================================================
   // Slot record for the reference model
   // ==========================================================================
-  // One line per slot: rr, mask, the aged, weight and partial tables, the
-  // granted output of every input (-1 for none) and the three match counts.
+  // One line per slot: rr, accept_rr, mask, the aged, weight and partial
+  // tables, the granted output of every input (-1 for none) and the three
+  // match counts.
   task automatic write_slot();
     string line;
-    line = $sformatf("%0d %02x ", rr, {masked[7], masked[6], masked[5], masked[4], masked[3], masked[2], masked[1], masked[0]});
+    line = $sformatf("%0d %0d %02x ", rr, accept_rr, {masked[7], masked[6], masked[5], masked[4], masked[3], masked[2], masked[1], masked[0]});
     for (int i = 0; i < 8; i++) begin
       for (int d = 0; d < 8; d++) line = {line, $sformatf("%0d", aged[i][d])};
     end
@@ -249,6 +251,7 @@ module matcher_tb;
     end
     for (int p = 0; p < 3; p++) expect_counts[p] = 0;
     rr = 0;
+    accept_rr = 0;
     new_epoch();
 
     repeat (4) @(negedge clk);
@@ -336,6 +339,7 @@ module matcher_tb;
           masked[d] = (in_flight[d] == 4);
           if (masked[d]) masked_seen++;
         end
+        if (rr == 7) accept_rr = (accept_rr + 1) % 8;
         rr = (rr + 1) % 8;
         slots_seen++;
         if (slots_seen % 200 == 0) new_epoch();
