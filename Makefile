@@ -11,7 +11,7 @@ export FLOW_HOME
 help:
 	@echo "help          this list"
 	@echo "ci            the test command: bench, coverage, mutants, unit benches, CI flow gate,"
-	@echo "              floorplan check, early sign-off, reference-model check"
+	@echo "              tile floorplan check, early sign-off, reference-model check"
 	@echo "unit          the unit benches of the tile, egress and spine units"
 	@echo "model         the Murphi models (needs rumur)"
 	@echo "flow          tile and top through placement"
@@ -21,14 +21,17 @@ help:
 	@echo "tile-views    routed tile LEF, Liberty per corner, GDS and netlist for the top"
 	@echo "signoff       every level to GDS, its sign-off run and the own checks"
 	@echo "signoff-tile  full sign-off run of the tile"
-	@echo "tile-checks   check-tile, tile-scan-sim, tile-reset-sim on the final tile"
+	@echo "tile-checks   check-tile, tile-scan-sim, tile-reset-sim, tile-scan-en on the final tile"
 	@echo "check-tile    Vt share, utilization, insertion delay and skew of the final tile"
 	@echo "tile-scan-sim tile-reset-sim  scan shift and reset simulation of the tile's netlist"
+	@echo "tile-scan-en  scan_en timed as data to every SE pin of the final tile, slow and fast"
 	@echo "tile-image    picture of the routed tile into runs/ (RUN=name)"
 	@echo "fab-cts fab-route fab-final fab-gds  the top's back end, by stage"
 	@echo "signoff-fab   full sign-off run of the top"
-	@echo "fab-checks    check-fab, fab-scan-sim, fab-reset-sim on the final top, fab-ir-sum"
+	@echo "fab-checks    check-fab, check-floorplan-fab, fab-scan-sim, fab-reset-sim, fab-scan-en"
+	@echo "              and fab-ir-sum on the final top"
 	@echo "check-fab fab-scan-sim fab-reset-sim fab-ir-sum  one of the top's checks"
+	@echo "fab-scan-en   scan_en timed flat from the top's port into the tiles (after both sign-off runs)"
 	@echo "fab-flat      flat timing of both levels, both modes, slow and fast (after both sign-off runs)"
 	@echo "fab-drc-seeds four more draws of the top's DRC windows, and their coverage"
 	@echo "tile-drc-seeds the same for the tile"
@@ -37,7 +40,8 @@ help:
 	@echo "fab-routed-image  picture of the routed top into runs/ (RUN=name)"
 	@echo "ci-flow       CI gate: tile through global placement, with its checks"
 	@echo "ci-bench ci-early refmodel-check  the other parts of make ci"
-	@echo "check-floorplan  floorplan and scan targets of the placed levels"
+	@echo "check-floorplan  floorplan and scan targets of both placed levels, failing when one is not placed"
+	@echo "check-floorplan-tile check-floorplan-fab  the same for one level"
 	@echo "signoff-early signoff --early on the placed tile and top, failing when the top is not placed"
 	@echo "images        pictures of the placed levels into runs/ (RUN=name)"
 	@echo "fab-midline   tracks and demand across the spine at half the die height (placed top)"
@@ -265,19 +269,32 @@ ci-flow: $(FLOW_BUILD)/bargello_tile/global_place.odb
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
 # -----------------------------------------------------------------------------
-.PHONY: check-floorplan
-check-floorplan: $(FLOW_BUILD)/bargello_tile/placed.odb
-	@for level in $(LEVELS); do \
-		case $$level in \
-			bargello_tile) cpus="$(CPUS_bargello_tile)"; threads=$(or $(THREADS_bargello_tile),$(THREADS));; \
-			*)             cpus="$(CPUS_bargello_fab)";  threads=$(or $(THREADS_bargello_fab),$(THREADS));; \
-		esac; \
-		if [ -f $(FLOW_BUILD)/$$level/placed.odb ]; then \
-			flock $(FLOW_BUILD)/$$level/.lock $${cpus:+taskset -c $$cpus} env FLOW_LEVEL=$$level FLOW_OUT=$(FLOW_BUILD)/$$level \
-				FLOW_LIB=$(FLOW_BUILD)/lib FLOW_THREADS=$$threads openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-				2>&1 | tee $(FLOW_BUILD)/$$level/check_floorplan.log | grep -E "^(PASS|FAIL|check_floorplan)" || exit 1; \
-		fi; \
-	done
+# A level's scripts on its placed database. A level that is not placed
+# fails, as does a script that ends without its summary line. CI places
+# the tile alone; the top is checked in fab-checks, on the layout of the
+# sign-off run, and its target never starts the top's flow.
+# $(1) level, $(2) scripts
+define floorplan_checks
+	@odb=$(FLOW_BUILD)/$(1)/placed.odb; \
+	if [ ! -f $$odb ]; then echo "FAIL $(1): no placed database $$odb"; exit 1; fi; \
+	status=0; for script in $(2); do \
+		log=$(FLOW_BUILD)/$(1)/$$script.log; \
+		$(call flow_lock,$(1)) env $(call FLOW_ENV,$(1)) openroad -no_init -no_splash -exit scripts/$$script.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|$$script:)" $$log; \
+		grep -qE "^$$script: " $$log || echo "FAIL $(1): $$script ended without its summary, see $$log"; \
+		grep -qE "^$$script: (.*, )?0 failed$$" $$log || status=1; \
+	done; exit $$status
+endef
+
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-fab
+check-floorplan: check-floorplan-tile check-floorplan-fab
+
+check-floorplan-tile: $(FLOW_BUILD)/bargello_tile/placed.odb
+	$(call floorplan_checks,bargello_tile,check_floorplan)
+
+check-floorplan-fab:
+	$(call floorplan_checks,bargello_fab,check_floorplan check_floorplan_fab)
 
 # -----------------------------------------------------------------------------
 # Sign-off of constraints and taps, before routing
@@ -321,7 +338,7 @@ TILE_CHAINS  ?= $(TILE_BUILD)/scan_chains.txt
 SIM_MODELS   := scripts/asap7_icg.v $(TILE_SIM)/asap7_cells.v rtl/macros/fakeregfile_64x64.sv \
 	rtl/macros/fakeregfile_128x64.sv
 
-.PHONY: signoff-tile check-tile tile-scan-sim tile-reset-sim tile-checks tile-image
+.PHONY: signoff-tile check-tile tile-scan-sim tile-reset-sim tile-scan-en tile-checks tile-image
 # SIGNOFF_CPUS and SIGNOFF_JOBS pin a sign-off run to some cores
 signoff-tile: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.odb
 	$(if $(SIGNOFF_CPUS),taskset -c $(SIGNOFF_CPUS)) signoff run signoff/bargello_tile.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS)
@@ -364,13 +381,24 @@ tile-image: $(TILE_BUILD)/final.gds
 # Every check runs even when an earlier one fails (make -k). CHECKS_OLD
 # carries make -o options, which make does not pass to a sub-make itself.
 tile-checks:
-	@$(MAKE) --no-print-directory -k $(CHECKS_OLD) check-tile tile-scan-sim tile-reset-sim
+	@$(MAKE) --no-print-directory -k $(CHECKS_OLD) check-tile tile-scan-sim tile-reset-sim tile-scan-en
 
 # Vt share, utilization, insertion delay and skew of the final database
 check-tile: $(TILE_BUILD)/final.odb
 	@$(call flow_lock,bargello_tile) env $(call FLOW_ENV,bargello_tile) openroad -no_init -no_splash -exit \
 		scripts/check_tile.tcl 2>&1 | tee $(TILE_BUILD)/check_tile.log | grep -E "^(PASS|FAIL|note|check_tile)"; \
 		grep -q "^check_tile: .*, 0 failed" $(TILE_BUILD)/check_tile.log
+
+# scan_en as data from its port to every SE pin of the final tile, in shift
+# mode at the slow and the fast corner, one session a corner
+tile-scan-en: $(TILE_BUILD)/final.odb
+	@status=0; for corner in slow fast; do \
+		log=$(TILE_BUILD)/scan_enable_$$corner.log; \
+		$(call flow_lock,bargello_tile) env $(call FLOW_ENV,bargello_tile) SCAN_EN_CORNER=$$corner \
+			openroad -no_init -no_splash -exit scripts/scan_enable.tcl > $$log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL)" $$log || echo "FAIL bargello_tile $$corner scan_en: no verdict, see $$log"; \
+		grep -q "^PASS bargello_tile $$corner scan_en:" $$log || status=1; \
+	done; exit $$status
 
 # Cell models from the slow Liberty, for the netlist simulations
 $(TILE_SIM)/asap7_cells.v: $(FLOW_BUILD)/lib/ready
@@ -425,7 +453,7 @@ unit:
 model:
 	$(MAKE) -C model/murphi
 
-ci: ci-bench unit ci-flow check-floorplan ci-early refmodel-check
+ci: ci-bench unit ci-flow check-floorplan-tile ci-early refmodel-check
 
 # =============================================================================
 # Top level
@@ -436,7 +464,7 @@ THREADS_bargello_fab := 12
 CPUS_bargello_fab    := 0-11
 FAB_BUILD            := $(FLOW_BUILD)/bargello_fab
 
-.PHONY: fab-midline fab-image check-floorplan-fab
+.PHONY: fab-midline fab-image
 
 # Tracks and demand across the spine at half the die height
 fab-midline: $(FAB_BUILD)/placed.odb
@@ -450,17 +478,6 @@ fab-image: $(FAB_BUILD)/placed.odb
 	@python3 flow/scripts/image.py $(FAB_BUILD)/placed.boxes runs/bargello_fab_placed_$(RUN).png \
 		"bargello_fab placed, run $(RUN)"
 	@echo "runs/bargello_fab_placed_$(RUN).png"
-
-# Top floorplan targets, run ahead of the generic floorplan check
-check-floorplan: check-floorplan-fab
-check-floorplan-fab:
-	@if [ -f $(FAB_BUILD)/placed.odb ]; then \
-		$(call flow_lock,bargello_fab) env FLOW_OUT=$(FAB_BUILD) openroad -no_init -no_splash -exit \
-			scripts/check_floorplan_fab.tcl 2>&1 | tee $(FAB_BUILD)/check_floorplan_fab.log \
-			| grep -E "^(PASS|FAIL|check_floorplan)"; \
-	else \
-		echo "check_floorplan_fab: no placed top in $(FAB_BUILD)"; \
-	fi
 
 # -----------------------------------------------------------------------------
 # Top back end
@@ -525,7 +542,7 @@ fab-gds: $(FAB_BUILD)/final.gds
 FAB_NETLIST ?= $(FAB_BUILD)/final.v
 FAB_CHAINS  ?= $(FAB_BUILD)/scan_chains.txt
 
-.PHONY: check-fab fab-scan-sim fab-reset-sim fab-ir-sum fab-checks
+.PHONY: check-fab fab-scan-sim fab-reset-sim fab-scan-en fab-ir-sum fab-checks
 fab-scan-sim: $(FAB_NETLIST) $(TILE_NETLIST) $(SIM_MODELS) scripts/scan_shift_tb.sv
 	@iverilog -g2012 -DSCAN_FAB -o $(TILE_SIM)/scan_shift_fab.vvp -s scan_shift_tb scripts/scan_shift_tb.sv \
 		$(SIM_MODELS) $(TILE_NETLIST) $(FAB_NETLIST) 2> $(TILE_SIM)/scan_shift_fab_build.log \
@@ -558,7 +575,7 @@ fab-ir-sum:
 	@python3 scripts/ir_sum.py $(SIGNOFF_BUILD)/bargello_tile/report.json $(SIGNOFF_BUILD)/bargello_fab/report.json
 
 fab-checks:
-	@$(MAKE) --no-print-directory -k check-fab fab-scan-sim fab-reset-sim fab-ir-sum
+	@$(MAKE) --no-print-directory -k check-fab check-floorplan-fab fab-scan-sim fab-reset-sim fab-scan-en fab-ir-sum
 
 # -----------------------------------------------------------------------------
 # DRC coverage of the top
@@ -617,6 +634,21 @@ $(FAB_BUILD)/flat/%.figures: $(FLAT_INPUTS) flow/scripts/flat_timing.tcl \
 
 # The paths report is written by the same session as the figures.
 $(FAB_BUILD)/flat/%.rpt: $(FAB_BUILD)/flat/%.figures ;
+
+# scan_en through the hierarchy: the top's port to every SE pin of the
+# spine and of the four tiles, in shift mode on the flat set-up above, one
+# session a corner
+SCAN_EN_BUILD := $(FAB_BUILD)/scan_enable
+fab-scan-en: $(FLAT_INPUTS)
+	@mkdir -p $(SCAN_EN_BUILD)
+	@status=0; for corner in slow fast; do \
+		log=$(SCAN_EN_BUILD)/scan_enable_$$corner.log; \
+		taskset -c $(CPUS_bargello_fab) env FLAT_LEVEL=bargello_fab FLAT_CORNER=$$corner FLAT_OUT=$(SCAN_EN_BUILD) \
+			FLOW_BUILD=$(FLOW_BUILD) FLOW_LIB=$(FLOW_BUILD)/lib SIGNOFF_BUILD=$(SIGNOFF_BUILD) \
+			sta -no_init -exit scripts/scan_enable.tcl > $$log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL)" $$log || echo "FAIL bargello_fab $$corner scan_en: no verdict, see $$log"; \
+		grep -q "^PASS bargello_fab $$corner scan_en:" $$log || status=1; \
+	done; exit $$status
 
 fab-flat: $(FLAT_FIGURES)
 	@python3 scripts/boundary_table.py $(FAB_BUILD)/flat

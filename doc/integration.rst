@@ -100,6 +100,35 @@ In functional mode ``scan_en`` and ``test_mode`` are held low, and the setup pat
 ``scan_in`` are false, because ``scan_en`` low deselects the scan inputs of the chain heads.
 Hold from ``scan_in`` is still checked in that mode.
 
+``scan_en`` is timed as data in shift mode. Both mode files hold it constant, so the mode
+checks time no path from it, while it drives the SE pin of every scan flop and the test
+enable (SE) of every clock gate through buffer trees built by repair. ``make tile-scan-en``
+and ``make fab-scan-en`` therefore read the shift-mode constraints with the case analysis
+on ``scan_en`` removed, and time every path from the port to those pins on the extracted
+final layout at the slow and the fast corner. At the top the tiles' netlists and extraction
+are linked under their instances, so the paths run from the top's port into the tiles. The
+path from the port may take one shift period less the shift budget, 5,000 - 2,000 =
+3,000 ps, counted as the setup check of the mode counts it, with clock latency, uncertainty
+and setup time. Hold is checked at the fast corner against the minimum delay of 0 ps. Every
+scan flop and clock gate must be timed, and a run that times none fails.
+
+The table below gives the tile's figures from its ``scan_en`` pin, on run tile-19. Path is what the setup check counts against the
+3,000 ps, and arrival is the latest delay from the port to an SE pin.
+
+==============  =========  ==========  ===========  ============  ============
+Corner          Endpoints  Path (ps)   Setup slack  Arrival (ps)  Hold slack
+==============  =========  ==========  ===========  ============  ============
+SS              5,120      981.8       2,018.2      867.2         not checked
+FF              5,120      525.3       2,474.7      447.6         51.6
+==============  =========  ==========  ===========  ============  ============
+
+Through the hierarchy, from the top's port to the SE pins of the spine and the four tiles,
+the path is measured by ``make fab-scan-en`` on the top's final layout.
+
+A tester must allow 3,000 ps between a change of ``scan_en`` and the next rising edge of
+``clk`` at the mean register latency. It may therefore change ``scan_en`` from 0 ps to at
+most 2,000 ps after an edge, as for every shift-mode input.
+
 The hand-off SDC (section 8) states these delays as numbers against ``clk`` with the mean
 latency of each corner added, one file a mode and corner, for a timer that does not have the
 sign-off command's helpers.
@@ -109,9 +138,11 @@ sign-off command's helpers.
 
 All flip-flops except the four of the reset synchronizer are scan flops, in 20 chains. Shift
 mode holds ``scan_en`` and ``test_mode`` high and runs the clock at 200 MHz; functional
-mode holds both low. The clock gates take their test enable from ``scan_en``. ASAP7's scan
-flop has only an inverted output, so a chain inverts the data of every other stage, and
-``make fab-scan-sim`` accounts for that. The chains are listed below.
+mode holds both low. The clock gates take their test enable from ``scan_en``, which is
+timed to them and to the scan flops as data (section 4). Each tile holds 5,076 scan flops
+and 44 clock gates. ASAP7's scan flop has only an inverted output, so a chain inverts the
+data of every other stage, and ``make fab-scan-sim`` accounts for that. The chains are
+listed below.
 
 =====================  ==============  ============
 Chains                 Part            Length

@@ -2,12 +2,14 @@
 # check_floorplan.tcl  Placed level against floorplan and scan targets
 # =============================================================================
 # Run from the repository root in openroad, with FLOW_LEVEL and FLOW_OUT set.
-# FLOW_SETTINGS may name another settings file to hold against the targets.
+# FLOW_SETTINGS may name another settings file to hold against the targets,
+# and FLOW_ODB another database.
 set level $::env(FLOW_LEVEL)
 set out_dir $::env(FLOW_OUT)
 set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/$level.tcl"}]
+set odb [expr {[info exists ::env(FLOW_ODB)] ? $::env(FLOW_ODB) : "$out_dir/placed.odb"}]
 source $settings
-read_db $out_dir/placed.odb
+read_db $odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,6 +38,23 @@ set target [dict get $targets $level]
 # -----------------------------------------------------------------------------
 # Outline and utilization
 # -----------------------------------------------------------------------------
+# The die must be die_size of the settings to the database unit, with its
+# origin at 0, 0. A size off the unit grid or a missing die_size fails.
+set found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set expected {}
+set stated "not set"
+if {[info exists die_size] && [llength $die_size] == 2} {
+  lassign $die_size width height
+  set stated "$width x $height um"
+  set grid_width [expr {$width * $dbu}]
+  set grid_height [expr {$height * $dbu}]
+  if {abs($grid_width - round($grid_width)) < 1e-6 && abs($grid_height - round($grid_height)) < 1e-6} {
+    set expected [list 0 0 [expr {round($grid_width)}] [expr {round($grid_height)}]]
+  }
+}
+check {$found eq $expected} [format "die %.3f x %.3f um at the origin (%d x %d dbu), die_size %s" \
+  $die_width $die_height [$die dx] [$die dy] $stated]
+
 set aspect [expr {$die_height / $die_width}]
 check {$aspect > 0.75 && $aspect < 1.33} [format "outline near square (%.1f x %.1f um)" $die_width $die_height]
 

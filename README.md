@@ -34,7 +34,7 @@ The targets of the specification and the measured figures are listed below.
 | 1.0 GHz at SS, setup | tile +26.1 ps (sign-off, extracted); top +18.2 ps; flat +16.0 ps at the top, +26.1 ps in the tile | tile-18, fab-24 (= fab-23) |
 | Hold at FF | tile +12.3 ps; top +5.9 ps; flat +5.9 ps at the top and +11.3 ps in the tile | tile-18, fab-24 (= fab-23) |
 | Throughput at 90% load, at least 709.6 Gb/s | 716.9 Gb/s | sign-off bench `test=workload`, fab-23 |
-| No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 63 in 4,000,000 port cycles at random spacing | fab-23 bench, `runs/r1_reference_model.rst` |
+| No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 55 in 4,000,000 port cycles at random spacing | fab-23 bench, `runs/r1_reference_model.rst` |
 | Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases) | sign-off bench `test=latency`, fab-23 |
 | Insertion delay at most 600 ps from the corner pin | 502.5 ps latest at SS, 314.2 ps at FF (`make check-fab`) | fab-23 |
 | Skew at most 100 ps across tiles and spine | 90.4 ps at SS, 60.0 ps at FF; tile alone 46.8 ps at SS, 39.1 ps at FF, within its own 60 ps share | fab-23, tile-18 |
@@ -162,11 +162,12 @@ top's mutant check (1,170 s).
 | `make tile`, `make fab` | One level through placement under `build/flow/LEVEL/`; `make fab` first builds the routed tile and its views |
 | `make ci` | The checks above |
 | `make unit` | The unit benches of the tile, egress and spine units (52 runs; part of `make ci`) |
-| `make tile-checks` | The tile's own scripts: targets, scan shift, four-state reset simulation |
+| `make tile-checks` | The tile's own scripts: targets, scan shift, four-state reset simulation, `scan_en` timed as data at the slow and the fast corner |
 | `make signoff-tile` | The full sign-off run of the tile |
 | `make tile-views fab-gds` | Routed tile with its views, then the top to GDS |
 | `make signoff-fab` | The full sign-off run of the top |
-| `make fab-checks` | The top's own scripts: insertion delay, skew and SLVT share across tiles and spine, scan shift through all twenty chains, four-state reset simulation, static drop of both levels per rail |
+| `make fab-checks` | The top's own scripts: insertion delay, skew and SLVT share across tiles and spine, floorplan and scan chain targets of the placed top, scan shift through all twenty chains, four-state reset simulation, `scan_en` timed flat from the top's port into the tiles, static drop of both levels per rail |
+| `make check-floorplan-tile`, `make check-floorplan-fab` | Outline, floorplan and scan chain targets of one placed level; a level that is not placed fails |
 | `make -j4 fab-flat` | Flat timing of both levels, both modes, slow and fast, on sign-off's netlists and extraction, and the boundary slack table |
 | `make fab-drc-seeds`, `make tile-drc-seeds` | Four more draws of a level's DRC windows (or the seeds in `DRC_SEEDS`), each in its own folder, and the windows they and sign-off's own draw checked together |
 | `make views` | Hand-off views of both levels into `build/views/`, after both sign-off runs |
