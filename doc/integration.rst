@@ -112,8 +112,9 @@ path from the port may take one shift period less the shift budget, 5,000 - 2,00
 and setup time. Hold is checked at the fast corner against the minimum delay of 0 ps. Every
 scan flop and clock gate must be timed, and a run that times none fails.
 
-The table below gives the tile's figures from its ``scan_en`` pin, on run tile-19. Path is what the setup check counts against the
-3,000 ps, and arrival is the latest delay from the port to an SE pin.
+The table below gives the tile's figures from its ``scan_en`` pin, on run tile-19. Path is
+what the setup check counts against the 3,000 ps, and arrival is the latest delay from the
+port to an SE pin.
 
 ==============  =========  ==========  ===========  ============  ============
 Corner          Endpoints  Path (ps)   Setup slack  Arrival (ps)  Hold slack
