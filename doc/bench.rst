@@ -26,7 +26,9 @@ Egress peer (8)         Checks the stream rules, returns credits from a pool aft
 Scoreboard              Checks that every cell leaves exactly once, intact, at the port in
                         its header and in order within its flow
 Match model             Replays the match of the specification for requests that stand in
-                        one snapshot and predicts the order at every output
+                        one snapshot and predicts the order at every output, and gives the
+                        stripes that each flow of a set receives in 64 slots while every
+                        flow stays backlogged and aged
 Register driver         Issues requests, checks that ``reg_ack`` comes exactly two cycles
                         later and that ``reg_rdata`` is zero in every other cycle
 ======================  =====================================================================
@@ -35,6 +37,13 @@ Every run ends by returning all held credits and draining the fabric. It then ch
 each input holds exactly 32 ingress credits, that ``CELLS_IN`` and ``CELLS_OUT`` equal the
 cells accepted and delivered since the last reset, and prints ``FIGURE cycles``. A watchdog
 stops a run that exceeds its cycle limit.
+
+The bench times ``rst_n`` against the rising edges of ``clk``, which it counts also while
+the clock is held low. After every fall of ``rst_n``, ``fab_ready`` must be low from the
+first rising edge and must rise at most 12 rising edges after ``rst_n`` rises. The peers
+accept ``egrP_valid`` and ``ingP_credit`` with ``fab_ready`` low only in the first two
+cycles after that first edge (Bargello-FAB interface, section 3). The clock can be held
+low and restarts on its own grid.
 
 The directed runs place cells on the slot grid. The first cycle with ``fab_ready`` high is
 phase 3 of slot 0, and a cell whose first beat is at the port in cycle c is appended to its
@@ -66,15 +75,18 @@ checks of section 1.
      - Delivery within 150 cycles
      - ``stripe_latency_cycles``, ``stripe_last_cell_cycles``
    * - ``reset``
-     - Four egress credits in the first four cycles after power-up with five cells queued
-       per output. Traffic, then a reset in mid-traffic with the peers running and pushing
-       junk, a register read and four credits in the first cycles after ``fab_ready``
-       rises, then traffic again. Then a one-cycle pulse of ``rst_n`` at each of the 16
-       slot phases, with traffic on every port before and after it
+     - Power-up with ``clk`` held low (section 2.3). Four egress credits in the first four
+       cycles after power-up with five cells queued per output. Traffic, then a reset in
+       mid-traffic with the peers running and pushing junk, a register read and four
+       credits in the first cycles after ``fab_ready`` rises, then traffic again. Then a
+       one-cycle pulse of ``rst_n`` at each of the 16 slot phases, with traffic on every
+       port before and after it. Then a pulse between two rising edges at each slot phase
+       and eight pulses with ``clk`` stopped, each followed by a credit hold
      - Exactly four cells per output on the four credits, both times. ``fab_ready`` timing,
        ``TIMEOUT`` back to 16, ``SLOTS`` restarted, nothing driven or counted while down.
-       Every cell after a pulse intact
-     - none
+       Every cell after a pulse intact. After power-up and each later pulse, every register
+       at its reset value before any cell, and credits and counters exact after the drain
+     - ``ready_rise_edges``
    * - ``race``
      - Take trials: a flow holds one cell when it is matched and a second cell is appended
        in each phase from 8 to 18 of the grant slot, two lanes. Then eight lanes of two
@@ -96,8 +108,10 @@ checks of section 1.
      - none
    * - ``trickle``
      - Seven inputs trickle single cells to output 3 while input 1 streams full stripes to
-       it, at ``TIMEOUT`` 0, 1 and 255
-     - Every cell's wait below 16 x (timeout + 69) cycles, no input stalled for longer
+       it, at ``TIMEOUT`` 0, 1 and 255. Then the aged triples and sets of section 2.4
+     - Every cell's wait below 16 x (timeout + 69) cycles, no input stalled for longer.
+       In the triples and sets, every cell's wait in its flow below 16 x (timeout + 72)
+       cycles
      - ``r4_wait_cycles_timeout0``, ``r4_wait_cycles_timeout1``,
        ``r4_wait_cycles_timeout255``
    * - ``backpressure``
@@ -115,15 +129,17 @@ checks of section 1.
      - ``r1_stall_cycles``
    * - ``registers``
      - Every register, unmapped and read-only addresses, writes of ``TIMEOUT`` during
-       traffic, with noise on idle bus and stream lines
+       traffic, with noise on idle bus and stream lines. Then 44 trials of a ``TIMEOUT``
+       write around a slot start (section 2.2)
      - Reset values, stored values, ``SLOTS`` rate, ``MATCH`` counters against stripes
-       seen at egress, ``CELLS_IN`` never falling
+       seen at egress, ``CELLS_IN`` never falling. The slot in which the lone cell of each
+       timeout trial is taken, and ``MATCH_AGED`` one higher
      - none
    * - ``match``
      - 48 snapshot trials with every output masked and then released in one slot: ties,
        few inputs, deep flows, random weights and partial stripes, aged and reloaded flows
-     - Order at every output equals the match model for one rr that keeps its offset from
-       ``SLOTS``, and the ``MATCH`` counters agree
+     - Order at every output equals the match model for one first slot number modulo 64
+       that keeps its offset from ``SLOTS`` (section 2.1), and the ``MATCH`` counters agree
      - none
    * - ``aging``
      - Flows held past the maximum age and past the stamp range, reuse of cell slots, and
@@ -145,6 +161,141 @@ checks of section 1.
      - Peers obey ``fab_ready`` and the credit rules
      - Section 1
      - ``cycles``
+
+2.1 Match order
+---------------
+
+The match model follows the Bargello-FAB specification, section 3. In the match of slot n,
+output d prefers input (r + d) mod 8 and input i prefers output (q + i) mod 8, with
+r = n mod 8 and q = (n / 8 rounded down) mod 8, so the orders of a slot repeat every 64
+slots. Each trial of ``match`` is fitted with the number of its first slot modulo 64, and
+all 48 trials of the run must fit with one offset from the ``SLOTS`` read that precedes
+their release. The offset found is one slot.
+
+2.2 Timeout changes
+-------------------
+
+A write of ``TIMEOUT`` requested in cycle c takes effect at the edge that ends cycle c + 1,
+and the new value applies from the first slot that starts after that edge, which is the
+first slot that starts in cycle c + 3 or later. A head stripe that is already aged stays
+aged (Bargello-FAB interface, sections 6 and 8).
+
+The trials of ``registers`` use output 7. Input 2 sends it one cell every four cycles,
+appended in phases 3, 7, 11 and 15, so every snapshot holds a full stripe of that flow and
+output 7 is matched to input 2 in every slot. Input 5 sends a lone cell whose last beat is
+in phase 3 of slot k, so its head stripe is j slots old at the start of slot k + j and can
+win output 7 only as aged. The bench finds the first slot a in which the age reaches the
+timeout that applies in that slot. The cell must be taken in slot a + 1, which the bench
+sees as the step of ``CELLS_IN[5]``, and ``MATCH_AGED`` must rise by one. The table below
+gives the expected slots of the two sweeps, with S the first cycle of the slot named.
+
+=================  ===============  =============================  ==============
+Sweep              Slot of S        Request cycle c                Cell taken in
+=================  ===============  =============================  ==============
+4 to 8 (raise)     k + 4            S - 20 to S - 3                k + 9
+                                    S - 2 to S + 2                 k + 5
+8 to 4 (lower)     k + 6            S - 18 to S - 3                k + 7
+                                    S - 2 to S + 2                 k + 8
+=================  ===============  =============================  ==============
+
+2.3 Reset
+---------
+
+A low pulse of ``rst_n`` of any length is a full reset, also one that no rising edge of
+``clk`` samples and one applied while ``clk`` is stopped (Bargello-FAB interface, section
+3). The ``reset`` run powers up with ``clk`` held low. ``rst_n`` is low for three cycles'
+time, high for two, low for 0.5 ns and high again two cycles' time before the first edge.
+Later in the run the pulses below follow traffic that is stopped at the ingress ports just
+before them, with ``TIMEOUT`` written to 5.
+
+==================  ==================================================  ==============
+Pulse               Timing                                              Traffic before
+==================  ==================================================  ==============
+Between two edges   ``rst_n`` falls 3% to 46.5% of a cycle after the    20% load
+                    rising edge of each slot phase 0 to 15 and rises
+                    19.5% to 93% of a cycle later, before the next
+                    edge
+``clk`` stopped     ``clk`` stops low after each odd phase, 1 to 15.    90% load
+                    Two cycles' time later ``rst_n`` is low for 0.5,
+                    0.8, 1.5, 3, 5, 9, 14 or 20 ns, and ``clk``
+                    restarts two cycles' time after it rises
+==================  ==================================================  ==============
+
+After power-up and after each of these pulses, the bench reads all 22 registers before any
+cell is sent. ``ID`` and ``TIMEOUT`` must hold their reset values, a read of ``SLOTS``
+requested in slot n must return n + 1, and every other counter must read zero. After each
+pulse every output then keeps its egress credits through 1,200 cycles of traffic at 20%
+load, which leaves it at four stripes in flight, and the fabric is drained. Every cell must
+arrive once, intact and in order, no cell from before the pulse may leave, each input must
+hold 32 ingress credits, and ``CELLS_IN`` and ``CELLS_OUT`` must equal the cells since the
+pulse. The run prints the largest number of rising edges from the rise of ``rst_n`` to the
+rise of ``fab_ready`` as ``ready_rise_edges``.
+
+In the RTL runs every register starts at zero, which leaves the tiles idle, so the
+power-up with ``clk`` held low can fail only from the random and all-ones starts of
+gate-level simulation.
+
+2.4 Aged waits
+--------------
+
+Every aged request of flow (i, d) is matched within 64 slots of becoming aged while output
+d is not masked (Bargello-FAB specification, section 3). In the aged trials of ``trickle``
+the bench turns this into a bound on the wait of each cell in its flow. The wait runs from
+the latest of the cell's last ingress beat, the first egress beat of the cell before it in
+its flow, and four slots after the last output of the trial gets its credits back, to the
+cell's first egress beat. At ``TIMEOUT`` T it must not exceed 16 x (T + 72) cycles, which
+the table below derives.
+
+==============================================================  ===============
+Step                                                            Cycles
+==============================================================  ===============
+Append of the cell and aging of its head stripe, T + 1 slots    16 x (T + 1)
+Match within 64 slots of becoming aged                          1,024
+Match slot to first egress beat into an empty output            38
+Three stripes ahead at the output                               48
+Place of the cell in its stripe                                 12
+Total, within 16 x (T + 72)                                     16 x T + 1,138
+==============================================================  ===============
+
+The 38 cycles are the steps of the latency table from the snapshot on (Bargello-FAB
+specification, section 4). The bound from the cell before it in its flow holds because the next head
+stripe is rebuilt before the snapshot of the slot in which the stripe ahead is taken. The
+four slots after a credit hold let the four held stripes of an output leave, so that it is
+no longer masked.
+
+The first trials use triples of flows (i, e), (i, d) and (j, d). Outputs e and d hold no
+credit for 1,200 cycles while input i streams to e and input j to d, one cell every four
+cycles, so each stream builds a backlog of about 30 cells. Ten slots into the hold, once
+both outputs are masked, input i sends one cell to d. Output e gets its credits back at
+the end of the hold and d two slots later, because while e is masked input i receives d's
+grant alone and the lone cell would leave at once. The streams go on for 1,600 cycles. A
+single rotation for grants and accepts never serves flow (i, d) of these triples, and the
+eight triples cover the offsets d - i of 1, 2, 3, 5, 6 and 7, which are all the offsets at
+which a triple starves under that rotation. They run two at a time on ports of their own,
+as listed below.
+
+============  ====================================================
+``TIMEOUT``   Flows (i, e), (i, d), (j, d) of the two triples
+============  ====================================================
+1             0>4, 0>6, 4>6 and 2>1, 2>5, 1>5
+2             0>6, 0>2, 4>2 and 1>3, 1>4, 7>4
+3             2>1, 2>3, 7>3 and 1>6, 1>0, 0>0
+4             4>1, 4>3, 2>3 and 0>4, 0>5, 7>5
+============  ====================================================
+
+Two sets of flows then share oversubscribed outputs at ``TIMEOUT`` 16. For each flow the
+match model gives the stripes it receives in 64 slots while every flow of the set is
+backlogged and aged, and the flow is fed at 1.25 times that rate, so that no input carries
+more than 1.95 cells a slot. The outputs of the set hold no credit for 1,200 cycles, the
+output of the last flow listed gets its credits two slots after the others, and the feed
+goes on for 2,400 cycles. A single rotation never serves the last flow of either set.
+
+=============================================  ===========================
+Flows                                          Stripes in 64 slots
+=============================================  ===========================
+0>4, 1>3, 3>4, 4>3, 5>4, 6>3, 1>4              24, 23, 23, 25, 16, 16, 1
+0>1, 1>2, 2>1, 3>2, 4>1, 6>2, 7>1, 7>2         9, 23, 16, 16, 16, 24, 23, 1
+=============================================  ===========================
 
 3. Review findings and model counterexamples
 ============================================
@@ -261,6 +412,48 @@ pipeline variant 1 moves the sender's schedule with it and was not injected.
 With the second cell sent one cycle earlier than the trial intends, the take trial at phase
 11 fails on its served counts (``CELLS_IN[0]`` stepped by 2, 2 against 1, 1, 2), so that check
 resolves a single cycle of the take's timing.
+
+The RTL of commit 8afae90 predates three repairs: the tile loaded ``TIMEOUT`` one cycle
+after the slot boundary, the accept orders turned with the grant orders, and the spine's
+reset synchronizer had two stages. That RTL was built from a copy outside the repository,
+with the design's assertions and without them, and each of the three faults was also put
+alone into a copy of the current RTL. The runs of section 2 that check the repairs fail as
+given below, and every other run passes on all of these copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Fault
+     - Run
+     - Failing checks
+   * - ``TIMEOUT`` loaded one cycle late
+     - ``registers``
+     - Cycle 7006, ``TIMEOUT`` 4 to 8 requested 17 cycles before the start of slot k + 4,
+       lone cell taken in slot k + 5, expected k + 9. The raise fails for every request
+       from S - 17 to S - 3, the lowering for S - 18 and S - 2
+   * - One rotation for grants and accepts
+     - ``trickle``
+     - Cycle 14866, the cell of flow 2>5 waited 1,643 cycles against 1,168 at
+       ``TIMEOUT`` 1. The lone cell of every triple waits 1,643 cycles, flow 1>4 of the
+       first set 1,979 and flow 7>2 of the second 2,706 against 1,408
+   * - One rotation for grants and accepts
+     - ``match``
+     - Cycle 3589, trial of a few inputs, the order at output 1 fits no first slot
+   * - Two synchronizer stages, assertions on
+     - ``reset``
+     - Cycle 18520, pulse between two edges at phase 1, the count FIFO's assertion "pop of
+       an empty count FIFO". With the pulses between edges left out, the same assertion
+       at cycle 16746 after the first pulse with ``clk`` stopped
+   * - Two synchronizer stages, assertions off
+     - ``reset``
+     - Cycle 27324, pulse between two edges at phase 5, an unknown cell at output 1. Phases
+       5, 6, 9, 10, 13 and 14 fail, phase 10 with ``CELLS_IN`` reading 1 before any cell,
+       and every pulse with ``clk`` stopped fails with cells lost or out of order
+   * - Two synchronizer stages, random start
+     - ``reset``
+     - Cycle 52 or 53, power-up with ``clk`` held low, a ``CELLS_IN`` counter reads 4
+       before any cell, from six of eight random starts and from all ones
 
 5. Unit benches and surviving mutants
 =====================================

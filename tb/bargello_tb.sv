@@ -136,14 +136,21 @@ module bargello_tb;
   // ==========================================================================
   // Clock
   // ==========================================================================
+  // clk stops low while clock_held is set and restarts on the same grid
   real period_ns;
+  bit  clock_held;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clock_held) begin
+        clk = ~clk;
+      end
+    end
   end
 
   // ==========================================================================
@@ -157,8 +164,6 @@ module bargello_tb;
   bit          ready_before;
   int          ready_rise_cycle;
   int          reset_fall_cycle;
-  int          reset_rise_cycle;
-  bit          ready_late_reported;
   int          progress_bound;
   bit          progress_reported [PORTS];
   bit          bus_noise;
@@ -170,11 +175,11 @@ module bargello_tb;
   match_model  model;
 
   // slot trials
-  typedef int     queue_t [$];
-  bit             stripes_in_turn;
-  int             timeout_now;
-  bit [PORTS-1:0] offsets_left;
-  int             trials_run;
+  typedef int              queue_t [$];
+  bit                      stripes_in_turn;
+  int                      timeout_now;
+  bit [ROTATION_SLOTS-1:0] offsets_left;
+  int                      trials_run;
 
   // register port
   typedef struct {
@@ -261,16 +266,63 @@ module bargello_tb;
   // ==========================================================================
   // Reset and progress
   // ==========================================================================
-  function automatic void watch_ready();
-    bit reset_low;
-    reset_low = reset_fall_cycle >= 0 && cycle > reset_fall_cycle
-                && (reset_rise_cycle < reset_fall_cycle || cycle <= reset_rise_cycle);
-    if (checking && reset_low && ready) begin
-      fail("fab_ready high while rst_n is low");
+  // rst_n is timed against the rising edges of clk, which go on counting
+  // while the cycle process waits on a stopped clock. A reset stays open
+  // from the fall of rst_n until fab_ready rises.
+  int edges;
+  int fall_edge;
+  int rise_edge;
+  bit reset_open;
+  bit reset_risen;
+  bit ready_late_reported;
+  int ready_edges_last;
+  int ready_edges_worst;
+
+  always @(posedge clk) begin
+    edges++;
+  end
+
+  always @(negedge rst_n) begin
+    fall_edge           = edges;
+    reset_open          = 1'b1;
+    reset_risen         = 1'b0;
+    ready_late_reported = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    rise_edge   = edges;
+    reset_risen = reset_open;
+  end
+
+  always @(posedge fab_ready) begin
+    if (reset_open && checking) begin
+      if (!reset_risen) begin
+        fail("fab_ready rose while rst_n is low");
+      end else begin
+        ready_edges_last = edges - rise_edge;
+        if (ready_edges_last > ready_edges_worst) begin
+          ready_edges_worst = ready_edges_last;
+        end
+        if (ready_edges_last > READY_LIMIT) begin
+          fail($sformatf("fab_ready rose %0d rising edges of clk after rst_n rose", ready_edges_last));
+        end
+      end
     end
-    if (checking && !ready && !ready_late_reported && reset_rise_cycle > reset_fall_cycle
-        && cycle > reset_rise_cycle + READY_LIMIT) begin
-      fail($sformatf("fab_ready still low %0d cycles after rst_n rose", cycle - reset_rise_cycle));
+    reset_open = 1'b0;
+  end
+
+  // the first two cycles after the first rising edge after rst_n fell
+  function automatic bit reset_tail();
+    return edges - fall_edge >= 1 && edges - fall_edge <= 2;
+  endfunction
+
+  function automatic void watch_ready();
+    if (checking && reset_open && ready && edges > fall_edge) begin
+      fail("fab_ready high after the first rising edge of clk after rst_n fell");
+    end
+    if (checking && reset_open && reset_risen && !ready && !ready_late_reported
+        && edges - rise_edge > READY_LIMIT) begin
+      fail($sformatf("fab_ready still low %0d rising edges of clk after rst_n rose", edges - rise_edge));
       ready_late_reported = 1'b1;
     end
     if (ready && !ready_before) begin
@@ -315,14 +367,14 @@ module bargello_tb;
       watch_ready();
       if (checking) begin
         for (int p = 0; p < PORTS; p++) begin
-          egress[p].watch(ready, egr_valid[p], egr_sop[p], egr_data[p]);
+          egress[p].watch(ready, reset_tail(), egr_valid[p], egr_sop[p], egr_data[p]);
         end
         watch_progress();
       end
       watch_registers();
     end
     for (int p = 0; p < PORTS; p++) begin
-      ingress[p].step(armed, ready, checking, ready && !ready_before, ing_credit[p], valid, sop, data);
+      ingress[p].step(armed, ready, checking, ready && !ready_before, reset_tail(), ing_credit[p], valid, sop, data);
       ing_valid[p]  = valid;
       ing_sop[p]    = sop;
       ing_data[p]   = data;
@@ -481,6 +533,15 @@ module bargello_tb;
     return ((at - ready_rise_cycle + 3) % SLOT_CYCLES + SLOT_CYCLES) % SLOT_CYCLES;
   endfunction
 
+  // slot 0 starts three cycles before fab_ready rises
+  function automatic int slot_number(int at);
+    return (at - ready_rise_cycle + 3) / SLOT_CYCLES;
+  endfunction
+
+  function automatic int slot_start_cycle(int slot);
+    return ready_rise_cycle - 3 + SLOT_CYCLES * slot;
+  endfunction
+
   function automatic int next_slot_start(int margin);
     int at;
     at = cycle + margin;
@@ -632,9 +693,7 @@ module bargello_tb;
   task automatic release_reset();
     tick();
     #(period_ns * 0.3);
-    rst_n               = 1'b1;
-    reset_rise_cycle    = cycle;
-    ready_late_reported = 1'b0;
+    rst_n = 1'b1;
   endtask
 
   task automatic wait_ready();
@@ -662,6 +721,29 @@ module bargello_tb;
     void'(reg_submit(1'b0, ADDR_ID, '0, 1'b1));
     tick(12);
     release_reset();
+    wait_ready();
+    tick(2);
+  endtask
+
+  // The reset run starts with clk held low. rst_n is released, pulsed low
+  // and released again before the first edge, so only the synchronizer's
+  // asynchronous clear sees the reset.
+  task automatic power_up_held(real width_ns);
+    clock_held = 1'b1;
+    #(period_ns);
+    rst_n = 1'b0;
+    #(3.0 * period_ns);
+    rst_n = 1'b1;
+    #(2.0 * period_ns);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+    #(2.0 * period_ns);
+    armed = 1'b1;
+    board.forget();
+    clock_held = 1'b0;
+    tick(3);
+    checking = 1'b1;
     wait_ready();
     tick(2);
   endtask
@@ -797,8 +879,11 @@ module bargello_tb;
   endtask
 
   task automatic test_reset();
-    int id_timeout;
-    int id_slots;
+    int  id_timeout;
+    int  id_slots;
+    real widths [$];
+
+    check_clean_start("power-up");
 
     // credits right after the first rise of fab_ready
     for (int p = 0; p < PORTS; p++) begin
@@ -891,6 +976,141 @@ module bargello_tb;
       uniform_traffic(cycle + 300, 5);
       drain(2000);
     end
+
+    // pulses that no rising edge samples, then every output at its mask
+    for (int phase = 0; phase < SLOT_CYCLES; phase++) begin
+      unsampled_pulse_trial(phase);
+    end
+
+    // pulses while clk is stopped in traffic
+    widths = '{0.5, 0.8, 1.5, 3.0, 5.0, 9.0, 14.0, 20.0};
+    foreach (widths[k]) begin
+      stopped_clock_trial(2 * k + 1, widths[k]);
+    end
+    $display("reset: fab_ready rose %0d rising edges of clk after rst_n rose, at most", ready_edges_worst);
+    $display("FIGURE ready_rise_edges %0d", ready_edges_worst);
+  endtask
+
+  // Right after fab_ready rises and before any cell, every register holds
+  // its reset value and every counter is zero. A read of SLOTS requested in
+  // slot n returns n + 1.
+  task automatic check_clean_start(string what);
+    logic [11:0] addresses [$];
+    logic [31:0] expected  [$];
+    int          first;
+    logic [31:0] value;
+
+    addresses = '{ADDR_ID, ADDR_TIMEOUT, ADDR_SLOTS, ADDR_MATCH_AGED, ADDR_MATCH_FULL, ADDR_MATCH_PARTIAL};
+    expected  = '{FABRIC_ID, TIMEOUT_RESET, 32'd0, 32'd0, 32'd0, 32'd0};
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back(ADDR_CELLS_IN + 12'(4 * p));
+      addresses.push_back(ADDR_CELLS_OUT + 12'(4 * p));
+      expected.push_back(32'd0);
+      expected.push_back(32'd0);
+    end
+    first = reg_submitted;
+    foreach (addresses[k]) begin
+      void'(reg_submit(1'b0, addresses[k], '0));
+    end
+    reg_wait(reg_submitted - 1);
+    if (board.accepted_in.sum() != 0) begin
+      fail($sformatf("bench: %s, cells sent before the registers were read", what));
+    end
+    foreach (addresses[k]) begin
+      value = (addresses[k] == ADDR_SLOTS) ? 32'(slot_number(reg_issued_at[first + k]) + 1) : expected[k];
+      if (reg_results[first + k] != value) begin
+        fail($sformatf("%s: register %03h reads %0d before any cell, expected %0d",
+                       what, addresses[k], reg_results[first + k], value));
+      end
+    end
+  endtask
+
+  // With the fabric drained, every input holds all its ingress credits and
+  // the cell counters agree with the cells seen since the reset.
+  task automatic check_drained(string what);
+    tick(80);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ingress[p].credits != INGRESS_DEPTH) begin
+        fail($sformatf("%s: input %0d holds %0d credits with the fabric empty, expected %0d",
+                       what, p, ingress[p].credits, INGRESS_DEPTH));
+      end
+    end
+    check_counters();
+  endtask
+
+  // After a reset every output holds its egress credits for 1,200 cycles of
+  // traffic at 20% load, so each stands at four stripes in flight, and then
+  // the fabric is drained. A stripe count left over from before the reset
+  // shows as a fifth stripe written over a held one or as a mask that never
+  // lifts.
+  task automatic hold_and_drain(string what);
+    check_clean_start(what);
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].hold_returns = 1'b1;
+    end
+    uniform_traffic(cycle + 1200, 20);
+    for (int p = 0; p < PORTS; p++) begin
+      egress[p].release_kept(0);
+    end
+    drain(3000);
+    check_drained(what);
+    $display("%s: fab_ready rose %0d rising edges of clk after rst_n rose", what, ready_edges_last);
+  endtask
+
+  // rst_n falls 3% to 46.5% of a cycle after a rising edge of clk and rises
+  // again before the next, so no edge sees it low. Traffic at 20% load goes
+  // on up to the pulse.
+  task automatic unsampled_pulse_trial(int phase);
+    real   fall_part;
+    real   width_part;
+    string what;
+
+    fall_part  = 0.001 * (30 + 29 * phase);
+    width_part = 0.96 - fall_part - 0.1 * (phase % 4);
+    what       = $sformatf("reset pulse of %0d ps, %0d ps after the rising edge of phase %0d",
+                           int'(1000.0 * width_part * period_ns), int'(1000.0 * fall_part * period_ns), phase);
+    reg_write(ADDR_TIMEOUT, 32'd5);
+    uniform_traffic(cycle + 200, 20);
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].clear_queue();
+    end
+    while (slot_phase(cycle + 1) != phase) begin
+      tick();
+    end
+    @(posedge clk);
+    #(fall_part * period_ns);
+    rst_n            = 1'b0;
+    reset_fall_cycle = cycle;
+    #(width_part * period_ns);
+    rst_n = 1'b1;
+    wait_ready();
+    hold_and_drain(what);
+  endtask
+
+  // clk stops low in traffic at 90% load, rst_n pulses low while it is
+  // stopped, and clk restarts two cycles later
+  task automatic stopped_clock_trial(int phase, real width_ns);
+    string what;
+
+    what = $sformatf("reset pulse of %.1f ns with clk stopped after phase %0d", width_ns, phase);
+    reg_write(ADDR_TIMEOUT, 32'd5);
+    uniform_traffic(cycle + 300, 5);
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].clear_queue();
+    end
+    while (slot_phase(cycle) != phase) begin
+      tick();
+    end
+    clock_held = 1'b1;
+    #(2.0 * period_ns);
+    rst_n            = 1'b0;
+    reset_fall_cycle = cycle;
+    #(width_ns);
+    rst_n = 1'b1;
+    #(2.0 * period_ns);
+    clock_held = 1'b0;
+    wait_ready();
+    hold_and_drain(what);
   endtask
 
   // ==========================================================================
@@ -1286,6 +1506,177 @@ module bargello_tb;
     end
     board.wait_bound = 0;
     progress_bound   = 0;
+
+    // aged flows that one rotation for grants and accepts would starve
+    starve_triples(1, '{0, 4, 6, 4, 2, 1, 5, 1});
+    starve_triples(2, '{0, 6, 2, 4, 1, 3, 4, 7});
+    starve_triples(3, '{2, 1, 3, 7, 1, 6, 0, 0});
+    starve_triples(4, '{4, 1, 3, 2, 0, 4, 5, 7});
+    starve_set('{0, 4, 1, 3, 3, 4, 4, 3, 5, 4, 6, 3, 1, 4});
+    starve_set('{0, 1, 1, 2, 2, 1, 3, 2, 4, 1, 6, 2, 7, 1, 7, 2});
+  endtask
+
+  // ==========================================================================
+  // Aged flows that a single rotation starves
+  // ==========================================================================
+  // A cell waits from the latest of its last ingress beat, the first egress
+  // beat of the cell before it in its flow and six slots after a credit
+  // hold ends. It must leave within timeout + 1 slots to age, 64 slots to
+  // the match and seven slots from the match to its first egress beat.
+  function automatic int starve_bound(int timeout);
+    return SLOT_CYCLES * (timeout + 72);
+  endfunction
+
+  task automatic starve_begin(int timeout);
+    reg_write(ADDR_TIMEOUT, timeout);
+    reg_expect(ADDR_TIMEOUT, timeout, "TIMEOUT after write");
+    board.wait_bound   = starve_bound(timeout);
+    board.wait_longest = 0;
+    board.wait_in_flow = 1'b1;
+    board.wait_from    = cycle;
+    progress_bound     = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      board.flow_wait_longest[f] = 0;
+    end
+  endtask
+
+  // pairs of source and destination
+  task automatic starve_end(string what, int timeout, queue_t flows);
+    string waits;
+    drain(4 * starve_bound(timeout));
+    waits = "";
+    for (int f = 0; f < flows.size(); f += 2) begin
+      waits = {waits, $sformatf(" %0d>%0d %0d", flows[f], flows[f + 1], board.flow_wait_longest[PORTS * flows[f] + flows[f + 1]])};
+    end
+    $display("%s at TIMEOUT %0d: longest waits%s, bound %0d cycles", what, timeout, waits, board.wait_bound);
+    board.wait_bound   = 0;
+    board.wait_in_flow = 1'b0;
+  endtask
+
+  // Each set of four is a triple of aged flows (i, e), (i, d) and (j, d)
+  // on ports of its own. Outputs e and d hold no credit while input i
+  // streams to e and input j to d, one cell every four cycles, so each
+  // stream builds a backlog of about 30 cells. Input i sends a lone cell to
+  // d once both outputs are masked, ten slots into the hold, so that the
+  // cell stays in the input buffer. After the hold every output has plenty
+  // of credit and both streams go on at the same rate, so all three flows
+  // stay aged. Output d gets its credits two slots after e, because while e
+  // is still masked input i is offered d alone and the lone cell would
+  // leave at once.
+  localparam int STARVE_HOLD   = 1200;
+  localparam int STARVE_WINDOW = 1600;
+
+  task automatic starve_triples(int timeout, queue_t ports);
+    int     stream_next;
+    int     resume;
+    queue_t flows;
+    string  what;
+
+    what = "triples";
+    for (int t = 0; t < ports.size(); t += 4) begin
+      flows = {flows, ports[t], ports[t + 1], ports[t], ports[t + 2], ports[t + 3], ports[t + 2]};
+      what  = $sformatf("%s %0d>%0d %0d>%0d %0d>%0d", what, ports[t], ports[t + 1], ports[t], ports[t + 2],
+                        ports[t + 3], ports[t + 2]);
+      withhold_credits(ports[t + 1], (ports[t] + 1) % PORTS);
+      withhold_credits(ports[t + 2], (ports[t] + 1) % PORTS);
+    end
+    starve_begin(timeout);
+    stream_next = cycle + 2;
+    resume      = cycle + STARVE_HOLD;
+    while (cycle < resume + STARVE_WINDOW) begin
+      for (int t = 0; t < ports.size(); t += 4) begin
+        if (cycle == resume - STARVE_HOLD + 10 * SLOT_CYCLES) begin
+          void'(offer(ports[t], ports[t + 2], cycle + 1));
+        end
+        if (cycle == resume) begin
+          egress[ports[t + 1]].release_kept(0);
+        end
+        if (cycle == resume + 2 * SLOT_CYCLES) begin
+          egress[ports[t + 2]].release_kept(0);
+        end
+      end
+      if (cycle == resume) begin
+        board.wait_from = resume + 6 * SLOT_CYCLES;
+      end
+      while (stream_next <= cycle + 1) begin
+        for (int t = 0; t < ports.size(); t += 4) begin
+          void'(offer(ports[t], ports[t + 1], stream_next));
+          void'(offer(ports[t + 3], ports[t + 2], stream_next));
+        end
+        stream_next += 4;
+      end
+      tick();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].clear_queue();
+    end
+    starve_end(what, timeout, flows);
+  endtask
+
+  // At the reset value of TIMEOUT, each flow of the set is fed at 1.25
+  // times the rate at which the match serves it while every flow of the
+  // set is backlogged and aged, which the match model gives. The outputs of
+  // the set first hold no credit, so that every flow is aged when they
+  // return. The last flow listed is the one that one rotation starves, and
+  // its output gets its credits two slots after the others.
+  localparam int STARVE_FEED = 2400;
+
+  task automatic starve_set(queue_t flows);
+    real    period [PORTS][PORTS];
+    real    next   [PORTS][PORTS];
+    bit     held   [PORTS];
+    int     last;
+    int     resume;
+    string  what;
+
+    what = "set";
+    last = flows[flows.size() - 1];
+    model.clear();
+    for (int f = 0; f < flows.size(); f += 2) begin
+      what = $sformatf("%s %0d>%0d", what, flows[f], flows[f + 1]);
+      model.cells[flows[f]][flows[f + 1]]     = 4 * ROTATION_SLOTS + 4;
+      model.old_cells[flows[f]][flows[f + 1]] = 4 * ROTATION_SLOTS + 4;
+      if (!held[flows[f + 1]]) begin
+        withhold_credits(flows[f + 1], (flows[f + 1] + 1) % PORTS);
+        held[flows[f + 1]] = 1'b1;
+      end
+    end
+    model.backlog_service();
+    starve_begin(int'(TIMEOUT_RESET));
+    for (int f = 0; f < flows.size(); f += 2) begin
+      if (model.served_stripes[flows[f]][flows[f + 1]] == 0) begin
+        fail($sformatf("bench: the match model never serves flow %0d to %0d of the %s", flows[f], flows[f + 1], what));
+        return;
+      end
+      period[flows[f]][flows[f + 1]] = real'(SLOT_CYCLES * ROTATION_SLOTS)
+                                       / (1.25 * 4.0 * model.served_stripes[flows[f]][flows[f + 1]]);
+      next[flows[f]][flows[f + 1]]   = real'(cycle + 1 + f);
+      $display("%s: flow %0d>%0d served %0d stripes in 64 slots, fed one cell every %.1f cycles",
+               what, flows[f], flows[f + 1], model.served_stripes[flows[f]][flows[f + 1]], period[flows[f]][flows[f + 1]]);
+    end
+
+    resume = cycle + STARVE_HOLD;
+    while (cycle < resume + STARVE_FEED) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (held[p] && cycle == resume + ((p == last) ? 2 * SLOT_CYCLES : 0)) begin
+          egress[p].release_kept(0);
+        end
+      end
+      if (cycle == resume) begin
+        board.wait_from = resume + 6 * SLOT_CYCLES;
+      end
+      for (int f = 0; f < flows.size(); f += 2) begin
+        while (next[flows[f]][flows[f + 1]] <= real'(cycle + 1)) begin
+          void'(offer(flows[f], flows[f + 1], int'(next[flows[f]][flows[f + 1]])));
+          next[flows[f]][flows[f + 1]] += period[flows[f]][flows[f + 1]];
+        end
+      end
+      tick();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].clear_queue();
+    end
+    starve_end(what, int'(TIMEOUT_RESET), flows);
   endtask
 
   // ==========================================================================
@@ -1599,6 +1990,113 @@ module bargello_tb;
         fail($sformatf("CELLS_IN[0] went down from %0d to %0d", reg_results[id_cells[k - 1]], reg_results[id_cells[k]]));
       end
     end
+    drain(3000);
+
+    // timeout raised and lowered around a slot start
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].gap_percent = 0;
+    end
+    for (int offset = -20; offset <= 2; offset++) begin
+      timeout_trial(4, 8, 4, offset);
+    end
+    for (int offset = -18; offset <= 2; offset++) begin
+      timeout_trial(8, 4, 6, offset);
+    end
+    reg_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  // ==========================================================================
+  // Timeout written around a slot start
+  // ==========================================================================
+  // Input SWEEP_STREAM sends output SWEEP_OUTPUT one cell every four cycles,
+  // appended in phases 3, 7, 11 and 15. That alignment leaves a full stripe
+  // at every snapshot, so the output is matched to the stream in every slot
+  // and a lone cell can win it only as aged. The lone cell of SWEEP_LONE is
+  // appended in phase 5 of slot k, so its head stripe is j slots old at the
+  // start of slot k + j. A write requested in cycle c takes effect at the
+  // edge that ends cycle c + 1, and the new timeout applies from the first
+  // slot that starts after that edge, the first that starts in cycle c + 3
+  // or later. An aged head stays aged, and it is matched in the next slot.
+  localparam int SWEEP_STREAM = 2;
+  localparam int SWEEP_LONE   = 5;
+  localparam int SWEEP_OUTPUT = 7;
+
+  task automatic timeout_trial(int old_timeout, int new_timeout, int boundary, int offset);
+    int    base;
+    int    slot_k;
+    int    request;
+    int    first_new;
+    int    aged_slot;
+    int    expected;
+    int    seen;
+    int    id_write;
+    int    id_before [3];
+    int    id_after  [3];
+    int    counted   [3];
+    string side;
+    string what;
+
+    reg_write(ADDR_TIMEOUT, old_timeout);
+    base    = next_slot_start(4 * SLOT_CYCLES);
+    slot_k  = slot_number(base);
+    request = slot_start_cycle(slot_k + boundary) + offset;
+    if (offset < 0) begin
+      side = $sformatf("%0d cycles before", -offset);
+    end else begin
+      side = $sformatf("%0d cycles after", offset);
+    end
+    what = $sformatf("TIMEOUT %0d to %0d requested %s the start of slot k + %0d", old_timeout, new_timeout, side, boundary);
+
+    // stream from phase 10 of slot k - 3 to slot k + 10, then the lone cell
+    for (int m = 0; m < 52; m++) begin
+      void'(offer(SWEEP_STREAM, SWEEP_OUTPUT, base - 3 * SLOT_CYCLES + 10 + 4 * m));
+    end
+    wait_until(base - SLOT_CYCLES);
+    for (int k = 0; k < 3; k++) begin
+      id_before[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    void'(offer(SWEEP_LONE, SWEEP_OUTPUT, base));
+
+    // the write in cycle c, then the take of the lone cell
+    wait_until(request - 1);
+    id_write = reg_submit(1'b1, ADDR_TIMEOUT, new_timeout);
+    reg_wait(id_write);
+    if (reg_issued_at[id_write] != request) begin
+      fail($sformatf("bench: %s, write issued in cycle %0d, not %0d", what, reg_issued_at[id_write], request));
+    end
+    start_served('{SWEEP_LONE});
+    wait_until(base + 12 * SLOT_CYCLES);
+    stop_served();
+    for (int k = 0; k < 3; k++) begin
+      id_after[k] = reg_submit(1'b0, ADDR_MATCH_AGED + 12'(4 * k), '0);
+    end
+    reg_wait(id_after[2]);
+    drain(1000);
+
+    // slot of the take against the rule
+    first_new = slot_number(request + 3 + SLOT_CYCLES - 1);
+    aged_slot = slot_k;
+    while (aged_slot - slot_k < ((aged_slot < first_new) ? old_timeout : new_timeout)) begin
+      aged_slot++;
+    end
+    expected = aged_slot + 1 - slot_k;
+    seen     = (served_steps[SWEEP_LONE].size() != 0)
+               ? slot_number(served_cycles[SWEEP_LONE][0] - 8) - slot_k : -1;
+    for (int k = 0; k < 3; k++) begin
+      counted[k] = int'(reg_results[id_after[k]] - reg_results[id_before[k]]);
+    end
+    if (!same_list(served_steps[SWEEP_LONE], '{1})) begin
+      fail($sformatf("%s: CELLS_IN[%0d] stepped by%s, expected one take of the lone cell",
+                     what, SWEEP_LONE, step_list(SWEEP_LONE)));
+    end else if (seen != expected) begin
+      fail($sformatf("%s: the lone cell of input %0d was matched in slot k + %0d, expected k + %0d (aged from slot k + %0d, new timeout from slot k + %0d)",
+                     what, SWEEP_LONE, seen, expected, aged_slot - slot_k, first_new - slot_k));
+    end
+    if (counted[0] != 1) begin
+      fail($sformatf("%s: MATCH_AGED rose by %0d, expected 1 (the lone cell, matched as aged)", what, counted[0]));
+    end
+    $display("%s: lone cell matched in slot k + %0d, %0d aged, %0d full, %0d partial",
+             what, seen, counted[0], counted[1], counted[2]);
   endtask
 
   // ==========================================================================
@@ -1673,28 +2171,28 @@ module bargello_tb;
     return (text == "") ? " none" : text;
   endfunction
 
-  // The order at every output must be the model's for one value of rr in
-  // the first slot, and that value must keep one offset from SLOTS over the
-  // whole run, since every release lies at the same slot phase.
+  // The order at every output must be the model's for one number of the
+  // first slot modulo 64, and that number must keep one offset from SLOTS
+  // over the whole run, since every release lies at the same slot phase.
   task automatic snapshot_trial(string name, int timeout, int old_age);
-    int             filler_start;
-    int             old_done;
-    int             release_cycle;
-    int             id_slots;
-    int             id_before [3];
-    int             id_after  [3];
-    logic [31:0]    counted   [3];
-    logic [31:0]    slots_read;
-    bit             fresh_flows;
-    bit [PORTS-1:0] offsets;
-    int             fits;
-    int             fit_rr;
-    int             counters_fit;
-    int             best_rr;
-    int             best_score;
-    int             score;
-    int             position;
-    int             cells_total;
+    int                      filler_start;
+    int                      old_done;
+    int                      release_cycle;
+    int                      id_slots;
+    int                      id_before [3];
+    int                      id_after  [3];
+    logic [31:0]             counted   [3];
+    logic [31:0]             slots_read;
+    bit                      fresh_flows;
+    bit [ROTATION_SLOTS-1:0] offsets;
+    int                      fits;
+    int                      fit_slot;
+    int                      counters_fit;
+    int                      best_slot;
+    int                      best_score;
+    int                      score;
+    int                      position;
+    int                      cells_total;
 
     if (timeout != timeout_now) begin
       reg_write(ADDR_TIMEOUT, timeout);
@@ -1768,19 +2266,19 @@ module bargello_tb;
       counted[k] = reg_results[id_after[k]] - reg_results[id_before[k]];
     end
 
-    // fit rr
+    // fit the number of the first slot, modulo 64
     cells_total = 0;
     for (int i = 0; i < PORTS; i++) begin
       cells_total += model.cells_from(i);
     end
     fits         = 0;
-    fit_rr       = -1;
+    fit_slot     = -1;
     counters_fit = -1;
     offsets      = '0;
-    best_rr      = 0;
+    best_slot    = 0;
     best_score   = -1;
-    for (int r = 0; r < PORTS; r++) begin
-      model.predict(r);
+    for (int n = 0; n < ROTATION_SLOTS; n++) begin
+      model.predict(n);
       score = 0;
       for (int d = 0; d < PORTS; d++) begin
         if (order_matches(d)) begin
@@ -1789,21 +2287,21 @@ module bargello_tb;
       end
       if (score > best_score) begin
         best_score = score;
-        best_rr    = r;
+        best_slot  = n;
       end
       if (score == PORTS) begin
         fits++;
-        fit_rr = r;
-        offsets[(r - int'(slots_read % PORTS) + PORTS) % PORTS] = 1'b1;
+        fit_slot = n;
+        offsets[(n - int'(slots_read % ROTATION_SLOTS) + ROTATION_SLOTS) % ROTATION_SLOTS] = 1'b1;
         if (counted[0] == model.matched_aged && counted[1] == model.matched_full
             && counted[2] == model.matched_partial) begin
-          counters_fit = r;
+          counters_fit = n;
         end
       end
     end
 
     if (fits == 0) begin
-      model.predict(best_rr);
+      model.predict(best_slot);
       for (int d = 0; d < PORTS; d++) begin
         if (!order_matches(d)) begin
           position = -1;
@@ -1816,28 +2314,28 @@ module bargello_tb;
           if (position < 0) begin
             position = board.source_log[d].size();
           end
-          fail($sformatf("match trial %s, TIMEOUT %0d: output %0d cell %0d (egress cycle %0d) breaks the order of the match for rr %0d (%0d of 8 outputs agree): seen%s, expected%s",
+          fail($sformatf("match trial %s, TIMEOUT %0d: output %0d cell %0d (egress cycle %0d) breaks the order of the match from slot %0d mod 64 (%0d of 8 outputs agree): seen%s, expected%s",
                          name, timeout, d, position,
                          (position < board.cycle_log[d].size()) ? board.cycle_log[d][position] : -1,
-                         best_rr, best_score, stripe_list(board.source_log[d]), stripe_list(expected_order(d))));
+                         best_slot, best_score, stripe_list(board.source_log[d]), stripe_list(expected_order(d))));
         end
       end
     end else begin
       if (counters_fit < 0) begin
-        model.predict(fit_rr);
-        fail($sformatf("match trial %s, TIMEOUT %0d: MATCH counters rose by %0d aged, %0d full, %0d partial, the match for rr %0d gives %0d, %0d, %0d",
-                       name, timeout, counted[0], counted[1], counted[2], fit_rr,
+        model.predict(fit_slot);
+        fail($sformatf("match trial %s, TIMEOUT %0d: MATCH counters rose by %0d aged, %0d full, %0d partial, the match from slot %0d mod 64 gives %0d, %0d, %0d",
+                       name, timeout, counted[0], counted[1], counted[2], fit_slot,
                        model.matched_aged, model.matched_full, model.matched_partial));
       end
       offsets_left &= offsets;
       if (offsets_left == '0) begin
-        fail($sformatf("match trial %s: rr of the first slot fits at %0d values but none keeps the offset from SLOTS (read %0d) of the earlier trials",
+        fail($sformatf("match trial %s: the first slot fits at %0d values mod 64 but none keeps the offset from SLOTS (read %0d) of the earlier trials",
                        name, fits, slots_read));
       end
     end
     trials_run++;
-    $display("match trial %0d %s: TIMEOUT %0d, %0d cells, %0d values of rr fit (last %0d), SLOTS %0d, %0d slots, matched %0d aged %0d full %0d partial",
-             trials_run, name, timeout, cells_total, fits, fit_rr, slots_read, model.slots,
+    $display("match trial %0d %s: TIMEOUT %0d, %0d cells, %0d first slots fit mod 64 (last %0d), SLOTS %0d, %0d slots, matched %0d aged %0d full %0d partial",
+             trials_run, name, timeout, cells_total, fits, fit_slot, slots_read, model.slots,
              counted[0], counted[1], counted[2]);
   endtask
 
@@ -1957,6 +2455,11 @@ module bargello_tb;
         end
       end
       snapshot_trial("mixed", (t < 2) ? 48 : 128, (t < 2) ? 60 : 131);
+    end
+    for (int k = 0; k < ROTATION_SLOTS; k++) begin
+      if (offsets_left[k]) begin
+        $display("match: every trial fits with its first slot %0d slots after the SLOTS read, modulo 64", k);
+      end
     end
   endtask
 
@@ -2282,11 +2785,14 @@ module bargello_tb;
     offsets_left     = '1;
     cycle_limit      = 30000;
     reset_fall_cycle = -1;
-    reset_rise_cycle = -1;
     reg_last_issue   = -100;
     reg_due          = -1;
     case (test)
+      "trickle": begin
+        cycle_limit = 60000;
+      end
       "reset": begin
+        cycle_limit = 80000;
         for (int p = 0; p < PORTS; p++) begin
           egress[p].pool         = 4;
           egress[p].delay        = 40;
@@ -2308,7 +2814,8 @@ module bargello_tb;
         end
       end
       "registers": begin
-        bus_noise = 1'b1;
+        cycle_limit = 40000;
+        bus_noise   = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           ingress[p].gap_percent   = 20;
           ingress[p].stray_percent = 5;
@@ -2338,7 +2845,11 @@ module bargello_tb;
       test = "workload";
     end
     configure(test);
-    power_up();
+    if (test == "reset") begin
+      power_up_held(0.5);
+    end else begin
+      power_up();
+    end
     case (test)
       "workload":     test_workload();
       "latency":      test_latency();

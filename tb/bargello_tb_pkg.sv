@@ -111,6 +111,10 @@ package bargello_tb_pkg;
     int    last_progress  [PORTS];
     int    wait_bound;
     int    wait_longest;
+    bit    wait_in_flow;
+    int    wait_from;
+    int    flow_last_start   [FLOWS];
+    int    flow_wait_longest [FLOWS];
     int    window_start;
     int    window_end;
     int    window_cells;
@@ -212,8 +216,15 @@ package bargello_tb_pkg;
         return;
       end
 
-      // in order and intact
+      // In order and intact. With wait_in_flow set, a cell waits from the
+      // latest of its last ingress beat, the first egress beat of the cell
+      // before it in its flow, and wait_from.
       waited = start - expected_time[flow][0];
+      if (wait_in_flow) begin
+        waited = start - max_of(max_of(expected_time[flow][0], flow_last_start[flow]), wait_from);
+        flow_wait_longest[flow] = max_of(flow_wait_longest[flow], waited);
+      end
+      flow_last_start[flow] = start;
       void'(expected[flow].pop_front());
       void'(expected_time[flow].pop_front());
       outstanding--;
@@ -238,6 +249,10 @@ package bargello_tb_pkg;
         cycle_log[port].push_back(start);
       end
       count_stripe(port, flow, start);
+    endfunction
+
+    function int max_of(int first, int second);
+      return (first > second) ? first : second;
     endfunction
 
     // A reset drops every cell inside the fabric and clears its counters.
@@ -274,12 +289,17 @@ package bargello_tb_pkg;
   // Replays the match slot after slot for requests that all stand in one
   // snapshot, with no output masked and no cell arriving later. The first
   // old_cells cells of a flow are old enough to age, the rest are not, so a
-  // head stripe is aged while it holds one of them.
+  // head stripe is aged while it holds one of them. The grant orders turn
+  // with the slot number and the accept orders with the slot number over 8,
+  // so the order of a slot repeats every ROTATION_SLOTS.
+  localparam int ROTATION_SLOTS = PORTS * PORTS;
+
   class match_model;
-    int cells     [PORTS][PORTS];
-    int old_cells [PORTS][PORTS];
-    int left      [PORTS][PORTS];
-    int expected  [PORTS][$];
+    int cells          [PORTS][PORTS];
+    int old_cells      [PORTS][PORTS];
+    int left           [PORTS][PORTS];
+    int served_stripes [PORTS][PORTS];
+    int expected       [PORTS][$];
     int matched_aged;
     int matched_full;
     int matched_partial;
@@ -333,7 +353,9 @@ package bargello_tb_pkg;
       return (n < 4) ? n : 0;
     endfunction
 
-    function void match_slot(int rr);
+    function void match_slot(int slot);
+      int grant_start;
+      int accept_start;
       int input_partner  [PORTS];
       int output_partner [PORTS];
       int grant          [PORTS];
@@ -344,6 +366,8 @@ package bargello_tb_pkg;
       int take;
       bit full_pass;
 
+      grant_start  = slot % PORTS;
+      accept_start = (slot / PORTS) % PORTS;
       for (int p = 0; p < PORTS; p++) begin
         input_partner[p]  = -1;
         output_partner[p] = -1;
@@ -359,7 +383,7 @@ package bargello_tb_pkg;
             best     = 0;
             if (output_partner[d] < 0) begin
               for (int k = 0; k < PORTS; k++) begin
-                source = (rr + d + k) % PORTS;
+                source = (grant_start + d + k) % PORTS;
                 if (input_partner[source] < 0 && key(source, d, full_pass) > best) begin
                   best     = key(source, d, full_pass);
                   grant[d] = source;
@@ -374,7 +398,7 @@ package bargello_tb_pkg;
               choice = -1;
               best   = 0;
               for (int k = 0; k < PORTS; k++) begin
-                destination = (rr + i + k) % PORTS;
+                destination = (accept_start + i + k) % PORTS;
                 if (grant[destination] == i && key(i, destination, full_pass) > best) begin
                   best   = key(i, destination, full_pass);
                   choice = destination;
@@ -401,6 +425,7 @@ package bargello_tb_pkg;
         if (input_partner[i] >= 0) begin
           destination = input_partner[i];
           take        = (left[i][destination] < 4) ? left[i][destination] : 4;
+          served_stripes[i][destination]++;
           for (int c = 0; c < take; c++) begin
             expected[destination].push_back(i);
           end
@@ -409,8 +434,25 @@ package bargello_tb_pkg;
       end
     endfunction
 
-    // service order at every output when the first match uses rr = first_rr
-    function void predict(int first_rr);
+    // Stripes of each flow matched over one rotation while every flow that
+    // holds cells stays aged and keeps full stripes, which needs more than
+    // 4 x ROTATION_SLOTS cells per flow, all of them old.
+    function void backlog_service();
+      for (int i = 0; i < PORTS; i++) begin
+        expected[i].delete();
+        for (int d = 0; d < PORTS; d++) begin
+          left[i][d]           = cells[i][d];
+          served_stripes[i][d] = 0;
+        end
+      end
+      for (int n = 0; n < ROTATION_SLOTS; n++) begin
+        match_slot(n);
+      end
+    endfunction
+
+    // service order at every output when the first match is that of
+    // first_slot
+    function void predict(int first_slot);
       bit waiting;
       matched_aged    = 0;
       matched_full    = 0;
@@ -419,7 +461,8 @@ package bargello_tb_pkg;
       for (int i = 0; i < PORTS; i++) begin
         expected[i].delete();
         for (int d = 0; d < PORTS; d++) begin
-          left[i][d] = cells[i][d];
+          left[i][d]           = cells[i][d];
+          served_stripes[i][d] = 0;
           if (cells[i][d] != 0) begin
             waiting = 1'b1;
           end
@@ -427,7 +470,7 @@ package bargello_tb_pkg;
       end
       slots = 0;
       while (waiting && slots < 200) begin
-        match_slot((first_rr + slots) % PORTS);
+        match_slot((first_slot + slots) % ROTATION_SLOTS);
         slots++;
         waiting = 1'b0;
         for (int i = 0; i < PORTS; i++) begin
@@ -458,7 +501,6 @@ package bargello_tb_pkg;
     int        done;
     int        stalls;
     int        stall_run;
-    int        down_cycles;
     int        stall_longest;
     int        gap_percent;
     int        stray_percent;
@@ -491,8 +533,11 @@ package bargello_tb_pkg;
       stall_longest = 0;
     endfunction
 
-    // one cycle: drive the beat, then take the fabric's credit
-    function void step(bit armed, bit ready, bit checking, bit first_ready_cycle, bit credit,
+    // One cycle: drive the beat, then take the fabric's credit. The tiles'
+    // registered outputs follow a reset two cycles late, so reset_tail marks
+    // the first two cycles after the first rising edge of clk after rst_n
+    // falls, in which a credit is allowed with fab_ready low.
+    function void step(bit armed, bit ready, bit checking, bit first_ready_cycle, bit reset_tail, bit credit,
                        output logic valid, output logic sop, output beat_t data);
       int done_before;
       valid       = 1'b0;
@@ -547,9 +592,8 @@ package bargello_tb_pkg;
         data  = cell_tools::random_beat();
       end
 
-      // credits; the tiles follow a falling fab_ready two cycles late
-      down_cycles = ready ? 0 : down_cycles + 1;
-      if (checking && credit && !ready && down_cycles > 2) begin
+      // credits
+      if (checking && credit && !ready && !reset_tail) begin
         bench_log::fail($sformatf("input %0d: credit returned while fab_ready is low", port));
       end
       if (checking && credit && first_ready_cycle) begin
@@ -589,7 +633,6 @@ package bargello_tb_pkg;
     int        pulse_log [$];
     bit        hold_returns;
     bit        junk_while_down;
-    int        down_cycles;
 
     function new(int port_number, scoreboard shared_board);
       port       = port_number;
@@ -614,13 +657,12 @@ package bargello_tb_pkg;
       due.push_back(due_cycle);
     endfunction
 
-    function void watch(bit ready, logic valid, logic sop, beat_t data);
-      down_cycles = ready ? 0 : down_cycles + 1;
+    function void watch(bit ready, bit reset_tail, logic valid, logic sop, beat_t data);
       if (!valid && (sop || data != '0)) begin
         bench_log::fail($sformatf("output %0d: sop or data not zero while valid is low", port));
       end
       if (!ready) begin
-        if (valid && down_cycles > 2) begin
+        if (valid && !reset_tail) begin
           bench_log::fail($sformatf("output %0d: egress beat while fab_ready is low", port));
         end
         beat = 0;
