@@ -4,7 +4,9 @@ Bargello-FAB design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only
 the requirements and the plan. A second review of the plan found three more cases (R10 to
-R12). Each row below gives the failing case, its severity, the fix or the reason for none,
+R12). After the design, one set of aged flows was found to starve under the match rule
+(R13). The revised match rule, reset synchronizer and timeout sampling were then reviewed
+in the same way, which found R14 to R18. Each row below gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench.
 
@@ -126,3 +128,62 @@ The findings are listed below in the order they were raised.
        as ``fab_ready``. Credits are returned and counted only while that register is high.
      - ``test=reset`` checks exactly 32 ingress credits per port after ``fab_ready`` and
        counts credits in its first four cycles.
+   * - R13
+     - Three aged flows (i, e), (i, d) and (j, d) with one rotation for grants and accepts.
+       With flows 0 to 4 and 4 to 6 backlogged, output 6 puts input 0 ahead of input 4
+       only for r = 7, 0, 1 and 2, and in exactly those slots input 0 prefers output 4, so
+       flow 0 to 6 is never matched while the backlogs last. 640 of the 3,136 such triples
+       starve one flow.
+     - serious
+     - Accept orders rotate every eight slots apart from the grant orders, so every aged
+       request comes first at both ends in one slot of every 64 (section 3).
+     - ``test=trickle`` runs eight aged triples at timeouts 1 to 4 and two oversubscribed
+       sets at timeout 16 against a wait bound from the 64-slot rule. ``test=match``
+       checks the order of both rotations. Reference model self-test.
+   * - R14
+     - A pulse of ``rst_n`` that clears the reset synchronizer less than a setup time
+       before an edge. The spine's registers miss it at that edge while the first stage
+       already counts the edge, so with three stages the spine runs from the edge at which
+       the tiles' reset first acts and registers their reports from before the reset.
+     - serious
+     - Four synchronizer stages (section 6). The interface states the clear pin's minimum
+       pulse width as the shortest reset.
+     - An edge-timing model of the reset chain (three stages 40 hazardous cases, four
+       none). ``test=reset`` applies unsampled pulses at all 16 phases and pulses with
+       ``clk`` stopped, but a zero-delay simulation cannot place a pulse inside a setup
+       window, and no gate-level run with delays was made.
+   * - R15
+     - ``rst_n`` falls within the reset path's delay before an edge. ``fab_ready`` then
+       falls one edge later than "the first rising edge after ``rst_n`` falls", and the
+       tiles' credit and egress outputs follow.
+     - minor
+     - Interface section 3 says such a fall is taken at the next edge, which then counts
+       as the first rising edge after it.
+     - No run, a statement of the interface.
+   * - R16
+     - The specification gave two stages of the reset synchronizer as the only flip-flops
+       that are not scan flops.
+     - minor
+     - Four, in the specification and the integration notes.
+     - The top's floorplan and scan check counts the scan flops on the chains.
+   * - R17
+     - Eleven aged flows with flow 3 to 0 served only in slot 43 of every 64, and port 0's
+       peer withholding egress credits in cycles 640 to 679 of every 1,024. Output 0 is
+       masked in slots 41 to 43 of each 64, and flow 3 to 0 is never matched while port 0
+       keeps 96% of its throughput.
+     - minor
+     - None in this revision. The 64-slot bound holds only while the output is not masked
+       in the flow's slot, as section 3 states. Keying aged requests by the slots since
+       they became aged removes the case in a model of the match, but widens every key
+       of the matcher, and is open.
+     - Open (README).
+   * - R18
+     - A ``TIMEOUT`` write requested in phase 14 or 15 of a slot: sections 6, 7.2 and 8 of
+       the interface read differently on whether the next slot uses the new value, and
+       "has not changed" is unclear for a cell appended to an aged partial head.
+     - minor
+     - Section 8 points to section 6, section 7.2 gives the sampling cycle (phase 15 of
+       the slot before) and says "has not been taken since".
+     - ``test=registers`` raises and lowers ``TIMEOUT`` in every cycle from 20 before to 2
+       after a slot start. A cell appended to an aged partial head is not a run of its
+       own.
