@@ -88,7 +88,9 @@ r = (i - d) mod 8 and q = (d - i) mod 8, output d prefers input i and input i pr
 d. An aged request of flow (i, d) carries the highest key, so in that slot output d grants
 it and input i accepts it in the first iteration, whatever the other requests, unless
 output d is masked. An aged head stripe is therefore matched within 64 slots of becoming
-aged while its output is not masked. With one rotation for grants and accepts, some sets
+aged while its output is not masked. An egress peer that withholds credits in step with
+the 64 slots can mask the output in exactly that slot, and the stripe then waits as long as
+it does (design review, R17). With one rotation for grants and accepts, some sets
 of three aged flows, such as (i, e), (i, d) and (j, d), can keep one of them unmatched for
 ever.
 
