@@ -207,6 +207,12 @@ proc slow_clock_drivers {limit} {
 # farther than distance (um). In fab-18 the crossbar 1 leaves
 # clkbuf_3_4__f and clkbuf_3_5__f stood 33 um from their route registers,
 # which read 72.5 and 83.6 ps at TT once the ECO had rerouted beside them.
+# A driver moves toward the centroid until it lies distance from it, since
+# the wire it leaves behind joins its parent's net. In fab-25 two crossbar 0
+# leaves moved the whole 20.5 and 35.9 um, their parent's net grew by that
+# much, and the leaves' input arrival rose 35 to 40 ps at SS, which took the
+# spine's latest register latency from 513 to 549 ps and left a -34 ps hold
+# miss at a scan hop into crossbar 0.
 proc far_clock_drivers {limit distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -232,18 +238,21 @@ proc far_clock_drivers {limit distance} {
     set centroid_y [expr {round($sum_y / $count)}]
     set offset [expr {(abs($centroid_x - $x) + abs($centroid_y - $y)) / double($dbu)}]
     if {$offset > $distance} {
-      lappend moves [list $inst $centroid_x $centroid_y $offset $count]
+      set fraction [expr {($offset - $distance) / $offset}]
+      set target_x [expr {round($x + $fraction * ($centroid_x - $x))}]
+      set target_y [expr {round($y + $fraction * ($centroid_y - $y))}]
+      lappend moves [list $inst $target_x $target_y [expr {$offset - $distance}] $count]
     }
   }
   return $moves
 }
 
-# Each such driver goes to its loads' centroid; legalization follows.
+# Each such driver goes toward its loads' centroid; legalization follows.
 proc move_to_loads {moves} {
   foreach move $moves {
     lassign $move inst x y offset count
     $inst setLocation $x $y
-    puts [format "eco: %s moved %.1f um to its %d loads" [$inst getName] $offset $count]
+    puts [format "eco: %s moved %.1f um toward its %d loads" [$inst getName] $offset $count]
   }
 }
 
@@ -376,6 +385,12 @@ if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $electrical == 0
   move_to_loads $clock_moves
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold_free_scan $hold_margin
+
+  # Hold buffers can take a path's last setup slack: in fab-25 the stage's
+  # hold repair was followed by -2.5 ps on count FIFO 2's fill_valid path,
+  # which runs through four hold buffers. Setup is repaired once more, as
+  # after the tree.
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
   set moved {}
   foreach move $clock_moves {
