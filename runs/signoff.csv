@@ -21,24 +21,25 @@ bargello_fab,setup_slack_ns,0.018235
 bargello_fab,synth_cells,27837
 bargello_fab,timed_endpoints,20512
 bargello_fab,wire_length_um,583027
-bargello_tile,bench_cycles,12300
+bargello_tile,bench_cycles,12334
 bargello_tile,bench_ingress_stall_cycles,0
 bargello_tile,bench_r1_stall_cycles,0
 bargello_tile,bench_r4_wait_cycles_timeout0,805
 bargello_tile,bench_r4_wait_cycles_timeout1,1029
 bargello_tile,bench_r4_wait_cycles_timeout255,2940
+bargello_tile,bench_ready_rise_edges,7
 bargello_tile,bench_stripe_last_cell_cycles,56
 bargello_tile,bench_stripe_latency_cycles,44
-bargello_tile,bench_throughput_gbps,716.9
-bargello_tile,cell_area_um2,4467.22
+bargello_tile,bench_throughput_gbps,716.8
+bargello_tile,cell_area_um2,4460.34
 bargello_tile,core_area_um2,10683.3
 bargello_tile,die_area_um2,11137.3
 bargello_tile,excepted_endpoints,0
 bargello_tile,exceptions,4
-bargello_tile,hold_slack_ns,0.012291
+bargello_tile,hold_slack_ns,0.007846
 bargello_tile,period_ns,1
-bargello_tile,power_mw,79.495
-bargello_tile,setup_slack_ns,0.02612
+bargello_tile,power_mw,79.4356
+bargello_tile,setup_slack_ns,0.030085
 bargello_tile,synth_cells,26125
 bargello_tile,timed_endpoints,22948
-bargello_tile,wire_length_um,212953
+bargello_tile,wire_length_um,213703
