@@ -3,7 +3,7 @@
 # =============================================================================
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
-load_clocked eco.odb {slow SS}
+load_clocked eco.odb {slow SS fast FF}
 
 # Candidates are judged on the ECO stage's extraction, read from its file,
 # since an extraction here before write_db would drop the router's patches
@@ -118,6 +118,70 @@ if {$slew_after > $slew_misses} {
   error "vt_recover: slew misses rose from $slew_misses to $slew_after with the swap"
 }
 
+# -----------------------------------------------------------------------------
+# Setup misses by Vt
+# -----------------------------------------------------------------------------
+# The stage's reroute can leave a path a few picoseconds short at SS. In
+# fab-25 the first pass put four hold buffers on count FIFO 2's path from
+# stored[2] to fill_valid, whose hold slack at FF was then 56 to 111 ps
+# through each, and the path ended at -4.8 ps. Cells of the worst SS path
+# go to their SLVT twin, which has the same footprint, so nothing is placed
+# or routed. A cell is taken only where the hold slack at FF through it,
+# with scan free, is at least vt_setup_hold ps, and sequential cells keep
+# their Vt.
+set vt_setup_hold   30.0
+set vt_setup_rounds 10
+set scan_ports [get_ports {scan_en test_mode}]
+
+proc hold_slack_through {pin scan_ports} {
+  unset_case_analysis $scan_ports
+  set_false_path -hold -from $scan_ports
+  set path [lindex [find_timing_paths -path_delay min -through $pin -group_path_count 1 -corner fast] 0]
+  set slack [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+  unset_path_exceptions -hold -from $scan_ports
+  set_case_analysis 0 $scan_ports
+  return $slack
+}
+
+for {set round 0} {$round < $vt_setup_rounds} {incr round} {
+  set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  if {$wns >= 0} {
+    break
+  }
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -corner slow -slack_max 0] 0]
+  if {$path eq ""} {
+    break
+  }
+  set faster 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master] || ![regexp {_ASAP7_75t_[LR]$} $master]} {
+      continue
+    }
+    set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+      continue
+    }
+    set hold [hold_slack_through $pin $scan_ports]
+    if {$hold < $vt_setup_hold} {
+      continue
+    }
+    replace_cell $cell $twin
+    puts [format "vt_recover: setup %.1f ps at SS, %s %s to %s (hold through it %.1f ps at FF)" \
+      $wns [get_full_name $cell] $master $twin $hold]
+    incr faster
+    break
+  }
+  if {$faster == 0} {
+    break
+  }
+}
+
 write_db $out_dir/eco.odb
 
 # -----------------------------------------------------------------------------
@@ -128,4 +192,8 @@ report_corners vt_recover
 set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 if {$wns < 0} {
   error [format "vt_recover: slow setup WNS %.1f ps after the swap" $wns]
+}
+set hold_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$hold_wns < 0} {
+  error [format "vt_recover: fast hold WNS %.1f ps after the swap" $hold_wns]
 }
