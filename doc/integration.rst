@@ -31,7 +31,7 @@ Pins                                                    Edge    Layer  Position 
 ``VDD``, ``VSS``                                        top     M9     straps, section 6
 ======================================================  ======  =====  =====================
 
-The picture ``runs/bargello_fab_routed_fab-23.png`` shows the routed top of run fab-23,
+The picture ``runs/bargello_fab_routed_fab-25.png`` shows the routed top of run fab-25,
 M2 to M7.
 
 2. Clock
@@ -42,17 +42,17 @@ It enters at the south-west corner pin. A trunk of six buffers runs east along t
 channel and north up the spine to the die centre, where a branch buffer drives each tile's
 clock pin and two roots drive the spine's registers and clock gates. The table below gives
 the latency from the corner pin to the registers of each group, with the clock port driven
-by a ``BUFx2``, on the final database of run fab-23 (``make check-fab``). A tile's figures
+by a ``BUFx2``, on the final database of run fab-25 (``make check-fab``). A tile's figures
 are its pin's arrival plus the tile's own insertion from that pin.
 
 ==================================  ==============  ==============
-Figure (ps), run fab-23             SS              FF
+Figure (ps), run fab-25             SS              FF
 ==================================  ==============  ==============
-Insertion delay, latest             502.5           314.2
-Skew, tiles and spine               90.4            60.0
-Mean register latency, spine        457.5           287.5
-Mean register latency, tiles        455.0 to 462.9  277.7 to 284.9
-Tile clock pin arrival              229.4 to 237.3  148.6 to 155.8
+Insertion delay, latest             515.6           330.0
+Skew, tiles and spine               84.8            69.9
+Mean register latency, spine        473.0           291.0
+Mean register latency, tiles        473.8 to 478.2  286.3 to 290.1
+Tile clock pin arrival              250.8 to 255.2  157.9 to 161.7
 ==================================  ==============  ==============
 
 The port budgets count from the mean clock arrival at the fabric's registers (section 4).
@@ -123,8 +123,9 @@ SS              5,120      981.8       2,018.2      867.2         not checked
 FF              5,120      525.3       2,474.7      447.6         51.6
 ==============  =========  ==========  ===========  ============  ============
 
-Through the hierarchy, from the top's port to the SE pins of the spine and the four tiles,
-the path is measured by ``make fab-scan-en`` on the top's final layout.
+Through the hierarchy, from the top's port to the SE pins of the spine and the four tiles
+(23,945 endpoints: 23,742 scan flops and 203 clock gates), the path is 1,963.7 ps at SS and
+1,108.8 ps at FF on run fab-25, with a hold slack of 79.5 ps at FF (``make fab-scan-en``).
 
 A tester must allow 3,000 ps between a change of ``scan_en`` and the next rising edge of
 ``clk`` at the mean register latency. It may therefore change ``scan_en`` from 0 ps to at
@@ -149,8 +150,8 @@ listed below.
 Chains                 Part            Length
 =====================  ==============  ============
 0 to 15                tile 0 to 3     1,269 each
-16                     spine           858
-17 to 19               spine           859 each
+16 and 18              spine           859 each
+17 and 19              spine           860 each
 =====================  ==============  ============
 
 Chains 4t to 4t + 3 belong to tile t.
@@ -172,17 +173,17 @@ The table below gives the static drops and the power of both levels.
 =============================  ==========  ==========  =========
 Figure                         VDD         VSS         Run
 =============================  ==========  ==========  =========
-Tile drop (share 0.6%)         0.365%      0.305%      tile-15
-Top drop (share 2.4%)          1.995%      1.702%      fab-23
-Sum (limit 3%)                 2.360%      2.007%      both
-Tile power                     79.5 mW                 tile-15
-Top power, tiles included      367.8 mW                fab-23
+Tile drop (share 0.6%)         0.365%      0.305%      tile-19
+Top drop (share 2.4%)          1.993%      1.701%      fab-25
+Sum (limit 3%)                 2.358%      2.007%      both
+Tile power                     79.4 mW                 tile-19
+Top power, tiles included      367.7 mW                fab-25
 =============================  ==========  ==========  =========
 
 The drops are sign-off's static analysis with ideal supplies at the bump pattern above,
 and the sum is ``make fab-ir-sum``. In fab-17 the top's worst drop lay beside the north count
 FIFO register file, where the spine's far-group fanout buffers are dense
-(``runs/release-2.rst``). Its place was not read again on fab-23.
+(``runs/release-2.rst``). Its place was not read again on fab-23 or fab-25.
 
 7. Routing layers and blockages
 ===============================
@@ -221,9 +222,9 @@ port slacks are compared with those of the constraint set that sign-off reads. A
 written only when every compared slack agrees within 1 ps. The tile's budgets are derived
 in the specification's timing budget section. The flat timing reports are rebuilt by
 ``make fab-flat``, and the boundary slack tables of both budgets are in
-``runs/fab-10.rst`` (first) and ``runs/fab-23.rst`` (second, on fab-23 and tile-17, which
-release run 5 rebuilt byte for byte as fab-24 and tile-18). Older tables of the second
-budget are in ``runs/release-1.rst`` and ``runs/release-2.rst``.
+``runs/fab-10.rst`` (first) and ``runs/fab-25.rst`` (second, on fab-25 and tile-19). Older
+tables of the second budget are in ``runs/fab-23.rst``, ``runs/release-1.rst`` and
+``runs/release-2.rst``.
 
 The views have two limits. The register files' Liberty is typical only, so every figure
 that rests on it is an estimate, at both levels. And the tile's Liberty views keep one
@@ -237,28 +238,32 @@ with a derate of 0.84 on the tile instances' early arcs, and the top is closed f
 9. What was run
 ===============
 
-The table below gives what was run for these notes and what was not. Release run 5
-(``runs/release-5.rst``) is one ``make signoff`` of a clean clone of commit 304230c. Its
-tile (tile-18) and top (fab-24) are tile-17 and fab-23 byte for byte, so the checks run on
-fab-23 (``runs/fab-23.rst``) hold for the release layout. Release 1.0 is commit 304230c,
-whose layouts pass ``signoff run --release`` at both levels.
+The table below gives what was run for these notes and what was not. Release 1.0 is
+commit 304230c, whose layouts (tile-18, fab-24, ``runs/release-5.rst``) pass ``signoff run
+--release`` at both levels. The layouts of the repaired RTL after 1.0 are tile-19 and fab-25
+(``runs/tile-19.rst``, ``runs/fab-25.rst``), built by ``make`` from commit 2231d2e in one
+build folder, and the figures of these notes are theirs.
 
 =================================================  ==============================================
 Item                                               State
 =================================================  ==============================================
-Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-15, tile-17, tile-18)
-Tile, ``signoff run --release``                    ``SIGNOFF PASS`` (tile-14, tile-15, tile-18)
-Tile scan shift, reset, SLVT, insertion, skew      pass (``make tile-checks``, tile-18)
-Tile hand-off SDC against sign-off's constraints   tile-17, every mode and corner, within 0.05 ps
-Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-23 and on fab-24 (release run 5)
-Top scan shift, reset, insertion, skew, SLVT, IR   pass on fab-23 and fab-24 (``make fab-checks``)
-Flat timing, both levels                           pass on fab-23 and fab-24, four contexts, both
-                                                   modes, slow and fast
-Top hand-off SDC against sign-off's constraints    fab-23, every mode and corner, within 0.05 ps
-Top Liberty, LEF, GDS, netlist, SPEF               built on fab-23 (``make views``)
-Top DRC                                            372 of 675 windows in 14 draws, no marker
-                                                   (fab-23, fab-24); 303 windows unchecked
-Tile DRC                                           99 of 120 windows in seven draws, no marker
-                                                   (tile-18); 21 windows unchecked
-Top, ``signoff run --release``                     ``SIGNOFF PASS`` (fab-24, ``runs/release-5.rst``)
+Tile, full sign-off run on the second budget       ``SIGNOFF PASS`` (tile-19; before: tile-15, tile-17, tile-18)
+Tile, ``signoff run --release``                    not run on tile-19 (before: ``SIGNOFF PASS`` on tile-18)
+Tile's own checks (``make tile-checks``)           pass on tile-19: scan shift, reset, SLVT,
+                                                   insertion, skew, ``scan_en``
+Tile hand-off SDC against sign-off's constraints   tile-19, every mode and corner, within 0.05 ps
+Top, full sign-off run on the second budget        ``SIGNOFF PASS`` on fab-25 (before: fab-23, fab-24)
+Top's own checks (``make fab-checks``)             pass on fab-25: scan shift, reset, insertion,
+                                                   skew, SLVT, IR, floorplan and scan targets,
+                                                   ``scan_en``
+Flat timing, both levels                           pass on fab-25, four contexts, both modes, slow
+                                                   and fast
+Top hand-off SDC against sign-off's constraints    fab-25, every mode and corner, within 0.03 ps
+Top Liberty, LEF, GDS, netlist, SPEF               built on fab-25 (``make views``)
+Top DRC                                            sign-off's draw, 135 of 675 windows, no marker
+                                                   (fab-25); the further draws were on fab-23
+Tile DRC                                           sign-off's draw, 36 of 120 windows, no marker
+                                                   (tile-19); the further draws were on tile-18
+Top, ``signoff run --release``                     not run on fab-25 (before: ``SIGNOFF PASS`` on fab-24)
+Clean-clone ``make signoff`` of the repaired RTL   not run
 =================================================  ==============================================

@@ -469,11 +469,14 @@ Bargello-FAB testbench document.
 12. Status
 ==========
 
-The RTL is frozen at commit 022ce9b (2026-12-21): the files in ``rtl/`` as of that commit
-are the ones the tile and the top are built and signed off on. After freeze an RTL change
-needs a reason from a report, a review finding or a failing test, and its commit message
-names it. The outlines are fixed at freeze from 52% utilization of the frozen RTL's
-synthesized cells and macros:
+The RTL was frozen at commit 022ce9b (2026-12-21). After freeze an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit message names it.
+Three such changes followed release 1.0: the tile's timeout sampling (commit 4a04e1a), the
+independent accept rotation of section 3 (commit 2d631ec, design review R13) and the
+four-stage reset synchronizer of section 6 (commits 2d631ec and 1c87434, R14). The outlines
+were fixed at freeze from 52% utilization of the frozen RTL's synthesized cells and macros.
+They are written into the level settings, and the floorplan checks hold each level's die
+to them exactly:
 
 =====================  ========================  =====================================
 Level                  Outline                   Basis
@@ -495,11 +498,12 @@ Ingress stalls, random spacing    55 stall cycles in 4,000,000 port cycles in th
                                   model at depth 32; none at the specification's fixed spacing
 Cell count                        The plan estimated 20,000 cells per tile and 18,000 for the
                                   spine, 98,000 placed in all. Synthesis gives 26,125 cells
-                                  per tile and 26,012 for the spine. The routed tile holds
-                                  31,983 placed cells (run tile-15), and the top 34,950 of
-                                  its own without taps and fill (run fab-23), about 162,000
-                                  in all. The estimate is corrected to these figures.
-Outlines                          Fixed at RTL freeze: tile 94.608 um x 117.720 um, die
-                                  264.384 um x 248.400 um
+                                  per tile and 27,999 for the top's own logic. The routed
+                                  tile holds 31,896 placed cells (run tile-19), and the top
+                                  35,196 of its own without taps and fill (run fab-25),
+                                  about 163,000 in all. The estimate is corrected to these
+                                  figures.
+Outlines                          Fixed at RTL freeze and in the level settings: tile
+                                  94.608 um x 117.720 um, die 264.384 um x 248.400 um
 ================================  ===========================================================
 

@@ -54,6 +54,8 @@ fab-22   ``bargello_fab``   stopped       +7.6      0         +0.4       0      
 fab-23   ``bargello_fab``   sign-off      +18.2     0         +5.9       0         0           50,409      34,950
 tile-18  ``bargello_tile``  sign-off      +26.1     0         +12.3      0         0           6,527       31,983
 fab-24   ``bargello_fab``   sign-off      +18.2     0         +5.9       0         0           50,409      34,950
+tile-19  ``bargello_tile``  sign-off      +30.1     0         +7.8       0         0           6,601       31,896
+fab-25   ``bargello_fab``   sign-off      +19.5     0         +4.6       0         0           50,434      35,196
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -198,3 +200,11 @@ Runs tile-18 and fab-24 are the fifth release run (``release-5.rst``), one
 and fab-23 byte for byte, netlists, DEFs and databases included. Both pass
 ``signoff run --release``, and release 1.0 is declared on 304230c with them.
 
+Runs tile-19 (``tile-19.rst``) and fab-25 (``fab-25.rst``) build both levels
+of the RTL repaired after release 1.0 (timeout sampling, accept rotation,
+four-stage reset synchronizer) on the fixed outlines, from an empty build
+folder on a new machine. Fab-25's ECO stage ran three times from the same
+routed database, with the fixes of commits 85766ab (partial clock driver
+moves, setup repair after hold repair) and 2231d2e (setup misses by Vt in
+the Vt recovery). Both figures are those of their sign-off runs (SIGNOFF
+PASS at both levels), and the own checks and flat timing pass.

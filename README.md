@@ -8,22 +8,18 @@ matcher, the count FIFOs and the register port. The design is ASAP7 at 1.0 GHz a
 off at two levels, `bargello_tile` and `bargello_fab`. Chip integration starts from the
 integration notes (`doc/integration.rst`) and the hand-off views that `make views` builds.
 
-![Routed top](runs/bargello_fab_routed_fab-23.png)
+![Routed top](runs/bargello_fab_routed_fab-25.png)
 
-The picture is the routed top of run fab-23 (`runs/fab-23.rst`, flow of commit a44b80f),
-M2 to M7 over the four tiles. Release run 5 rebuilt that layout byte for byte as fab-24.
-The routed tile of run tile-14 is in `runs/bargello_tile_routed_tile-14.png`, and tile-15
-to tile-18 repeat its figures.
+The picture is the routed top of run fab-25 (`runs/fab-25.rst`, commit 2231d2e), M2 to M7
+over the four tiles of run tile-19. The routed tile is in
+`runs/bargello_tile_routed_tile-19.png`.
 
 ## Targets and results
 
-Release run 5 (`runs/release-5.rst`) is one `make signoff` of a clean clone of commit
-304230c with an empty build folder, started 2026-12-24 09:55 UTC. It took 5 h 56 min and printed `make signoff: every step passed`: both levels print
-`SIGNOFF PASS`, and the own checks and flat timing pass at both levels. `signoff run
---release` on its two layouts printed `SIGNOFF PASS` at both levels (`runs/release-5.rst`).
-Its tile (tile-18) is tile-17 byte for byte and tile-15 figure for figure, and its top (fab-24) is fab-23
-byte for byte (netlist, DEF, routed and ECO databases), so the figures below are those of
-release run 5 and of the runs it repeats. Runs are listed in `runs/runs.rst`, and each
+The figures below are those of tile-19 (`runs/tile-19.rst`) and fab-25 (`runs/fab-25.rst`),
+the layouts of the repaired RTL after release 1.0, built by `make` from commit 2231d2e and
+signed off with `signoff run` and the project's own checks at each level. They are not a
+clean-clone `make signoff` run (see Status). Runs are listed in `runs/runs.rst`, and each
 record names its commit. Figures that rest on the register files' typical-only Liberty are
 estimates.
 
@@ -31,21 +27,24 @@ The targets of the specification and the measured figures are listed below.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| 1.0 GHz at SS, setup | tile +26.1 ps (sign-off, extracted); top +18.2 ps; flat +16.0 ps at the top, +26.1 ps in the tile | tile-18, fab-24 (= fab-23) |
-| Hold at FF | tile +12.3 ps; top +5.9 ps; flat +5.9 ps at the top and +11.3 ps in the tile | tile-18, fab-24 (= fab-23) |
-| Throughput at 90% load, at least 709.6 Gb/s | 716.9 Gb/s | sign-off bench `test=workload`, fab-23 |
-| No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 55 in 4,000,000 port cycles at random spacing | fab-23 bench, `runs/r1_reference_model.rst` |
-| Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases) | sign-off bench `test=latency`, fab-23 |
-| Insertion delay at most 600 ps from the corner pin | 502.5 ps latest at SS, 314.2 ps at FF (`make check-fab`) | fab-23 |
-| Skew at most 100 ps across tiles and spine | 90.4 ps at SS, 60.0 ps at FF; tile alone 46.8 ps at SS, 39.1 ps at FF, within its own 60 ps share | fab-23, tile-18 |
-| SLVT at most 32% of cells at each level | tile 19.4%; top 30.0% of its own cells | tile-18, fab-23 |
-| Slew, capacitance, fanout | pass at both levels (sign-off) | tile-18, fab-24 |
-| Static IR drop, tile share 0.6% | 0.365% VDD, 0.305% VSS (sign-off) | tile-18 |
-| Static IR drop, top share 2.4% | 1.995% VDD, 1.702% VSS (sign-off); sum of both levels 2.360% and 2.007% (limit 3%) | fab-23 |
+| 1.0 GHz at SS, setup | tile +30.1 ps (sign-off, extracted); top +19.5 ps; flat +11.0 ps at the top, +30.1 ps in the tile | tile-19, fab-25 |
+| Hold at FF | tile +7.8 ps; top +4.6 ps; flat +4.6 ps at the top and +7.8 ps in the tile | tile-19, fab-25 |
+| Throughput at 90% load, at least 709.6 Gb/s | 716.8 Gb/s (716.9 before the repairs) | sign-off bench `test=workload` |
+| No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 55 in 4,000,000 port cycles at random spacing | sign-off bench, `runs/r2_accept_rotation.rst` |
+| Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases) | sign-off bench `test=latency` |
+| `fab_ready` within 12 cycles of reset | 7 rising edges after `rst_n` rises, every reset of the bench | sign-off bench `test=reset` |
+| Insertion delay at most 600 ps from the corner pin | 515.6 ps latest at SS, 330.0 ps at FF (`make check-fab`) | fab-25 |
+| Skew at most 100 ps across tiles and spine | 84.8 ps at SS, 69.9 ps at FF; tile alone 52.3 ps at SS, 41.3 ps at FF, within its own 60 ps share | fab-25, tile-19 |
+| SLVT at most 32% of cells at each level | tile 19.4%; top 30.0% of its own cells | tile-19, fab-25 |
+| Slew, capacitance, fanout | pass at both levels (sign-off) | tile-19, fab-25 |
+| Static IR drop, tile share 0.6% | 0.365% VDD (sign-off) | tile-19 |
+| Static IR drop, top share 2.4% | 1.993% VDD, 1.701% VSS (sign-off); sum of both levels 2.358% and 2.007% (limit 3%) | fab-25 |
 | Plane link, two cycles tile register to tile register | two cycles by construction (station register in the spine) | RTL, bench latency |
-| Cells, estimate 98,000 placed | tile 31,983 placed (four copies 127,932); top 34,950 of its own (without taps and fill) | tile-18, fab-23 |
-| Coverage, 90% of lines and branches | tile 100% / 96.9%, top 100% / 98.2% | sign-off `coverage`, tile-18, fab-23 |
-| Mutants | tile 29 of 30 (control 19 of 20), 28 of 30 (control 19 of 20) by the main bench alone, which is what `--release` counts; top 30 of 30 (control 20 of 20). Release 1.0's bench: tile 26 of 30 (control 18 of 20) at `--release`, top 29 of 30 (control 19 of 20). Survivors and the runs added after 1.0 are in `doc/bench.rst` | sign-off `mutants` with the bench after 1.0 (`--only` runs from `lock` to `mutants`); `--release` on tile-18 and fab-24 |
+| Outlines fixed at RTL freeze | tile 94.608 um x 117.720 um, die 264.384 um x 248.400 um, compared exactly by the floorplan checks | tile-19, fab-25 |
+| `scan_en` in shift mode, 3,000 ps from the port | tile 981.8 ps at SS, 525.3 ps at FF; top 1,963.7 ps at SS and 1,108.8 ps at FF from the top's port into the tiles | `make tile-scan-en`, `make fab-scan-en` |
+| Cells, estimate 98,000 placed | tile 31,896 placed (four copies 127,584); top 35,196 of its own (without taps and fill) | tile-19, fab-25 |
+| Coverage, 90% of lines and branches | tile 100% / 96.9%, top 100% / 97.0% | sign-off `coverage` |
+| Mutants | tile 29 of 30 (control 19 of 20); top 28 of 30 (control 20 of 20), with two survivors in the new accept rotation. Survivors are in `doc/bench.rst` | sign-off `mutants` |
 
 ## Release
 
@@ -53,84 +52,93 @@ Release 1.0 is commit 304230c, declared on 2026-12-24. Release run 5 built it fr
 clone with an empty build folder, and every step of `make signoff` passed
 (`runs/release-5.rst`). `signoff run --release` then printed `SIGNOFF PASS bargello_tile`
 (29 passed) on tile-18 and `SIGNOFF PASS bargello_fab` (30 passed) on fab-24, the layouts
-of that run. The hand-off views and the DRC draws were made on fab-23 and tile-17, which
-are those layouts byte for byte. Commits after 304230c change documents, scripts outside
-the flow's stages and the testbench (three stronger runs that catch five survivors of the
-release draw, `doc/bench.rst`, section 5), and are not part of 1.0. None of them changes
-the RTL, the constraints or the flow, so the layouts stay those of 1.0.
+of that run.
+
+Release 1.0 carries three RTL faults that later commits mend: a raised `TIMEOUT` aged a
+head stripe against the old value for one cycle, a reset that no clock edge sampled (or one
+with `clk` stopped) left the spine one edge ahead of the tiles' reset, and the match's one
+rotation let some sets of aged flows starve (design review R13 and R14). The fixes, their
+testbench runs and the new layouts tile-19 and fab-25 are not a release.
 
 Earlier release runs: release runs 1 and 2 signed both levels off with the tile's own skew
 share open; release run 3's top failed sign-off (fab-18), and the run of its revised ECO
 stage (fab-19) was lost with the machine it ran on; release run 4's tile passed
 (tile-15) and its top (fab-20) failed sign-off on `electrical` alone after an ECO router
-that ended with 9,293 markers (`runs/release-4.rst`). The causes were fixed in fab-21 to
-fab-23 (`runs/fab-21.rst`, `runs/fab-22.rst`, `runs/fab-23.rst`).
+that ended with 9,293 markers (`runs/release-4.rst`).
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 022ce9b (2026-12-21), with the outlines the frozen
-RTL gives at 52% utilization: tile 94.608 um x 117.720 um, die 264.384 um x 248.400 um
-(`doc/spec.rst`, section 12). A later RTL change needs a reason from a report, a review
-finding or a failing test. No `signoff/pending` file exists, since no item is pending.
+RTL freeze was at commit 022ce9b (2026-12-21). The outlines were fixed then at 52%
+utilization (tile 94.608 um x 117.720 um, die 264.384 um x 248.400 um, `doc/spec.rst`,
+section 12) and are written into the level settings. After 1.0, three RTL changes mend the
+faults named above: the tile's timeout sampling (commit 4a04e1a), the independent accept
+rotation of the match (2d631ec) and the four-stage reset synchronizer (2d631ec, 1c87434).
+The changed match rule, reset and timeout sampling were reviewed again (design review R13
+to R18). No `signoff/pending` file exists, since no sign-off item is pending.
 
 Closed:
 
 - Full-size RTL of every unit, with its own unit benches, and the self-checking top-level
   testbench passing at both levels, with coverage and mutants, in CI and in sign-off.
+  Each of the three faults has a check in the bench (`test=registers`, `test=reset`,
+  `test=trickle`) that fails on the RTL of release 1.0 and passes now (`doc/bench.rst`).
 - Murphi models of the ordering protocol (`make model`) and the reference model with its
-  buffer study, both recorded in `doc/`.
+  buffer study, repeated with the new match rule (`runs/r2_accept_rotation.rst`).
 - The second tile budget, derived from fab-10's boundary slack table
   (`doc/spec.rst`, section 10; `runs/budget-2.rst`). Both versions are in
   `constraints/bargello_tile/`, and the flow, sign-off and flat timing read the second.
-- Tile signed off on the second budget: `SIGNOFF PASS bargello_tile` in release runs 4 and
-  5 (tile-15, tile-18) and in `signoff run --release` on tile-15; `make tile-checks` passes
-  scan shift, the four-state reset simulation, the SLVT share, insertion delay and the
-  tile's own skew share (46.8 ps at SS against 60 ps, `runs/release-3.rst`).
-- Top signed off on the second budget: fab-23 (`runs/fab-23.rst`) and its byte-for-byte
-  repeat fab-24 in release run 5. `SIGNOFF PASS
-  bargello_fab` (29 passed) with setup +18.2 ps at SS, hold +5.9 ps at FF and 367.8 mW.
-  `make fab-checks` (insertion, skew, SLVT, scan shift of 27,181 bits on all twenty
-  chains, four-state reset, IR sum of both levels) and `make fab-flat` (every level, mode
-  and corner) pass on fab-23 and in release run 5.
-- The top's clock balance (spine mean latency within 6 ps of the tiles' at SS), slew
-  repair and hold margin on tile outputs, recorded in `runs/fab-21.rst` to
-  `runs/fab-23.rst`.
-- Hand-off views of both levels built with `make views` on fab-23 and tile-17 (the
-  release layouts). Every hand-off SDC gave sign-off's worst port slacks within 0.05 ps.
-- Release 1.0 (commit 304230c): release run 5 passed every step, and `signoff run
-  --release` passed at both levels on its layouts (`runs/release-5.rst`).
-- DRC draws on the final layouts: the top's draws checked 372 of its 675 windows and the
-  tile's 99 of its 120, with no marker (`make fab-drc-seeds`, `make tile-drc-seeds`,
-  `runs/release-5.rst`).
+- Tile tile-19 signed off on the second budget: `SIGNOFF PASS bargello_tile` (28 passed),
+  and `make tile-checks` passes scan shift, the four-state reset simulation, the SLVT
+  share, insertion delay, the tile's own skew share and `scan_en` timed as data.
+- Top fab-25 signed off on the second budget: `SIGNOFF PASS bargello_fab` (29 passed)
+  with setup +19.5 ps at SS, hold +4.6 ps at FF and 367.7 mW. `make fab-checks`
+  (insertion, skew, SLVT, floorplan and scan targets, scan shift of 27,178 bits on all
+  twenty chains, four-state reset, `scan_en`, IR sum of both levels) and `make fab-flat`
+  (every level, mode and corner) pass, and `make views` built the hand-off views of both
+  levels, whose SDCs give sign-off's worst port slacks within 0.05 ps.
+- Floorplan and scan checks: both levels' dies are compared exactly with their fixed
+  outlines, a level that is not placed fails its check, `make ci` checks the tile it
+  places, and `make fab-checks` runs the top's check (on fab-25: every target passes).
+- `scan_en` timed as data from its port to every SE pin of the scan flops and clock gates,
+  in shift mode without its case analysis, at SS and FF (`doc/integration.rst`, section 4).
 
 Open:
 
-- DRC coverage: 303 of the top's 675 windows (274 of them over the tiles) and 21 of the
-  tile's 120 were never drawn by sign-off's deck in 14 and 7 distinct draws, and stay
-  unchecked (`runs/release-5.rst`).
+- No clean-clone `make signoff` has been run on the repaired RTL. Tile-19 and fab-25 were
+  built by `make` in one build folder, and the top's ECO stage ran three times while its
+  scripts changed (`runs/fab-25.rst`). The last run is what `make` builds from commit
+  2231d2e, but that has not been shown by a run from an empty build folder, and no
+  `signoff run --release` was made on these layouts.
+- DRC coverage of the new layouts: only sign-off's own draw ran (135 of the top's 675
+  windows, 36 of the tile's 120). The further draws of `make fab-drc-seeds` and
+  `make tile-drc-seeds` were made on the layouts of release 1.0 (`runs/release-5.rst`).
+- Design review R17: an egress peer that withholds credits in step with the match's
+  64-slot cycle can mask an output in exactly the slot that serves one aged flow, which
+  then waits as long as that pattern lasts. Keying aged requests by their wait removes the
+  case in a model of the match only (`doc/design_review.rst`).
+- Design review R14: the fourth reset synchronizer stage covers a pulse that clears the
+  stages less than a setup time before an edge. That case is shown by an edge-timing model
+  only; the RTL bench cannot place a pulse inside a setup window, and no gate-level
+  simulation with delays was run.
 - Why the detailed router, started in a fresh session from the ECO first pass's database,
   kept about 84 M1/M2 spacing markers in both of fab-23's trial slew passes is not known
-  (`runs/fab-23.rst`). The committed slew pass repairs by Vt swaps alone on this layout and
-  routes nothing, so the release run did not meet it.
+  (`runs/fab-23.rst`). Fab-25's slew pass again repaired by Vt swaps alone and routed
+  nothing.
 - The top's ECO router can stop on `DRT-1231` at a pin that pin access had served
   (fab-10, fab-20, fab-21; the OpenROAD project's issue 6344 describes the same), a fault
-  of the router that the stage meets by routing again in a fresh session. In fab-22 it
-  did not stop but kept four markers for 15 iterations.
-- `flow/scripts/eco_slew.tcl` repeats the legalization and reroute block of
-  `flow/scripts/eco.tcl`. Moving it into a shared script changes both levels' ECO inputs,
-  so it waits for the next run of both levels.
+  of the router that the stage meets by routing again in a fresh session.
 - The views' limits (`doc/integration.rst`, section 8): the register files' Liberty is
   typical only, and the tile's fast Liberty arcs read clock-to-output at `link_out` up to
   27 ps later than flat timing (run fab-09, not measured again).
-- Three tile mutants that no input at the fabric's ports reveals (14, 17 and 106 of the
-  tile's draw, `doc/bench.rst`, section 5). The ingress unit bench catches 17, but a
-  release counts the main bench alone.
-- Ingress stalls with random arrival spacing in the reference model (not a sign-off
-  figure, kept as an open item of the specification).
-- The placed cell count is about 162,000 against the plan's estimate of 98,000
+- Two tile mutants that no input at the fabric's ports reveals survive the draw of tile-19
+  (14 and 106, `doc/bench.rst`, section 5).
+- Ingress stalls with random arrival spacing in the reference model (55 stall cycles in
+  4,000,000 port cycles at depth 32; not a sign-off figure, kept as an open item of the
+  specification).
+- The placed cell count is about 163,000 against the plan's estimate of 98,000
   (`doc/spec.rst`, section 12).
-- `flow/scripts/def_stubs.py`, an input of the GDS stage, stops with a Python traceback
-  on missing arguments; its header gives its usage. The other scripts print their usage.
+- CI time: the bench's longer runs (`reset` now 62,456 cycles) lengthen every mutant's
+  run. `.ci/run` was not timed on this commit; it took 1,463 s on five cores before.
 
 ## Building and testing
 
