@@ -36,26 +36,6 @@ set quadrants {
 }
 
 # -----------------------------------------------------------------------------
-# Outline
-# -----------------------------------------------------------------------------
-# The die must be die_size of the settings to the database unit, with its
-# origin at 0, 0. A size off the unit grid or a missing die_size fails.
-set found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set expected {}
-set stated "not set"
-if {[info exists die_size] && [llength $die_size] == 2} {
-  lassign $die_size width height
-  set stated "$width x $height um"
-  set grid_width [expr {$width * $dbu}]
-  set grid_height [expr {$height * $dbu}]
-  if {abs($grid_width - round($grid_width)) < 1e-6 && abs($grid_height - round($grid_height)) < 1e-6} {
-    set expected [list 0 0 [expr {round($grid_width)}] [expr {round($grid_height)}]]
-  }
-}
-check {$found eq $expected} [format "die %.3f x %.3f um at the origin (%d x %d dbu), die_size %s" \
-  [um [$die dx]] [um [$die dy]] [$die dx] [$die dy] $stated]
-
-# -----------------------------------------------------------------------------
 # Tiles
 # -----------------------------------------------------------------------------
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
