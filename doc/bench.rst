@@ -137,9 +137,12 @@ checks of section 1.
      - none
    * - ``match``
      - 48 snapshot trials with every output masked and then released in one slot: ties,
-       few inputs, deep flows, random weights and partial stripes, aged and reloaded flows
+       few inputs, deep flows, random weights and partial stripes, aged and reloaded flows.
+       Then 64 accept trials, each with one input holding a full stripe for every output,
+       released at the start of an accept group (section 2.1)
      - Order at every output equals the match model for one first slot number modulo 64
-       that keeps its offset from ``SLOTS`` (section 2.1), and the ``MATCH`` counters agree
+       that keeps its offset from ``SLOTS`` (section 2.1), and the ``MATCH`` counters agree.
+       In the accept trials, the order in which the outputs start their stripes
      - none
    * - ``aging``
      - Flows held past the maximum age and past the stamp range, reuse of cell slots, and
@@ -171,6 +174,17 @@ r = n mod 8 and q = (n / 8 rounded down) mod 8, so the orders of a slot repeat e
 slots. Each trial of ``match`` is fitted with the number of its first slot modulo 64, and
 all 48 trials of the run must fit with one offset from the ``SLOTS`` read that precedes
 their release. The offset found is one slot.
+
+The order at each output cannot show the accept order, because it is decided between
+stripes bound for different outputs. The accept trials of ``match`` check it across the
+outputs. In each trial one input holds one full stripe for every output and no other input
+holds cells, so all eight outputs grant it with equal keys and its accept order alone picks
+one stripe in each slot. The release is held until the first slot is a multiple of 8, found
+from the offset above, so the eight takes share one value of q and the stripes must start
+at the outputs (q + i) mod 8, (q + i + 1) mod 8 and so on, 16 cycles apart. The trials cover
+every input in every accept group, 64 trials in about 50,000 cycles. The model records each
+tie that the accept order decides, and the run fails unless every input has preferred each
+output over each other output at least once, so every pair is decided in both directions.
 
 2.2 Timeout changes
 -------------------
@@ -593,3 +607,26 @@ alone, which at the tile level leaves mutants 14, 17 and 106.
      - 30 of 30 caught, one more proved equivalent
      - 20 of 20 caught
      - none
+
+A later draw of the top left mutants 6 and 25, both in the accept order of the matcher
+(``spine_matcher.sv``, line 65). The per-output order of ``match`` missed them, and the
+accept trials of section 2.1 answer both. Each fault was put into a copy of the matcher's
+RTL and the ``match`` run was repeated. The first failing check is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Fault
+     - First failing check on the mutant
+   * - Top 6
+     - ``(start <= b)`` stuck at 0 in the accept rotation of input 1 between outputs 3
+       and 6, so input 1 always prefers output 3
+     - Cycle 42919, accept trial of input 1 from slot 24, output 6 started its stripe
+       after outputs 7 to 3, expected after output 5
+   * - Top 25
+     - Accept rotation of input 6 between outputs 2 and 4 stuck at 1, so input 6 always
+       prefers output 2
+     - Cycle 60471, accept trial of input 6 from slot 40, output 4 started its stripe
+       last, expected after output 3

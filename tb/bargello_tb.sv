@@ -180,6 +180,9 @@ module bargello_tb;
   int                      timeout_now;
   bit [ROTATION_SLOTS-1:0] offsets_left;
   int                      trials_run;
+  int                      release_group = -1;
+  int                      release_slots;
+  int                      ready_slots;
 
   // register port
   typedef struct {
@@ -2171,6 +2174,17 @@ module bargello_tb;
     return (text == "") ? " none" : text;
   endfunction
 
+  // first slot of a release modulo 64, from the offset the match trials
+  // agree on
+  function automatic int first_slot(logic [31:0] slots_read);
+    for (int k = 0; k < ROTATION_SLOTS; k++) begin
+      if (offsets_left[k]) begin
+        return (int'(slots_read % ROTATION_SLOTS) + k) % ROTATION_SLOTS;
+      end
+    end
+    return -1;
+  endfunction
+
   // The order at every output must be the model's for one number of the
   // first slot modulo 64, and that number must keep one offset from SLOTS
   // over the whole run, since every release lies at the same slot phase.
@@ -2193,6 +2207,7 @@ module bargello_tb;
     int                      score;
     int                      position;
     int                      cells_total;
+    int                      wait_slots;
 
     if (timeout != timeout_now) begin
       reg_write(ADDR_TIMEOUT, timeout);
@@ -2238,12 +2253,30 @@ module bargello_tb;
     reg_wait(id_before[2]);
 
     // release at one phase of the slot grid
-    while (cycle % SLOT_CYCLES != 0) begin
-      tick();
+    ready_slots = -1;
+    forever begin
+      while (cycle % SLOT_CYCLES != 0) begin
+        tick();
+      end
+      id_slots = reg_submit(1'b0, ADDR_SLOTS, '0);
+      reg_wait(id_slots);
+      slots_read = reg_results[id_slots];
+      if (ready_slots < 0) begin
+        ready_slots = slots_read;
+      end
+      if (release_group < 0) begin
+        break;
+      end
+
+      // Hold the release until the first slot opens the accept group asked
+      // for, so all eight slots of the trial share one accept rotation.
+      wait_slots = (PORTS * release_group - first_slot(slots_read) + ROTATION_SLOTS) % ROTATION_SLOTS;
+      if (wait_slots == 0) begin
+        break;
+      end
+      wait_until(cycle + SLOT_CYCLES * (wait_slots - 1));
     end
-    id_slots = reg_submit(1'b0, ADDR_SLOTS, '0);
-    reg_wait(id_slots);
-    slots_read    = reg_results[id_slots];
+    release_slots = slots_read;
     release_cycle = reg_issued_at[id_slots] + SLOT_CYCLES;
     if (reg_issued_at[id_slots] % SLOT_CYCLES != 1) begin
       fail($sformatf("bench: SLOTS read issued at phase %0d of the bench's grid", reg_issued_at[id_slots] % SLOT_CYCLES));
@@ -2461,6 +2494,133 @@ module bargello_tb;
         $display("match: every trial fits with its first slot %0d slots after the SLOTS read, modulo 64", k);
       end
     end
+
+    accept_sweep();
+  endtask
+
+  // ==========================================================================
+  // Accept order
+  // ==========================================================================
+  // One input holds a full stripe for every output and no other input holds
+  // cells, so every output grants it and its accept order alone picks one
+  // stripe a slot. The release opens an accept group, so the eight takes
+  // share one rotation and the outputs must start their stripes in the
+  // input's order from output (group + source) mod 8.
+  task automatic accept_trial(int source, int group);
+    int    first;
+    int    leave [PORTS];
+    int    seen  [$];
+    int    order [$];
+    string seen_text;
+    string order_text;
+
+    model.clear();
+    for (int d = 0; d < PORTS; d++) begin
+      model.cells[source][d] = 4;
+    end
+    release_group = group;
+    snapshot_trial($sformatf("accept %0d", source), 255, 0);
+    release_group = -1;
+
+    first = first_slot(release_slots);
+    model.record_order = 1'b1;
+    model.predict(first);
+    model.record_order = 1'b0;
+
+    // first egress beat of every stripe
+    for (int d = 0; d < PORTS; d++) begin
+      if (board.cycle_log[d].size() != 8) begin
+        fail($sformatf("accept trial, input %0d: output %0d sent %0d cells, expected 8", source, d, board.cycle_log[d].size()));
+      end
+      leave[d] = board.cycle_log[d][4];
+      seen.push_back(d);
+      order.push_back(d);
+    end
+    seen.sort() with (leave[item]);
+    order.sort() with (model.taken_slot[source][item]);
+
+    seen_text  = "";
+    order_text = "";
+    foreach (seen[k]) begin
+      seen_text  = {seen_text, $sformatf(" %0d@%0d", seen[k], leave[seen[k]])};
+      order_text = {order_text, $sformatf(" %0d", order[k])};
+    end
+    for (int k = 1; k < PORTS; k++) begin
+      if (seen[k] != order[k] || leave[seen[k]] <= leave[seen[k - 1]]) begin
+        fail($sformatf("accept trial, input %0d, first slot %0d mod 64: outputs started their stripes in the order%s, the accept order gives%s",
+                       source, first, seen_text, order_text));
+        break;
+      end
+    end
+    $display("accept trial input %0d group %0d: first slot %0d, outputs%s", source, group, first, seen_text);
+  endtask
+
+  task automatic accept_sweep();
+    bit [PORTS-1:0] groups_done [PORTS];
+    logic [31:0]    slots_now;
+    int             lead;
+    int             group;
+    int             source;
+    int             missing;
+
+    if ($countones(offsets_left) != 1) begin
+      fail($sformatf("accept trials: the match trials left %0d offsets from SLOTS, expected one", $countones(offsets_left)));
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      groups_done[i] = '0;
+      for (int a = 0; a < PORTS; a++) begin
+        for (int b = 0; b < PORTS; b++) begin
+          model.preferred[i][a][b] = 1'b0;
+        end
+      end
+    end
+
+    // Pick the input from the group the release is expected to open, so
+    // few trials wait for their group.
+    lead = 24;
+    for (int t = 0; t < 2 * ROTATION_SLOTS; t++) begin
+      reg_read(ADDR_SLOTS, slots_now);
+      group  = ((first_slot(slots_now) + lead + PORTS - 1) / PORTS) % PORTS;
+      source = -1;
+      for (int i = 0; i < PORTS && source < 0; i++) begin
+        if (!groups_done[i][group]) begin
+          source = i;
+        end
+      end
+      for (int i = 0; i < PORTS && source < 0; i++) begin
+        for (int g = 0; g < PORTS && source < 0; g++) begin
+          if (!groups_done[i][g]) begin
+            source = i;
+            group  = g;
+          end
+        end
+      end
+      if (source < 0) begin
+        break;
+      end
+      accept_trial(source, group);
+      groups_done[source][group] = 1'b1;
+      lead = ready_slots - int'(slots_now);
+    end
+
+    // every tie of two outputs decided both ways at every input
+    missing = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (groups_done[i] != '1) begin
+        fail($sformatf("accept trials: input %0d missed accept groups %b", i, ~groups_done[i]));
+      end
+      for (int a = 0; a < PORTS; a++) begin
+        for (int b = 0; b < PORTS; b++) begin
+          if (a != b && !model.preferred[i][a][b]) begin
+            missing++;
+          end
+        end
+      end
+    end
+    if (missing != 0) begin
+      fail($sformatf("accept trials: %0d ordered pairs of outputs never decided by the accept order", missing));
+    end
+    $display("accept: %0d inputs, every pair of outputs preferred both ways in all %0d accept groups", PORTS, PORTS);
   endtask
 
   // ==========================================================================
@@ -2806,7 +2966,7 @@ module bargello_tb;
         end
       end
       "match", "aging", "reuse": begin
-        cycle_limit = (test == "match") ? 60000 : 100000;
+        cycle_limit = 100000;
         board.keep_times = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           egress[p].pool         = 0;

@@ -299,7 +299,10 @@ package bargello_tb_pkg;
     int old_cells      [PORTS][PORTS];
     int left           [PORTS][PORTS];
     int served_stripes [PORTS][PORTS];
+    int taken_slot     [PORTS][PORTS];
     int expected       [PORTS][$];
+    bit record_order;
+    bit preferred      [PORTS][PORTS][PORTS];
     int matched_aged;
     int matched_full;
     int matched_partial;
@@ -404,6 +407,13 @@ package bargello_tb_pkg;
                   choice = destination;
                 end
               end
+              if (choice >= 0 && record_order) begin
+                for (int e = 0; e < PORTS; e++) begin
+                  if (e != choice && grant[e] == i && key(i, e, full_pass) == best) begin
+                    preferred[i][choice][e] = 1'b1;
+                  end
+                end
+              end
               if (choice >= 0) begin
                 input_partner[i]       = choice;
                 output_partner[choice] = i;
@@ -426,6 +436,7 @@ package bargello_tb_pkg;
           destination = input_partner[i];
           take        = (left[i][destination] < 4) ? left[i][destination] : 4;
           served_stripes[i][destination]++;
+          taken_slot[i][destination] = slots;
           for (int c = 0; c < take; c++) begin
             expected[destination].push_back(i);
           end
