@@ -163,7 +163,11 @@ Two mutants of the draw survive, both in the new accept rotation
 (``accept_rotation`` of input 1 between outputs 3 and 6, and of input 6
 between outputs 2 and 4, stuck). The bench's ``match`` run fits the grant
 orders at every output but does not make one input choose between two
-equal grants in every slot of the 64.
+equal grants in every slot of the 64. Commit 069288b adds 64 accept-order
+trials to ``match``, which fail on each of the two mutants. With that bench,
+``signoff run --only lock,design,bench,coverage,mutants`` gave 30 of 30
+(control 20 of 20, one equivalent) at the top and 29 of 30 (control 19 of
+20, survivors 14 and 106) at the tile, with coverage unchanged.
 
 Boundary slacks
 ---------------

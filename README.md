@@ -44,7 +44,7 @@ The targets of the specification and the measured figures are listed below.
 | `scan_en` in shift mode, 3,000 ps from the port | tile 981.8 ps at SS, 525.3 ps at FF; top 1,963.7 ps at SS and 1,108.8 ps at FF from the top's port into the tiles | `make tile-scan-en`, `make fab-scan-en` |
 | Cells, estimate 98,000 placed | tile 31,896 placed (four copies 127,584); top 35,196 of its own (without taps and fill) | tile-19, fab-25 |
 | Coverage, 90% of lines and branches | tile 100% / 96.9%, top 100% / 97.0% | sign-off `coverage` |
-| Mutants | tile 29 of 30 (control 19 of 20); top 28 of 30 (control 20 of 20), with two survivors in the new accept rotation. Survivors are in `doc/bench.rst` | sign-off `mutants` |
+| Mutants | tile 29 of 30 (control 19 of 20); top 30 of 30 (control 20 of 20) with the bench of commit 069288b, whose accept-order trials catch the two top survivors of the full sign-off run (28 of 30 with the bench of 9adaf6f). Survivors are in `doc/bench.rst` | `signoff run --only lock,design,bench,coverage,mutants` at both levels; full sign-off runs of tile-19 and fab-25 |
 
 ## Release
 
@@ -132,6 +132,9 @@ Open:
   27 ps later than flat timing (run fab-09, not measured again).
 - Two tile mutants that no input at the fabric's ports reveals survive the draw of tile-19
   (14 and 106, `doc/bench.rst`, section 5).
+- The full sign-off runs of tile-19 and fab-25 ran with the testbench of commit 9adaf6f.
+  The accept-order trials of commit 069288b were run through the bench, coverage and
+  mutant checks at both levels (`--only`), not through a full sign-off run.
 - Ingress stalls with random arrival spacing in the reference model (55 stall cycles in
   4,000,000 port cycles at depth 32; not a sign-off figure, kept as an open item of the
   specification).
