@@ -6,8 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the requirements and the plan. A second review of the plan found three more cases (R10 to
 R12). After the design, one set of aged flows was found to starve under the match rule
 (R13). The revised match rule, reset synchronizer and timeout sampling were then reviewed
-in the same way, which found R14 to R18. Each row below gives the failing case, its severity, the fix or the reason for none,
-and the test or run that covers it. Runs named ``test=...`` are runs of the top-level
+in the same way, which found R14 to R18. Each row below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench.
 
 1. Findings
@@ -170,13 +170,21 @@ The findings are listed below in the order they were raised.
      - Eleven aged flows with flow 3 to 0 served only in slot 43 of every 64, and port 0's
        peer withholding egress credits in cycles 640 to 679 of every 1,024. Output 0 is
        masked in slots 41 to 43 of each 64, and flow 3 to 0 is never matched while port 0
-       keeps 96% of its throughput.
-     - minor
-     - None in this revision. The 64-slot bound holds only while the output is not masked
-       in the flow's slot, as section 3 states. Keying aged requests by the slots since
-       they became aged removes the case in a model of the match, but widens every key
-       of the matcher, and is open.
-     - Open (README).
+       keeps 96% of its throughput. Any mask that recurs in an aged flow's one slot of 64
+       does the same.
+     - serious
+     - An aged request whose wait spans two starts of the 64-slot cycle becomes urgent,
+       above every aged request, and urgent requests are ordered by the start of their
+       wait at every output and input (section 3). An aged head stripe is then matched
+       within 128 slots and 64 further slots in which its output is not masked, whatever
+       slots are masked. Ordering every aged tie by wait also bounds the wait, but raised
+       the reference model's stall figure at random spacing from 55 to 69 cycles.
+     - ``test=aging`` sends lone cells of flows 3 to 3 and 1 to 7 behind outputs that their
+       peers mask in two slots of every 64, and fails on a cell that misses the bound or
+       on an output not masked as built. On the matcher without urgency the cell of 3 to
+       3 misses the bound. The reference model's self-test runs this row's case and the
+       lone cell (without urgency 438 and 1,634 slots, never matched). The spine unit
+       bench compares urgent ties with the model.
    * - R18
      - A ``TIMEOUT`` write requested in phase 14 or 15 of a slot: sections 6, 7.2 and 8 of
        the interface read differently on whether the next slot uses the new value, and

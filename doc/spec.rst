@@ -68,31 +68,45 @@ An output with four stripes in flight (granted and not yet released by the reass
 masked from the match. The match then has three priority levels in two passes, each an
 iterative longest-queue-first match over the inputs and outputs that are still free.
 
-1. Aged and full pass. Aged requests with the key 16, above every weight, and full-stripe
-   requests keyed by their weight. Aged requests therefore outrank full stripes, and among
-   themselves they are served in the rotating order below.
+1. Aged and full pass. Aged requests with the key 16, or 17 once urgent (below), and
+   full-stripe requests keyed by their weight. Aged requests therefore outrank full
+   stripes.
 2. Partial pass. Partial requests keyed by their cell count, on inputs and outputs that the
    first pass left free. It costs no slot that could carry a full stripe.
 
 In one iteration every free output grants the eligible request with the highest key, and
-every input that received grants accepts the one with the highest key. Ties are broken in a
-rotating order. Let n be the number of the slot in which the match is computed (slot 0
-starts three cycles before ``fab_ready`` rises), r = n mod 8 and q = (n / 8 rounded down)
-mod 8. Output d prefers input (r + d) mod 8, then the next, and input i prefers output
-(q + i) mod 8, then the next. The grant orders thus turn every slot and the accept orders
-every eight slots, and every pair of orders recurs once in 64 slots. A pair matched in one
-iteration stays matched for the rest of the slot.
+every input that received grants accepts the one with the highest key. Ties between two
+urgent requests are broken by their waits, and all other ties in a rotating order. Let n be
+the number of the slot in which the match is computed (slot 0 starts three cycles before
+``fab_ready`` rises), r = n mod 8 and q = (n / 8 rounded down) mod 8. Output d prefers
+input (r + d) mod 8, then the next, and input i prefers output (q + i) mod 8, then the
+next. The grant orders thus turn every slot and the accept orders every eight slots, and
+every pair of orders recurs once in 64 slots. A pair matched in one iteration stays matched
+for the rest of the slot.
 
-The rotation bounds the wait of every aged request. In the one slot of every 64 with
-r = (i - d) mod 8 and q = (d - i) mod 8, output d prefers input i and input i prefers output
-d. An aged request of flow (i, d) carries the highest key, so in that slot output d grants
-it and input i accepts it in the first iteration, whatever the other requests, unless
-output d is masked. An aged head stripe is therefore matched within 64 slots of becoming
-aged while its output is not masked. An egress peer that withholds credits in step with
-the 64 slots can mask the output in exactly that slot, and the stripe then waits as long as
-it does (design review, R17). With one rotation for grants and accepts, some sets
-of three aged flows, such as (i, e), (i, d) and (j, d), can keep one of them unmatched for
-ever.
+The rotation gives every aged request of flow (i, d) one slot of every 64 in which output
+d prefers input i and input i prefers output d (r = (i - d) mod 8 and q = (d - i) mod 8).
+An egress peer that withholds credits in step with the 64 slots can mask output d in
+exactly that slot, so aged requests that wait long are made urgent and ordered by their
+waits. The wait of flow (i, d) starts with the first snapshot in which its aged request is
+set, and, while the request stays set, again with the snapshot that ends every slot in
+which the flow is matched. The request becomes urgent with the second snapshot of its wait
+that ends a slot n with n mod 64 = 63, 65 to 128 slots after its wait started, and stays
+urgent while its wait lasts. Of two urgent requests at an output or an input, the one whose
+wait started with the earlier snapshot comes first. Waits that started with the same
+snapshot are ordered by the lower input number at an output and by the lower output number
+at an input.
+
+Urgency bounds the wait of every aged request. Among the urgent requests at outputs that
+are not masked, the first in the order of their waits is matched in the first iteration,
+because its output grants it and every other grant at its input is behind it. When flow
+(i, d) becomes urgent, at most 63 urgent flows are ahead of it. A flow whose wait started
+later becomes urgent later and stays behind it, and a flow ahead of it that is matched
+starts a new wait. An aged head stripe is therefore matched within 64 slots in which output
+d is not masked after it becomes urgent, and so within 128 slots and 64 further unmasked
+slots of the start of its wait, whatever the other requests and whichever slots are
+masked. In the reference model's workloads no aged request waits long enough to become
+urgent.
 
 =====================  ==========  ===================================
 Pass                   Iterations  Parameter

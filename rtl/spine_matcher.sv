@@ -155,28 +155,103 @@ module spine_matcher
   end
 
   // ==========================================================================
+  // Aged order
+  // ==========================================================================
+  // A flow's wait starts at the first snapshot that sees it aged, and again
+  // at the snapshot after each of its matches while it stays aged. A wait
+  // that spans two starts of the 64-slot cycle turns the request urgent,
+  // above every aged key, because a mask that recurs in a flow's slot of the
+  // rotation would otherwise hold it for ever. Urgent requests are ordered
+  // by the start of their wait, so one can only be passed by flows that
+  // started before it, and each of those restarts behind it once matched.
+  // Waits that start together go by the lower number. Bit N of slice k
+  // holds whether flow a or flow b of pair N started first, at output k
+  // (inputs a and b) and at input k (outputs a and b).
+  logic [PORTS-1:0]           matched_output;
+  logic [PORTS*PORT_BITS-1:0] output_partner;
+  logic [PORTS*PORTS-1:0]     matched_flow;
+  logic [PORTS*PORTS-1:0]     wait_start;
+  logic                       cycle_start;
+  logic [PORTS*PORTS-1:0]     snap_waited;
+  logic [PORTS*PORTS-1:0]     snap_urgent;
+  logic [PORTS*PAIRS-1:0]     output_age;
+  logic [PORTS*PAIRS-1:0]     input_age;
+
+  assign cycle_start = (rr == PORT_BITS'(PORTS - 1)) && (accept_rr == PORT_BITS'(PORTS - 1));
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_flow_input
+    for (genvar d = 0; d < PORTS; d++) begin : g_flow_output
+      localparam int F = PORTS * i + d;
+
+      assign matched_flow[F] = matched_output[d] && (output_partner[PORT_BITS*d +: PORT_BITS] == PORT_BITS'(i));
+      assign wait_start[F]   = req_aged[F] && (!snap_aged[F] || matched_flow[F]);
+
+      always_ff @(posedge snapshot_clk) begin
+        if (!rst_n) begin
+          snap_waited[F] <= 1'b0;
+          snap_urgent[F] <= 1'b0;
+        end else if (!req_aged[F] || wait_start[F]) begin
+          snap_waited[F] <= 1'b0;
+          snap_urgent[F] <= 1'b0;
+        end else if (cycle_start) begin
+          snap_waited[F] <= 1'b1;
+          snap_urgent[F] <= snap_waited[F];
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_age
+    for (genvar a = 0; a < PORTS; a++) begin : g_first
+      for (genvar b = a + 1; b < PORTS; b++) begin : g_second
+        localparam int N = PAIRS * k + pair_index(a, b);
+
+        always_ff @(posedge snapshot_clk) begin
+          if (!rst_n) begin
+            output_age[N] <= 1'b0;
+            input_age[N]  <= 1'b0;
+          end else begin
+            if (wait_start[PORTS*b+k]) begin
+              output_age[N] <= 1'b1;
+            end else if (wait_start[PORTS*a+k]) begin
+              output_age[N] <= 1'b0;
+            end
+            if (wait_start[PORTS*k+b]) begin
+              input_age[N] <= 1'b1;
+            end else if (wait_start[PORTS*k+a]) begin
+              input_age[N] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Pair order
   // ==========================================================================
   // The order of every pair is resolved for the coming pass before each
   // grant cycle, so the grant and accept cycles see one order bit per pair
-  // and no pass select. Slice k orders the inputs of output k from rr + k
-  // and the outputs of input k from accept_rr + k. The two rotations are
-  // independent, so every aged request comes first at its output and at its
-  // input in one slot of every 64.
+  // and no pass select. Two urgent requests go by their wait. Other ties go
+  // by the rotations, from rr + k for the inputs of output k and from
+  // accept_rr + k for the outputs of input k.
   localparam int KEY_BITS = WEIGHT_BITS + 1;
 
   logic                            order_clk;
   logic [PORTS*PORTS*KEY_BITS-1:0] key;
+  logic [PORTS*PORTS-1:0]          urgent;
   logic [PORTS*PAIRS-1:0]          output_order;
   logic [PORTS*PAIRS-1:0]          output_order_next;
   logic [PORTS*PAIRS-1:0]          input_order;
   logic [PORTS*PAIRS-1:0]          input_order_next;
 
-  // key of flow (i, d) in the coming pass, aged above every weight
+  // key of flow (i, d) in the coming pass, aged above every weight and
+  // urgent above aged
   for (genvar f = 0; f < PORTS * PORTS; f++) begin : g_key
-    assign key[KEY_BITS*f +: KEY_BITS] = !order_full    ? KEY_BITS'(snap_partial[PARTIAL_BITS*f +: PARTIAL_BITS]) :
-                                         snap_aged[f]   ? KEY_BITS'(KEY_AGED) :
-                                                          KEY_BITS'(snap_weight[WEIGHT_BITS*f +: WEIGHT_BITS]);
+    assign key[KEY_BITS*f +: KEY_BITS] = !order_full  ? KEY_BITS'(snap_partial[PARTIAL_BITS*f +: PARTIAL_BITS]) :
+                                         snap_aged[f] ? KEY_BITS'(KEY_AGED) :
+                                                        KEY_BITS'(snap_weight[WEIGHT_BITS*f +: WEIGHT_BITS]);
+    assign urgent[f] = order_full && snap_urgent[f];
   end
 
   for (genvar k = 0; k < PORTS; k++) begin : g_order
@@ -196,16 +271,30 @@ module spine_matcher
         logic [KEY_BITS-1:0] input_b;
         logic                grant_rotation;
         logic                accept_rotation;
+        logic                urgent_output_a;
+        logic                urgent_output_b;
+        logic                urgent_input_a;
+        logic                urgent_input_b;
 
-        assign output_a = key[KEY_BITS*(PORTS*a+k) +: KEY_BITS];
-        assign output_b = key[KEY_BITS*(PORTS*b+k) +: KEY_BITS];
-        assign input_a  = key[KEY_BITS*(PORTS*k+a) +: KEY_BITS];
-        assign input_b  = key[KEY_BITS*(PORTS*k+b) +: KEY_BITS];
+        assign urgent_output_a = urgent[PORTS*a+k];
+        assign urgent_output_b = urgent[PORTS*b+k];
+        assign urgent_input_a  = urgent[PORTS*k+a];
+        assign urgent_input_b  = urgent[PORTS*k+b];
+        assign output_a        = key[KEY_BITS*(PORTS*a+k) +: KEY_BITS];
+        assign output_b        = key[KEY_BITS*(PORTS*b+k) +: KEY_BITS];
+        assign input_a         = key[KEY_BITS*(PORTS*k+a) +: KEY_BITS];
+        assign input_b         = key[KEY_BITS*(PORTS*k+b) +: KEY_BITS];
         assign grant_rotation  = rotation_first(a, b, grant_start);
         assign accept_rotation = rotation_first(a, b, accept_start);
 
-        assign output_order_next[N] = (output_a != output_b) ? (output_a > output_b) : grant_rotation;
-        assign input_order_next[N]  = (input_a != input_b) ? (input_a > input_b) : accept_rotation;
+        assign output_order_next[N] = (urgent_output_a != urgent_output_b) ? urgent_output_a :
+                                      (output_a != output_b)               ? (output_a > output_b) :
+                                      urgent_output_a                      ? output_age[N] :
+                                                                             grant_rotation;
+        assign input_order_next[N]  = (urgent_input_a != urgent_input_b)   ? urgent_input_a :
+                                      (input_a != input_b)                 ? (input_a > input_b) :
+                                      urgent_input_a                       ? input_age[N] :
+                                                                             accept_rotation;
       end
     end
   end
@@ -228,7 +317,6 @@ module spine_matcher
   // Bit PORTS*d + i of eligible, output_wins and granted is output d and
   // input i, bit PORTS*i + d of accepted is input i and output d.
   logic [PORTS-1:0]       matched_input;
-  logic [PORTS-1:0]       matched_output;
   logic [PORTS*PORTS-1:0] eligible;
   logic [PORTS*PORTS-1:0] output_wins;
   logic [PORTS*PORTS-1:0] granted;
@@ -293,7 +381,6 @@ module spine_matcher
   // Match state
   // ==========================================================================
   // an aged request matched in the full pass counts as aged
-  logic [PORTS*PORT_BITS-1:0] output_partner;
   logic [PORTS*2-1:0]         output_pass;
 
   always_ff @(posedge clk) begin
