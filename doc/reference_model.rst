@@ -7,10 +7,9 @@ fabric: eight ingress ports with their credit loops, the striping and the input 
 spine's snapshot, match and in-flight count, the four planes, the count FIFOs and the eight
 reassemblers. It moves cell identities, never cell data. It is built and run from
 ``model/refmodel`` with ``make build``, ``make check`` (a short self-test) and ``make r1``
-(the buffer study, recorded in the run records of the input buffer study and of the accept
-rotation). Outputs go to
-``build/refmodel``. One run of 100,000 cycles takes about 0.25 s, and the whole study about
-86 s on four threads.
+(the buffer study, recorded in the run records of the input buffer study, of the accept
+rotation and of urgent aged requests). Outputs go to ``build/refmodel``. One run of 100,000
+cycles takes about 0.25 s, and the whole study about 37 s on three threads.
 
 1. Timing
 =========
@@ -61,27 +60,48 @@ masked when four stripes are in flight. The match slot n is the slot after the s
 and the model's slot 0 starts at cycle 0. Each iteration is one grant and one accept.
 Output d grants the highest key with ties in the order (r + d) mod 8 onward, where
 r = n mod 8, and input i accepts the highest key with ties in the order (q + i) mod 8
-onward, where q = (n / 8 rounded down) mod 8. The RTL holds r and q in its counters ``rr``
-and ``accept_rr``. Inputs and outputs matched in an earlier iteration take no further part.
+onward, where q = (n / 8 rounded down) mod 8. Ties between two urgent requests go by their
+waits instead, as described below. The RTL holds r and q in its counters ``rr`` and
+``accept_rr``. Inputs and outputs matched in an earlier iteration take no further part.
 The two passes are listed below in the order they run.
 
 =================  ==========  ================================  ===================================
 Pass               Iterations  Eligible request                  Key
 =================  ==========  ================================  ===================================
-Aged and full      2           Aged, or weight above 0           ``KEY_AGED`` (16) when aged, else
-                                                                 the weight
+Aged and full      2           Aged, or weight above 0           17 when urgent, ``KEY_AGED`` (16)
+                                                                 when aged, else the weight
 Partial            2           Partial count above 0             Partial count (1 to 3)
 =================  ==========  ================================  ===================================
 
-An aged request therefore outranks every full stripe (weights are at most 15), and aged
-requests tie among themselves, so they are served in the rotating order whatever their
-weight. ``ITER_AGED`` is 0. A match on an aged request is counted as aged, as
+An aged request therefore outranks every full stripe (weights are at most 15), and an
+urgent request outranks every other aged request. Aged requests that are not urgent tie
+among themselves, so they are served in the rotating order whatever their weight and wait.
+``ITER_AGED`` is 0. A match on an aged or urgent request is counted as aged, as
 ``MATCH_AGED`` counts it, and the other matches of the first pass as full.
 
+The wait of flow (i, d) starts with the first snapshot in which its aged request is set.
+While the request stays set, the wait starts again with the snapshot that ends every slot
+whose match matched the flow, in any pass. The snapshot taken in phase 15 of slot n is
+snapshot n, and those with n mod 64 = 63 start the 64-slot cycle of the rotation. A request
+becomes urgent at the second such snapshot within its wait, not counting the snapshot that
+starts the wait, which is 65 to 128 snapshots after the start. It stays urgent until its
+aged request clears or its wait starts again. Of two urgent requests, the one whose wait
+started with the earlier snapshot comes first. Waits that started with the same snapshot
+go to the lower input number at an output and to the lower output number at an input.
+``startWaits()`` derives the wait start and the urgency of every flow from the snapshot
+before and the match computed in between, and ``match()`` reads them from ``Requests``.
+
 In the slot with r = (i - d) mod 8 and q = (d - i) mod 8 an aged request of flow (i, d)
-comes first at output d and at input i, so it is matched in the first iteration unless
-output d is masked. An aged request is therefore matched within 64 slots while its output
-is not masked. The model reports the longest such wait as the aged wait (section 5).
+comes first at output d and at input i. An egress peer that masks output d in that slot of
+every 64 keeps the flow waiting for as long as it does so (Bargello-FAB design review,
+R17), and urgency bounds the wait in that case. Among the urgent requests at unmasked
+outputs, the first in the order of their waits is matched in the first iteration. When a
+flow becomes urgent, at most 63 urgent flows are ahead of it, and each of them that is
+matched starts its wait again behind it. An aged head stripe is therefore matched within
+64 slots in which its output is not masked, counted from the snapshot at which it becomes
+urgent, and so within 128 slots and 64 further unmasked slots of the start of its wait.
+The model reports both waits (section 5). No request of the buffer study waits long enough
+to become urgent.
 
 A flow holding n cells requests with weight min(15, n / 4), with partial count n when n is
 1 to 3 and 0 otherwise, and aged when the age of its head stripe is at least the timeout.
@@ -89,8 +109,9 @@ The age is the number of slot starts after the append of the flow's oldest cell,
 255. A written timeout of 0 is stored as 1.
 
 The match as first specified stays in the model for the buffer study. It has three passes
-(aged, full and partial) of 1, 2 and 1 iterations, with key 0 in the aged and partial passes,
-and the same rotation. The settings below select it or other variants.
+(aged, full and partial) of 1, 2 and 1 iterations, with key 0 in the partial pass and in the
+aged pass, and the same rotation. Urgent requests still come first in its aged pass, in the
+order of their waits. The settings below select it or other variants.
 
 ==================================  ===========================================================
 Setting                             Effect
@@ -98,6 +119,9 @@ Setting                             Effect
 ``useFirstSpecifiedMatch()``        Match as first specified (``fabmodel run --match first``)
 ``agedInFull``                      Aged requests in the full pass with key 16 (on by default)
 ``partialByCount``                  Partial pass keyed by the cell count (on by default)
+``urgency``                         Urgent requests keyed above aged ones and ordered by their
+                                    waits (on by default). Off leaves every aged tie to the
+                                    rotation, as before design review R17.
 ``pressure``                        An input holding at least this many cells requests every
                                     flow as aged (off by default)
 ==================================  ===========================================================
@@ -132,7 +156,9 @@ The reassembler decides to start the next stripe in cycle D when the stripe has 
 the count is in the tile's register in D, and an egress credit is held. It reads one word per
 cycle from D + 1, pulses ``cnt_pop`` in D + 1 and ``slot_release`` in the cycle after the last
 read. The spine's in-flight count drops in the cycle after it sees ``slot_release``. Egress
-credits are either unlimited or held back until a given cycle.
+credits are unlimited, held back until a given cycle, or withheld in a fixed window of
+every period (``egressHold``). A period of 1,024 cycles masks an output in the same slots
+of every 64.
 
 5. Checks and results
 =====================
@@ -151,19 +177,48 @@ Every run checks the invariants below and reports a violation with its cycle.
 The ``check`` target runs fixed cases of the adopted match and of the first one, a
 20,000-cycle workload, the latency at all 16 phases, and three injected faults that each
 checker must catch: a pointer reset four cycles late, a lost cell, and a missing output
-mask. The match cases fail on an aged key of 15, on an aged key raised by the weight, and on
-a partial key of 0.
+mask. The match cases fail on an aged key of 15, on an aged key raised by the weight, on a
+partial key of 0, on aged ties that are not urgent going by the wait, and on urgent ties
+going by the rotation.
 
-The rotation is checked by the cases below. Each fails when the accept orders turn with r
-instead of q.
+The rotation is checked by the cases below. The first two fail when the accept orders turn
+with r instead of q, and the third fails with ``urgency`` off.
 
 =====================================  ======================================================
 Case                                   Pass condition
 =====================================  ======================================================
-Accept order                           Aged flows (0, 4), (0, 6) and (4, 6) match 0 to 4 in
-                                       slot 2 and 0 to 6 in slot 50
-Own slot                               An aged flow is matched in its own slot of 64 in 50
-                                       random request sets for each of the 64 flows
+Accept order                           Flows (0, 4), (0, 6) and (4, 6) of weight 2 match 0
+                                       to 4 in slot 2 and 0 to 6 in slot 50
+Own slot                               A full stripe of weight 15 is matched in its own slot
+                                       of 64 in 50 random sets of other full stripes for
+                                       each of the 64 flows
+First urgent wait                      In 4,000 random request sets with a quarter of the
+                                       outputs masked and the aged requests urgent up to a
+                                       random wait start, the first urgent request in the
+                                       order of the waits is matched in one iteration
+=====================================  ======================================================
+
+Urgency is checked on a request of flow (2, 5) held aged through ``startWaits()``, with the
+cases below. Each fails when a request turns urgent at the first start of the 64-slot cycle.
+
+=====================================  ======================================================
+Case                                   Pass condition
+=====================================  ======================================================
+Wait from snapshot 63                  Urgent first at snapshot 191, not 127
+Wait from snapshot 100                 Urgent first at snapshot 191, not 127
+Restart by a match                     A match computed at snapshot 200 clears urgency at
+                                       201, and the request is urgent again at 319
+Request cleared                        A clear at snapshot 260 clears urgency, and the
+                                       request set again from 261 is urgent again at 383
+Every wait start                       Urgent 65 to 128 snapshots after a start at each of
+                                       the snapshots 0 to 63
+=====================================  ======================================================
+
+The wait bound is checked by the fabric cases below.
+
+=====================================  ======================================================
+Case                                   Setting
+=====================================  ======================================================
 Aged triples                           Flows (i, e) and (j, d) at one cell every 4 cycles
                                        with a backlog, (i, d) one cell every 2,400 cycles,
                                        egress credits held for 800 cycles, 30,000 cycles,
@@ -171,10 +226,22 @@ Aged triples                           Flows (i, e) and (j, d) at one cell every
 Seven flows                            Flows 0 to 4, 1 to 3, 1 to 4, 3 to 4, 4 to 3, 5 to 4
                                        and 6 to 3 at 1.25 times their share of an all-aged
                                        match, timeout 16, 60,000 cycles
+R17 flow 3 to 0                        Eleven flows with flow 3 to 0 served by the rotation
+                                       only in slot 43 of 64, port 0's egress peer holding
+                                       credits in cycles 640 to 679 of every 1,024, timeout
+                                       1, 30,000 cycles
+Lone cell 3 to 3                       Flows 1 to 2, 2 to 3, 3 to 2, 5 to 2 and 7 to 3 at
+                                       1.25 times their all-aged share and one cell of flow
+                                       3 to 3 at cycle 3,000, whose slot 0 of 64 is masked
+                                       by port 3's peer holding credits in cycles 976 to
+                                       1,015 of every 1,024, timeout 1, 30,000 cycles
 =====================================  ======================================================
 
-The triples and the seven flows pass when the model reports no error, the aged wait never
-exceeds 64 slots and the flow (i, d), or 1 to 4, is matched at least once.
+Each case passes when the model reports no error, the urgent wait never exceeds 64 slots,
+the aged wait never exceeds 192 slots and the flow (i, d), 1 to 4, 3 to 0 or 3 to 3, is
+matched at least once. The last two cases also fail unless the output is masked in the
+slots named. They are run again with ``urgency`` off and must then break the bound, so
+that the cases are seen to need the urgency.
 
 Each run reports the figures listed in the table below.
 
@@ -186,9 +253,10 @@ Occupancy, mean and worst      Cell slots in use per input, sampled every cycle
 Throughput                     Payload (56 bytes per cell) leaving all eight ports per ns,
                                from cycle 5,000 on
 Stripe wait                    Cycles from the append of a stripe's oldest cell to its take
-Aged wait                      Match slots from the first one with the flow's request aged to
-                               the one that matches it, counted while the output is not
-                               masked and restarted after a masked slot
+Aged wait                      Match slots in which the output is not masked, from the
+                               snapshot that starts the flow's wait to the match. A request
+                               still waiting at the end counts one slot more.
+Urgent wait                    The same, from the snapshot at which the request becomes urgent
 Stripe latency                 Last ingress beat of a full stripe to the first egress beat of
                                the stripe that carries its last cell, empty fabric
 Count margin                   Decision cycle minus the cycle the count reached the tile register
@@ -213,7 +281,8 @@ Ingress stall cycles, fixed spacing                0                0
 Worst occupancy, fixed spacing                     29 cells         32 cells
 Ingress stall cycles, random spacing, uniform      55               0
 Ingress stall cycles, random spacing, pattern      0                0
-Aged wait, worst over the four workloads           2 slots          64 slots
+Aged wait, worst over the four workloads           2 slots          192 slots
+Urgent requests over the four workloads            0                Urgent wait 64 slots
 Throughput at the 90% workload                     716.8 Gb/s       Offered load
 Count margin, 1-cell stripe then 4-cell stripe     0 cycles         No late count
 Count margin, stripes not back to back             12 cycles
@@ -251,6 +320,6 @@ The model leaves out the following, so none of it is checked by it.
 * The count FIFO macro and its two registers ahead of it. The model applies the port rule
   (next count two cycles after a pop, one cycle later for the odd output on a shared push)
   and does not model the macro's read port.
-* Egress credit stalls between the cells of one stripe. Credits are either unlimited or held
-  back until a fixed cycle.
+* Egress credit stalls between the cells of one stripe. Credits are unlimited, held back
+  until a fixed cycle, or withheld in a fixed window of every period.
 * The peer's own delays beyond one cycle from a credit pulse to the first beat of a cell.

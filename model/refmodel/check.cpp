@@ -4,6 +4,7 @@
 #include "commands.hpp"
 #include "scenarios.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <random>
 #include <vector>
@@ -50,11 +51,24 @@ void checkMatch()
     expect(result.output[2] == 0 && result.output[1] == -1, "match grants the longest queue");
   }
   {
+    // input 4 comes first in the rotation
     Requests requests;
     requests.aged[3][0] = 1;
     requests.aged[5][0] = 1;
+    requests.waitStart[3][0] = 4;
+    requests.waitStart[5][0] = 7;
     const MatchResult result = match(requests, open, 4, iterations);
-    expect(result.output[5] == 0 && result.pass[5] == int(Pass::Aged), "aged tie goes to the grant order");
+    expect(result.output[5] == 0 && result.pass[5] == int(Pass::Aged), "aged tie goes to the grant order, not the wait");
+  }
+  {
+    // output 1 comes first in the accept rotation
+    Requests requests;
+    requests.aged[0][1] = 1;
+    requests.aged[0][2] = 1;
+    requests.waitStart[0][1] = 9;
+    requests.waitStart[0][2] = 6;
+    const MatchResult result = match(requests, open, 8, iterations);
+    expect(result.output[0] == 1, "aged tie goes to the accept order, not the wait");
   }
   {
     // input 2 comes first in the rotation, so a key of 16 plus the weight would pick input 1
@@ -65,6 +79,66 @@ void checkMatch()
     requests.weight[2][0] = 1;
     const MatchResult result = match(requests, open, 2, iterations);
     expect(result.output[2] == 0 && result.output[1] == -1, "aged key ignores the weight");
+  }
+  {
+    // input 3 comes first in the rotation
+    Requests requests;
+    requests.aged[3][0] = 1;
+    requests.aged[5][0] = 1;
+    requests.urgent[3][0] = 1;
+    requests.urgent[5][0] = 1;
+    requests.waitStart[3][0] = 7;
+    requests.waitStart[5][0] = 4;
+    const MatchResult result = match(requests, open, 3, iterations);
+    expect(result.output[5] == 0 && result.pass[5] == int(Pass::Aged), "output grants the earlier urgent wait");
+  }
+  {
+    // input 5 comes first in the rotation
+    Requests requests;
+    requests.aged[3][0] = 1;
+    requests.aged[5][0] = 1;
+    requests.urgent[3][0] = 1;
+    requests.urgent[5][0] = 1;
+    requests.waitStart[3][0] = 4;
+    requests.waitStart[5][0] = 4;
+    const MatchResult result = match(requests, open, 5, iterations);
+    expect(result.output[3] == 0, "urgent waits of one snapshot go to the lower input");
+  }
+  {
+    // output 1 comes first in the accept rotation
+    Requests requests;
+    requests.aged[0][1] = 1;
+    requests.aged[0][2] = 1;
+    requests.urgent[0][1] = 1;
+    requests.urgent[0][2] = 1;
+    requests.waitStart[0][1] = 9;
+    requests.waitStart[0][2] = 6;
+    const MatchResult early = match(requests, open, 8, iterations);
+    requests.waitStart[0][2] = 9;
+    const MatchResult tied = match(requests, open, 16, iterations);
+    expect(early.output[0] == 2 && tied.output[0] == 1, "input accepts the earlier urgent wait, then the lower output");
+  }
+  {
+    // the aged requests started their waits first and come first in both rotations
+    Requests requests;
+    requests.aged[3][0] = 1;
+    requests.aged[5][0] = 1;
+    requests.urgent[5][0] = 1;
+    requests.waitStart[5][0] = 6;
+    requests.aged[5][1] = 1;
+    requests.waitStart[5][1] = 2;
+    const MatchResult result = match(requests, open, 35, iterations);
+    expect(result.output[5] == 0 && result.output[3] == -1, "urgent request goes ahead of aged requests");
+  }
+  {
+    Requests requests;
+    requests.aged[3][0] = 1;
+    requests.aged[5][0] = 1;
+    requests.urgent[5][0] = 1;
+    MatchOptions rotation;
+    rotation.urgency = false;
+    const MatchResult result = match(requests, open, 3, iterations, rotation);
+    expect(result.output[3] == 0, "urgency off leaves the rotation");
   }
   {
     Requests requests;
@@ -159,16 +233,16 @@ void checkRotation()
   const std::array<bool, kPorts> open{};
   const std::array<int, 3> iterations = Config().iterations;
 
-  // aged flows (0, 4), (0, 6) and (4, 6): the grant and accept orders turn apart
+  // flows (0, 4), (0, 6) and (4, 6) of equal weight: the grant and accept orders turn apart
   Requests requests;
-  requests.aged[0][4] = 1;
-  requests.aged[0][6] = 1;
-  requests.aged[4][6] = 1;
+  requests.weight[0][4] = 2;
+  requests.weight[0][6] = 2;
+  requests.weight[4][6] = 2;
   const MatchResult early = match(requests, open, 2, iterations);
   const MatchResult late = match(requests, open, 50, iterations);
   expect(early.output[0] == 4 && late.output[0] == 6, "accept order turns every eight slots");
 
-  // every aged flow wins its own slot of 64, whatever the other requests
+  // weight 15 wins its own slot of 64 against any other full stripes
   std::mt19937 random(7);
   int missed = 0;
   int trials = 0;
@@ -179,32 +253,147 @@ void checkRotation()
         Requests requests;
         for (int a = 0; a < kPorts; ++a) {
           for (int b = 0; b < kPorts; ++b) {
-            requests.aged[a][b] = random() % 2;
             requests.weight[a][b] = uint8_t(random() % 16);
             requests.partial[a][b] = uint8_t(random() % 4);
           }
         }
-        requests.aged[i][d] = 1;
+        requests.weight[i][d] = kWeightMax;
         if (match(requests, open, slot, iterations).output[i] != d) ++missed;
         ++trials;
       }
     }
   }
-  expect(missed == 0, "aged flow wins its slot of 64",
+  expect(missed == 0, "full stripe wins its slot of 64",
          std::to_string(missed) + " of " + std::to_string(trials) + " request sets missed");
+
+  // Urgency is a prefix of the wait order, so the first urgent request at an unmasked output
+  // is the first flow of the earliest wait, by input and then by output.
+  missed = 0;
+  trials = 0;
+  for (int trial = 0; trial < 4000; ++trial) {
+    Requests requests;
+    std::array<bool, kPorts> masked{};
+    for (int d = 0; d < kPorts; ++d) masked[d] = random() % 4 == 0;
+    const int64_t urgentBefore = int64_t(random() % 7);
+    for (int a = 0; a < kPorts; ++a) {
+      for (int b = 0; b < kPorts; ++b) {
+        requests.aged[a][b] = random() % 3 != 0;
+        requests.weight[a][b] = uint8_t(random() % 16);
+        requests.partial[a][b] = uint8_t(random() % 4);
+        requests.waitStart[a][b] = int64_t(random() % 6);
+        requests.urgent[a][b] = requests.aged[a][b] && requests.waitStart[a][b] < urgentBefore;
+      }
+    }
+    int first = -1;
+    for (int f = 0; f < kPorts * kPorts; ++f) {
+      const int a = f / kPorts;
+      const int b = f % kPorts;
+      if (!requests.urgent[a][b] || masked[b]) continue;
+      if (first < 0 || requests.waitStart[a][b] < requests.waitStart[first / kPorts][first % kPorts]) first = f;
+    }
+    if (first < 0) continue;
+    const int64_t slot = int64_t(random() % kAgedBound);
+    if (match(requests, masked, slot, {0, 1, 0}).output[first / kPorts] != first % kPorts) ++missed;
+    ++trials;
+  }
+  expect(missed == 0, "first urgent wait is matched in one iteration",
+         std::to_string(missed) + " of " + std::to_string(trials) + " request sets missed");
+}
+
+// ----------------------------------------------------------------------------
+// Urgency
+// ----------------------------------------------------------------------------
+// urgency at every snapshot of a request held aged from snapshot begin, with a match of
+// the flow computed at snapshot matchedAt and the request cleared at snapshot clearedAt
+std::vector<bool> urgentFrom(int64_t begin, int64_t end, int64_t matchedAt = -1, int64_t clearedAt = -1)
+{
+  std::vector<bool> urgent;
+  Requests previous;
+  MatchResult previousMatch;
+  previousMatch.output.fill(-1);
+  for (int64_t snapshot = begin; snapshot < end; ++snapshot) {
+    Requests requests;
+    requests.aged[2][5] = snapshot != clearedAt;
+    startWaits(requests, previous, previousMatch, snapshot);
+    urgent.push_back(requests.urgent[2][5]);
+    previous = requests;
+    previousMatch.output.fill(-1);
+    if (snapshot == matchedAt) previousMatch.output[2] = 5;
+  }
+  return urgent;
+}
+
+int64_t firstUrgent(const std::vector<bool>& urgent, int64_t begin, int64_t from)
+{
+  for (int64_t snapshot = from; snapshot < begin + int64_t(urgent.size()); ++snapshot)
+    if (urgent[size_t(snapshot - begin)]) return snapshot;
+  return -1;
+}
+
+void checkUrgency()
+{
+  // snapshot 63 starts a cycle but not within the wait it starts
+  const std::vector<bool> fromCycleStart = urgentFrom(63, 400);
+  expect(firstUrgent(fromCycleStart, 63, 63) == 191, "wait from snapshot 63 turns urgent at 191, not 127",
+         "first urgent at " + std::to_string(firstUrgent(fromCycleStart, 63, 63)));
+
+  const std::vector<bool> fromMiddle = urgentFrom(100, 400);
+  expect(firstUrgent(fromMiddle, 100, 100) == 191, "wait from snapshot 100 turns urgent at 191, not 127",
+         "first urgent at " + std::to_string(firstUrgent(fromMiddle, 100, 100)));
+
+  // a match computed at 200 restarts the wait at 201, a clear at 260 restarts it at 261
+  const std::vector<bool> matched = urgentFrom(100, 600, 200);
+  expect(matched[200 - 100] && !matched[201 - 100] && firstUrgent(matched, 100, 201) == 319,
+         "restart by a match clears urgency until the second cycle start after it",
+         "urgent again at " + std::to_string(firstUrgent(matched, 100, 201)));
+  const std::vector<bool> cleared = urgentFrom(100, 600, -1, 260);
+  expect(cleared[259 - 100] && !cleared[260 - 100] && firstUrgent(cleared, 100, 260) == 383,
+         "cleared request loses urgency and restarts its wait",
+         "urgent again at " + std::to_string(firstUrgent(cleared, 100, 260)));
+
+  int64_t shortest = INT64_MAX;
+  int64_t longest = 0;
+  for (int64_t begin = 0; begin < kAgedBound; ++begin) {
+    const int64_t onset = firstUrgent(urgentFrom(begin, begin + 3 * kAgedBound), begin, begin);
+    shortest = std::min(shortest, onset - begin);
+    longest = std::max(longest, onset - begin);
+  }
+  expect(shortest == kAgedBound + 1 && longest == 2 * kAgedBound, "urgent 65 to 128 snapshots after the wait starts",
+         std::to_string(shortest) + " to " + std::to_string(longest) + " snapshots");
 }
 
 // ----------------------------------------------------------------------------
 // Aged wait bound
 // ----------------------------------------------------------------------------
-void expectBound(const std::string& name, const Stats& stats, int input, int output)
+// An aged head stripe is matched within 64 unmasked slots of turning urgent, which is at most
+// 128 slots after the start of its wait.
+bool withinBound(const Stats& stats)
 {
-  const std::string detail = "worst " + std::to_string(stats.agedWaitMax) + " slots, flow " +
-                             std::to_string(input) + "->" + std::to_string(output) + " " +
-                             std::to_string(stats.agedWaitByFlow[input][output]) + " slots in " +
-                             std::to_string(stats.stripesByFlow[input][output]) + " stripes";
-  expect(stats.errors == 0 && stats.agedWaitMax <= kAgedBound && stats.stripesByFlow[input][output] > 0,
+  return stats.urgentWaitMax <= kAgedBound && stats.agedWaitMax <= 3 * kAgedBound;
+}
+
+std::string boundDetail(const Stats& stats, int input, int output)
+{
+  return "worst " + std::to_string(stats.urgentWaitMax) + " slots urgent (" +
+         std::to_string(stats.urgentWaits) + " urgent waits), " + std::to_string(stats.agedWaitMax) +
+         " aged, flow " + std::to_string(input) + "->" + std::to_string(output) + " " +
+         std::to_string(stats.urgentWaitByFlow[input][output]) + " urgent and " +
+         std::to_string(stats.agedWaitByFlow[input][output]) + " aged in " +
+         std::to_string(stats.stripesByFlow[input][output]) + " stripes";
+}
+
+void expectBound(const std::string& name, const Stats& stats, int input, int output,
+                 bool setting = true)
+{
+  const std::string detail = boundDetail(stats, input, output) + (setting ? "" : ", output not masked as intended");
+  expect(stats.errors == 0 && setting && withinBound(stats) && stats.stripesByFlow[input][output] > 0,
          name, stats.errors ? firstMessage(stats) : detail);
+}
+
+// the same case with the rotation alone must break the bound, or the case proves nothing
+void expectBroken(const std::string& name, const Stats& stats, int input, int output)
+{
+  expect(stats.errors == 0 && !withinBound(stats), name, boundDetail(stats, input, output));
 }
 
 void checkAgedBound()
@@ -245,6 +434,48 @@ void checkAgedBound()
       feeds.push_back({flow.input, flow.output, 1024.0 / flow.cells, 48 + 3 * flow.input + flow.output});
     const Stats stats = runFeeds(config, feeds, 0);
     expectBound("aged bound, seven flows into outputs 3 and 4 at timeout 16", stats, 1, 4);
+  }
+
+  // Design review R17. Output 0 reaches input 3 first only at r = 3, and input 3 puts output 0
+  // ahead of its backlogged flow to output 7 only at q = 5, so the rotation serves flow 3 to 0
+  // in slot 43 of 64 alone. The egress peer of port 0 masks that slot.
+  {
+    Config config;
+    config.cycles = 30000;
+    config.timeout = 1;
+    config.egressHold[0] = {1024, 640, 40};
+    const std::vector<Feed> feeds{{0, 0, 8, 48}, {1, 0, 8, 49}, {2, 0, 8, 50}, {3, 0, 2400, 48},
+                                  {3, 7, 4, 50}, {4, 1, 8, 48}, {4, 2, 8, 52}, {5, 2, 8, 49},
+                                  {5, 3, 8, 53}, {6, 4, 8, 50}, {6, 5, 8, 54}};
+    const Stats stats = runFeeds(config, feeds, 0);
+    const bool maskedInPlace = stats.maskedBySlot[0][43] > 0;
+    expectBound("aged bound, R17 flow 3->0 against a peer masking slot 43", stats, 3, 0, maskedInPlace);
+
+    config.options.urgency = false;
+    expectBroken("R17 flow 3->0 breaks the bound with the rotation alone", runFeeds(config, feeds, 0), 3, 0);
+  }
+
+  // five flows at 1.25 times their all-aged share, then one cell of flow 3 to 3, whose slot
+  // of the rotation is 0 of 64 and is masked by the egress peer of port 3
+  {
+    Config config;
+    config.cycles = 30000;
+    config.timeout = 1;
+    config.egressHold[3] = {1024, 976, 40};
+    struct Flow {
+      int input, output;
+      double gap;
+    };
+    const std::vector<Flow> flows{{1, 2, 6.4}, {2, 3, 8.5}, {3, 2, 13.7}, {5, 2, 12.0}, {7, 3, 5.3}};
+    std::vector<Feed> feeds;
+    for (const Flow& flow : flows) feeds.push_back({flow.input, flow.output, flow.gap, 48 + 3 * flow.input + flow.output});
+    feeds.push_back({3, 3, 1e9, 3000});
+    const Stats stats = runFeeds(config, feeds, 0);
+    const bool maskedInPlace = stats.maskedBySlot[3][63] > 0 && stats.maskedBySlot[3][0] > 0;
+    expectBound("aged bound, lone cell 3->3 against a peer masking slots 63 and 0", stats, 3, 3, maskedInPlace);
+
+    config.options.urgency = false;
+    expectBroken("lone cell 3->3 breaks the bound with the rotation alone", runFeeds(config, feeds, 0), 3, 3);
   }
 }
 
@@ -344,6 +575,7 @@ int checkCommand(const std::vector<std::string>&)
 {
   checkMatch();
   checkRotation();
+  checkUrgency();
   checkAgedBound();
   checkWorkload();
   checkLatency();

@@ -11,6 +11,30 @@ namespace fabmodel {
 // ----------------------------------------------------------------------------
 // Match
 // ----------------------------------------------------------------------------
+namespace {
+
+bool waitBefore(int64_t start, int port, int64_t otherStart, int otherPort)
+{
+  return start != otherStart ? start < otherStart : port < otherPort;
+}
+
+}  // namespace
+
+void startWaits(Requests& requests, const Requests& previous, const MatchResult& previousMatch,
+                int64_t snapshot)
+{
+  for (int i = 0; i < kPorts; ++i) {
+    for (int d = 0; d < kPorts; ++d) {
+      const bool restart = !previous.aged[i][d] || previousMatch.output[i] == d;
+      requests.waitStart[i][d] = restart ? snapshot : previous.waitStart[i][d];
+
+      // urgent after two starts of the 64-slot cycle within the wait
+      const int64_t cycles = (snapshot + 1) / kAgedBound - (requests.waitStart[i][d] + 1) / kAgedBound;
+      requests.urgent[i][d] = requests.aged[i][d] && cycles >= 2;
+    }
+  }
+}
+
 MatchResult match(const Requests& requests, const std::array<bool, kPorts>& masked,
                   int64_t slot, const std::array<int, 3>& iterations, const MatchOptions& options)
 {
@@ -28,8 +52,13 @@ MatchResult match(const Requests& requests, const std::array<bool, kPorts>& mask
       if (pass == 1) return requests.weight[i][d] != 0 || (options.agedInFull && requests.aged[i][d]);
       return requests.partial[i][d] != 0;
     };
+    const bool agedKeys = pass == 0 || (pass == 1 && options.agedInFull);
+    auto urgent = [&](int i, int d) {
+      return agedKeys && options.urgency && requests.aged[i][d] && requests.urgent[i][d];
+    };
     auto key = [&](int i, int d) {
-      if (pass == 1 && options.agedInFull && requests.aged[i][d]) return kKeyAged;
+      if (urgent(i, d)) return kKeyAged + 1;
+      if (agedKeys && requests.aged[i][d]) return kKeyAged;
       if (pass == 1) return int(requests.weight[i][d]);
       if (pass == 2 && options.partialByCount) return int(requests.partial[i][d]);
       return 0;
@@ -47,7 +76,10 @@ MatchResult match(const Requests& requests, const std::array<bool, kPorts>& mask
         for (int k = 0; k < kPorts; ++k) {
           int i = (grantStart + d + k) % kPorts;
           if (inputMatched[i] || !eligible(i, d)) continue;
-          if (key(i, d) > bestKey) {
+          // two urgent requests tie on their key and go by their wait
+          const bool older = key(i, d) == bestKey && urgent(i, d) &&
+                             waitBefore(requests.waitStart[i][d], i, requests.waitStart[best][d], best);
+          if (key(i, d) > bestKey || older) {
             best = i;
             bestKey = key(i, d);
           }
@@ -63,7 +95,9 @@ MatchResult match(const Requests& requests, const std::array<bool, kPorts>& mask
         for (int k = 0; k < kPorts; ++k) {
           int d = (acceptStart + i + k) % kPorts;
           if (grantTo[d] != i) continue;
-          if (key(i, d) > bestKey) {
+          const bool older = key(i, d) == bestKey && urgent(i, d) &&
+                             waitBefore(requests.waitStart[i][d], d, requests.waitStart[i][best], best);
+          if (key(i, d) > bestKey || older) {
             best = d;
             bestKey = key(i, d);
           }
@@ -134,6 +168,7 @@ Fabric::Fabric(const Config& config) : config_(config), rng_(config.seed)
     }
   }
   cells_.reserve(size_t(config_.cycles / 4) + 64);
+  lastMatch_.output.fill(-1);
 }
 
 int Fabric::storedTimeout() const
@@ -221,24 +256,42 @@ void Fabric::snapshot()
     if (inFlight > kStripeSlots) error("more stripes in flight than stripe slots");
     masked[d] = inFlight >= kStripeSlots && config_.fault != Fault::NoOutputMask;
     stats_.maskedSnapshots += masked[d];
+    stats_.maskedBySlot[d][size_t((slotNow + 1) % kAgedBound)] += masked[d];
   }
 
+  startWaits(requests, lastRequests_, lastMatch_, slotNow);
   MatchResult result = match(requests, masked, slotNow + 1, config_.iterations, config_.options);
+  const auto wasUrgent = lastRequests_.urgent;
+  lastRequests_ = requests;
+  lastMatch_ = result;
 
-  // aged wait, restarted by a masked output
+  // aged wait, unmasked slots from the start of the wait
   for (int i = 0; i < kPorts; ++i) {
     for (int d = 0; d < kPorts; ++d) {
       int64_t& run = agedRun_[i][d];
-      if (!requests.aged[i][d] || masked[d]) {
-        run = 0;
-        continue;
-      }
+      if (!requests.aged[i][d] || requests.waitStart[i][d] == slotNow) run = 0;
+      if (!requests.aged[i][d] || masked[d]) continue;
+
       // a request still waiting is matched in the next slot at the earliest
       const bool matched = result.output[i] == d;
-      const int64_t wait = run + 1;
-      run = matched ? 0 : wait;
-      stats_.agedWaitByFlow[i][d] = std::max(stats_.agedWaitByFlow[i][d], matched ? wait : wait + 1);
+      ++run;
+      stats_.agedWaitByFlow[i][d] = std::max(stats_.agedWaitByFlow[i][d], matched ? run : run + 1);
       stats_.agedWaitMax = std::max(stats_.agedWaitMax, stats_.agedWaitByFlow[i][d]);
+    }
+  }
+
+  // urgent wait, unmasked slots from the snapshot that made the request urgent
+  for (int i = 0; i < kPorts; ++i) {
+    for (int d = 0; d < kPorts; ++d) {
+      int64_t& run = urgentRun_[i][d];
+      if (!requests.urgent[i][d] || !wasUrgent[i][d]) run = 0;
+      if (requests.urgent[i][d] && !wasUrgent[i][d]) ++stats_.urgentWaits;
+      if (!requests.urgent[i][d] || masked[d]) continue;
+
+      const bool matched = result.output[i] == d;
+      ++run;
+      stats_.urgentWaitByFlow[i][d] = std::max(stats_.urgentWaitByFlow[i][d], matched ? run : run + 1);
+      stats_.urgentWaitMax = std::max(stats_.urgentWaitMax, stats_.urgentWaitByFlow[i][d]);
     }
   }
 
@@ -502,7 +555,9 @@ void Fabric::egress(int port)
   const int64_t countVisible = std::max(head.countVisible, output.lastPopPort + 2);
   const bool arrived = cycle_ >= head.arrived;
   const bool idle = cycle_ >= output.lastRead;
-  const bool credit = cycle_ + 1 >= config_.egressCreditFrom[port];
+  const EgressHold& hold = config_.egressHold[port];
+  const int64_t held = hold.period > 0 ? (cycle_ + 1) % hold.period - hold.from : -1;
+  const bool credit = cycle_ + 1 >= config_.egressCreditFrom[port] && !(held >= 0 && held < hold.cycles);
   const bool countReady = countVisible <= cycle_ - 1;
   if (arrived && idle && credit && !countReady) ++stats_.countStallCycles;
   if (!(arrived && idle && credit && countReady)) return;

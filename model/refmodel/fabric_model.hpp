@@ -55,12 +55,15 @@ struct Requests {
   std::array<std::array<uint8_t, kPorts>, kPorts> aged{};
   std::array<std::array<uint8_t, kPorts>, kPorts> weight{};
   std::array<std::array<uint8_t, kPorts>, kPorts> partial{};
+  std::array<std::array<int64_t, kPorts>, kPorts> waitStart{};   // snapshot, where aged
+  std::array<std::array<uint8_t, kPorts>, kPorts> urgent{};
 };
 
-// adopted match by default, both off for the match as first specified
+// adopted match by default, the first two off for the match as first specified
 struct MatchOptions {
   bool partialByCount = true;
   bool agedInFull = true;
+  bool urgency = true;
 };
 
 struct MatchResult {
@@ -68,10 +71,16 @@ struct MatchResult {
   std::array<int, kPorts> pass{};     // counter the match is added to, as Pass
 };
 
-// Slot n turns the grant orders by n mod 8 and the accept orders by n / 8 mod 8.
+// Urgent requests go by waitStart, then by the lower number. Other ties turn the grant orders
+// by n mod 8 and the accept orders by n / 8 mod 8 in slot n.
 MatchResult match(const Requests& requests, const std::array<bool, kPorts>& masked,
                   int64_t slot, const std::array<int, 3>& iterations,
                   const MatchOptions& options = MatchOptions());
+
+// Wait starts and urgency of a snapshot, from the one before it and the match computed in
+// between. Snapshot n ends slot n, so snapshots with n mod 64 = 63 start the 64-slot cycle.
+void startWaits(Requests& requests, const Requests& previous, const MatchResult& previousMatch,
+                int64_t snapshot);
 
 // ----------------------------------------------------------------------------
 // Traffic sources
@@ -101,6 +110,13 @@ struct Source {
 // ----------------------------------------------------------------------------
 // Configuration and results
 // ----------------------------------------------------------------------------
+// egress peer returns no credit in cycles from to from + cycles - 1 of every period
+struct EgressHold {
+  int64_t period = 0;
+  int64_t from = 0;
+  int64_t cycles = 0;
+};
+
 struct Config {
   int depth = 32;
   int timeout = 16;                 // as written to TIMEOUT, 0 is stored as 1
@@ -114,6 +130,7 @@ struct Config {
   int pressure = 0;                 // occupancy at which every flow of an input requests as aged
   MatchOptions options;
   std::array<int64_t, kPorts> egressCreditFrom{};
+  std::array<EgressHold, kPorts> egressHold{};
 };
 
 struct EgressRecord {
@@ -165,8 +182,12 @@ struct Stats {
   double waitSum = 0;
   int64_t stripes = 0;
   int64_t maskedSnapshots = 0;
-  int64_t agedWaitMax = 0;          // match slots of an aged request, output unmasked
+  std::array<std::array<int64_t, kAgedBound>, kPorts> maskedBySlot{};   // match slot mod 64
+  int64_t agedWaitMax = 0;          // unmasked match slots from the start of a wait
   std::array<std::array<int64_t, kPorts>, kPorts> agedWaitByFlow{};
+  int64_t urgentWaitMax = 0;        // unmasked match slots from the snapshot that made it urgent
+  std::array<std::array<int64_t, kPorts>, kPorts> urgentWaitByFlow{};
+  int64_t urgentWaits = 0;
   std::array<std::array<int64_t, kPorts>, kPorts> stripesByFlow{};
   int64_t countStallCycles = 0;
   int64_t countMarginMin = INT64_MAX;
@@ -255,6 +276,9 @@ private:
   std::array<int, kPorts> pendingGrant_{};
   std::array<int, kPorts> pendingPass_{};
   std::array<std::array<int64_t, kPorts>, kPorts> agedRun_{};
+  std::array<std::array<int64_t, kPorts>, kPorts> urgentRun_{};
+  Requests lastRequests_;
+  MatchResult lastMatch_;
   bool grantsPending_ = false;
   Stats stats_;
 };

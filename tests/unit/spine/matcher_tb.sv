@@ -6,7 +6,7 @@
 module matcher_tb;
   import fab_pkg::*;
 
-  localparam int SLOTS_TO_RUN = 4000;
+  localparam int SLOTS_TO_RUN = 8000;
   localparam int AGED         = 0;
   localparam int FULL         = 1;
   localparam int PARTIAL      = 2;
@@ -65,6 +65,9 @@ module matcher_tb;
   int in_flight[8];
   int rr;
   int accept_rr;
+  int wait_start[8][8];
+  bit waited    [8][8];
+  bit urgent    [8][8];
 
   bit in_matched [8];
   bit out_matched[8];
@@ -81,6 +84,9 @@ module matcher_tb;
   int grants_seen;
   int masked_seen;
   int count_seen [3];
+  int urgent_seen;
+  int urgent_ties;
+  int wait_decided;
 
   function automatic bit first_in_rotation(int a, int b, int start);
     return ((a - start + 8) % 8) < ((b - start + 8) % 8);
@@ -94,10 +100,25 @@ module matcher_tb;
     endcase
   endfunction
 
+  // two urgent requests go by the snapshot that started their wait, then by the lower number
+  function automatic bit by_wait(int pass, int i, int d);
+    return pass != PARTIAL && urgent[i][d];
+  endfunction
+
+  function automatic bit output_prefers(int pass, int i, int j, int d);
+    if (!by_wait(pass, i, d)) return first_in_rotation(i, j, (rr + d) % 8);
+    return wait_start[i][d] < wait_start[j][d] || (wait_start[i][d] == wait_start[j][d] && i < j);
+  endfunction
+
+  function automatic bit input_prefers(int pass, int i, int d, int e);
+    if (!by_wait(pass, i, d)) return first_in_rotation(d, e, (accept_rr + i) % 8);
+    return wait_start[i][d] < wait_start[i][e] || (wait_start[i][d] == wait_start[i][e] && d < e);
+  endfunction
+
   function automatic int key_of(int pass, int i, int d);
     case (pass)
-      AGED:    return 0;
-      FULL:    return aged[i][d] ? 16 : weight[i][d];
+      AGED:    return urgent[i][d] ? 1 : 0;
+      FULL:    return urgent[i][d] ? KEY_AGED + 1 : aged[i][d] ? KEY_AGED : weight[i][d];
       default: return partial[i][d];
     endcase
   endfunction
@@ -141,7 +162,11 @@ module matcher_tb;
             continue;
           end
           key_best = key_of(pass, best, d);
-          if (key_i > key_best || (key_i == key_best && first_in_rotation(i, best, (rr + d) % 8))) best = i;
+          if (key_i == key_best && by_wait(pass, i, d)) begin
+            urgent_ties++;
+            if (output_prefers(pass, i, best, d) != first_in_rotation(i, best, (rr + d) % 8)) wait_decided++;
+          end
+          if (key_i > key_best || (key_i == key_best && output_prefers(pass, i, best, d))) best = i;
         end
         if (best >= 0) grant[d][best] = 1;
       end
@@ -160,7 +185,11 @@ module matcher_tb;
             continue;
           end
           key_best = key_of(pass, i, best);
-          if (key_d > key_best || (key_d == key_best && first_in_rotation(d, best, (accept_rr + i) % 8))) best = d;
+          if (key_d == key_best && by_wait(pass, i, d)) begin
+            urgent_ties++;
+            if (input_prefers(pass, i, d, best) != first_in_rotation(d, best, (accept_rr + i) % 8)) wait_decided++;
+          end
+          if (key_d > key_best || (key_d == key_best && input_prefers(pass, i, d, best))) best = d;
         end
         if (best >= 0) begin
           in_matched[i]     = 1;
@@ -176,12 +205,12 @@ module matcher_tb;
   // ==========================================================================
   // Slot record for the reference model
   // ==========================================================================
-  // One line per slot: rr, accept_rr, mask, the aged, weight and partial
-  // tables, the granted output of every input (-1 for none) and the three
-  // match counts.
+  // One line per slot: slot number, rr, accept_rr, mask, the aged, weight
+  // and partial tables, the granted output of every input (-1 for none) and
+  // the three match counts.
   task automatic write_slot();
     string line;
-    line = $sformatf("%0d %0d %02x ", rr, accept_rr, {masked[7], masked[6], masked[5], masked[4], masked[3], masked[2], masked[1], masked[0]});
+    line = $sformatf("%0d %0d %0d %02x ", slots_seen, rr, accept_rr, {masked[7], masked[6], masked[5], masked[4], masked[3], masked[2], masked[1], masked[0]});
     for (int i = 0; i < 8; i++) begin
       for (int d = 0; d < 8; d++) line = {line, $sformatf("%0d", aged[i][d])};
     end
@@ -208,13 +237,52 @@ module matcher_tb;
   int release_rate;
   int aged_rate;
   int full_rate;
+  bit hold_aged;
+  bit paced;
+  int reage_rate;
+  bit aged_held[8][8];
+  bit blocked  [8][64];
 
+  // Paced epochs hold most flows aged and release every output once per slot
+  // except in blocked match slots, so each output is masked in the same
+  // slots of every 8 or 64. The flows those slots serve in the rotation
+  // wait until they turn urgent.
   task automatic new_epoch();
-    density      = $urandom_range(5, 90);
+    hold_aged    = $urandom_range(0, 3) != 0;
+    paced        = hold_aged && $urandom_range(0, 3) != 0;
+    density      = hold_aged ? $urandom_range(60, 100) : $urandom_range(5, 90);
     weight_range = ($urandom_range(0, 1) == 1) ? 2 : 15;
-    release_rate = $urandom_range(4, 48);
-    aged_rate    = $urandom_range(0, 40);
+    release_rate = hold_aged ? $urandom_range(16, 64) : $urandom_range(4, 48);
+    aged_rate    = hold_aged ? $urandom_range(40, 100) : $urandom_range(0, 40);
     full_rate    = ($urandom_range(0, 2) == 0) ? 10 : 100;
+    reage_rate   = $urandom_range(70, 100);
+    for (int d = 0; d < 8; d++) begin
+      int period;
+      int share;
+      period = ($urandom_range(0, 1) == 1) ? 8 : 64;
+      share  = $urandom_range(20, 60);
+      for (int n = 0; n < period; n++) blocked[d][n] = $urandom_range(0, 99) < share;
+      for (int n = period; n < 64; n++) blocked[d][n] = blocked[d][n % period];
+    end
+  endtask
+
+  // A matched flow mostly stays aged at the next snapshot, which restarts its
+  // wait. Held flows are rarely dropped, so waits run past 128 slots.
+  task automatic update_held(bit matched[8][8]);
+    for (int i = 0; i < 8; i++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (matched[i][d]) aged_held[i][d] = $urandom_range(0, 99) < reage_rate;
+        else if (aged_held[i][d]) aged_held[i][d] = $urandom_range(0, 999) >= 2;
+        else aged_held[i][d] = $urandom_range(0, 99) < aged_rate / 4;
+      end
+    end
+  endtask
+
+  task automatic drive_releases(int slot_phase);
+    for (int d = 0; d < 8; d++) begin
+      if (paced) slot_release[d] = (in_flight[d] > 0) && slot_phase == 2 && !blocked[d][(slots_seen + 1) % 64];
+      else slot_release[d] = (in_flight[d] > 0) && ($urandom_range(1, release_rate) == 1);
+    end
   endtask
 
   task automatic drive_requests();
@@ -223,7 +291,7 @@ module matcher_tb;
         bit present;
         present = $urandom_range(0, 99) < density;
         req_weight[4*(8*i+d) +: 4] = (present && $urandom_range(0, 99) < full_rate) ? 4'($urandom_range(0, weight_range)) : 4'd0;
-        req_aged[8*i+d]            = present && ($urandom_range(0, 99) < aged_rate);
+        req_aged[8*i+d]            = hold_aged ? aged_held[i][d] : present && ($urandom_range(0, 99) < aged_rate);
         req_partial[2*(8*i+d) +: 2] = present ? 2'($urandom_range(0, 3)) : 2'd0;
       end
     end
@@ -252,6 +320,14 @@ module matcher_tb;
     for (int p = 0; p < 3; p++) expect_counts[p] = 0;
     rr = 0;
     accept_rr = 0;
+    for (int i = 0; i < 8; i++) begin
+      for (int d = 0; d < 8; d++) begin
+        wait_start[i][d] = 0;
+        waited[i][d]     = 0;
+        urgent[i][d]     = 0;
+        aged_held[i][d]  = 0;
+      end
+    end
     new_epoch();
 
     repeat (4) @(negedge clk);
@@ -322,12 +398,33 @@ module matcher_tb;
 
       // inputs of this cycle
       drive_requests();
-      for (int d = 0; d < 8; d++) begin
-        slot_release[d] = (in_flight[d] > 0) && ($urandom_range(1, release_rate) == 1);
-      end
+      drive_releases(slot_phase);
 
       // model at the edge that ends this cycle
       if (slot_phase == 15) begin
+        bit matched[8][8];
+        bit cycle_start;
+
+        // wait starts and urgency at this snapshot, from the match of this slot
+        cycle_start = slots_seen % 64 == 63;
+        for (int i = 0; i < 8; i++) begin
+          for (int d = 0; d < 8; d++) begin
+            bit start;
+            matched[i][d] = out_matched[d] && out_partner[d] == i;
+            start = req_aged[8*i+d] && (!aged[i][d] || matched[i][d]);
+            if (start) wait_start[i][d] = slots_seen;
+            if (!req_aged[8*i+d] || start) begin
+              waited[i][d] = 0;
+              urgent[i][d] = 0;
+            end else if (cycle_start) begin
+              urgent[i][d] = waited[i][d];
+              waited[i][d] = 1;
+            end
+            if (urgent[i][d]) urgent_seen++;
+          end
+        end
+        update_held(matched);
+
         for (int i = 0; i < 8; i++) begin
           for (int d = 0; d < 8; d++) begin
             weight[i][d]  = req_weight[4*(8*i+d) +: 4];
@@ -342,7 +439,7 @@ module matcher_tb;
         if (rr == 7) accept_rr = (accept_rr + 1) % 8;
         rr = (rr + 1) % 8;
         slots_seen++;
-        if (slots_seen % 200 == 0) new_epoch();
+        if (slots_seen % 400 == 0) new_epoch();
       end
       if (slot_phase == 0 && cycle > 0) run_match();
 
@@ -355,8 +452,8 @@ module matcher_tb;
       @(negedge clk);
     end
 
-    $display("slots %0d, grants %0d (aged %0d, full %0d, partial %0d), masked outputs %0d, errors %0d",
-             slots_seen, grants_seen, count_seen[AGED], count_seen[FULL], count_seen[PARTIAL], masked_seen, errors);
+    $display("slots %0d, grants %0d (aged %0d, full %0d, partial %0d), masked outputs %0d, urgent requests %0d, urgent ties %0d (%0d against the rotation), errors %0d",
+             slots_seen, grants_seen, count_seen[AGED], count_seen[FULL], count_seen[PARTIAL], masked_seen, urgent_seen, urgent_ties, wait_decided, errors);
     if (dump != 0) $fclose(dump);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
