@@ -28,7 +28,8 @@ Scoreboard              Checks that every cell leaves exactly once, intact, at t
 Match model             Replays the match of the specification for requests that stand in
                         one snapshot and predicts the order at every output, and gives the
                         stripes that each flow of a set receives in 64 slots while every
-                        flow stays backlogged and aged
+                        flow stays backlogged and aged. Urgent aged requests are ordered
+                        by the start of their wait
 Register driver         Issues requests, checks that ``reg_ack`` comes exactly two cycles
                         later and that ``reg_rdata`` is zero in every other cycle
 ======================  =====================================================================
@@ -146,9 +147,12 @@ checks of section 1.
      - none
    * - ``aging``
      - Flows held past the maximum age and past the stamp range, reuse of cell slots, and
-       partial stripes that only their age can serve at ``TIMEOUT`` 128 and 255
+       partial stripes that only their age can serve at ``TIMEOUT`` 128 and 255. Then two
+       lone aged cells behind an output that its egress peer masks in two slots of every
+       64 (section 2.5)
      - Order as in ``match``. Each aged stripe leaves between timeout and timeout + 8
-       slots, ``MATCH_AGED`` rises by 12
+       slots, ``MATCH_AGED`` rises by 12. Each lone cell leaves within the bound of
+       section 2.5, and the output is granted in every slot but the two masked ones
      - none
    * - ``reuse``
      - Every output masked while each input fills its 32 cell slots in a fixed order, held
@@ -185,6 +189,18 @@ at the outputs (q + i) mod 8, (q + i + 1) mod 8 and so on, 16 cycles apart. The 
 every input in every accept group, 64 trials in about 50,000 cycles. The model records each
 tie that the accept order decides, and the run fails unless every input has preferred each
 output over each other output at least once, so every pair is decided in both directions.
+
+The model follows the aged order of the Bargello-FAB specification, section 3. A wait
+starts with the first snapshot that sees the flow aged and again with the snapshot that
+ends each slot in which the flow is matched, while it stays aged. The request turns urgent
+(key 17) with the second snapshot of its wait that ends a slot 63 modulo 64. Urgent
+requests are ordered by the start of their wait, then by the lower input number at an
+output and the lower output number at an input, and every other tie follows the rotation.
+In ``match``, ``aging`` and ``reuse`` the aged flows of a trial age during the hold, each in
+the slot in which its first cell reaches the timeout. The model takes the first wait of
+each flow from the slot of that cell's append and counts the slots 63 modulo 64 up to the
+release, whose first slot it places nearest to the slot of the release. The accept trials
+record only the ties that the rotation decides.
 
 2.2 Timeout changes
 -------------------
@@ -252,9 +268,12 @@ gate-level simulation.
 2.4 Aged waits
 --------------
 
-Every aged request of flow (i, d) is matched within 64 slots of becoming aged while output
-d is not masked (Bargello-FAB specification, section 3). In the aged trials of ``trickle``
-the bench turns this into a bound on the wait of each cell in its flow. The wait runs from
+The rotation puts an aged request of flow (i, d) first at output d and at input i in one
+slot of every 64, so it is matched within 64 slots of becoming aged while output d is not
+masked and no urgent request at d or i comes ahead of it. The bound of the Bargello-FAB
+specification, section 3, for every aged request is longer (128 slots and 64 further
+unmasked slots). The aged trials of ``trickle`` hold each cell to the tighter bound of the
+rotation, which they meet, and turn it into a bound on the wait of each cell in its flow. The wait runs from
 the latest of the cell's last ingress beat, the first egress beat of the cell before it in
 its flow, and four slots after the last output of the trial gets its credits back, to the
 cell's first egress beat. At ``TIMEOUT`` T it must not exceed 16 x (T + 72) cycles, which
@@ -310,6 +329,54 @@ Flows                                          Stripes in 64 slots
 0>4, 1>3, 3>4, 4>3, 5>4, 6>3, 1>4              24, 23, 23, 25, 16, 16, 1
 0>1, 1>2, 2>1, 3>2, 4>1, 6>2, 7>1, 7>2         9, 23, 16, 16, 16, 24, 23, 1
 =============================================  ===========================
+
+2.5 Aged flow behind a masked output
+------------------------------------
+
+An egress peer that withholds credits in step with the 64 slots of the rotation can mask
+an output in the one slot in which a rotation alone would serve a given aged flow. The
+last two trials of ``aging`` build this case at ``TIMEOUT`` 1. The flows listed below stay
+backlogged, each fed at 1.25 times the stripes that the match model gives it in 64 slots,
+so every head stripe is aged and no input carries more than 79% of its port. After 3,000
+cycles the lone input sends one cell to the hot output. The hot output's peer holds three
+credits outstanding and returns none in the 40 cycles from the start of every pause slot,
+so the output has four stripes in flight at the snapshots of the next two slots and is
+masked in them. With the rotation alone, the lone flow comes first at its output and at
+its input only in the second masked slot, and its cell never leaves.
+
+================================  ==========  ===========  ============  =============
+Backlogged flows                  Lone flow   Pause slot   Masked slots  Cell period
+================================  ==========  ===========  ============  =============
+1>2, 2>3, 3>2, 5>2, 7>3           3>3         61           63, 0         6.4, 8.5,
+                                                                         12.8, 12.8, 5.1
+0>7, 1>6, 2>7, 6>6, 7>7           1>7         47           49, 50        25.6, 8.5,
+                                                                         12.8, 5.1, 5.1
+================================  ==========  ===========  ============  =============
+
+The slot numbers are modulo 64 and the cell periods are in cycles. The wait of the lone
+flow starts with the snapshot of slot a, the slot after the append of its cell. The
+request is urgent from the snapshot of slot u, the second slot after a that is 63 modulo
+64, and the match of slot m at the latest takes it, where slots u + 1 to m hold 64 slots in
+which the output is not masked. The first egress beat must follow within the bound below,
+counted from the start of slot m.
+
+==============================================================  ===========
+Step                                                            Cycles
+==============================================================  ===========
+Start of the match slot to first egress beat into an empty      37
+output
+Three stripes ahead in flight                                   48
+One pause of the credits                                        40
+Total after the start of slot m                                 125
+==============================================================  ===========
+
+Each trial feeds its flows until one rotation of 64 slots after the cell has passed, or
+until two slots after the bound while the cell still waits. The trial fails on a cell that
+has not left by then or that left after the bound. The bench also polls ``CELLS_IN`` of the
+inputs that feed the hot output, whose only other traffic is the lone input's full stripes
+to another output, and requires a take for the hot output in each of the 64 slots after
+the cell is sent, except in the two masked slots, which must have none. The hot output
+carries about 96.5% of its line rate in that rotation.
 
 3. Review findings and model counterexamples
 ============================================

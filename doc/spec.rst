@@ -485,9 +485,10 @@ Bargello-FAB testbench document.
 
 The RTL was frozen at commit 022ce9b (2026-12-21). After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, and its commit message names it.
-Three such changes followed release 1.0: the tile's timeout sampling (commit 4a04e1a), the
-independent accept rotation of section 3 (commit 2d631ec, design review R13) and the
-four-stage reset synchronizer of section 6 (commits 2d631ec and 1c87434, R14). The outlines
+Four such changes followed release 1.0: the tile's timeout sampling (commit 4a04e1a), the
+independent accept rotation of section 3 (commit 2d631ec, design review R13), the
+four-stage reset synchronizer of section 6 (commits 2d631ec and 1c87434, R14) and the
+urgent aged requests of section 3 (commit e431be2, R17). The outlines
 were fixed at freeze from 52% utilization of the frozen RTL's synthesized cells and macros.
 They are written into the level settings, and the floorplan checks hold each level's die
 to them exactly:

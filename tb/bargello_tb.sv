@@ -2113,9 +2113,13 @@ module bargello_tb;
 
   // With stripes_in_turn set, an input sends the first stripe of every flow
   // before any second stripe, else its cells come in random order.
+  cell_t trial_head [PORTS][PORTS];
+
   function automatic void offer_trial_cells(bit old_batch);
-    int order [$];
-    int count;
+    int    order [$];
+    int    count;
+    bit    seen  [PORTS];
+    cell_t cell_bits;
     for (int i = 0; i < PORTS; i++) begin
       order.delete();
       for (int d = 0; d < PORTS; d++) begin
@@ -2132,8 +2136,28 @@ module bargello_tb;
       end else begin
         order.shuffle();
       end
+      seen = '{default: 1'b0};
       foreach (order[k]) begin
-        void'(offer(i, order[k], cycle + 1));
+        cell_bits = offer(i, order[k], cycle + 1);
+        if (old_batch && !seen[order[k]]) begin
+          trial_head[i][order[k]] = cell_bits;
+          seen[order[k]]          = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // The wait of an old flow starts with the snapshot of the slot in which
+  // its first cell reaches the timeout, counted in slots of the bench.
+  function automatic void set_first_waits(int timeout);
+    int appended;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int d = 0; d < PORTS; d++) begin
+        model.first_wait[i][d] = 0;
+        if (model.old_cells[i][d] != 0) begin
+          appended = board.accept_cycle_of[cell_tools::tag_of(trial_head[i][d])] + APPEND_DELAY - 3;
+          model.first_wait[i][d] = slot_number(appended) + ((timeout == 0) ? 1 : timeout);
+        end
       end
     end
   endfunction
@@ -2300,6 +2324,8 @@ module bargello_tb;
     end
 
     // fit the number of the first slot, modulo 64
+    set_first_waits(timeout);
+    model.release_slot = slot_number(release_cycle);
     cells_total = 0;
     for (int i = 0; i < PORTS; i++) begin
       cells_total += model.cells_from(i);
@@ -2733,6 +2759,197 @@ module bargello_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Aged flow behind a masked output
+  // ==========================================================================
+  // The last flow listed sends one cell, and the others stay backlogged and
+  // aged at TIMEOUT 1, each fed at 1.25 times what the match model serves
+  // it in 64 slots. The hot output keeps three credits and gets none back
+  // for 40 cycles from the start of every slot pause_slot mod 64, so it has
+  // four stripes in flight at the snapshots of the next two slots and is
+  // masked in slots pause_slot + 2 and pause_slot + 3. A rotation alone puts
+  // the lone flow first at its output and its input only in the second.
+  // Every source other than the lone one feeds the hot output alone, so a
+  // take seen at one of them is a grant of that output.
+  localparam int MASK_WARMUP   = 3000;
+  localparam int MASK_PAUSE    = 40;
+  localparam int MASK_CREDITS  = 3;
+  localparam int TAKE_SEEN     = 8;
+
+  function automatic bit output_masked(int slot, int pause_slot);
+    return (slot - pause_slot - 2 + ROTATION_SLOTS) % ROTATION_SLOTS < 2;
+  endfunction
+
+  task automatic masked_output_trial(queue_t flows, int pause_slot);
+    real    period  [PORTS][PORTS];
+    real    next    [PORTS][PORTS];
+    int     grants  [int];
+    queue_t sources;
+    int     lone;
+    int     hot;
+    int     first_pause;
+    int     send_at;
+    cell_t  lone_cell;
+    longint lone_tag;
+    int     accepted;
+    int     aged_slot;
+    int     match_limit;
+    int     unmasked;
+    int     bound_cycle;
+    int     window_first;
+    int     window_end;
+    int     waited;
+    int     slot;
+    int     cells_out;
+    string  what;
+
+    lone = flows[flows.size() - 2];
+    hot  = flows[flows.size() - 1];
+    what = $sformatf("masked output %0d", hot);
+    reg_write(ADDR_TIMEOUT, 1);
+    timeout_now = 1;
+    withhold_credits(hot, (hot + 1) % PORTS);
+
+    // service of the backlogged flows
+    model.clear();
+    for (int f = 0; f < flows.size(); f += 2) begin
+      if (f < flows.size() - 2) begin
+        model.cells[flows[f]][flows[f + 1]]     = 4 * ROTATION_SLOTS + 4;
+        model.old_cells[flows[f]][flows[f + 1]] = 4 * ROTATION_SLOTS + 4;
+      end
+      if (flows[f + 1] == hot) begin
+        sources.push_back(flows[f]);
+      end
+    end
+    model.backlog_service();
+    for (int f = 0; f < flows.size() - 2; f += 2) begin
+      if (model.served_stripes[flows[f]][flows[f + 1]] == 0) begin
+        fail($sformatf("bench: the match model never serves flow %0d to %0d of the %s", flows[f], flows[f + 1], what));
+        return;
+      end
+      period[flows[f]][flows[f + 1]] = real'(SLOT_CYCLES * ROTATION_SLOTS)
+                                       / (1.25 * 4.0 * model.served_stripes[flows[f]][flows[f + 1]]);
+      next[flows[f]][flows[f + 1]]   = real'(cycle + 1 + f);
+      what = $sformatf("%s, %0d>%0d every %.1f", what, flows[f], flows[f + 1], period[flows[f]][flows[f + 1]]);
+    end
+    $display("%s cycles", what);
+
+    // credit pattern of the hot output
+    first_pause = slot_number(cycle) + 1;
+    while (first_pause % ROTATION_SLOTS != pause_slot) begin
+      first_pause++;
+    end
+    egress[hot].lend(MASK_CREDITS);
+    egress[hot].pause_from   = slot_start_cycle(first_pause);
+    egress[hot].pause_every  = SLOT_CYCLES * ROTATION_SLOTS;
+    egress[hot].pause_cycles = MASK_PAUSE;
+
+    send_at      = cycle + MASK_WARMUP;
+    accepted     = -1;
+    bound_cycle  = cycle + 100000;
+    window_end   = cycle + 100000;
+    lone_tag     = -1;
+    start_served(sources);
+    while (cycle < window_end || (accepted >= 0 && !board.start_cycle_of.exists(lone_tag)
+                                  && cycle < bound_cycle + 2 * SLOT_CYCLES)) begin
+      if (cycle + 1 == send_at) begin
+        lone_cell = offer(lone, hot, cycle + 1);
+        lone_tag  = cell_tools::tag_of(lone_cell);
+      end
+
+      // The wait starts with the snapshot of the slot in which the cell
+      // ages, the request is urgent from the second snapshot after it that
+      // ends a slot 63 mod 64, and 64 unmasked slots later the match has
+      // taken it. Its first egress beat follows the match slot's start
+      // within 37 cycles into an empty output, 48 behind three stripes in
+      // flight and 40 more if a pause of the credits falls in between.
+      if (accepted < 0 && lone_tag >= 0 && board.accept_cycle_of.exists(lone_tag)) begin
+        accepted    = board.accept_cycle_of[lone_tag];
+        aged_slot   = slot_number(accepted + APPEND_DELAY - 3) + 1;
+        match_limit = aged_slot;
+        for (int marks = 0; marks < URGENT_MARKS; ) begin
+          match_limit++;
+          if (match_limit % ROTATION_SLOTS == ROTATION_SLOTS - 1) begin
+            marks++;
+          end
+        end
+        unmasked = 0;
+        while (unmasked < ROTATION_SLOTS) begin
+          match_limit++;
+          if (!output_masked(match_limit, pause_slot)) begin
+            unmasked++;
+          end
+        end
+        bound_cycle  = slot_start_cycle(match_limit) + 37 + 3 * 4 * 4 + MASK_PAUSE;
+        window_first = slot_number(accepted) + 1;
+        window_end   = slot_start_cycle(window_first + ROTATION_SLOTS + 1);
+      end
+
+      for (int f = 0; f < flows.size() - 2; f += 2) begin
+        while (next[flows[f]][flows[f + 1]] <= real'(cycle + 1)) begin
+          void'(offer(flows[f], flows[f + 1], int'(next[flows[f]][flows[f + 1]])));
+          next[flows[f]][flows[f + 1]] += period[flows[f]][flows[f + 1]];
+        end
+      end
+      tick();
+    end
+    stop_served();
+    for (int p = 0; p < PORTS; p++) begin
+      ingress[p].clear_queue();
+    end
+
+    // lone cell within the bound
+    if (accepted < 0) begin
+      fail($sformatf("%s: the lone cell of flow %0d to %0d was never sent", what, lone, hot));
+    end else if (!board.start_cycle_of.exists(lone_tag)) begin
+      fail($sformatf("%s: the aged cell of flow %0d to %0d has waited %0d cycles and not left, bound %0d (match by slot %0d, aged in slot %0d)",
+                     what, lone, hot, cycle - accepted, bound_cycle - accepted, match_limit, aged_slot));
+    end else begin
+      waited = board.start_cycle_of[lone_tag] - accepted;
+      if (board.start_cycle_of[lone_tag] > bound_cycle) begin
+        fail($sformatf("%s: the aged cell of flow %0d to %0d waited %0d cycles, bound %0d",
+                       what, lone, hot, waited, bound_cycle - accepted));
+      end
+      $display("%s: the aged cell of flow %0d to %0d waited %0d cycles, bound %0d", what, lone, hot,
+               waited, bound_cycle - accepted);
+    end
+
+    // The output must be granted in every slot of one rotation but the two
+    // masked ones. Steps of one at the lone input are the lone cell.
+    foreach (sources[k]) begin
+      foreach (served_steps[sources[k]][n]) begin
+        slot = slot_number(served_cycles[sources[k]][n] - TAKE_SEEN);
+        if (sources[k] != lone || served_steps[sources[k]][n] == 1) begin
+          grants[slot] = grants.exists(slot) ? grants[slot] + 1 : 1;
+        end
+      end
+    end
+    if (accepted >= 0) begin
+      for (int n = window_first; n < window_first + ROTATION_SLOTS; n++) begin
+        if (output_masked(n, pause_slot) == grants.exists(n) || (grants.exists(n) && grants[n] != 1)) begin
+          fail($sformatf("%s: %0d takes for output %0d in slot %0d (%0d mod 64), expected %0d",
+                         what, grants.exists(n) ? grants[n] : 0, hot, n, n % ROTATION_SLOTS,
+                         output_masked(n, pause_slot) ? 0 : 1));
+          break;
+        end
+      end
+      cells_out = 0;
+      foreach (board.cycle_log[hot][k]) begin
+        if (board.cycle_log[hot][k] >= slot_start_cycle(window_first)
+            && board.cycle_log[hot][k] < slot_start_cycle(window_first + ROTATION_SLOTS)) begin
+          cells_out++;
+        end
+      end
+      $display("%s: masked in slots %0d and %0d mod 64, %0d cells out in 64 slots, %.1f%% of line rate",
+               what, (pause_slot + 2) % ROTATION_SLOTS, (pause_slot + 3) % ROTATION_SLOTS, cells_out,
+               100.0 * cells_out / (ROTATION_SLOTS * SLOT_CYCLES / 4));
+    end
+
+    egress[hot].pause_every = 0;
+    egress[hot].release_kept(0);
+    drain(4000);
+  endtask
+
   task automatic test_aging();
     int old_counts [4][3];
 
@@ -2791,6 +3008,12 @@ module bargello_tb;
     aging_phase(128, 5, 4);
     aging_phase(255, 2, 0);
     aging_phase(255, 5, 4);
+
+    // aged flows that a masked output starves under a rotation alone
+    start_log();
+    masked_output_trial('{1, 2, 2, 3, 3, 2, 5, 2, 7, 3, 3, 3}, 61);
+    masked_output_trial('{0, 7, 1, 6, 2, 7, 6, 6, 7, 7, 1, 7}, 47);
+    board.record_sources = 1'b0;
   endtask
 
   // ==========================================================================

@@ -292,7 +292,18 @@ package bargello_tb_pkg;
   // head stripe is aged while it holds one of them. The grant orders turn
   // with the slot number and the accept orders with the slot number over 8,
   // so the order of a slot repeats every ROTATION_SLOTS.
+  //
+  // An aged request turns urgent with the second snapshot of its wait that
+  // ends a slot 63 mod 64. Urgent requests go by the snapshot that started
+  // their wait, then by the lower port number, and other aged ties by the
+  // rotation. first_wait gives the slot whose snapshot started the wait of
+  // each flow aged before the replay and release_slot the first slot of the
+  // replay, both in slots of the bench. A flow that is matched and stays
+  // aged starts again behind all of them.
   localparam int ROTATION_SLOTS = PORTS * PORTS;
+  localparam int REPLAY_WAIT    = 1 << 24;
+  localparam int KEY_URGENT     = KEY_AGED + 1;
+  localparam int URGENT_MARKS   = 2;
 
   class match_model;
     int cells          [PORTS][PORTS];
@@ -300,6 +311,12 @@ package bargello_tb_pkg;
     int left           [PORTS][PORTS];
     int served_stripes [PORTS][PORTS];
     int taken_slot     [PORTS][PORTS];
+    int first_wait     [PORTS][PORTS];
+    int wait_start     [PORTS][PORTS];
+    bit was_aged       [PORTS][PORTS];
+    int marks          [PORTS][PORTS];
+    int release_slot;
+    int replay_step;
     int expected       [PORTS][$];
     bit record_order;
     bit preferred      [PORTS][PORTS][PORTS];
@@ -311,8 +328,9 @@ package bargello_tb_pkg;
     function void clear();
       for (int i = 0; i < PORTS; i++) begin
         for (int d = 0; d < PORTS; d++) begin
-          cells[i][d]     = 0;
-          old_cells[i][d] = 0;
+          cells[i][d]      = 0;
+          old_cells[i][d]  = 0;
+          first_wait[i][d] = 0;
         end
       end
     endfunction
@@ -349,11 +367,41 @@ package bargello_tb_pkg;
       end
       if (full_pass) begin
         if (aged(source, destination)) begin
-          return KEY_AGED;
+          return (marks[source][destination] >= URGENT_MARKS) ? KEY_URGENT : KEY_AGED;
         end
         return (n / 4 > WEIGHT_MAX) ? WEIGHT_MAX : n / 4;
       end
       return (n < 4) ? n : 0;
+    endfunction
+
+    // wait of flow (a_source, a_destination) started before that of
+    // (b_source, b_destination), which shares one port with it
+    function bit waited_longer(int a_source, int a_destination, int b_source, int b_destination);
+      if (wait_start[a_source][a_destination] != wait_start[b_source][b_destination]) begin
+        return wait_start[a_source][a_destination] < wait_start[b_source][b_destination];
+      end
+      return (a_source == b_source) ? a_destination < b_destination : a_source < b_source;
+    endfunction
+
+    // first_slot is taken modulo 64 nearest to release_slot
+    function void start_waits(int first_slot);
+      int first;
+      first       = release_slot + ((first_slot - release_slot) % ROTATION_SLOTS + ROTATION_SLOTS + 32) % ROTATION_SLOTS - 32;
+      replay_step = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          was_aged[i][d]   = aged(i, d);
+          wait_start[i][d] = first_wait[i][d];
+          marks[i][d]      = 0;
+          if (was_aged[i][d]) begin
+            for (int n = first_wait[i][d] + 1; n < first; n++) begin
+              if (n % ROTATION_SLOTS == ROTATION_SLOTS - 1) begin
+                marks[i][d]++;
+              end
+            end
+          end
+        end
+      end
     endfunction
 
     function void match_slot(int slot);
@@ -387,7 +435,10 @@ package bargello_tb_pkg;
             if (output_partner[d] < 0) begin
               for (int k = 0; k < PORTS; k++) begin
                 source = (grant_start + d + k) % PORTS;
-                if (input_partner[source] < 0 && key(source, d, full_pass) > best) begin
+                if (input_partner[source] < 0
+                    && (key(source, d, full_pass) > best
+                        || (best == KEY_URGENT && key(source, d, full_pass) == KEY_URGENT
+                            && waited_longer(source, d, grant[d], d)))) begin
                   best     = key(source, d, full_pass);
                   grant[d] = source;
                 end
@@ -402,12 +453,15 @@ package bargello_tb_pkg;
               best   = 0;
               for (int k = 0; k < PORTS; k++) begin
                 destination = (accept_start + i + k) % PORTS;
-                if (grant[destination] == i && key(i, destination, full_pass) > best) begin
+                if (grant[destination] == i
+                    && (key(i, destination, full_pass) > best
+                        || (best == KEY_URGENT && key(i, destination, full_pass) == KEY_URGENT
+                            && waited_longer(i, destination, i, choice)))) begin
                   best   = key(i, destination, full_pass);
                   choice = destination;
                 end
               end
-              if (choice >= 0 && record_order) begin
+              if (choice >= 0 && record_order && best != KEY_URGENT) begin
                 for (int e = 0; e < PORTS; e++) begin
                   if (e != choice && grant[e] == i && key(i, e, full_pass) == best) begin
                     preferred[i][choice][e] = 1'b1;
@@ -443,6 +497,22 @@ package bargello_tb_pkg;
           left[i][destination] -= take;
         end
       end
+
+      // waits started by the snapshot at the end of the slot
+      replay_step++;
+      for (int i = 0; i < PORTS; i++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          if (!aged(i, d)) begin
+            marks[i][d] = 0;
+          end else if (!was_aged[i][d] || input_partner[i] == d) begin
+            wait_start[i][d] = REPLAY_WAIT + replay_step;
+            marks[i][d]      = 0;
+          end else if (slot % ROTATION_SLOTS == ROTATION_SLOTS - 1) begin
+            marks[i][d]++;
+          end
+          was_aged[i][d] = aged(i, d);
+        end
+      end
     endfunction
 
     // Stripes of each flow matched over one rotation while every flow that
@@ -456,6 +526,8 @@ package bargello_tb_pkg;
           served_stripes[i][d] = 0;
         end
       end
+      release_slot = 0;
+      start_waits(0);
       for (int n = 0; n < ROTATION_SLOTS; n++) begin
         match_slot(n);
       end
@@ -479,6 +551,7 @@ package bargello_tb_pkg;
           end
         end
       end
+      start_waits(first_slot);
       slots = 0;
       while (waiting && slots < 200) begin
         match_slot((first_slot + slots) % ROTATION_SLOTS);
@@ -644,6 +717,9 @@ package bargello_tb_pkg;
     int        pulse_log [$];
     bit        hold_returns;
     bit        junk_while_down;
+    int        pause_from;
+    int        pause_every;
+    int        pause_cycles;
 
     function new(int port_number, scoreboard shared_board);
       port       = port_number;
@@ -657,6 +733,19 @@ package bargello_tb_pkg;
       hold_returns = 1'b0;
       owed        += kept + extra;
       kept         = 0;
+    endfunction
+
+    // hand count of the kept credits back and return every later one
+    function void lend(int count);
+      hold_returns = 1'b0;
+      owed        += count;
+      kept        -= count;
+    endfunction
+
+    // no return for pause_cycles from pause_from, every pause_every cycles
+    function bit paused();
+      return pause_every > 0 && bench_log::cycle >= pause_from
+             && (bench_log::cycle - pause_from) % pause_every < pause_cycles;
     endfunction
 
     function void schedule_return();
@@ -730,7 +819,7 @@ package bargello_tb_pkg;
           void'(due.pop_front());
           owed++;
         end
-        if (owed > 0 && bench_log::cycle - last_pulse >= gap) begin
+        if (owed > 0 && bench_log::cycle - last_pulse >= gap && !paused()) begin
           pulse = 1'b1;
           owed--;
           held++;
