@@ -176,6 +176,16 @@ module spine_matcher
   logic [PORTS*PORTS-1:0]     snap_urgent;
   logic [PORTS*PAIRS-1:0]     output_age;
   logic [PORTS*PAIRS-1:0]     input_age;
+  logic                       wait_clk;
+
+  // Loaded with the snapshot on a gate of its own, which halves the load of
+  // each gated clock net.
+  clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      ((phase == PHASE_SNAPSHOT) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
 
   assign cycle_start = (rr == PORT_BITS'(PORTS - 1)) && (accept_rr == PORT_BITS'(PORTS - 1));
 
@@ -186,7 +196,7 @@ module spine_matcher
       assign matched_flow[F] = matched_output[d] && (output_partner[PORT_BITS*d +: PORT_BITS] == PORT_BITS'(i));
       assign wait_start[F]   = req_aged[F] && (!snap_aged[F] || matched_flow[F]);
 
-      always_ff @(posedge snapshot_clk) begin
+      always_ff @(posedge wait_clk) begin
         if (!rst_n) begin
           snap_waited[F] <= 1'b0;
           snap_urgent[F] <= 1'b0;
@@ -206,7 +216,7 @@ module spine_matcher
       for (genvar b = a + 1; b < PORTS; b++) begin : g_second
         localparam int N = PAIRS * k + pair_index(a, b);
 
-        always_ff @(posedge snapshot_clk) begin
+        always_ff @(posedge wait_clk) begin
           if (!rst_n) begin
             output_age[N] <= 1'b0;
             input_age[N]  <= 1'b0;
