@@ -140,10 +140,13 @@ checks of section 1.
      - 48 snapshot trials with every output masked and then released in one slot: ties,
        few inputs, deep flows, random weights and partial stripes, aged and reloaded flows.
        Then 64 accept trials, each with one input holding a full stripe for every output,
-       released at the start of an accept group (section 2.1)
+       released at the start of an accept group, and 16 urgent trials with one aged cell
+       in every flow (section 2.1)
      - Order at every output equals the match model for one first slot number modulo 64
        that keeps its offset from ``SLOTS`` (section 2.1), and the ``MATCH`` counters agree.
-       In the accept trials, the order in which the outputs start their stripes
+       In the accept trials, the order in which the outputs start their stripes. Every
+       urgent tie of two inputs at an output and of two outputs at an input decided both
+       ways by the wait order
      - none
    * - ``aging``
      - Flows held past the maximum age and past the stamp range, reuse of cell slots, and
@@ -201,6 +204,22 @@ the slot in which its first cell reaches the timeout. The model takes the first 
 each flow from the slot of that cell's append and counts the slots 63 modulo 64 up to the
 release, whose first slot it places nearest to the slot of the release. The accept trials
 record only the ties that the rotation decides.
+
+The urgent trials at the end of ``match`` judge the wait order at ``TIMEOUT`` 2. In each
+trial every flow holds one cell. One input leads and sends its eight cells one slot apart
+in a chosen order of its outputs. The other inputs send theirs in the next eight slots,
+placed by a Latin square, so no two waits at one output or at one input start in the same
+slot. The outputs stay masked until the model finds every flow urgent with each wait
+counted as if it had started two slots late, which keeps the release clear of a slot of
+doubt in the offset from ``SLOTS``. Every output then grants the lead input while it holds
+a cell there, so the lead accepts its outputs in the order of their waits, and the other
+inputs meet in urgent ties at the outputs. Each input leads twice, the second time with
+the reverse order. The order at every output is checked as in the other trials. The model
+records every urgent tie that the wait order decides, with the two waits started in
+different slots and the winner matched in that iteration. The run fails unless every
+output has preferred each input over each other input, and every input each output over
+each other output, at least once. A trial lasts about 128 slots, because a wait turns
+urgent only at the second slot 63 modulo 64 after it starts.
 
 2.2 Timeout changes
 -------------------

@@ -183,6 +183,10 @@ module bargello_tb;
   int                      release_group = -1;
   int                      release_slots;
   int                      ready_slots;
+  bit                      spread_cells;
+  int                      spread_rank [PORTS][PORTS];
+  int                      spread_start;
+  bit                      hold_for_urgent;
 
   // register port
   typedef struct {
@@ -2120,6 +2124,21 @@ module bargello_tb;
     int    count;
     bit    seen  [PORTS];
     cell_t cell_bits;
+    if (spread_cells && old_batch) begin
+      for (int i = 0; i < PORTS; i++) begin
+        order.delete();
+        for (int d = 0; d < PORTS; d++) begin
+          if (model.old_cells[i][d] != 0) begin
+            order.push_back(d);
+          end
+        end
+        order.sort() with (spread_rank[i][item]);
+        foreach (order[k]) begin
+          trial_head[i][order[k]] = offer(i, order[k], spread_start + SLOT_CYCLES * spread_rank[i][order[k]]);
+        end
+      end
+      return;
+    end
     for (int i = 0; i < PORTS; i++) begin
       order.delete();
       for (int d = 0; d < PORTS; d++) begin
@@ -2256,6 +2275,7 @@ module bargello_tb;
         end
       end
     end
+    spread_start = next_slot_start(SLOT_CYCLES) + 4;
     offer_trial_cells(1'b1);
     while (peers_busy()) begin
       tick();
@@ -2287,6 +2307,23 @@ module bargello_tb;
       slots_read = reg_results[id_slots];
       if (ready_slots < 0) begin
         ready_slots = slots_read;
+      end
+
+      // Hold until every old flow is urgent, counted as if each wait had
+      // started two slots late, so a slot of doubt in the offset from SLOTS
+      // cannot release a flow that the fabric still holds as aged.
+      if (hold_for_urgent) begin
+        set_first_waits(timeout);
+        for (int i = 0; i < PORTS; i++) begin
+          for (int d = 0; d < PORTS; d++) begin
+            model.first_wait[i][d] += 2;
+          end
+        end
+        model.release_slot = slot_number(reg_issued_at[id_slots] + SLOT_CYCLES);
+        if (model.short_waits(first_slot(slots_read)) == 0) begin
+          break;
+        end
+        continue;
       end
       if (release_group < 0) begin
         break;
@@ -2522,6 +2559,7 @@ module bargello_tb;
     end
 
     accept_sweep();
+    urgent_sweep();
   endtask
 
   // ==========================================================================
@@ -2647,6 +2685,102 @@ module bargello_tb;
       fail($sformatf("accept trials: %0d ordered pairs of outputs never decided by the accept order", missing));
     end
     $display("accept: %0d inputs, every pair of outputs preferred both ways in all %0d accept groups", PORTS, PORTS);
+  endtask
+
+  // ==========================================================================
+  // Urgent order
+  // ==========================================================================
+  // Every flow holds one old cell, and the hold turns all 64 urgent. The
+  // lead input sends first, one cell a slot in the order given, and the
+  // other inputs follow in a Latin square of slots, so no two waits at one
+  // port start in the same slot. Every output grants the lead input while
+  // it holds a cell there, so the lead accepts its outputs in the order of
+  // their waits, and the other inputs give the outputs their ties.
+  localparam int URGENT_TIMEOUT = 2;
+
+  task automatic urgent_trial(int lead, queue_t order);
+    queue_t input_shift;
+    queue_t output_shift;
+    int     first;
+
+    input_shift  = '{0, 1, 2, 3, 4, 5, 6, 7};
+    output_shift = '{0, 1, 2, 3, 4, 5, 6, 7};
+    input_shift.shuffle();
+    output_shift.shuffle();
+    model.clear();
+    for (int i = 0; i < PORTS; i++) begin
+      for (int d = 0; d < PORTS; d++) begin
+        model.cells[i][d]     = 1;
+        model.old_cells[i][d] = 1;
+        spread_rank[i][d]     = (i == lead) ? order[d] : PORTS + (input_shift[i] + output_shift[d]) % PORTS;
+      end
+    end
+    spread_cells    = 1'b1;
+    hold_for_urgent = 1'b1;
+    snapshot_trial($sformatf("urgent %0d", lead), URGENT_TIMEOUT, URGENT_TIMEOUT + 2);
+    spread_cells    = 1'b0;
+    hold_for_urgent = 1'b0;
+
+    first = first_slot(release_slots);
+    model.record_urgent = 1'b1;
+    model.predict(first);
+    model.record_urgent = 1'b0;
+    if (model.urgent_flows != PORTS * PORTS) begin
+      fail($sformatf("urgent trial, lead input %0d: %0d of %0d flows urgent at the release from slot %0d mod 64",
+                     lead, model.urgent_flows, PORTS * PORTS, first));
+    end
+  endtask
+
+  // Each input leads twice, in one order of its outputs and then in the
+  // reverse order.
+  task automatic urgent_sweep();
+    queue_t order   [PORTS];
+    queue_t reverse;
+    int     missing_outputs;
+    int     missing_inputs;
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < PORTS; a++) begin
+        for (int b = 0; b < PORTS; b++) begin
+          model.output_won[p][a][b] = 1'b0;
+          model.input_won[p][a][b]  = 1'b0;
+        end
+      end
+    end
+
+    for (int lead = 0; lead < PORTS; lead++) begin
+      order[lead] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      order[lead].shuffle();
+      urgent_trial(lead, order[lead]);
+    end
+    for (int lead = 0; lead < PORTS; lead++) begin
+      reverse.delete();
+      foreach (order[lead][d]) begin
+        reverse.push_back(PORTS - 1 - order[lead][d]);
+      end
+      urgent_trial(lead, reverse);
+    end
+
+    // every urgent tie decided both ways at every port
+    missing_outputs = 0;
+    missing_inputs  = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < PORTS; a++) begin
+        for (int b = 0; b < PORTS; b++) begin
+          if (a != b && !model.output_won[p][a][b]) begin
+            missing_outputs++;
+          end
+          if (a != b && !model.input_won[p][a][b]) begin
+            missing_inputs++;
+          end
+        end
+      end
+    end
+    if (missing_outputs != 0 || missing_inputs != 0) begin
+      fail($sformatf("urgent trials: %0d ordered pairs of inputs at an output and %0d of outputs at an input never decided by the wait order",
+                     missing_outputs, missing_inputs));
+    end
+    $display("urgent: every pair of inputs at every output and of outputs at every input decided both ways by the wait order");
   endtask
 
   // ==========================================================================
@@ -3189,7 +3323,7 @@ module bargello_tb;
         end
       end
       "match", "aging", "reuse": begin
-        cycle_limit = 100000;
+        cycle_limit = (test == "match") ? 140000 : 100000;
         board.keep_times = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           egress[p].pool         = 0;

@@ -299,7 +299,9 @@ package bargello_tb_pkg;
   // rotation. first_wait gives the slot whose snapshot started the wait of
   // each flow aged before the replay and release_slot the first slot of the
   // replay, both in slots of the bench. A flow that is matched and stays
-  // aged starts again behind all of them.
+  // aged starts again behind all of them. With record_urgent set, every
+  // urgent tie that the wait order decides and whose winner is matched is
+  // noted in output_won and input_won.
   localparam int ROTATION_SLOTS = PORTS * PORTS;
   localparam int REPLAY_WAIT    = 1 << 24;
   localparam int KEY_URGENT     = KEY_AGED + 1;
@@ -320,6 +322,11 @@ package bargello_tb_pkg;
     int expected       [PORTS][$];
     bit record_order;
     bit preferred      [PORTS][PORTS][PORTS];
+    bit record_urgent;
+    bit output_won     [PORTS][PORTS][PORTS];
+    bit input_won      [PORTS][PORTS][PORTS];
+    int urgent_flows;
+    int aged_flows;
     int matched_aged;
     int matched_full;
     int matched_partial;
@@ -387,7 +394,9 @@ package bargello_tb_pkg;
     function void start_waits(int first_slot);
       int first;
       first       = release_slot + ((first_slot - release_slot) % ROTATION_SLOTS + ROTATION_SLOTS + 32) % ROTATION_SLOTS - 32;
-      replay_step = 0;
+      replay_step  = 0;
+      urgent_flows = 0;
+      aged_flows   = 0;
       for (int i = 0; i < PORTS; i++) begin
         for (int d = 0; d < PORTS; d++) begin
           was_aged[i][d]   = aged(i, d);
@@ -399,9 +408,30 @@ package bargello_tb_pkg;
                 marks[i][d]++;
               end
             end
+            aged_flows++;
+            if (marks[i][d] >= URGENT_MARKS) begin
+              urgent_flows++;
+            end
           end
         end
       end
+    endfunction
+
+    // aged flows not yet urgent if the replay started at first_slot
+    function int short_waits(int first_slot);
+      for (int i = 0; i < PORTS; i++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          left[i][d] = cells[i][d];
+        end
+      end
+      start_waits(first_slot);
+      return aged_flows - urgent_flows;
+    endfunction
+
+    // urgent tie at one port that the wait order decides
+    function bit wait_decides(int a_source, int a_destination, int b_source, int b_destination);
+      return key(a_source, a_destination, 1'b1) == KEY_URGENT && key(b_source, b_destination, 1'b1) == KEY_URGENT
+             && wait_start[a_source][a_destination] != wait_start[b_source][b_destination];
     endfunction
 
     function void match_slot(int slot);
@@ -410,6 +440,7 @@ package bargello_tb_pkg;
       int input_partner  [PORTS];
       int output_partner [PORTS];
       int grant          [PORTS];
+      bit rival          [PORTS][PORTS];
       int best;
       int choice;
       int source;
@@ -444,6 +475,10 @@ package bargello_tb_pkg;
                 end
               end
             end
+            for (int k = 0; k < PORTS; k++) begin
+              rival[d][k] = full_pass && grant[d] >= 0 && k != grant[d] && input_partner[k] < 0
+                            && wait_decides(grant[d], d, k, d);
+            end
           end
 
           // input accept
@@ -465,6 +500,18 @@ package bargello_tb_pkg;
                 for (int e = 0; e < PORTS; e++) begin
                   if (e != choice && grant[e] == i && key(i, e, full_pass) == best) begin
                     preferred[i][choice][e] = 1'b1;
+                  end
+                end
+              end
+              if (choice >= 0 && record_urgent && full_pass) begin
+                for (int e = 0; e < PORTS; e++) begin
+                  if (e != choice && grant[e] == i && wait_decides(i, choice, i, e)) begin
+                    input_won[i][choice][e] = 1'b1;
+                  end
+                end
+                for (int k = 0; k < PORTS; k++) begin
+                  if (rival[choice][k]) begin
+                    output_won[choice][i][k] = 1'b1;
                   end
                 end
               end
