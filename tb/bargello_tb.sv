@@ -2732,12 +2732,33 @@ module bargello_tb;
   endtask
 
   // Each input leads twice, in one order of its outputs and then in the
-  // reverse order.
+  // reverse order. The other inputs' slots are drawn at random, so pairs
+  // that these trials leave undecided get further trials, up to a limit.
+  localparam int URGENT_EXTRA_TRIALS = 16;
+
+  function automatic int urgent_missing();
+    urgent_missing = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < PORTS; a++) begin
+        for (int b = 0; b < PORTS; b++) begin
+          if (a != b && !model.output_won[p][a][b]) begin
+            urgent_missing++;
+          end
+          if (a != b && !model.input_won[p][a][b]) begin
+            urgent_missing++;
+          end
+        end
+      end
+    end
+  endfunction
+
   task automatic urgent_sweep();
     queue_t order   [PORTS];
     queue_t reverse;
+    queue_t extra;
     int     missing_outputs;
     int     missing_inputs;
+    int     extra_trials;
 
     for (int p = 0; p < PORTS; p++) begin
       for (int a = 0; a < PORTS; a++) begin
@@ -2761,6 +2782,14 @@ module bargello_tb;
       urgent_trial(lead, reverse);
     end
 
+    extra_trials = 0;
+    while (urgent_missing() != 0 && extra_trials < URGENT_EXTRA_TRIALS) begin
+      extra = '{0, 1, 2, 3, 4, 5, 6, 7};
+      extra.shuffle();
+      urgent_trial(extra_trials % PORTS, extra);
+      extra_trials++;
+    end
+
     // every urgent tie decided both ways at every port
     missing_outputs = 0;
     missing_inputs  = 0;
@@ -2777,10 +2806,12 @@ module bargello_tb;
       end
     end
     if (missing_outputs != 0 || missing_inputs != 0) begin
-      fail($sformatf("urgent trials: %0d ordered pairs of inputs at an output and %0d of outputs at an input never decided by the wait order",
-                     missing_outputs, missing_inputs));
+      fail($sformatf("urgent trials: %0d ordered pairs of inputs at an output and %0d of outputs at an input never decided by the wait order after %0d further trials",
+                     missing_outputs, missing_inputs, extra_trials));
+    end else begin
+      $display("urgent: every pair of inputs at every output and of outputs at every input decided both ways by the wait order, %0d further trials",
+               extra_trials);
     end
-    $display("urgent: every pair of inputs at every output and of outputs at every input decided both ways by the wait order");
   endtask
 
   // ==========================================================================
@@ -3323,7 +3354,7 @@ module bargello_tb;
         end
       end
       "match", "aging", "reuse": begin
-        cycle_limit = (test == "match") ? 140000 : 100000;
+        cycle_limit = (test == "match") ? 160000 : 100000;
         board.keep_times = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           egress[p].pool         = 0;
