@@ -46,9 +46,11 @@ set count_fifo_regexp   {u_count_fifo_(\d)\.}
 # quarter for each tile's stations, output multiplexers and count FIFO,
 # clear of a band at the die centre for the unfenced matcher. Repair
 # buffers belong to no fence, so a lane down the middle of the spine and
-# strips along the tile edges stay free for them.
+# strips along the tile edges stay free for them. The centre band grew
+# from 60 um with the matcher's wait order, which raised the cells outside
+# the fences from 11,108 to 15,389 while the quarters stayed at 24 to 37%.
 set register_height     24.0
-set matcher_height      60.0
+set matcher_height      84.0
 set spine_lane          6.0
 set fence_gap           2.16
 # The global placer treats inclusive and exclusive fences alike (runs
