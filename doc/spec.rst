@@ -513,11 +513,12 @@ Ingress stalls, random spacing    55 stall cycles in 4,000,000 port cycles in th
                                   model at depth 32; none at the specification's fixed spacing
 Cell count                        The plan estimated 20,000 cells per tile and 18,000 for the
                                   spine, 98,000 placed in all. Synthesis gives 26,125 cells
-                                  per tile and 27,999 for the top's own logic. The routed
-                                  tile holds 31,896 placed cells (run tile-19), and the top
-                                  35,196 of its own without taps and fill (run fab-25),
-                                  about 163,000 in all. The estimate is corrected to these
-                                  figures.
+                                  per tile and 32,038 for the top's own logic (27,999
+                                  before the urgent aged requests). The routed tile holds
+                                  31,896 placed cells (run tile-19), and the top 35,196 of
+                                  its own without taps and fill (run fab-25, before the
+                                  urgent aged requests), about 163,000 in all. The
+                                  estimate is corrected to these figures.
 Outlines                          Fixed at RTL freeze and in the level settings: tile
                                   94.608 um x 117.720 um, die 264.384 um x 248.400 um
 ================================  ===========================================================

@@ -208,3 +208,12 @@ routed database, with the fixes of commits 85766ab (partial clock driver
 moves, setup repair after hold repair) and 2231d2e (setup misses by Vt in
 the Vt recovery). Both figures are those of their sign-off runs (SIGNOFF
 PASS at both levels), and the own checks and flat timing pass.
+
+Runs fab-26 to fab-28 (``fab-26.rst``) place the top of commit e431be2
+(urgent aged requests, design review R17) on tile-19's files. Fab-26 and
+fab-27 (7ac9c38, the wait state on a clock gate of its own) kept fab-25's
+floorplan, in which the grown matcher spread along the whole spine; global
+routing needed 48 extra iterations and the tree stage had 125.3 ps of skew
+at SS. Fab-28 widens the matcher's centre band to 84 um (baa6f03) and meets
+timing at global routing with 106.8 ps of skew at SS. None has sign-off
+figures.

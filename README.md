@@ -12,14 +12,18 @@ integration notes (`doc/integration.rst`) and the hand-off views that `make view
 
 The picture is the routed top of run fab-25 (`runs/fab-25.rst`, commit 2231d2e), M2 to M7
 over the four tiles of run tile-19. The routed tile is in
-`runs/bargello_tile_routed_tile-19.png`.
+`runs/bargello_tile_routed_tile-19.png`. Fab-25 holds the matcher before the urgent aged
+requests of commit e431be2, and no top of the current RTL has been routed (see Status).
 
 ## Targets and results
 
 The figures below are those of tile-19 (`runs/tile-19.rst`) and fab-25 (`runs/fab-25.rst`),
 the layouts of the repaired RTL after release 1.0, built by `make` from commit 2231d2e and
 signed off with `signoff run` and the project's own checks at each level. They are not a
-clean-clone `make signoff` run (see Status). Runs are listed in `runs/runs.rst`, and each
+clean-clone `make signoff` run (see Status). The tile's RTL is unchanged since, so tile-19
+is the tile of the current RTL. Fab-25's matcher predates commit e431be2 (urgent aged
+requests, design review R17), and the top of the current RTL has no layout yet: its
+figures below are the old top's, except where a row names the current commit. Runs are listed in `runs/runs.rst`, and each
 record names its commit. Figures that rest on the register files' typical-only Liberty are
 estimates.
 
@@ -29,10 +33,11 @@ The targets of the specification and the measured figures are listed below.
 |---|---|---|
 | 1.0 GHz at SS, setup | tile +30.1 ps (sign-off, extracted); top +19.5 ps; flat +11.0 ps at the top, +30.1 ps in the tile | tile-19, fab-25 |
 | Hold at FF | tile +7.8 ps; top +4.6 ps; flat +4.6 ps at the top and +7.8 ps in the tile | tile-19, fab-25 |
-| Throughput at 90% load, at least 709.6 Gb/s | 716.8 Gb/s (716.9 before the repairs) | sign-off bench `test=workload` |
-| No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing); reference model 0 at fixed spacing, 55 in 4,000,000 port cycles at random spacing | sign-off bench, `runs/r2_accept_rotation.rst` |
-| Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases) | sign-off bench `test=latency` |
-| `fab_ready` within 12 cycles of reset | 7 rising edges after `rst_n` rises, every reset of the bench | sign-off bench `test=reset` |
+| Throughput at 90% load, at least 709.6 Gb/s | 716.8 Gb/s (716.9 before the repairs), also on the RTL of 7ac9c38 | sign-off bench `test=workload` |
+| No ingress stall at 90% load | 0 stall cycles (bench, fixed spacing, also on 7ac9c38); reference model 0 at fixed spacing, 55 in 4,000,000 port cycles at random spacing, with and without urgent aged requests | sign-off bench, `runs/r3_urgent_aged.rst` |
+| Full stripe into an empty fabric within 68 cycles | 44 cycles (worst of 16 phases), also on 7ac9c38 | sign-off bench `test=latency` |
+| `fab_ready` within 12 cycles of reset | 7 rising edges after `rst_n` rises, every reset of the bench, also on 7ac9c38 | sign-off bench `test=reset` |
+| An aged head stripe is matched within a bounded number of slots in which its output is not masked | within 128 slots and 64 further unmasked slots of the start of its wait (specification, section 3); lone cells behind outputs masked in two slots of every 64 leave after 1,429 and 1,117 cycles against bounds of 2,549 and 2,237 | sign-off bench `test=aging`, reference model self-test |
 | Insertion delay at most 600 ps from the corner pin | 515.6 ps latest at SS, 330.0 ps at FF (`make check-fab`) | fab-25 |
 | Skew at most 100 ps across tiles and spine | 84.8 ps at SS, 69.9 ps at FF; tile alone 52.3 ps at SS, 41.3 ps at FF, within its own 60 ps share | fab-25, tile-19 |
 | SLVT at most 32% of cells at each level | tile 19.4%; top 30.0% of its own cells | tile-19, fab-25 |
@@ -43,8 +48,8 @@ The targets of the specification and the measured figures are listed below.
 | Outlines fixed at RTL freeze | tile 94.608 um x 117.720 um, die 264.384 um x 248.400 um, compared exactly by the floorplan checks | tile-19, fab-25 |
 | `scan_en` in shift mode, 3,000 ps from the port | tile 981.8 ps at SS, 525.3 ps at FF; top 1,963.7 ps at SS and 1,108.8 ps at FF from the top's port into the tiles | `make tile-scan-en`, `make fab-scan-en` |
 | Cells, estimate 98,000 placed | tile 31,896 placed (four copies 127,584); top 35,196 of its own (without taps and fill) | tile-19, fab-25 |
-| Coverage, 90% of lines and branches | tile 100% / 96.9%, top 100% / 97.0% | sign-off `coverage` |
-| Mutants | tile 29 of 30 (control 19 of 20); top 30 of 30 (control 20 of 20) with the bench of commit 069288b, whose accept-order trials catch the two top survivors of the full sign-off run (28 of 30 with the bench of 9adaf6f). Survivors are in `doc/bench.rst` | `signoff run --only lock,design,bench,coverage,mutants` at both levels; full sign-off runs of tile-19 and fab-25 |
+| Coverage, 90% of lines and branches | tile 100% / 96.9%, top 100% / 97.1% on the RTL of 7ac9c38 | sign-off `coverage` (`--only`) |
+| Mutants | on the RTL of 7ac9c38 with the bench of 59a04ff: tile 29 of 30 (control 19 of 20), top 30 of 30 (control 20 of 20). The urgent trials of 5a42797 catch the two top survivors of the first draw on e431be2 (age-matrix bits). Survivors are in `doc/bench.rst` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 
 ## Release
 
@@ -54,11 +59,13 @@ clone with an empty build folder, and every step of `make signoff` passed
 (29 passed) on tile-18 and `SIGNOFF PASS bargello_fab` (30 passed) on fab-24, the layouts
 of that run.
 
-Release 1.0 carries three RTL faults that later commits mend: a raised `TIMEOUT` aged a
+Release 1.0 carries four RTL faults that later commits mend: a raised `TIMEOUT` aged a
 head stripe against the old value for one cycle, a reset that no clock edge sampled (or one
-with `clk` stopped) left the spine one edge ahead of the tiles' reset, and the match's one
-rotation let some sets of aged flows starve (design review R13 and R14). The fixes, their
-testbench runs and the new layouts tile-19 and fab-25 are not a release.
+with `clk` stopped) left the spine one edge ahead of the tiles' reset, the match's one
+rotation let some sets of aged flows starve (design review R13 and R14), and an egress peer
+that masks an output in the one slot of 64 that the rotation gives an aged flow kept that
+flow waiting for ever (R17). The fixes, their testbench runs and the layouts tile-19 and
+fab-25 are not a release.
 
 Earlier release runs: release runs 1 and 2 signed both levels off with the tile's own skew
 share open; release run 3's top failed sign-off (fab-18), and the run of its revised ECO
@@ -70,20 +77,31 @@ that ended with 9,293 markers (`runs/release-4.rst`).
 
 RTL freeze was at commit 022ce9b (2026-12-21). The outlines were fixed then at 52%
 utilization (tile 94.608 um x 117.720 um, die 264.384 um x 248.400 um, `doc/spec.rst`,
-section 12) and are written into the level settings. After 1.0, three RTL changes mend the
+section 12) and are written into the level settings. After 1.0, four RTL changes mend the
 faults named above: the tile's timeout sampling (commit 4a04e1a), the independent accept
-rotation of the match (2d631ec) and the four-stage reset synchronizer (2d631ec, 1c87434).
-The changed match rule, reset and timeout sampling were reviewed again (design review R13
-to R18). No `signoff/pending` file exists, since no sign-off item is pending.
+rotation of the match (2d631ec), the four-stage reset synchronizer (2d631ec, 1c87434) and
+urgent aged requests in the match (e431be2, with the clock gate of 7ac9c38). An aged request
+whose wait spans two starts of the 64-slot cycle becomes urgent, above every other aged
+request, and urgent requests are ordered by the start of their wait, so every aged head
+stripe is matched within 128 slots and 64 further slots in which its output is not masked
+(`doc/spec.rst`, section 3). The changed match rule, reset and timeout sampling were
+reviewed again (design review R13 to R18). No `signoff/pending` file exists, since no sign-off item is pending.
 
 Closed:
 
 - Full-size RTL of every unit, with its own unit benches, and the self-checking top-level
   testbench passing at both levels, with coverage and mutants, in CI and in sign-off.
-  Each of the three faults has a check in the bench (`test=registers`, `test=reset`,
-  `test=trickle`) that fails on the RTL of release 1.0 and passes now (`doc/bench.rst`).
+  Each of the four faults has a check in the bench (`test=registers`, `test=reset`,
+  `test=trickle`, and for R17 two lone aged cells behind outputs masked in two slots of
+  every 64 in `test=aging`) that fails on the RTL before its fix and passes now
+  (`doc/bench.rst`). `test=match` judges the wait order of urgent ties at every output and
+  input in both directions.
 - Murphi models of the ordering protocol (`make model`) and the reference model with its
-  buffer study, repeated with the new match rule (`runs/r2_accept_rotation.rst`).
+  buffer study, repeated with each new match rule (`runs/r2_accept_rotation.rst`,
+  `runs/r3_urgent_aged.rst`). With urgent aged requests the study is byte for byte that of
+  the rotation alone (no stall at fixed spacing, 55 stall cycles at random spacing,
+  716.8 Gb/s); ordering every aged tie by wait, tried first, raised the random-spacing
+  figure to 69.
 - The second tile budget, derived from fab-10's boundary slack table
   (`doc/spec.rst`, section 10; `runs/budget-2.rst`). Both versions are in
   `constraints/bargello_tile/`, and the flow, sign-off and flat timing read the second.
@@ -104,18 +122,23 @@ Closed:
 
 Open:
 
+- The top of the current RTL (urgent aged requests, commits e431be2 and 7ac9c38) has no
+  routed layout and no sign-off run (`runs/fab-26.rst`). Runs fab-26 and fab-27 placed it
+  on fab-25's floorplan: the matcher's 576 new flip-flops and their logic no longer fit
+  the 60 um centre band that the spine's fences leave it, global routing needed 48 extra
+  iterations and began at -1,473 ps of setup slack at SS, and the tree stage ended with
+  125.3 ps of skew against the 100 ps limit. Run fab-28 widens the band to 84 um (commit
+  baa6f03): the tree stage then measures 84.2 ps, and global routing ends with 10 extra
+  iterations and +10.6 ps of setup slack at SS, but with 106.8 ps of skew at SS (fab-25:
+  79.8 ps at that stage), whose cause is not found. Its detailed routing was still
+  running when this README was written.
 - No clean-clone `make signoff` has been run on the repaired RTL. Tile-19 and fab-25 were
   built by `make` in one build folder, and the top's ECO stage ran three times while its
-  scripts changed (`runs/fab-25.rst`). The last run is what `make` builds from commit
-  2231d2e, but that has not been shown by a run from an empty build folder, and no
-  `signoff run --release` was made on these layouts.
+  scripts changed (`runs/fab-25.rst`). No `signoff run --release` was made on these
+  layouts.
 - DRC coverage of the new layouts: only sign-off's own draw ran (135 of the top's 675
   windows, 36 of the tile's 120). The further draws of `make fab-drc-seeds` and
   `make tile-drc-seeds` were made on the layouts of release 1.0 (`runs/release-5.rst`).
-- Design review R17: an egress peer that withholds credits in step with the match's
-  64-slot cycle can mask an output in exactly the slot that serves one aged flow, which
-  then waits as long as that pattern lasts. Keying aged requests by their wait removes the
-  case in a model of the match only (`doc/design_review.rst`).
 - Design review R14: the fourth reset synchronizer stage covers a pulse that clears the
   stages less than a setup time before an edge. That case is shown by an edge-timing model
   only; the RTL bench cannot place a pulse inside a setup window, and no gate-level
@@ -133,15 +156,19 @@ Open:
 - Two tile mutants that no input at the fabric's ports reveals survive the draw of tile-19
   (14 and 106, `doc/bench.rst`, section 5).
 - The full sign-off runs of tile-19 and fab-25 ran with the testbench of commit 9adaf6f.
-  The accept-order trials of commit 069288b were run through the bench, coverage and
-  mutant checks at both levels (`--only`), not through a full sign-off run.
+  The testbench of the current commit was run through the bench, coverage and mutant
+  checks at both levels (`--only`), not through a full sign-off run. A full sign-off run
+  of tile-19 with it was started and stopped when the urgent trials failed in sign-off's
+  own build (mended in 59a04ff).
 - Ingress stalls with random arrival spacing in the reference model (55 stall cycles in
   4,000,000 port cycles at depth 32; not a sign-off figure, kept as an open item of the
   specification).
 - The placed cell count is about 163,000 against the plan's estimate of 98,000
   (`doc/spec.rst`, section 12).
-- CI time: the bench's longer runs (`reset` now 62,456 cycles) lengthen every mutant's
-  run. `.ci/run` was not timed on this commit; it took 1,463 s on five cores before.
+- CI time: CI passed in 598 s on the landing of commit 2f18f5f. Since then `match` grew
+  from 88,644 to 126,277 cycles and `aging` from 60,865 to 71,258, which lengthens every
+  mutant's run (the top's mutant check took 2,231 s on five cores with `--only`). `.ci/run`
+  was not timed on this commit.
 
 ## Building and testing
 
