@@ -128,7 +128,20 @@ Global route, skew SS (ps)         79.8        not ended   not ended   106.8
 
 After global routing the skew is 106.8 ps at SS, against 79.8 ps in fab-25
 at the same stage: the latest spine register came 28 ps later (563.0 ps)
-and the earliest at the same time. Which sinks are late was not found.
+and the earliest at the same time. A probe routed the stage's database
+globally again and measured every register's clock arrival at SS by the
+stage's own measure (464.1 to 555.1 ps there, so not the stage's figure).
+The latest are the snapshot registers behind ``u_snapshot_gate`` and the
+earliest the register block's counters:
+
+.. code-block:: text
+
+   group u_spine.u_matcher.snap_weight       256  min  541.1  mean  544.5  max  554.9
+   group u_spine.u_matcher.snap_aged          64  min  539.8  mean  545.6  max  555.1
+   group u_spine.u_matcher.output_age        224  min  518.9  mean  521.5  max  524.5
+   group u_spine.u_matcher.output_order      224  min  500.8  mean  504.0  max  507.6
+   group u_spine.u_regs.counter              640  min  464.1  mean  478.5  max  506.8
+
 Detailed routing started at 13:59 UTC and was still running when this record
 was written.
 
