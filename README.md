@@ -85,7 +85,8 @@ whose wait spans two starts of the 64-slot cycle becomes urgent, above every oth
 request, and urgent requests are ordered by the start of their wait, so every aged head
 stripe is matched within 128 slots and 64 further slots in which its output is not masked
 (`doc/spec.rst`, section 3). The changed match rule, reset and timeout sampling were
-reviewed again (design review R13 to R18). No `signoff/pending` file exists, since no sign-off item is pending.
+reviewed again (design review R13 to R18). No `signoff/pending` file exists, since no
+sign-off item is pending.
 
 Closed:
 
@@ -108,7 +109,8 @@ Closed:
 - Tile tile-19 signed off on the second budget: `SIGNOFF PASS bargello_tile` (28 passed),
   and `make tile-checks` passes scan shift, the four-state reset simulation, the SLVT
   share, insertion delay, the tile's own skew share and `scan_en` timed as data.
-- Top fab-25 signed off on the second budget: `SIGNOFF PASS bargello_fab` (29 passed)
+- Top fab-25, with the matcher before e431be2, signed off on the second budget:
+  `SIGNOFF PASS bargello_fab` (29 passed)
   with setup +19.5 ps at SS, hold +4.6 ps at FF and 367.7 mW. `make fab-checks`
   (insertion, skew, SLVT, floorplan and scan targets, scan shift of 27,178 bits on all
   twenty chains, four-state reset, `scan_en`, IR sum of both levels) and `make fab-flat`
@@ -130,8 +132,9 @@ Open:
   125.3 ps of skew against the 100 ps limit. Run fab-28 widens the band to 84 um (commit
   baa6f03): the tree stage then measures 84.2 ps, and global routing ends with 10 extra
   iterations and +10.6 ps of setup slack at SS, but with 106.8 ps of skew at SS (fab-25:
-  79.8 ps at that stage), whose cause is not found. Its detailed routing was still
-  running when this README was written.
+  79.8 ps at that stage). A probe finds the snapshot registers latest and the register
+  block's counters earliest; the fix is open. Its detailed routing was still running when
+  this README was written.
 - No clean-clone `make signoff` has been run on the repaired RTL. Tile-19 and fab-25 were
   built by `make` in one build folder, and the top's ECO stage ran three times while its
   scripts changed (`runs/fab-25.rst`). No `signoff run --release` was made on these
