@@ -142,13 +142,20 @@ earliest the register block's counters:
    group u_spine.u_matcher.output_order      224  min  500.8  mean  504.0  max  507.6
    group u_spine.u_regs.counter              640  min  464.1  mean  478.5  max  506.8
 
-Detailed routing started at 13:59 UTC and was still running when this record
-was written.
+Detailed routing ran from 13:59 to 15:17 UTC and ended with 2 violations
+(fab-25: none) and 677,670 um of wire. The ECO stage was not run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31353.
+   [INFO DRT-0199]   Number of violations = 2.
+   Total wire length = 677670 um.
 
 Not run or unchecked
 --------------------
 
-No run of the current RTL has a routed database that passed the ECO stage,
+No run of the current RTL has a routed database without violations or one
+that passed the ECO stage,
 so the top has no sign-off run, own checks or flat timing. The skew of
 106.8 ps at SS after fab-28's global routing is over the top's 100 ps, and
 its cause is open. The congestion estimate's long run times in fab-26 and

@@ -215,5 +215,5 @@ fab-27 (7ac9c38, the wait state on a clock gate of its own) kept fab-25's
 floorplan, in which the grown matcher spread along the whole spine; global
 routing needed 48 extra iterations and the tree stage had 125.3 ps of skew
 at SS. Fab-28 widens the matcher's centre band to 84 um (baa6f03) and meets
-timing at global routing with 106.8 ps of skew at SS. None has sign-off
-figures.
+timing at global routing with 106.8 ps of skew at SS; its detailed routing
+ended with 2 violations. None has sign-off figures.

@@ -133,8 +133,8 @@ Open:
   baa6f03): the tree stage then measures 84.2 ps, and global routing ends with 10 extra
   iterations and +10.6 ps of setup slack at SS, but with 106.8 ps of skew at SS (fab-25:
   79.8 ps at that stage). A probe finds the snapshot registers latest and the register
-  block's counters earliest; the fix is open. Its detailed routing was still running when
-  this README was written.
+  block's counters earliest; the fix is open. Its detailed routing ended with 2
+  violations, and its ECO stage was not run.
 - No clean-clone `make signoff` has been run on the repaired RTL. Tile-19 and fab-25 were
   built by `make` in one build folder, and the top's ECO stage ran three times while its
   scripts changed (`runs/fab-25.rst`). No `signoff run --release` was made on these
