@@ -143,7 +143,8 @@ earliest the register block's counters:
    group u_spine.u_regs.counter              640  min  464.1  mean  478.5  max  506.8
 
 Detailed routing ran from 13:59 to 15:17 UTC and ended with 2 violations
-(fab-25: none) and 677,670 um of wire. The ECO stage was not run.
+(fab-25: none) and 677,670 um of wire (fab-25: 594,660 um). The ECO stage
+was not run.
 
 .. code-block:: text
 
