@@ -103,20 +103,22 @@ endef
 
 # An ECO pass ($(2): eco.tcl, or eco_slew.tcl at the top), and its detailed
 # route again in a session of its own (eco_retry.tcl) each time a pin
-# without an access point stops the router, five times at most. Each such
-# stop adds one net to eco_retry_nets.txt; any other failure ends the stage.
+# without an access point stops the router or its markers stay, five times
+# at most. Each such stop adds the nets concerned to eco_retry_nets.txt; a
+# failure that adds none ends the stage.
 define run_eco
 	@echo "openroad $(1) $(2)"
 	@rm -f $(FLOW_BUILD)/$(1)/eco_retry_nets.txt $(FLOW_BUILD)/$(1)/$(2)_retry_*.log
-	@dir=$(FLOW_BUILD)/$(1); script=$(2); log=$$dir/$(2).log; attempt=0; \
+	@dir=$(FLOW_BUILD)/$(1); script=$(2); log=$$dir/$(2).log; attempt=0; listed=0; \
 	while :; do \
 		$(call flow_lock,$(1)) env $(call FLOW_ENV,$(1)) openroad -no_init -no_splash -exit flow/scripts/$$script.tcl \
 			> $$log 2>&1 && break; \
 		attempt=$$((attempt + 1)); \
-		if [ $$attempt -gt 5 ] || [ "$$(cat $$dir/eco_retry_nets.txt 2>/dev/null | wc -l)" -ne $$attempt ]; then \
+		now=$$(cat $$dir/eco_retry_nets.txt 2>/dev/null | wc -l); \
+		if [ $$attempt -gt 5 ] || [ $$now -le $$listed ]; then \
 			tail -20 $$log; exit 1; fi; \
-		script=eco_retry; log=$$dir/$(2)_retry_$$attempt.log; \
-		echo "openroad $(1) $(2) retry $$attempt ($$(tail -1 $$dir/eco_retry_nets.txt))"; \
+		echo "openroad $(1) $(2) retry $$attempt ($$(tail -n +$$((listed + 1)) $$dir/eco_retry_nets.txt | tr '\n' ' ' | sed 's/ $$//'))"; \
+		listed=$$now; script=eco_retry; log=$$dir/$(2)_retry_$$attempt.log; \
 	done
 	@touch $@
 endef
@@ -501,6 +503,7 @@ $(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.od
 # (vt_recover.tcl); each rewrites eco.odb in a session of its own.
 $(FAB_BUILD)/eco.inputs: $(FAB_BUILD)/routed.odb $(BACKEND_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_recover.tcl flow/scripts/router_markers.tcl \
 		flow/scripts/eco_route.tcl flow/scripts/eco_retry.tcl flow/scripts/eco_slew.tcl \
+		flow/scripts/gate_balance.tcl flow/scripts/gate_trim.tcl flow/scripts/clock_balance_fab.tcl \
 		flow/bargello_fab.tcl flow/bargello_fab_backend.tcl flow/bargello_fab_eco.tcl \
 		$(wildcard constraints/bargello_fab/*.sdc) FORCE
 	$(stamp)

@@ -64,3 +64,20 @@ set eco_clock_sizes         {BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx6f BUFx6f BUFx8 B
 # -38.7 ps at u_tile_3/link_in[11]). It now repairs on placement estimates of
 # the wires, with synthesis's unusable cells barred.
 set eco_repair_on_estimates 1
+
+# -----------------------------------------------------------------------------
+# Early clock gates and tiles
+# -----------------------------------------------------------------------------
+# The tree stage balances tiles, free and gated spine registers by their
+# means, so the register block's counter gates, two buffers deep, clock
+# their registers early: in fab-28 from 464 ps at SS after global routing,
+# while the matcher's snapshot registers, four deep, came at up to 555 ps
+# (107 ps of skew, against the 100 ps of the top's own check). A gate or a
+# tile whose earliest register comes more than eco_gate_window (ps) before
+# the latest register gets delay cells ahead of it (gate_balance.tcl), at
+# most eco_gate_delay_max each. The window leaves 25 ps of the 100 ps to
+# the stage's reroute and to sign-off's extraction (fab-25: 83.3 ps routed,
+# 84.8 ps final).
+set eco_gate_window         75
+set eco_gate_delay_cell     BUFx4_ASAP7_75t_L
+set eco_gate_delay_max      4

@@ -317,9 +317,20 @@ if {[info exists eco_clock_move_slew]} {
   puts "eco: [llength $clock_moves] clock drivers with a pin over $eco_clock_move_slew ps, $eco_clock_distance um or more from their loads"
 }
 
+# Where a level sets eco_gate_window, clock gates and tiles whose registers
+# come that much before its latest register get delay cells
+# (gate_balance.tcl).
+set early_gates {}
+if {[info exists eco_gate_window]} {
+  source flow/scripts/gate_balance.tcl
+  lassign [early_gates $eco_gate_window] latest earliest early_gates
+  puts [format "eco: registers %.1f to %.1f ps at the slow corner, %d gates or tiles earlier than %.1f ps" \
+    $earliest $latest [llength $early_gates] [expr {$latest - $eco_gate_window}]]
+}
+
 set block [ord::get_db_block]
 if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $electrical == 0 && $far_buffers == 0
-    && [llength $clock_drivers] == 0 && [llength $clock_moves] == 0} {
+    && [llength $clock_drivers] == 0 && [llength $clock_moves] == 0 && [llength $early_gates] == 0} {
   # The routed database is copied, since writing it after extraction
   # would drop the router's patches.
   puts "eco: nothing to repair, routed database kept"
@@ -383,6 +394,9 @@ if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $electrical == 0
     upsize_cells $clock_drivers $eco_clock_sizes
   }
   move_to_loads $clock_moves
+  if {[llength $early_gates] > 0} {
+    balance_early_gates $eco_gate_window $eco_gate_delay_cell $eco_gate_delay_max $out_dir/routed.spef
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold_free_scan $hold_margin
 

@@ -1,9 +1,10 @@
 # =============================================================================
 # eco_retry.tcl  The ECO stage's detailed route again, in a session of its own
 # =============================================================================
-# After a pin without an access point stopped the router (eco_route.tcl),
-# the database as it stood before that call is read, the wires of the nets
-# in eco_retry_nets.txt are destroyed, and the router runs afresh.
+# After a pin without an access point stopped the router, or its markers
+# stayed (eco_route.tcl), the database as it stood before that call is read,
+# the wires of the nets in eco_retry_nets.txt are destroyed, and the router
+# runs afresh.
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/router_markers.tcl
@@ -20,6 +21,10 @@ if {[llength $nets] == 0} {
 }
 foreach name $nets {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    # The router's report prints names without the escapes of the database
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
   if {$net eq "NULL"} {
     error "eco_retry: no net $name"
   }

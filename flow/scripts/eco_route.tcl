@@ -109,14 +109,33 @@ proc eco_detailed_route {} {
 
 # Antennas, router markers, the database and timing on its extraction.
 # Router markers stop the stage; the database is kept under another name
-# for diagnosis, so that no later stage starts from it.
+# for diagnosis, so that no later stage starts from it. The nets that the
+# markers name and that no earlier attempt listed are written to
+# eco_retry_nets.txt, so that eco_retry.tcl routes them afresh. In fab-28
+# two end-of-line markers on M4 beside a count FIFO's read_data pins, left
+# by the stage's detailed route, stayed through 60 iterations of it and
+# through the ECO's own route, which starts from the same wires.
 proc eco_finish {} {
   global out_dir clock_port
   check_antennas -report_file $out_dir/eco_antennas.rpt
   set markers [router_markers $out_dir/eco_drc.rpt]
   if {$markers > 0} {
     write_db $out_dir/eco_markers.odb
-    error "eco: the router ended with $markers markers ($out_dir/eco_drc.rpt, database eco_markers.odb)"
+    set listed [eco_retry_nets]
+    set new {}
+    foreach net [router_marker_nets $out_dir/eco_drc.rpt] {
+      if {$net ni $listed} {
+        lappend new $net
+      }
+    }
+    set message "eco: the router ended with $markers markers ($out_dir/eco_drc.rpt, database eco_markers.odb)"
+    if {[llength $new] == 0} {
+      error "$message, on nets already routed afresh"
+    }
+    set channel [open [eco_retry_file] a]
+    puts $channel [join $new "\n"]
+    close $channel
+    error "$message; nets [join $new {, }] are routed again by eco_retry.tcl"
   }
   write_db $out_dir/eco.odb
 

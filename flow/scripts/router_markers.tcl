@@ -10,3 +10,23 @@ proc router_markers {report} {
   close $channel
   return [regexp -all -line {^violation type:} $text]
 }
+
+# Nets that a router report names in its markers' sources (net:NAME), each
+# once, in the report's order. Instances and obstructions are left out.
+proc router_marker_nets {report} {
+  if {![file readable $report]} {
+    error "router_marker_nets: no report $report"
+  }
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  return $nets
+}
