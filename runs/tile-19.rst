@@ -84,3 +84,30 @@ longest run (``reset``), against 16,500 before the runs of commit 9adaf6f.
 Hold at FF is 4.5 ps lower than tile-18's and the tile's own skew 5.5 ps
 higher, both within their limits. DRC was drawn on 36 of the tile's 120
 windows by sign-off's own draw, and no further draw was made.
+
+Sign-off with the testbench of commit 59a04ff
+---------------------------------------------
+
+The testbench of commit 59a04ff (urgent aged requests: ``test=aging`` and
+``test=match`` grown) was run through a full sign-off run of tile-19's
+unchanged layout on 2026-12-25, from 16:15 UTC, in a checkout of commit
+180d619 (bench unchanged since 59a04ff), on cores 12 to 14 beside the
+top's ECO stage
+(``make signoff-tile SIGNOFF_FLAGS=--record`` with tile-19's final files
+kept, then ``make tile-checks``). Both passed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 6111 s
+   PASS  coverage     3 of 3 items passed, 6166 s
+   PASS  mutants      2 of 2 items passed, 6548 s
+   SIGNOFF PASS bargello_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS skew at slow 52.3 ps over 5076 registers (tile share 60 ps)
+   PASS scan shift: 5108 bits compared on 4 chains
+   PASS reset: control outputs known in 200 cycles after 4 cycles of reset
+
+The layout figures are those above (setup +30.1 ps at SS, hold +7.8 ps at
+FF, 79.4 mW, 0.365% on VDD, 31,896 placed cells). Mutants 29 of 30 and 19
+of 20 (survivors 14 and 106), coverage 100% of lines and 96.9% of
+branches. The bench's longest run is now ``match`` at 126,277 cycles.
+``--record`` left ``runs/signoff.csv`` unchanged.
