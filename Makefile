@@ -104,20 +104,21 @@ endef
 # An ECO pass ($(2): eco.tcl, or eco_slew.tcl at the top), and its detailed
 # route again in a session of its own (eco_retry.tcl) each time a pin
 # without an access point stops the router or its markers stay, five times
-# at most. Each such stop adds the nets concerned to eco_retry_nets.txt; a
-# failure that adds none ends the stage.
+# at most. Each such stop adds the nets concerned to eco_retry_nets.txt, or
+# markers whose nets were routed afresh already to eco_retry_markers.txt; a
+# failure that adds neither ends the stage.
 define run_eco
 	@echo "openroad $(1) $(2)"
-	@rm -f $(FLOW_BUILD)/$(1)/eco_retry_nets.txt $(FLOW_BUILD)/$(1)/$(2)_retry_*.log
+	@rm -f $(FLOW_BUILD)/$(1)/eco_retry_nets.txt $(FLOW_BUILD)/$(1)/eco_retry_markers.txt $(FLOW_BUILD)/$(1)/$(2)_retry_*.log
 	@dir=$(FLOW_BUILD)/$(1); script=$(2); log=$$dir/$(2).log; attempt=0; listed=0; \
 	while :; do \
 		$(call flow_lock,$(1)) env $(call FLOW_ENV,$(1)) openroad -no_init -no_splash -exit flow/scripts/$$script.tcl \
 			> $$log 2>&1 && break; \
 		attempt=$$((attempt + 1)); \
-		now=$$(cat $$dir/eco_retry_nets.txt 2>/dev/null | wc -l); \
+		now=$$(cat $$dir/eco_retry_nets.txt $$dir/eco_retry_markers.txt 2>/dev/null | wc -l); \
 		if [ $$attempt -gt 5 ] || [ $$now -le $$listed ]; then \
 			tail -20 $$log; exit 1; fi; \
-		echo "openroad $(1) $(2) retry $$attempt ($$(tail -n +$$((listed + 1)) $$dir/eco_retry_nets.txt | tr '\n' ' ' | sed 's/ $$//'))"; \
+		echo "openroad $(1) $(2) retry $$attempt ($$(cat $$dir/eco_retry_nets.txt $$dir/eco_retry_markers.txt 2>/dev/null | tail -n +$$((listed + 1)) | tr '\n' ' ' | sed 's/ $$//'))"; \
 		listed=$$now; script=eco_retry; log=$$dir/$(2)_retry_$$attempt.log; \
 	done
 	@touch $@

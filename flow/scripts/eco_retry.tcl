@@ -3,8 +3,9 @@
 # =============================================================================
 # After a pin without an access point stopped the router, or its markers
 # stayed (eco_route.tcl), the database as it stood before that call is read,
-# the wires of the nets in eco_retry_nets.txt are destroyed, and the router
-# runs afresh.
+# the wires of the nets in eco_retry_nets.txt are destroyed, the layers next
+# to the markers in eco_retry_markers.txt are kept free around them, and the
+# router runs afresh.
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/router_markers.tcl
@@ -33,6 +34,30 @@ foreach name $nets {
     odb::dbWire_destroy $wire
   }
   puts "eco_retry: wires of $name destroyed"
+}
+# Around each listed marker, the routing layers above and below the
+# marker's own are kept free for this route (eco_route.tcl, eco_finish):
+# the marker's layer itself is left open, since a pin may sit under it.
+set keepout [expr {[info exists eco_marker_keepout] ? $eco_marker_keepout : 0.1}]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+foreach marker [eco_retry_markers] {
+  lassign $marker layer_name x1 y1 x2 y2
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+    error "eco_retry: marker layer $layer_name is not a routing layer"
+  }
+  foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+    set neighbour [$tech findRoutingLayer $level]
+    if {$neighbour eq "NULL"} {
+      continue
+    }
+    lappend ::eco_keepouts [odb::dbObstruction_create $block $neighbour \
+      [expr {round(($x1 - $keepout) * $dbu)}] [expr {round(($y1 - $keepout) * $dbu)}] \
+      [expr {round(($x2 + $keepout) * $dbu)}] [expr {round(($y2 + $keepout) * $dbu)}]]
+    puts [format "eco_retry: %s kept free %.3f um around the marker at (%s, %s) on %s" \
+      [$neighbour getName] $keepout $x1 $y1 $layer_name]
+  }
 }
 eco_detailed_route
 eco_finish

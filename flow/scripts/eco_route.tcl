@@ -15,8 +15,29 @@
 # stood before the first call, destroys the wires of the nets listed there
 # and routes in a fresh session (Makefile, run_eco).
 
+# Obstructions that eco_retry.tcl places for its route, taken out again
+# before the database is written.
+set ::eco_keepouts {}
+
 proc eco_retry_file {} {
   return $::out_dir/eco_retry_nets.txt
+}
+
+# Markers that stayed after their nets were routed afresh, {LAYER x1 y1 x2
+# y2} in um: eco_retry.tcl keeps the layers next to each marker's free
+# around it while it routes.
+proc eco_retry_marker_file {} {
+  return $::out_dir/eco_retry_markers.txt
+}
+
+proc eco_retry_markers {} {
+  if {![file exists [eco_retry_marker_file]]} {
+    return {}
+  }
+  set channel [open [eco_retry_marker_file] r]
+  set markers [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $markers
 }
 
 proc eco_retry_nets {} {
@@ -111,16 +132,27 @@ proc eco_detailed_route {} {
 # Router markers stop the stage; the database is kept under another name
 # for diagnosis, so that no later stage starts from it. The nets that the
 # markers name and that no earlier attempt listed are written to
-# eco_retry_nets.txt, so that eco_retry.tcl routes them afresh. In fab-28
-# two end-of-line markers on M4 beside a count FIFO's read_data pins, left
-# by the stage's detailed route, stayed through 60 iterations of it and
-# through the ECO's own route, which starts from the same wires.
+# eco_retry_nets.txt, so that eco_retry.tcl routes them afresh. Where every
+# such net was routed afresh already, the markers themselves are written to
+# eco_retry_markers.txt, and eco_retry.tcl keeps the layers next to each
+# marker's free of wires around it.
+#
+# In fab-28 two end-of-line markers on M4 at the west edge of count FIFO 1's
+# register file stayed through 60 iterations of the stage's detailed route,
+# through the ECO's own route and through a fresh route of their nets: net
+# _09779_ came down from an M5 track 54 nm from the macro's edge onto the
+# M4 track of pin rdata_out[33], its wire ending 54 nm short of the pin.
 proc eco_finish {} {
   global out_dir clock_port
+  foreach obstruction $::eco_keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_keepouts {}
   check_antennas -report_file $out_dir/eco_antennas.rpt
   set markers [router_markers $out_dir/eco_drc.rpt]
   if {$markers > 0} {
     write_db $out_dir/eco_markers.odb
+    set message "eco: the router ended with $markers markers ($out_dir/eco_drc.rpt, database eco_markers.odb)"
     set listed [eco_retry_nets]
     set new {}
     foreach net [router_marker_nets $out_dir/eco_drc.rpt] {
@@ -128,14 +160,26 @@ proc eco_finish {} {
         lappend new $net
       }
     }
-    set message "eco: the router ended with $markers markers ($out_dir/eco_drc.rpt, database eco_markers.odb)"
-    if {[llength $new] == 0} {
-      error "$message, on nets already routed afresh"
+    if {[llength $new] > 0} {
+      set channel [open [eco_retry_file] a]
+      puts $channel [join $new "\n"]
+      close $channel
+      error "$message; nets [join $new {, }] are routed again by eco_retry.tcl"
     }
-    set channel [open [eco_retry_file] a]
+    set listed [eco_retry_markers]
+    set new {}
+    foreach box [router_marker_boxes $out_dir/eco_drc.rpt] {
+      if {$box ni $listed} {
+        lappend new $box
+      }
+    }
+    if {[llength $new] == 0} {
+      error "$message, on nets already routed afresh around markers already kept free"
+    }
+    set channel [open [eco_retry_marker_file] a]
     puts $channel [join $new "\n"]
     close $channel
-    error "$message; nets [join $new {, }] are routed again by eco_retry.tcl"
+    error "$message on nets already routed afresh; eco_retry.tcl routes again with the layers next to [llength $new] markers kept free"
   }
   write_db $out_dir/eco.odb
 

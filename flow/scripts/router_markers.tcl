@@ -30,3 +30,24 @@ proc router_marker_nets {report} {
   }
   return $nets
 }
+
+# Boxes of a router report's markers, each as {LAYER x1 y1 x2 y2} in um,
+# in the report's order.
+proc router_marker_boxes {report} {
+  if {![file readable $report]} {
+    error "router_marker_boxes: no report $report"
+  }
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  set number {([-0-9.]+)}
+  foreach {- x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      "^\\s*bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)\\s*$" $text] {
+    lappend boxes [list $layer $x1 $y1 $x2 $y2]
+  }
+  if {[llength $boxes] != [regexp -all -line {^violation type:} $text]} {
+    error "router_marker_boxes: $report has [regexp -all -line {^violation type:} $text] markers and [llength $boxes] boxes"
+  }
+  return $boxes
+}
