@@ -38,25 +38,58 @@ foreach name $nets {
 # Around each listed marker, the routing layers above and below the
 # marker's own are kept free for this route (eco_route.tcl, eco_finish):
 # the marker's layer itself is left open, since a pin may sit under it.
+# Where the marker lies on a macro's edge, they are kept free along that
+# whole side of the macro, eco_marker_keepout (um) wide: in fab-28, with
+# 0.1 um kept free around the two markers at count FIFO 1's rdata_out[32]
+# and [33], net _09779_ came down from the same M5 track 0.29 um further
+# south, onto the track of rdata_out[30].
 set keepout [expr {[info exists eco_marker_keepout] ? $eco_marker_keepout : 0.1}]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+proc keep_free {layer box where} {
+  global tech dbu
+  foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+    set neighbour [$tech findRoutingLayer $level]
+    if {$neighbour eq "NULL"} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    lappend ::eco_keepouts [odb::dbObstruction_create [ord::get_db_block] $neighbour \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    puts [format "eco_retry: %s kept free over (%.3f, %.3f) to (%.3f, %.3f), %s" [$neighbour getName] $x1 $y1 $x2 $y2 $where]
+  }
+}
 foreach marker [eco_retry_markers] {
   lassign $marker layer_name x1 y1 x2 y2
   set layer [$tech findLayer $layer_name]
   if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
     error "eco_retry: marker layer $layer_name is not a routing layer"
   }
-  foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
-    set neighbour [$tech findRoutingLayer $level]
-    if {$neighbour eq "NULL"} {
+  keep_free $layer [list [expr {$x1 - $keepout}] [expr {$y1 - $keepout}] [expr {$x2 + $keepout}] [expr {$y2 + $keepout}]] \
+    "around the marker at ($x1, $y1) on $layer_name"
+  set touch 0.005
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    lappend ::eco_keepouts [odb::dbObstruction_create $block $neighbour \
-      [expr {round(($x1 - $keepout) * $dbu)}] [expr {round(($y1 - $keepout) * $dbu)}] \
-      [expr {round(($x2 + $keepout) * $dbu)}] [expr {round(($y2 + $keepout) * $dbu)}]]
-    puts [format "eco_retry: %s kept free %.3f um around the marker at (%s, %s) on %s" \
-      [$neighbour getName] $keepout $x1 $y1 $layer_name]
+    set bbox [$inst getBBox]
+    lassign [list [expr {[$bbox xMin] / double($dbu)}] [expr {[$bbox yMin] / double($dbu)}] \
+      [expr {[$bbox xMax] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]] left bottom right top
+    set along_y [expr {$y2 >= $bottom && $y1 <= $top}]
+    set along_x [expr {$x2 >= $left && $x1 <= $right}]
+    set side {}
+    if {$along_y && abs($x1 - $left) <= $touch} {
+      set side [list [expr {$left - $keepout}] $bottom $left $top]
+    } elseif {$along_y && abs($x2 - $right) <= $touch} {
+      set side [list $right $bottom [expr {$right + $keepout}] $top]
+    } elseif {$along_x && abs($y1 - $bottom) <= $touch} {
+      set side [list $left [expr {$bottom - $keepout}] $right $bottom]
+    } elseif {$along_x && abs($y2 - $top) <= $touch} {
+      set side [list $left $top $right [expr {$top + $keepout}]]
+    }
+    if {$side ne {}} {
+      keep_free $layer $side "along the side of [$inst getName] at the marker"
+    }
   }
 }
 eco_detailed_route
