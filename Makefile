@@ -496,6 +496,7 @@ $(FLOW_BUILD)/bargello_tile/eco.inputs: flow/bargello_tile_eco.tcl
 
 $(eval $(call backend_stage,bargello_fab,cts_fab,placed.odb,cts.odb))
 $(FAB_BUILD)/cts_fab.inputs: flow/scripts/clock_balance_fab.tcl flow/scripts/scan_ports.tcl flow/bargello_fab_backend.tcl \
+		flow/scripts/gate_balance.tcl flow/scripts/gate_trim.tcl \
 		$(TILE_VIEWS) $(FLOW_BUILD)/bargello_tile/final.figures
 $(eval $(call backend_stage,bargello_fab,global_route,cts.odb,global_route.odb))
 $(eval $(call backend_stage,bargello_fab,detail_route,global_route.odb,routed.odb))

@@ -20,6 +20,20 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set delay_buffer        BUFx4_ASAP7_75t_L
 set balance_tolerance   15.0
+# The group means above leave the register block's counter gates, each over
+# 32 registers two buffers deep, early: in fab-28's tree stage their
+# registers came from 412 ps at SS and the latest register at 496 ps, and on
+# the routed extraction 408 to 529 ps (121 ps of skew). After the group
+# balance, a gate or tile whose earliest register comes more than
+# gate_window before the latest gets delay buffers ahead of it, at most
+# gate_delay_max (gate_balance.tcl). Routing spread fab-28's registers by
+# 37 ps more than the tree stage's estimate, and the top's check allows
+# 100 ps, hence 45. A gate or tile whose latest register lies within
+# gate_guard of the latest gets none, since one delay buffer adds 10 to
+# 24 ps (fab-29's first tree stage).
+set gate_window         45.0
+set gate_guard          25.0
+set gate_delay_max      6
 # The count FIFO register files' clock pins, hung on the register tree beside
 # a leaf: the spine's tree is three levels deep, so a feed from higher up
 # would sit far from the macro.

@@ -68,16 +68,13 @@ set eco_repair_on_estimates 1
 # -----------------------------------------------------------------------------
 # Early clock gates and tiles
 # -----------------------------------------------------------------------------
-# The tree stage balances tiles, free and gated spine registers by their
-# means, so the register block's counter gates, two buffers deep, clock
-# their registers early: in fab-28 from 464 ps at SS after global routing,
-# while the matcher's snapshot registers, four deep, came at up to 555 ps
-# (107 ps of skew, against the 100 ps of the top's own check). A gate or a
-# tile whose earliest register comes more than eco_gate_window (ps) before
-# the latest register gets delay cells ahead of it (gate_balance.tcl), at
-# most eco_gate_delay_max each. The window leaves 25 ps of the 100 ps to
-# the stage's reroute and to sign-off's extraction (fab-25: 83.3 ps routed,
-# 84.8 ps final).
-set eco_gate_window         75
-set eco_gate_delay_cell     BUFx4_ASAP7_75t_L
-set eco_gate_delay_max      4
+# Where eco_gate_window (ps) is set, a gate or a tile whose earliest register
+# comes that much before the latest, and whose latest comes eco_gate_guard
+# before it, gets delay cells ahead of it (gate_balance.tcl), at most
+# eco_gate_delay_max each, of eco_gate_delay_cell.
+# The top leaves it unset: the tree stage balances the gates
+# (bargello_fab_backend.tcl). Fab-28's ECO stage ran it with a window of
+# 75 ps and BUFx4_ASAP7_75t_L, at most 4 (commits 4c9c7b4 to e82aeb0): its
+# skew came to 68.3 ps at SS on the spine's registers, but the counters came
+# about 50 ps later than the stage had measured, and the routed stage ended
+# at -42.7 ps of hold and -57.9 ps of setup at SS (runs/fab-26.rst).

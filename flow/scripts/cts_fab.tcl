@@ -519,6 +519,21 @@ if {!$converged} {
 global_connect
 
 # -----------------------------------------------------------------------------
+# Early clock gates and tiles
+# -----------------------------------------------------------------------------
+# The balance above goes by the groups' means. Where the level sets
+# gate_window (ps), each clock gate or tile whose earliest register comes
+# more than that before the latest register gets delay cells ahead of it
+# (gate_balance.tcl), on placement estimates that are made again after each
+# round.
+if {[info exists gate_window]} {
+  source flow/scripts/gate_balance.tcl
+  balance_early_gates $gate_window $gate_guard $delay_buffer $gate_delay_max {estimate_parasitics -placement} clk_gate_delay
+  detailed_placement
+  global_connect
+}
+
+# -----------------------------------------------------------------------------
 # Timing repair at the slow and fast corners
 # -----------------------------------------------------------------------------
 read_constraints func

@@ -323,7 +323,8 @@ if {[info exists eco_clock_move_slew]} {
 set early_gates {}
 if {[info exists eco_gate_window]} {
   source flow/scripts/gate_balance.tcl
-  lassign [early_gates $eco_gate_window] latest earliest early_gates
+  lassign [gate_balance_measure] latest earliest by_gate
+  lassign [early_gates $eco_gate_window $latest $eco_gate_guard] latest earliest early_gates
   puts [format "eco: registers %.1f to %.1f ps at the slow corner, %d gates or tiles earlier than %.1f ps" \
     $earliest $latest [llength $early_gates] [expr {$latest - $eco_gate_window}]]
 }
@@ -395,7 +396,8 @@ if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $electrical == 0
   }
   move_to_loads $clock_moves
   if {[llength $early_gates] > 0} {
-    balance_early_gates $eco_gate_window $eco_gate_delay_cell $eco_gate_delay_max $out_dir/routed.spef
+    balance_early_gates $eco_gate_window $eco_gate_guard $eco_gate_delay_cell $eco_gate_delay_max \
+      "foreach name \[sta::scenes\] { read_spef -corner \$name $out_dir/routed.spef }" eco_gate_delay
   }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold_free_scan $hold_margin
