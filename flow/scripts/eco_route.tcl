@@ -30,24 +30,23 @@ proc eco_retry_marker_file {} {
   return $::out_dir/eco_retry_markers.txt
 }
 
-proc eco_retry_markers {} {
-  if {![file exists [eco_retry_marker_file]]} {
+# The lines of a retry list; none where it does not exist yet.
+proc eco_retry_lines {path} {
+  if {![file exists $path]} {
     return {}
   }
-  set channel [open [eco_retry_marker_file] r]
-  set markers [split [string trim [read $channel]] "\n"]
+  set channel [open $path r]
+  set lines [split [string trim [read $channel]] "\n"]
   close $channel
-  return $markers
+  return $lines
+}
+
+proc eco_retry_markers {} {
+  return [eco_retry_lines [eco_retry_marker_file]]
 }
 
 proc eco_retry_nets {} {
-  if {![file exists [eco_retry_file]]} {
-    return {}
-  }
-  set channel [open [eco_retry_file] r]
-  set nets [split [string trim [read $channel]] "\n"]
-  close $channel
-  return $nets
+  return [eco_retry_lines [eco_retry_file]]
 }
 
 # Legal placement of new, resized and moved cells only, then the nets of
