@@ -1,15 +1,16 @@
-Runs fab-26 to fab-28: the top with urgent aged requests, to global routing
-===========================================================================
+Runs fab-26 to fab-29: the top with urgent aged requests
+========================================================
 
 These runs place the top of commit e431be2, whose matcher makes an aged
 request urgent once its wait spans two starts of the 64-slot cycle and
 orders urgent requests by the start of their wait (design review R17). The
 matcher gains 576 flip-flops: two bits per flow and an age-order matrix of
 28 pairs for each output and each input. The tiles are tile-19's, whose RTL
-did not change. All three runs were made by ``make`` in one build folder,
-12 threads on cores 0 to 11, and none reached detailed routing, so none has
-sign-off figures. They were judged at placement, the tree stage and global
-routing against fab-25 (``fab-25.rst``), the last top laid out.
+did not change. All four runs were made by ``make`` in one build folder,
+12 threads on cores 0 to 11, and none has a final database or sign-off
+figures. Fab-28 was routed and its ECO stage run; the others were judged at
+placement, the tree stage and global routing against fab-25
+(``fab-25.rst``), the last top laid out.
 
 Matcher variants at synthesis
 -----------------------------
@@ -152,12 +153,133 @@ was not run.
    [INFO DRT-0199]   Number of violations = 2.
    Total wire length = 677670 um.
 
+Fab-28's ECO stage (commits 4c9c7b4 to e82aeb0)
+-------------------------------------------------
+
+The ECO stage ran on fab-28's routed database from 16:13 UTC on
+2026-12-25, with ``make fab-gds`` and the tile's final files kept
+(``make -o``). A first run of the stage as committed at 180d619 stopped on
+``DRT-1231`` at ``u_spine.u_regs.counter[521]$_SDFF_PN0_/SI``, routed
+again in a fresh session, and ended with the two markers that the stage's
+detailed route had left: end-of-line keep-outs on M4 at the west edge of
+count FIFO 1's register file, between net ``_09779_`` and the pins
+``rdata_out[32]`` and ``rdata_out[33]``. Read from the database, ``_09779_``
+came down from the M5 track at x = 119.772 um, 54 nm from the macro's edge,
+onto the M4 track of ``rdata_out[33]``, and its wire ended 54 nm short of
+the pin.
+
+On the routed extraction the stage measured the registers at 408.4 to
+529.4 ps at SS, tiles counted (121 ps against the top's 100 ps); the
+register block's counter gates clocked their registers from 408.4 ps.
+Commit 4c9c7b4 put delay cells ahead of the gates and tiles whose earliest
+register lay more than 75 ps before the latest (BUFx4_ASAP7_75t_L, at most
+four each), and wrote the nets of remaining markers for a fresh route.
+The stage's run from 17:36 UTC:
+
+.. code-block:: text
+
+   eco: registers 408.4 to 529.4 ps at the slow corner, 26 gates or tiles earlier than 454.4 ps
+   gate_balance: 69 delay cells ahead of 24 pins; registers 452.2 to 526.8 ps at the slow corner (74.7 ps)
+   eco: 252 nets rerouted
+   openroad bargello_fab eco retry 1 (_25885_)
+   openroad bargello_fab eco retry 2 (_09779_ u_spine.u_count_fifo_1.u_ram.read_data[32] u_spine.u_count_fifo_1.u_ram.read_data[33])
+   eco: the router ended with 2 markers (...), on nets already routed afresh
+
+The fresh route of the marker nets ended with the same two markers.
+Retry 3 (commit 5d7029b) kept M3 and M5 free for 0.1 um around each
+marker; ``_09779_`` then came down from the same M5 track 0.29 um further
+south, onto the track of ``rdata_out[30]`` (two markers again). Retry 4
+(commit e82aeb0) kept M3 and M5 free for 0.1 um along the whole west side
+of that macro, and the router ended with no marker (19:55 to 20:29 UTC).
+Retries 3 and 4 were started by hand with the lists that ``make`` writes,
+in the order that ``make`` takes them. Its figures:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco slow: setup wns -57.9 ps, tns -152.1 ps, hold wns -42.7 ps, tns -599.4 ps
+   eco fast: setup wns 165.3 ps, tns 0.0 ps, hold wns -37.7 ps, tns -663.1 ps
+   eco slow   insertion_min_ps  454.3  insertion_mean_ps  482.1  insertion_max_ps  522.7  skew_ps  68.3  registers 4018  port_ps  25.8
+
+The spine's registers came within 68.3 ps at SS, but timing failed. The
+worst hold paths end at the counters (``reg_rdata[14]`` to
+``counter[590]/SI``, -42.7 ps at SS): on the new extraction their clock
+came about 50 ps later than the stage had measured, since a net whose pins
+change loses its parasitics in the timer, and the stage's hold repair
+worked on that measure. The worst setup path runs from the reset
+synchronizer to the enable of crossbar 1's select gate (-57.9 ps), through
+a BUFx2 far-group buffer with 172 ps of delay. Its cause was not read
+further. The stage's slew pass, Vt recovery and the final stage were not
+run, so fab-28 has no final database.
+
+Fab-29: the balance in the tree stage (commit 4bc0786)
+------------------------------------------------------
+
+Commit 4bc0786 moves the balance to the tree stage (``cts_fab.tcl``),
+after the group means are balanced, on placement estimates made again after
+each round, and leaves it unset in the ECO stage. A first try (fab-29a,
+stopped) took the latest register again in each round, with a window of
+45 ps: the tiles, whose own spread is 52 ps, became the latest once
+delayed, and the reference rose by about 24 ps a round, to 183 cells and
+638 ps. The committed balance keeps the latest register before any cell as
+its reference, and gives no cell to a gate or tile whose latest register
+lies within 25 ps of it. On fab-28's placement (``make`` from the tree
+stage, 20:47 UTC):
+
+.. code-block:: text
+
+   gate_balance: round 1, registers 415.0 to 500.6 ps at the slow corner, 22 gates or tiles earlier than 455.6 ps
+   gate_balance: 51 delay cells ahead of 23 pins; registers 439.9 to 495.2 ps at the slow corner (55.3 ps)
+
+The tiles, which the guard leaves alone, are now the earliest registers.
+The tree stage's figures against fab-28's, and global routing (``make``,
+20:52 to 21:04 UTC, nine extra iterations, no overflow):
+
+.. code-block:: text
+
+   slow   insertion_ps 492.5  skew_ps 52.9
+   cts slow: setup wns 9.3 ps, tns 0.0 ps, hold wns 24.4 ps, tns 0.0 ps
+   global_route_first slow: setup wns -173.0 ps, tns -848.9 ps, hold wns 3.8 ps, tns 0.0 ps
+   global_route slow: setup wns 10.6 ps, tns 0.0 ps, hold wns 25.1 ps, tns 0.0 ps
+   global_route fast: setup wns 118.2 ps, tns 0.0 ps, hold wns 10.0 ps, tns 0.0 ps
+   global_route slow   insertion_min_ps  497.9  insertion_mean_ps  524.9  insertion_max_ps  560.9  skew_ps  62.9  registers 4018  port_ps  40.5
+
+The stage's own figure counts the spine's registers only. A probe
+(``report_clock_balance`` on the stage's database, routed globally again
+in a session of its own) counted the tiles too:
+
+.. code-block:: text
+
+   slow   spine          497.3     525.6     567.5
+   slow   u_tile_0       464.3     484.9     516.6   pin 261.9
+   slow   u_tile_3       459.3     479.9     511.6   pin 256.9
+   slow   insertion_ps 567.5  skew_ps 108.2
+
+Across tiles and spine the skew is therefore still over the top's 100 ps
+at global routing. The tree stage balanced the tiles' mean (460.8 ps) with
+the spine's (about 465 ps), but global routing moved the spine's registers
+55 ps later and the tiles' clock pins only 24 ps: the spine's tree of
+LVT buffers reads slower on routed wires than on the tree stage's
+estimate, while the tiles hang on the SLVT trunk. The tiles, not the
+counters, are now the earliest registers. Fab-29 was not routed further.
+
+===================================  ==========  ==========
+Figure (SS)                          Fab-28      Fab-29
+===================================  ==========  ==========
+Tree stage, tiles and spine (ps)     84.2        52.9
+Global route, spine alone (ps)       106.8       62.9
+Global route, tiles and spine (ps)   not run     108.2
+Global route, setup (ps)             +10.6       +10.6
+Global route, hold (ps)              +23.3       +25.1
+===================================  ==========  ==========
+
 Not run or unchecked
 --------------------
 
-No run of the current RTL has a routed database without violations or one
-that passed the ECO stage,
-so the top has no sign-off run, own checks or flat timing. The skew of
-106.8 ps at SS after fab-28's global routing is over the top's 100 ps, and
-its cause is open. The congestion estimate's long run times in fab-26 and
-fab-27 were not measured to their end.
+No run of the current RTL has a final database, so the top has no sign-off
+run, own checks or flat timing. Fab-28's ECO database routed clean but
+fails timing (-57.9 ps setup, -42.7 ps hold at SS), and its worst setup
+path was not read further. Fab-29 was judged at global routing only, where
+its skew across tiles and spine is 108.2 ps. The congestion estimate's
+long run times in fab-26 and fab-27 were not measured to their end. No
+picture of fab-28's ECO database or of fab-29 was made.

@@ -56,6 +56,8 @@ tile-18  ``bargello_tile``  sign-off      +26.1     0         +12.3      0      
 fab-24   ``bargello_fab``   sign-off      +18.2     0         +5.9       0         0           50,409      34,950
 tile-19  ``bargello_tile``  sign-off      +30.1     0         +7.8       0         0           6,601       31,896
 fab-25   ``bargello_fab``   sign-off      +19.5     0         +4.6       0         0           50,434      35,196
+fab-28   ``bargello_fab``   ECO           -57.9     -152.1    -42.7      0         0           51,153      --
+fab-29   ``bargello_fab``   global route  +10.6     0         +25.1      0         not run     51,121      --
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -209,11 +211,16 @@ moves, setup repair after hold repair) and 2231d2e (setup misses by Vt in
 the Vt recovery). Both figures are those of their sign-off runs (SIGNOFF
 PASS at both levels), and the own checks and flat timing pass.
 
-Runs fab-26 to fab-28 (``fab-26.rst``) place the top of commit e431be2
+Runs fab-26 to fab-29 (``fab-26.rst``) place the top of commit e431be2
 (urgent aged requests, design review R17) on tile-19's files. Fab-26 and
 fab-27 (7ac9c38, the wait state on a clock gate of its own) kept fab-25's
 floorplan, in which the grown matcher spread along the whole spine; global
 routing needed 48 extra iterations and the tree stage had 125.3 ps of skew
 at SS. Fab-28 widens the matcher's centre band to 84 um (baa6f03) and meets
 timing at global routing with 106.8 ps of skew at SS; its detailed routing
-ended with 2 violations. None has sign-off figures.
+ended with 2 violations. Its ECO stage (4c9c7b4 to e82aeb0) cleared them by
+keeping M3 and M5 free along count FIFO 1's pin edge and delayed the early
+clock gates, but ended at -57.9 ps of setup and -42.7 ps of hold at SS
+(the row above). Fab-29 (4bc0786) balances the gates in the tree stage
+(52.9 ps there) and meets timing at global routing, where a probe reads
+108.2 ps across tiles and spine. None has sign-off figures.

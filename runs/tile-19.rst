@@ -1,5 +1,5 @@
 Run tile-19: the tile after the timeout repair, on its fixed outline
-===================================================================
+====================================================================
 
 Tile-19 is the first tile laid out after release 1.0. Its RTL differs from
 tile-18's in one line: the tile's ``timeout`` register loads on
@@ -64,19 +64,19 @@ commit 9adaf6f:
 
 The table below compares sign-off's figures with those of tile-18.
 
-====================================  ===========  ===========
-Figure                                tile-18      tile-19
-====================================  ===========  ===========
-Setup at SS (ps)                      +26.1        +30.1
-Hold at FF (ps)                       +12.3        +7.8
-Power (mW)                            79.5         79.4
-Static drop on VDD                    0.365%       0.365%
-Placed cells                          31,983       31,896
-Wire (um)                             212,953      213,703
-Skew at SS (ps)                       46.8         52.3
-Mutants, all and control              29/30, 19/20 29/30, 19/20
-Coverage, lines and branches          100%, 96.9%  100%, 96.9%
-====================================  ===========  ===========
+====================================  ============  ============
+Figure                                tile-18       tile-19
+====================================  ============  ============
+Setup at SS (ps)                      +26.1         +30.1
+Hold at FF (ps)                       +12.3         +7.8
+Power (mW)                            79.5          79.4
+Static drop on VDD                    0.365%        0.365%
+Placed cells                          31,983        31,896
+Wire (um)                             212,953       213,703
+Skew at SS (ps)                       46.8          52.3
+Mutants, all and control              29/30, 19/20  29/30, 19/20
+Coverage, lines and branches          100%, 96.9%   100%, 96.9%
+====================================  ============  ============
 
 The mutant draw's survivors are 14 (all) and 106 (control), listed in the
 Bargello-FAB testbench document. The bench took 62,456 cycles in its

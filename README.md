@@ -13,7 +13,7 @@ integration notes (`doc/integration.rst`) and the hand-off views that `make view
 The picture is the routed top of run fab-25 (`runs/fab-25.rst`, commit 2231d2e), M2 to M7
 over the four tiles of run tile-19. The routed tile is in
 `runs/bargello_tile_routed_tile-19.png`. Fab-25 holds the matcher before the urgent aged
-requests of commit e431be2, and no top of the current RTL has been routed (see Status).
+requests of commit e431be2, and no top of the current RTL has a final layout (see Status).
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ the layouts of the repaired RTL after release 1.0, built by `make` from commit 2
 signed off with `signoff run` and the project's own checks at each level. They are not a
 clean-clone `make signoff` run (see Status). The tile's RTL is unchanged since, so tile-19
 is the tile of the current RTL. Fab-25's matcher predates commit e431be2 (urgent aged
-requests, design review R17), and the top of the current RTL has no layout yet: its
-figures below are the old top's, except where a row names the current commit. Runs are listed in `runs/runs.rst`, and each
+requests, design review R17), and the top of the current RTL has no final layout yet:
+its figures below are the old top's, except where a row names the current commit. Runs are listed in `runs/runs.rst`, and each
 record names its commit. Figures that rest on the register files' typical-only Liberty are
 estimates.
 
@@ -125,16 +125,21 @@ Closed:
 Open:
 
 - The top of the current RTL (urgent aged requests, commits e431be2 and 7ac9c38) has no
-  routed layout and no sign-off run (`runs/fab-26.rst`). Runs fab-26 and fab-27 placed it
-  on fab-25's floorplan: the matcher's 576 new flip-flops and their logic no longer fit
-  the 60 um centre band that the spine's fences leave it, global routing needed 48 extra
-  iterations and began at -1,473 ps of setup slack at SS, and the tree stage ended with
-  125.3 ps of skew against the 100 ps limit. Run fab-28 widens the band to 84 um (commit
-  baa6f03): the tree stage then measures 84.2 ps, and global routing ends with 10 extra
-  iterations and +10.6 ps of setup slack at SS, but with 106.8 ps of skew at SS (fab-25:
-  79.8 ps at that stage). A probe finds the snapshot registers latest and the register
-  block's counters earliest; the fix is open. Its detailed routing ended with 2
-  violations, and its ECO stage was not run.
+  final layout and no sign-off run (`runs/fab-26.rst`). Fab-28 (matcher band widened to
+  84 um, commit baa6f03) routed with two end-of-line markers at count FIFO 1's pins, and
+  its registers spread over 121 ps at SS on the routed extraction (the register block's
+  counter gates earliest, limit 100 ps). Its ECO stage with delay cells ahead of the early
+  gates (commits 4c9c7b4 to e82aeb0) cleared the markers in its fourth route, by keeping
+  M3 and M5 free along that macro's pin edge, and brought the spine to 68.3 ps, but ended
+  at -57.9 ps of setup and -42.7 ps of hold at SS, since the counters came about 50 ps
+  later than the stage had measured. The balance now runs in the tree stage
+  (commit 4bc0786; the ECO stage keeps it, unset for the top): fab-29 on fab-28's
+  placement measures 52.9 ps at its tree stage, tiles included (fab-28: 84.2 ps), and
+  meets timing at global routing (setup +10.6 ps, hold +25.1 ps at SS), but a probe there
+  reads 108.2 ps across tiles and spine: routing moves the spine's registers 55 ps later
+  and the tiles' clock pins only 24 ps, so the tiles are now the earliest. The fix, a
+  tree-stage estimate of the spine's clock wires that matches routing or a balance after
+  global routing, is open; fab-29 was not routed further.
 - No clean-clone `make signoff` has been run on the repaired RTL. Tile-19 and fab-25 were
   built by `make` in one build folder, and the top's ECO stage ran three times while its
   scripts changed (`runs/fab-25.rst`). No `signoff run --release` was made on these
@@ -158,20 +163,17 @@ Open:
   27 ps later than flat timing (run fab-09, not measured again).
 - Two tile mutants that no input at the fabric's ports reveals survive the draw of tile-19
   (14 and 106, `doc/bench.rst`, section 5).
-- The full sign-off runs of tile-19 and fab-25 ran with the testbench of commit 9adaf6f.
-  The testbench of the current commit was run through the bench, coverage and mutant
-  checks at both levels (`--only`), not through a full sign-off run. A full sign-off run
-  of tile-19 with it was started and stopped when the urgent trials failed in sign-off's
-  own build (mended in 59a04ff).
+- The full sign-off run of fab-25 ran with the testbench of commit 9adaf6f. Tile-19's
+  full sign-off run and `make tile-checks` passed again with the testbench of 59a04ff,
+  which the current commit holds (`runs/tile-19.rst`; mutants 29 of 30 and 19 of 20).
 - Ingress stalls with random arrival spacing in the reference model (55 stall cycles in
   4,000,000 port cycles at depth 32; not a sign-off figure, kept as an open item of the
   specification).
 - The placed cell count is about 163,000 against the plan's estimate of 98,000
   (`doc/spec.rst`, section 12).
-- CI time: CI passed in 598 s on the landing of commit 2f18f5f. Since then `match` grew
-  from 88,644 to 126,277 cycles and `aging` from 60,865 to 71,258, which lengthens every
-  mutant's run (the top's mutant check took 2,231 s on five cores with `--only`). `.ci/run`
-  was not timed on this commit.
+- CI time: CI passed in 1,187 s on the landing of commit 180d619, against the aim of
+  20 minutes; the bench's longest run (`match`, 126,277 cycles) lengthens every mutant's
+  run (the top's mutant check took 2,231 s on five cores with `--only`).
 
 ## Building and testing
 
@@ -193,10 +195,8 @@ constraints that match nothing, illegal macros, unconnected supplies), the floor
 scan check of the placed tile, the top's synthesis and `signoff run --early` on each level,
 and the reference model's self-test. `.ci/run` installs make, g++, Python and util-linux
 from the distribution, stops if `signoff`, Yosys, OpenROAD, OpenSTA, Icarus Verilog,
-Verilator or the ASAP7 platform is missing, and runs `make -j3 ci`. CI passed in 922 s on
-the landing of commit 304230c. With the stronger bench of commit 8e7bb72, `.ci/run` in a
-clean clone with an empty HOME, pinned to five cores, passed in 1,463 s, most of it in the
-top's mutant check (1,170 s).
+Verilator or the ASAP7 platform is missing, and runs `make -j3 ci`. CI passed in 1,187 s
+on the landing of commit 180d619 (922 s on that of 304230c, before the bench grew).
 
 | Target | What it builds |
 |---|---|
