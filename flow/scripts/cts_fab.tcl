@@ -8,6 +8,16 @@ source flow/scripts/scan_ports.tcl
 read_corners
 read_db $out_dir/placed.odb
 set_estimates
+# The clock wires are estimated on M5 at the fitted layer values that the
+# global route stage uses (route_layer_rc), not the platform's: on those,
+# fab-29's tree stage balanced the tiles with the spine, and global routing
+# then clocked the spine's registers 55 ps later and the tiles' pins 24 ps.
+if {[info exists route_layer_rc]} {
+  foreach {layer resistance capacitance} $route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -clock -layer M5
+}
 read_constraints func
 
 set block [ord::get_db_block]
