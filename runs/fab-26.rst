@@ -1,4 +1,4 @@
-Runs fab-26 to fab-29: the top with urgent aged requests
+Runs fab-26 to fab-30: the top with urgent aged requests
 ========================================================
 
 These runs place the top of commit e431be2, whose matcher makes an aged
@@ -6,7 +6,7 @@ request urgent once its wait spans two starts of the 64-slot cycle and
 orders urgent requests by the start of their wait (design review R17). The
 matcher gains 576 flip-flops: two bits per flow and an age-order matrix of
 28 pairs for each output and each input. The tiles are tile-19's, whose RTL
-did not change. All four runs were made by ``make`` in one build folder,
+did not change. All five runs were made by ``make`` in one build folder,
 12 threads on cores 0 to 11, and none has a final database or sign-off
 figures. Fab-28 was routed and its ECO stage run; the others were judged at
 placement, the tree stage and global routing against fab-25
@@ -273,6 +273,48 @@ Global route, setup (ps)             +10.6       +10.6
 Global route, hold (ps)              +23.3       +25.1
 ===================================  ==========  ==========
 
+Fab-30: the tree stage on the fitted clock wires (commit f4a1380)
+-----------------------------------------------------------------
+
+The tree stage estimated the clock wires on the platform's M5 values,
+whose capacitance is 24% below the fitted values that the global route
+stage reads (``route_layer_rc``). Commit f4a1380 sets the fitted values
+before the tree stage's clock estimate. On fab-28's placement (``make``
+from the tree stage, 21:14 to 21:26 UTC) the group balance then delayed
+the tiles one step more, and the gate balance placed 57 cells ahead of 27
+gates:
+
+.. code-block:: text
+
+   cts_fab: step 4, mean arrival tiles 501.8, free 496.3, gated 487.8 ps
+   slow   insertion_ps 533.2  skew_ps 55.2
+   cts slow: setup wns 9.4 ps, tns 0.0 ps, hold wns 22.3 ps, tns 0.0 ps
+   global_route slow: setup wns 10.2 ps, tns 0.0 ps, hold wns 25.9 ps, tns 0.0 ps
+   global_route fast: setup wns 116.8 ps, tns 0.0 ps, hold wns 8.2 ps, tns 0.0 ps
+   global_route slow   insertion_min_ps  493.6  insertion_mean_ps  523.6  insertion_max_ps  558.0  skew_ps  64.3  registers 4018  port_ps  40.5
+
+The probe at global routing, tiles counted:
+
+.. code-block:: text
+
+   slow   spine          499.2     526.1     563.7
+   slow   u_tile_0       491.3     511.9     543.6   pin 288.9
+   slow   u_tile_3       488.2     508.8     540.5   pin 285.8
+   slow   insertion_ps 563.7  skew_ps 75.4
+
+Global routing had no overflow (34.3% of the tracks, 760,970 um). Fab-30
+is the first top of the current RTL within the top's 100 ps at global
+routing, with timing met there; it was not routed further.
+
+===================================  ==========  ==========  ==========
+Figure (SS)                          Fab-28      Fab-29      Fab-30
+===================================  ==========  ==========  ==========
+Tree stage, tiles and spine (ps)     84.2        52.9        55.2
+Global route, tiles and spine (ps)   not run     108.2       75.4
+Global route, setup (ps)             +10.6       +10.6       +10.2
+Global route, hold (ps)              +23.3       +25.1       +25.9
+===================================  ==========  ==========  ==========
+
 Not run or unchecked
 --------------------
 
@@ -280,6 +322,7 @@ No run of the current RTL has a final database, so the top has no sign-off
 run, own checks or flat timing. Fab-28's ECO database routed clean but
 fails timing (-57.9 ps setup, -42.7 ps hold at SS), and its worst setup
 path was not read further. Fab-29 was judged at global routing only, where
-its skew across tiles and spine is 108.2 ps. The congestion estimate's
+its skew across tiles and spine is 108.2 ps, and fab-30 at global routing
+only (75.4 ps). The congestion estimate's
 long run times in fab-26 and fab-27 were not measured to their end. No
-picture of fab-28's ECO database or of fab-29 was made.
+picture of fab-28's ECO database, fab-29 or fab-30 was made.

@@ -58,6 +58,7 @@ tile-19  ``bargello_tile``  sign-off      +30.1     0         +7.8       0      
 fab-25   ``bargello_fab``   sign-off      +19.5     0         +4.6       0         0           50,434      35,196
 fab-28   ``bargello_fab``   ECO           -57.9     -152.1    -42.7      0         0           51,153      --
 fab-29   ``bargello_fab``   global route  +10.6     0         +25.1      0         not run     51,121      --
+fab-30   ``bargello_fab``   global route  +10.2     0         +25.9      0         not run     --          --
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -211,7 +212,7 @@ moves, setup repair after hold repair) and 2231d2e (setup misses by Vt in
 the Vt recovery). Both figures are those of their sign-off runs (SIGNOFF
 PASS at both levels), and the own checks and flat timing pass.
 
-Runs fab-26 to fab-29 (``fab-26.rst``) place the top of commit e431be2
+Runs fab-26 to fab-30 (``fab-26.rst``) place the top of commit e431be2
 (urgent aged requests, design review R17) on tile-19's files. Fab-26 and
 fab-27 (7ac9c38, the wait state on a clock gate of its own) kept fab-25's
 floorplan, in which the grown matcher spread along the whole spine; global
@@ -223,4 +224,6 @@ keeping M3 and M5 free along count FIFO 1's pin edge and delayed the early
 clock gates, but ended at -57.9 ps of setup and -42.7 ps of hold at SS
 (the row above). Fab-29 (4bc0786) balances the gates in the tree stage
 (52.9 ps there) and meets timing at global routing, where a probe reads
-108.2 ps across tiles and spine. None has sign-off figures.
+108.2 ps across tiles and spine. Fab-30 (f4a1380) estimates the tree
+stage's clock wires on the fitted layer values and reads 75.4 ps there,
+timing met. None has sign-off figures.

@@ -137,9 +137,12 @@ Open:
   placement measures 52.9 ps at its tree stage, tiles included (fab-28: 84.2 ps), and
   meets timing at global routing (setup +10.6 ps, hold +25.1 ps at SS), but a probe there
   reads 108.2 ps across tiles and spine: routing moves the spine's registers 55 ps later
-  and the tiles' clock pins only 24 ps, so the tiles are now the earliest. The fix, a
-  tree-stage estimate of the spine's clock wires that matches routing or a balance after
-  global routing, is open; fab-29 was not routed further.
+  and the tiles' clock pins only 24 ps, so the tiles are now the earliest. Fab-30
+  (commit f4a1380) estimates the tree stage's clock wires on the global route stage's
+  fitted layer values: at global routing it reads 75.4 ps across tiles and spine at SS,
+  with setup +10.2 ps and hold +25.9 ps at SS (+8.2 ps hold at FF). Fab-30 was not routed
+  further, so the current RTL's top still has no final layout, sign-off run, own checks
+  or flat timing.
 - No clean-clone `make signoff` has been run on the repaired RTL. Tile-19 and fab-25 were
   built by `make` in one build folder, and the top's ECO stage ran three times while its
   scripts changed (`runs/fab-25.rst`). No `signoff run --release` was made on these
