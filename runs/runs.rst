@@ -59,6 +59,8 @@ fab-25   ``bargello_fab``   sign-off      +19.5     0         +4.6       0      
 fab-28   ``bargello_fab``   ECO           -57.9     -152.1    -42.7      0         0           51,153      --
 fab-29   ``bargello_fab``   global route  +10.6     0         +25.1      0         not run     51,121      --
 fab-30   ``bargello_fab``   global route  +10.2     0         +25.9      0         not run     --          --
+tile-20  ``bargello_tile``  sign-off      +30.1     0         +7.8       0         0           6,601       31,896
+fab-31   ``bargello_fab``   routed        -15.1     -15.1     +19.7      0         0           --          --
 =======  =================  ============  ========  ========  =========  ========  ==========  ==========  ======
 
 The records are ``tile-01.rst`` (first placement, CI gate), ``tile-02.rst``
@@ -227,3 +229,11 @@ clock gates, but ended at -57.9 ps of setup and -42.7 ps of hold at SS
 108.2 ps across tiles and spine. Fab-30 (f4a1380) estimates the tree
 stage's clock wires on the fitted layer values and reads 75.4 ps there,
 timing met. None has sign-off figures.
+
+Runs tile-20 and fab-31 are the sixth release run (``release-6.rst``), one
+``make signoff`` of a clean clone of commit 1cad48d on a new machine.
+Tile-20 repeats tile-19's figures and passes sign-off and its own checks
+again. Fab-31 repeats fab-30 to global routing, routes to no violation with
+69.5 ps of skew across tiles and spine at SS, and misses setup by 15.1 ps
+at SS and hold by 2.8 ps at FF on the register port's inputs before its
+ECO stage, in which the run was stopped.

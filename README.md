@@ -106,7 +106,8 @@ Closed:
 - The second tile budget, derived from fab-10's boundary slack table
   (`doc/spec.rst`, section 10; `runs/budget-2.rst`). Both versions are in
   `constraints/bargello_tile/`, and the flow, sign-off and flat timing read the second.
-- Tile tile-19 signed off on the second budget: `SIGNOFF PASS bargello_tile` (28 passed),
+- Tile tile-19 signed off on the second budget, and tile-20 of release run 6 again with the
+  same figures: `SIGNOFF PASS bargello_tile` (28 passed),
   and `make tile-checks` passes scan shift, the four-state reset simulation, the SLVT
   share, insertion delay, the tile's own skew share and `scan_en` timed as data.
 - Top fab-25, with the matcher before e431be2, signed off on the second budget:
@@ -125,28 +126,23 @@ Closed:
 Open:
 
 - The top of the current RTL (urgent aged requests, commits e431be2 and 7ac9c38) has no
-  final layout and no sign-off run (`runs/fab-26.rst`). Fab-28 (matcher band widened to
-  84 um, commit baa6f03) routed with two end-of-line markers at count FIFO 1's pins, and
-  its registers spread over 121 ps at SS on the routed extraction (the register block's
-  counter gates earliest, limit 100 ps). Its ECO stage with delay cells ahead of the early
-  gates (commits 4c9c7b4 to e82aeb0) cleared the markers in its fourth route, by keeping
-  M3 and M5 free along that macro's pin edge, and brought the spine to 68.3 ps, but ended
-  at -57.9 ps of setup and -42.7 ps of hold at SS, since the counters came about 50 ps
-  later than the stage had measured. The balance now runs in the tree stage
-  (commit 4bc0786; the ECO stage keeps it, unset for the top): fab-29 on fab-28's
-  placement measures 52.9 ps at its tree stage, tiles included (fab-28: 84.2 ps), and
-  meets timing at global routing (setup +10.6 ps, hold +25.1 ps at SS), but a probe there
-  reads 108.2 ps across tiles and spine: routing moves the spine's registers 55 ps later
-  and the tiles' clock pins only 24 ps, so the tiles are now the earliest. Fab-30
-  (commit f4a1380) estimates the tree stage's clock wires on the global route stage's
-  fitted layer values: at global routing it reads 75.4 ps across tiles and spine at SS,
-  with setup +10.2 ps and hold +25.9 ps at SS (+8.2 ps hold at FF). Fab-30 was not routed
-  further, so the current RTL's top still has no final layout, sign-off run, own checks
-  or flat timing.
-- No clean-clone `make signoff` has been run on the repaired RTL. Tile-19 and fab-25 were
-  built by `make` in one build folder, and the top's ECO stage ran three times while its
-  scripts changed (`runs/fab-25.rst`). No `signoff run --release` was made on these
-  layouts.
+  final layout and no sign-off run, so the last finished layout of the top is fab-25, of
+  commit 2231d2e, whose matcher still lets an aged flow wait for ever (design review R17).
+  Release run 6, a `make signoff` of a clean clone of commit 1cad48d on an empty build
+  folder (`runs/release-6.rst`), built tile-20, which repeats tile-19 and passes sign-off
+  (`SIGNOFF PASS bargello_tile`, 28 passed) and `make tile-checks`, and top fab-31, which
+  repeats fab-30 to global routing and routes to no violation in 164 minutes, with
+  69.5 ps of skew across tiles and spine at SS and 55.7 ps at FF (limit 100 ps; fab-28:
+  121 ps). Before its ECO stage fab-31 misses setup by 15.1 ps at SS and hold by 2.8 ps at
+  FF, both on the register port's inputs. The run was stopped inside the ECO stage, whose
+  detailed route began with 20,760 violations after it had moved three gated select clock
+  buffers of crossbars 1 and 3 toward their loads. The ECO stage's result, the final
+  stage, the top's sign-off run, `make fab-checks` and `make fab-flat` of the current RTL
+  were not reached. Earlier attempts are in `runs/fab-26.rst` (fab-26 to fab-30).
+- No clean-clone `make signoff` has finished on the repaired RTL: release run 6 stopped
+  in the top's ECO stage (above). Tile-19 and fab-25 were built by `make` in one build
+  folder, and the top's ECO stage ran three times while its scripts changed
+  (`runs/fab-25.rst`). No `signoff run --release` was made on these layouts.
 - DRC coverage of the new layouts: only sign-off's own draw ran (135 of the top's 675
   windows, 36 of the tile's 120). The further draws of `make fab-drc-seeds` and
   `make tile-drc-seeds` were made on the layouts of release 1.0 (`runs/release-5.rst`).
@@ -174,8 +170,8 @@ Open:
   specification).
 - The placed cell count is about 163,000 against the plan's estimate of 98,000
   (`doc/spec.rst`, section 12).
-- CI time: CI passed in 1,187 s on the landing of commit 180d619, against the aim of
-  20 minutes; the bench's longest run (`match`, 126,277 cycles) lengthens every mutant's
+- CI time: CI passed in 981 s on the landing of commit 1cad48d (1,187 s on that of
+  180d619), against the aim of 20 minutes; the bench's longest run (`match`, 126,277 cycles) lengthens every mutant's
   run (the top's mutant check took 2,231 s on five cores with `--only`).
 
 ## Building and testing
@@ -198,8 +194,8 @@ constraints that match nothing, illegal macros, unconnected supplies), the floor
 scan check of the placed tile, the top's synthesis and `signoff run --early` on each level,
 and the reference model's self-test. `.ci/run` installs make, g++, Python and util-linux
 from the distribution, stops if `signoff`, Yosys, OpenROAD, OpenSTA, Icarus Verilog,
-Verilator or the ASAP7 platform is missing, and runs `make -j3 ci`. CI passed in 1,187 s
-on the landing of commit 180d619 (922 s on that of 304230c, before the bench grew).
+Verilator or the ASAP7 platform is missing, and runs `make -j3 ci`. CI passed in 981 s
+on the landing of commit 1cad48d (922 s on that of 304230c, before the bench grew).
 
 | Target | What it builds |
 |---|---|
