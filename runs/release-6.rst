@@ -4,8 +4,8 @@ Release run 6: ``make signoff`` of a clean clone, stopped in the top's ECO stage
 Release run 6 is one ``make signoff`` of a clean clone of commit 1cad48d,
 with an empty build folder on a new machine, started at 23:54 UTC on
 2026-12-25. Nothing in the clone was changed while it ran. Its tile is run
-tile-20 and its top run fab-31. The run was stopped at about 05:45 UTC on
-2026-12-26, inside the top's ECO stage, when the session ended; the top
+tile-20 and its top run fab-31. The run was stopped at 05:39 UTC on
+2026-12-26, inside the top's ECO stage, since the session was ending; the top
 has no final database, sign-off run, own checks or flat timing from it.
 
 Tile (tile-20)
@@ -112,8 +112,8 @@ clock drivers over 50 ps and 15 um or more from their loads; it upsized two
 leaves to ``BUFx12``, moved three of crossbar 1's and 3's gated select
 clock buffers 13.2 to 26.2 um toward their loads, split loads and inserted
 two hold buffers, and rerouted 149 nets. Its detailed route began with
-20,760 violations and was in its second iteration at 05:24 UTC. The run was
-stopped there. The ECO stage's result, its slew pass, Vt recovery, final
+20,760 violations, and its first optimization iteration ended at 05:39 UTC
+with 4,177. The run was stopped there. The ECO stage's result, its slew pass, Vt recovery, final
 stage, GDS, the top's sign-off run, ``make fab-checks`` and
 ``make fab-flat`` were not reached.
 
@@ -128,7 +128,7 @@ Tile views (``make tile-views``)                   00:28
 Top's global route                                 01:22
 Tile sign-off and checks, beside the top's flow    00:28 to 03:25
 Top's detailed routing                             01:35 to 04:19
-Top's ECO stage                                    from 04:21, stopped
+Top's ECO stage                                    04:21 to 05:39, stopped
 =================================================  ==============
 
 Not run or unchecked

@@ -135,9 +135,9 @@ Open:
   69.5 ps of skew across tiles and spine at SS and 55.7 ps at FF (limit 100 ps; fab-28:
   121 ps). Before its ECO stage fab-31 misses setup by 15.1 ps at SS and hold by 2.8 ps at
   FF, both on the register port's inputs. The run was stopped inside the ECO stage, whose
-  detailed route began with 20,760 violations after it had moved three gated select clock
-  buffers of crossbars 1 and 3 toward their loads. The ECO stage's result, the final
-  stage, the top's sign-off run, `make fab-checks` and `make fab-flat` of the current RTL
+  detailed route began with 20,760 violations (4,177 after one iteration) after it had
+  moved three gated select clock buffers of crossbars 1 and 3 toward their loads. The ECO
+  stage's result, the final stage, the top's sign-off run, `make fab-checks` and `make fab-flat` of the current RTL
   were not reached. Earlier attempts are in `runs/fab-26.rst` (fab-26 to fab-30).
 - No clean-clone `make signoff` has finished on the repaired RTL: release run 6 stopped
   in the top's ECO stage (above). Tile-19 and fab-25 were built by `make` in one build
